@@ -1,0 +1,96 @@
+package ege_pkg;
+
+  // sizes
+  localparam int LANES = 4;
+  localparam int SHARDS = 4;
+  localparam int ACC_LANES = 4;
+  localparam int SLOTS = 256;
+  localparam int BUCKETS = 256;
+
+  // lookup pipeline
+  localparam int LOOKUP_LATENCY = 10;
+  localparam int ADMIT_LIMIT = 8;
+  localparam int ISSUE_QUEUE_DEPTH = 8;
+  localparam int STORE_DEPTH = 48;
+
+  // shard tables
+  localparam int INSERT_QUEUE_DEPTH = 16;
+  localparam int INSERT_THRESHOLD = 4;
+  localparam int STASH_DEPTH = 4;
+  localparam logic [3:0] KICK_LIMIT_DEFAULT = 4'd8;
+
+  // credits
+  localparam int FETCH_CREDITS = 8;
+  localparam int GRAD_CREDITS = 8;
+  localparam int GRAD_QUEUE_DEPTH = 16;
+
+  // row-data bus
+  localparam int BUS_WIDTH = 576;
+
+  // scan chains at the top: four spine core chains, one fabric chain, four per shard
+  localparam int SHARD_SCAN_CHAINS = 4;
+  localparam int SCAN_CHAINS = 4 + 1 + SHARDS * SHARD_SCAN_CHAINS;
+
+  // hash constants
+  localparam logic [61:0] HASH_C0 = 62'h1555_5555_5555_5555;
+  localparam logic [61:0] HASH_C1 = 62'h0F0F_0F0F_0F0F_0F0F;
+  localparam logic [30:0] HASH_K0 = 31'h2B7E_1516;
+  localparam logic [30:0] HASH_K1 = 31'h28AE_D2A6;
+  localparam logic [30:0] HASH_K2 = 31'h1BF7_1588;
+
+  // suffix parity: bit i is the xor of x[63:i]
+  function automatic logic [63:0] hash_prefold(input logic [63:0] x);
+    logic [63:0] y;
+    y = x;
+    y = y ^ (y >> 1);
+    y = y ^ (y >> 2);
+    y = y ^ (y >> 4);
+    y = y ^ (y >> 8);
+    y = y ^ (y >> 16);
+    y = y ^ (y >> 32);
+    return y;
+  endfunction
+
+  function automatic logic [30:0] rotl31(input logic [30:0] v, input int r);
+    return (v << r) | (v >> (31 - r));
+  endfunction
+
+  function automatic logic [30:0] feistel_round(input logic [30:0] r, input logic [30:0] k);
+    return (rotl31(r, 1) & rotl31(r, 7)) ^ rotl31(r, 3) ^ rotl31(r, 13) ^ k;
+  endfunction
+
+  // h[1:0] is the shard, h[63:2] the keyed bijection of the other 62 bits
+  function automatic logic [63:0] hash_finish(input logic [63:0] y);
+    logic [61:0] v;
+    logic [30:0] left;
+    logic [30:0] right;
+    logic [30:0] next;
+    v = y[63:2] ^ (y[0] ? HASH_C0 : 62'd0) ^ (y[1] ? HASH_C1 : 62'd0);
+    left = v[61:31];
+    right = v[30:0];
+    next = left ^ feistel_round(right, HASH_K0);
+    left = right;
+    right = next;
+    next = left ^ feistel_round(right, HASH_K1);
+    left = right;
+    right = next;
+    next = left ^ feistel_round(right, HASH_K2);
+    left = right;
+    right = next;
+    return {left, right, y[1:0]};
+  endfunction
+
+  // register map (byte addresses)
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_SEED_LO = 12'h010;
+  localparam logic [11:0] REG_SEED_HI = 12'h014;
+  localparam logic [11:0] REG_KICK_LIMIT = 12'h018;
+  localparam logic [11:0] REG_WIN_ADDR = 12'h020;
+  localparam logic [11:0] REG_WIN_DATA = 12'h024;
+  localparam logic [11:0] REG_COUNTER_BASE = 12'h040;
+  localparam int COUNTERS = 10;
+  localparam logic [31:0] ENGINE_ID = 32'h4547_0001;
+
+endpackage
