@@ -1,0 +1,59 @@
+# ege_top, mode shift (scan shift at 100 MHz on both clocks); times in ps, loads in fF
+source /opt/signoff/sdc.tcl
+
+# core_clk
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# hclk
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 60 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# mode
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drivers and loads
+if {![info exists ::env(EGE_NO_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
+set_load 4.0 [all_outputs]
+
+set core [at_mean_arrival core_clk]
+set fabric [at_mean_arrival hclk]
+
+# in shift every port carries a fifth of the period; the scan ports are the ones that matter
+set core_inputs [get_ports {id_valid[*] id_data[*] grad_valid[*] grad_data[*] fetch_credit[*] bus_in[*] scan_in[*]}]
+set_input_delay {*}$core -max 2000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set core_outputs [get_ports {id_ready[*] res_valid[*] res_data[*] grad_ready fetch_valid[*] fetch_data[*] bus_out[*] scan_out[*]}]
+set_output_delay {*}$core -max 2000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}]
+set_input_delay {*}$fabric -max 2000 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay {*}$fabric -max 2000 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# the core reset drives the core directly in test mode, and keeps a bound of one cycle and
+# no hold check
+set_max_delay 10000 -from [get_ports core_rst_n] -ignore_clock_latency
+set_false_path -hold -from [get_ports core_rst_n]
+
+# crossings between hclk and core_clk: toggles through sync_2ff and data held until the toggle
+# arrives, so each path is bounded by one cycle and has no hold check
+set_max_delay 10000 -from [get_clocks hclk] -to [get_clocks core_clk] -ignore_clock_latency
+set_max_delay 10000 -from [get_clocks core_clk] -to [get_clocks hclk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

@@ -1,0 +1,24 @@
+# floorplan: four partitions in the quadrants, the trunk between them, four plain channels
+set partition_width 120.0
+set partition_height 186.0
+set trunk_width 19.0
+set north_channel 20.0
+set south_channel 12.0
+set middle_channel 10.0
+set die_width [expr {2 * $partition_width + $trunk_width}]
+set die_height [expr {$south_channel + 2 * $partition_height + $middle_channel + $north_channel}]
+
+# pins: north and south edges over the trunk outwards, AHB-Lite on the east edge at mid-height
+set pin_step 0.128
+set east_pin_step 0.096
+
+# placement
+set place_density 0.62
+
+# routing: the top routes signals on M1 to M7 and power on M8 and M9
+set min_routing_layer M2
+set max_routing_layer M7
+
+# targets the floorplan is held to
+set target_utilization 0.58
+set scan_chains 5
