@@ -434,3 +434,67 @@ Inserts, kicks and the stash
 A lookup that misses with a slot free places its key and slot in the insert queue (16 entries). The shard raises ``idle_req`` while the queue holds INSERT_THRESHOLD = 4 entries or more, while a kick is in progress, or while a window access waits for a table macro. An insert reads both buckets of its key in one free cycle and writes the key into a free entry, way 0 first and entry 0 first, in a later free cycle. If all four entries are valid, it writes the key into way 0 over entry 0 of its way-0 bucket, and the resident so displaced is held in the kick register and moved to its other way in the same manner, alternating ways, one kick step per read and write. An insert may take KICK_LIMIT kick steps; the entry still held after them goes to the stash (four entries). With the stash full that entry is dropped, INSERT_FAIL is set and INSERT_FAILS counts it. A stash entry stays until the next clear. Every lookup searches the insert queue, the kick register and the stash in the same cycle as its macro compare.
 
 A clear discards the insert queue, the kick register and the stash before the first walk write, and cancels any table update in progress.
+
+Spine control block ``ege_control``
+-----------------------------------
+
+``ege_control`` holds the AHB-Lite slave, the register block, the counters, the clear sequence and every crossing between ``hclk`` and ``core_clk``. The rest of the spine sees it through these ports.
+
+.. list-table:: ports of ege_control beside the AHB-Lite ports
+   :header-rows: 1
+   :widths: 22 6 6 66
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_rst_n``
+     - in
+     - 1
+     - synchronized core reset from ``reset_sync``
+   * - ``core_rst_n_raw``
+     - in
+     - 1
+     - the ``core_rst_n`` pin, only for the synchronizer that tells the fabric domain of a core reset
+   * - ``spine_idle``
+     - in
+     - 1
+     - registered: the result store is empty, every fetch request has been sent, the spine's gradient queues are empty and every gradient credit is back
+   * - ``shard_grad_busy``, ``shard_clear_busy``
+     - in
+     - 4, 4
+     - the shards' ``grad_busy`` and ``clear_busy``
+   * - ``core_hold``
+     - out
+     - 1
+     - registered: a clear is in progress (from the request until the walk has ended, also after a core reset); the spine then offers no ID or gradient transfer
+   * - ``seed``, ``kick_limit``
+     - out
+     - 64, 4
+     - configuration of the last clear, for the hash units and the shards
+   * - ``clear_start``
+     - out
+     - 1
+     - one-cycle pulse to all four shards once the spine and shards are drained
+   * - ``win_valid``
+     - out
+     - 4
+     - a window access to shard s, held until ``win_done[s]``
+   * - ``win_write``, ``win_macro``, ``win_addr``, ``win_word``, ``win_wdata``
+     - out
+     - 1, 3, 8, 2, 32
+     - the window access, common to the four shards
+   * - ``win_done``, ``win_rdata``
+     - in
+     - 4, 128
+     - the shards' ``win_done`` and ``win_rdata``, shard s in bits 32s+31..32s
+   * - ``count_lookups``, ``count_hits``, ``count_new``, ``count_overflows``, ``count_fetches``, ``count_grad_beats``, ``count_parity_errors``
+     - in
+     - 3 each
+     - number of such events this cycle, 0 to 4
+   * - ``shard_kick``, ``shard_stash``, ``shard_insert_fail``
+     - in
+     - 4 each
+     - the shards' event pulses
+
+``core_hold`` rises in the cycle after a clear request reaches the core and stays high until every shard's ``clear_busy`` has fallen after ``clear_start``. ``clear_start`` is sent once ``spine_idle`` is high and every ``shard_grad_busy`` is low, both for two cycles in a row while ``core_hold`` is high. The seed and kick limit change at that same edge.
