@@ -170,13 +170,15 @@ The admission rule gives m = min(4, 8 - B, F), where B is the largest over the f
 Hash
 ----
 
-The hash of an ID is h = H(ID xor seed), where seed is the 64-bit seed of the last clear and H is a bijection on 64 bits:
+The hash of an ID is h = H(ID xor seed), where seed is the 64-bit seed of the last clear and H is a bijection on 64 bits. With x = ID xor seed:
 
-#. y = x, then y = y xor (y >> s) for s = 1, 2, 4, 8, 16, 32 in that order. Bit i of y is the exclusive OR of x[63:i].
-#. The shard is y[1:0].
-#. v = y[63:2] xor (y[0] ? C0 : 0) xor (y[1] ? C1 : 0), with C0 = 62'h1555_5555_5555_5555 and C1 = 62'h0F0F_0F0F_0F0F_0F0F.
-#. L = v[61:31], R = v[30:0]. Three Feistel rounds i = 0, 1, 2, each (L, R) = (R, L xor F(R, K_i)) with F(r, k) = (rotl(r,1) and rotl(r,7)) xor rotl(r,3) xor rotl(r,13) xor k on 31 bits, and K_0 = 31'h2B7E1516, K_1 = 31'h28AED2A6, K_2 = 31'h1BF71588.
-#. h = {L, R, y[1:0]}.
+#. The shard is s = {parity(x and M1), parity(x and M0)}, with M0 = 64'hDB6D_B6DB_6DB6_DB6D and M1 = 64'h6DB6_DB6D_B6DB_6DB6. Every ID bit enters s[0], s[1] or both (M0 or M1 is all ones), so sequential, even and high-field IDs all spread over the four shards.
+#. v = x[63:2] xor (s[0] ? C0 : 0) xor (s[1] ? C1 : 0), with C0 = 62'h1555_5555_5555_5555 and C1 = 62'h0F0F_0F0F_0F0F_0F0F.
+#. L = v[61:31], R = v[30:0] xor L.
+#. Four Feistel rounds i = 0 to 3, each (L, R) = (R, L xor F(R, K_i)) with F(r, k) = (rotl(r,1) and rotl(r,7)) xor rotl(r,3) xor rotl(r,13) xor k on 31 bits, and K_0 = 31'h2B7E1516, K_1 = 31'h28AED2A6, K_2 = 31'h1BF71588, K_3 = 31'h09CF4F3C.
+#. h = {L, R, s}.
+
+H is invertible: the rounds run backwards from h[63:2], which gives x[63:2], and x[1:0] then follow from s and the parities of the upper bits. The spine computes s from the port, before the ingress register, and the rest of H in the next cycle.
 
 .. list-table:: fields of h
    :header-rows: 1
@@ -199,11 +201,11 @@ The low byte of each tag is the other way's bucket, so an entry moves to its oth
 Fetch requests
 --------------
 
-Every lookup with new = 1 gives exactly one fetch request, with the ID as received, the slot id and parity. Requests leave in the order of their results, oldest first. A request is never sent before its result leaves, and with a credit available it leaves within four cycles after its result. In one cycle up to four requests leave, the oldest on the lowest-numbered lane that holds a credit, the next on the next such lane, and so on.
+Every lookup with new = 1 gives exactly one fetch request, with the ID as received, the slot id and parity. Requests leave in the order of their results, oldest first, and in one cycle the older request is on the lower-numbered lane. A request is never sent before its result leaves, and with every lane holding credits it leaves three cycles after its result. The spine assigns lanes from its own count of credits, which sees a returned credit a few cycles after the pulse, so which lanes carry the requests of one cycle is otherwise free. A lane never sends without a credit.
 
 Each lane holds FETCH_CREDITS = 8 credits after a core reset. Sending on a lane takes one credit, and a pulse on ``fetch_credit[k]`` returns one. A lane never sends without a credit, and never holds more than eight. The controller's credit side must be reset by the same ``core_rst_n``; pulses while ``core_rst_n`` is asserted, and in the cycle in which it is released, are ignored. From the second edge after the release on, every pulse counts.
 
-A result entry stays in the 48-entry result store until its result has left and, for a new slot, its fetch request has been sent. Without credits the store fills, and the admission then offers no lanes.
+A result entry stays in the 48-entry result store until its result has left and every fetch request of its own or an older entry has been sent, so entries are freed in order. Without credits the store fills, with hits and overflows behind the first waiting fetch, and the admission then offers no lanes.
 
 Gradients
 ---------
@@ -280,7 +282,7 @@ The register block answers AHB-Lite transfers with ``hsel`` = 1, ``hready`` = 1 
 
 Reads of write-only bits and reserved bits give 0. Writes to read-only registers get an ERROR response, except to STATUS, which ignores them.
 
-Counters are 32 bits and wrap. They count in the core domain and are zeroed by the core reset only, not by a clear: LOOKUPS every ID taken, HITS every result with new = 0 and overflow = 0, NEW_SLOTS every result with new = 1, OVERFLOWS every result with overflow = 1, KICKS every kick step, STASH_ENTRIES every entry written to a stash, INSERT_FAILS every entry dropped with the stash full, FETCHES every fetch request sent, GRAD_BEATS every beat taken with good parity, PARITY_ERRORS every beat dropped for parity. The counter registers read 0 after a fabric reset until the next snapshot.
+Counters are 32 bits and wrap. They count in the core domain, two core cycles after their events, and are zeroed by the core reset only, not by a clear: LOOKUPS every ID taken, HITS every result with new = 0 and overflow = 0, NEW_SLOTS every result with new = 1, OVERFLOWS every result with overflow = 1, KICKS every kick step, STASH_ENTRIES every entry written to a stash, INSERT_FAILS every entry dropped with the stash full, FETCHES every fetch request sent, GRAD_BEATS every beat taken with good parity, PARITY_ERRORS every beat dropped for parity. The counter registers read 0 after a fabric reset until the next snapshot. The snapshot registers keep their values through a core reset.
 
 INSERT_FAIL and PARITY_ERROR are sticky flags of the core domain, cleared by a clear and by the core reset, and seen in STATUS through a synchronizer, two to three ``hclk`` cycles late.
 
@@ -295,30 +297,38 @@ CTRL.CLEAR, CTRL.SNAPSHOT, a WIN_DATA read and a WIN_DATA write cross to the cor
    * - access
      - wait (``hreadyout`` low)
      - response
+   * - any CTRL write
+     - one ``hclk`` cycle, because the data phase decides the response
+     - as below
    * - CTRL.CLEAR = 1 with no clear in progress
-     - none
-     - OKAY; CLEAR_BUSY rises at once and falls when the walk has ended
-   * - CTRL.CLEAR = 1 while CLEAR_BUSY is 1
-     - none
+     - none more
+     - OKAY; CLEAR_BUSY rises and falls when the walk has ended
+   * - CTRL.CLEAR = 1 while CLEAR_BUSY is 1 (a clear in progress, one still outstanding from before a fabric reset, or the walk after a core reset)
+     - none more
      - OKAY, ignored
    * - CTRL.SNAPSHOT = 1
      - until the counters are copied, a few core cycles
      - OKAY
-   * - counter read while SNAPSHOT_BUSY
-     - until the snapshot ends
-     - OKAY, the new value
+   * - counter read
+     - none, except while SNAPSHOT_BUSY is 1 after a fabric reset cut a snapshot short
+     - OKAY, the value of the last snapshot, also while CORE_RESET is 1
    * - WIN_DATA read or write
      - until the shard has done it, within about ten core cycles under any traffic, or until a clear ends
      - OKAY
-   * - any of these while CORE_RESET is 1
-     - none
+   * - CTRL write with CLEAR or SNAPSHOT set, or a WIN_DATA access, while CORE_RESET is 1
+     - none more
      - ERROR
-   * - any of these waiting when the core reset is asserted
+   * - CTRL write of 0 while CORE_RESET is 1
+     - none more
+     - OKAY
+   * - a crossing access waiting when the core reset is asserted
      - ends
      - ERROR
    * - a register access while another crossing of the same kind is still waiting for its acknowledgement from before a fabric reset
      - until that acknowledgement
      - as for the access
+
+STATUS reads CLEAR_BUSY 1, SNAPSHOT_BUSY 0, WINDOW_BUSY 0 and CORE_RESET 1 while the core is in reset. A clear requested before a core reset is dropped, and the reset's own clear replaces it. One window access is in flight at a time, and none is accepted while a clear is in progress. The sticky flags are cleared at the edge where the walk starts.
 
 CLEAR and SNAPSHOT in one write are both carried out, the clear first. A window access against lookups, inserts or gradients on the same address is ordered by the cycle in which the shard performs it: a read returns the word as it is in the macro at that cycle, and pending inserts or beats in the adder pipeline are not in it. A window write to a table macro while lookups run leaves the results of keys in that bucket undefined until the next clear, so software writes the table only with traffic stopped. A window write to an accumulator word meets no beat of the same word: it waits while a beat for that word is in the adder pipeline.
 
