@@ -5,6 +5,8 @@ THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 export FLOW_DIR := $(ROOT)/flow
+# the flow leaves scan_en and test_mode free, so that shift paths are repaired too
+export EGE_SCAN_FREE := 1
 STAGE := python3 scripts/run_stage.py
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
@@ -33,7 +35,7 @@ $(SHARD)/1_synth.odb: $(SHARD_RTL) flow/ege_shard/config.mk constraints/ege_shar
 	    cp $(SHARD)/orfs/reports/asap7/ege_shard/base/synth_stat.txt $(SHARD)/synth_stat.txt'
 
 shard-floorplan: $(SHARD)/2_floorplan.odb
-$(SHARD)/2_floorplan.odb: $(SHARD)/1_synth.odb flow/ege_shard/floorplan.tcl flow/ege_shard/pdn.tcl flow/ege_shard/settings.tcl $(COMMON_FLOW)
+$(SHARD)/2_floorplan.odb: $(SHARD)/1_synth.odb flow/ege_shard/floorplan.tcl flow/ege_shard/pdn.tcl flow/ege_shard/settings.tcl flow/ege_shard/sizes.tcl $(COMMON_FLOW)
 	$(STAGE) --stamp $(SHARD)/2_floorplan.stamp --log $(SHARD)/logs/2_floorplan.log \
 	  --inputs $^ constraints/ege_shard_func.sdc --outputs $@ -- \
 	  env SYNTH_ODB=$(SHARD)/1_synth.odb SDC=constraints/ege_shard_func.sdc RESULT=$@ $(OPENROAD) flow/ege_shard/floorplan.tcl
@@ -77,7 +79,7 @@ $(TOP)/1_synth.odb: $(TOP_RTL) flow/ege_top/config.mk constraints/ege_top_func.s
 	    cp $(TOP)/orfs/reports/asap7/ege_top/base/synth_stat.txt $(TOP)/synth_stat.txt'
 
 top-floorplan: $(TOP)/2_floorplan.odb
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/ege_top/floorplan.tcl flow/ege_top/pdn.tcl flow/ege_top/pin_plan.tcl flow/ege_top/settings.tcl $(COMMON_FLOW)
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/ege_top/floorplan.tcl flow/ege_top/pdn.tcl flow/ege_top/pin_plan.tcl flow/ege_top/settings.tcl flow/ege_top/sizes.tcl $(COMMON_FLOW)
 	$(STAGE) --stamp $(TOP)/2_floorplan.stamp --log $(TOP)/logs/2_floorplan.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
 	  env SYNTH_ODB=$(TOP)/1_synth.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) RESULT=$@ $(OPENROAD) flow/ege_top/floorplan.tcl

@@ -176,29 +176,35 @@ for {set index 0} {$index < 64} {incr index} {
   set domains {}
   set previous ""
   while {$net ne "NULL"} {
-    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$index\]"] >= 0} break
+    # the next scan input, found through any buffers that repair put on the net
+    set frontier [list $net]
     set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        if {$next ne ""} {
-          fault "scan_in\[$index\]: the net [$net getName] feeds two scan inputs"
+    set reached_out 0
+    for {set hop 0} {$hop < 16 && [llength $frontier] && $next eq ""} {incr hop} {
+      set buffered {}
+      foreach candidate $frontier {
+        if {[lsearch -exact [lmap bterm [$candidate getBTerms] {$bterm getName}] "scan_out\[$index\]"] >= 0} {
+          set reached_out 1
         }
-        set next [$iterm getInst]
+        foreach iterm [$candidate getITerms] {
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+            if {$next ne ""} {
+              fault "scan chain $index: the net [$candidate getName] feeds two scan inputs"
+            }
+            set next $inst
+          } elseif {[$iterm isInputSignal] && [string match BUF* $master]} {
+            lappend buffered [[$inst findITerm Y] getNet]
+          }
+        }
       }
+      set frontier $buffered
     }
     if {$next eq ""} {
-      # repair may buffer the chain's last net on its way to the port
-      set buffer ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          set buffer [$iterm getInst]
-        }
+      if {!$reached_out} {
+        fault "scan chain $index breaks at net [$net getName]"
       }
-      if {$buffer ne ""} {
-        set net [[$buffer findITerm Y] getNet]
-        continue
-      }
-      fault "scan chain $index breaks at net [$net getName]"
       break
     }
     set name [$next getName]

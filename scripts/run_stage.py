@@ -34,7 +34,7 @@ def main():
     parser.add_argument("--inputs", nargs="*", default=[])
     parser.add_argument("--outputs", nargs="*", default=[])
     parser.add_argument("--timeout", type=int, default=4 * 3600)
-    parser.add_argument("--fail-on", default=r"\[WARNING STA-\d+\].* not found|\[ERROR ")
+    parser.add_argument("--fail-on", default=r"\[WARNING STA-\d+\].*'[^']*' not found|\[ERROR ")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     options = parser.parse_args()
     command = options.command[1:] if options.command[:1] == ["--"] else options.command

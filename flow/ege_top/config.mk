@@ -3,7 +3,7 @@ export DESIGN_NICKNAME = ege_top
 export PLATFORM = asap7
 
 export TOP_RTL ?= $(PROJECT_ROOT)/rtl/ege_pkg.sv \
-                  $(filter-out $(PROJECT_ROOT)/rtl/ege_pkg.sv $(wildcard $(PROJECT_ROOT)/rtl/ege_shard_*.sv),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+                  $(filter-out $(PROJECT_ROOT)/rtl/ege_pkg.sv $(PROJECT_ROOT)/rtl/ege_shard.sv $(wildcard $(PROJECT_ROOT)/rtl/ege_shard_*.sv),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export VERILOG_FILES = $(TOP_RTL)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/ege_top_func.sdc
 

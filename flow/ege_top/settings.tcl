@@ -1,7 +1,5 @@
 # floorplan: four partitions in the quadrants, the trunk between them, four plain channels
-set partition_width 120.0
-set partition_height 186.0
-set trunk_width 19.0
+source [file join [file dirname [info script]] sizes.tcl]
 set north_channel 20.0
 set south_channel 12.0
 set middle_channel 10.0
