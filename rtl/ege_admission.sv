@@ -4,7 +4,7 @@ module ege_admission
   input  logic                             rst_n,
   input  logic                             core_hold,
   input  logic [LANES-1:0]                 lane_valid,
-  input  logic [LANES-1:0][63:0]           lane_fold,
+  input  logic [LANES-1:0][1:0]            lane_shard,
   input  logic [SHARDS-1:0][ADMIT_LIMIT:0] shard_room,
   input  logic [ADMIT_LIMIT:0]             store_room,
   output logic [LANES-1:0]                 id_ready
@@ -21,7 +21,7 @@ module ege_admission
     for (int k = 0; k < LANES; k++) begin
       group_lanes = group_lanes + 3'(lane_valid[k]);
       for (int s = 0; s < SHARDS; s++) begin
-        shard_lanes[s] = shard_lanes[s] + 3'(lane_valid[k] && lane_fold[k][1:0] == 2'(s));
+        shard_lanes[s] = shard_lanes[s] + 3'(lane_valid[k] && lane_shard[k] == 2'(s));
       end
     end
   end

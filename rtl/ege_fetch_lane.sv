@@ -7,7 +7,8 @@ module ege_fetch_lane
   input  logic [63:0] seed,
 
   input  logic        send,
-  input  logic [63:0] send_fold,
+  input  logic [63:0] send_x,
+  input  logic        send_parity,
   input  logic [9:0]  send_slot,
   output logic        credit_ready,
 
@@ -32,10 +33,10 @@ module ege_fetch_lane
   logic                   credit_north;
   logic [CREDIT_BITS-1:0] credits;
 
-  // the parity of the id is fold bit 0 xor the seed parity, so no 64-input tree is needed
-  assign request[63:0] = send_fold ^ (send_fold >> 1) ^ seed;
+  // the seed holds still while the store has entries, so x xor seed is the id as received
+  assign request[63:0] = send_x ^ seed;
   assign request[73:64] = send_slot;
-  assign request[74] = send_fold[0] ^ (^seed) ^ (^send_slot);
+  assign request[74] = send_parity ^ (^seed) ^ (^send_slot);
 
   // north, center and south registers along the trunk
   clock_gate u_north_gate (

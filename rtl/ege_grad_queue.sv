@@ -18,7 +18,8 @@ module ege_grad_queue
   output logic                   busy
 );
 
-  // entry i sits in bank i mod 4, so the beats of one transfer land in distinct banks
+  // entry i sits in bank i mod 4, so the beats of one transfer land in distinct banks. Across
+  // the wrap this holds only for a depth that is a multiple of four.
   localparam int DEPTH = GRAD_QUEUE_DEPTH;
   localparam int BANKS = LANES;
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -40,6 +41,16 @@ module ege_grad_queue
   logic                      load;
   logic                      link_clk;
 
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer,
+                                                       input logic [2:0] step);
+    logic [POINTER_BITS:0] sum;
+    sum = {1'b0, pointer} + (POINTER_BITS+1)'(step);
+    if (sum >= (POINTER_BITS+1)'(DEPTH)) begin
+      sum = sum - (POINTER_BITS+1)'(DEPTH);
+    end
+    return sum[POINTER_BITS-1:0];
+  endfunction
+
   // beats of this shard in lane order; the lane is the beat position
   always_comb begin
     write_count = '0;
@@ -58,9 +69,12 @@ module ege_grad_queue
       end
     end
     for (int i = 0; i < DEPTH; i++) begin
-      logic [POINTER_BITS-1:0] offset;
-      offset = POINTER_BITS'(i) - write_pointer;
-      write_entry[i] = bank_valid[i % BANKS] && offset < POINTER_BITS'(BANKS);
+      logic [POINTER_BITS:0] offset;
+      offset = (POINTER_BITS+1)'(i) - (POINTER_BITS+1)'(write_pointer);
+      if (POINTER_BITS'(i) < write_pointer) begin
+        offset = offset + (POINTER_BITS+1)'(DEPTH);
+      end
+      write_entry[i] = bank_valid[i % BANKS] && offset < (POINTER_BITS+1)'(BANKS);
     end
   end
 
@@ -111,8 +125,8 @@ module ege_grad_queue
       credit_return <= 1'b0;
       credits <= CREDIT_BITS'(GRAD_CREDITS);
     end else begin
-      write_pointer <= write_pointer + POINTER_BITS'(write_count);
-      read_pointer <= read_pointer + POINTER_BITS'(load);
+      write_pointer <= advance(write_pointer, write_count);
+      read_pointer <= advance(read_pointer, 3'(load));
       level <= level_next;
       gr_valid <= load;
       credit_return <= gr_credit;
@@ -121,6 +135,10 @@ module ege_grad_queue
   end
 
   assign busy = level != '0 || gr_valid || credits != CREDIT_BITS'(GRAD_CREDITS);
+
+  initial begin
+    assert (DEPTH % BANKS == 0);
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

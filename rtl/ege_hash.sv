@@ -1,10 +1,11 @@
 module ege_hash
   import ege_pkg::*;
 (
-  input  logic [63:0] fold,
+  input  logic [61:0] upper,
+  input  logic [1:0]  shard,
   output logic [61:0] hash
 );
 
-  assign hash = 62'(hash_finish(fold) >> 2);
+  assign hash = hash_finish(upper, shard);
 
 endmodule

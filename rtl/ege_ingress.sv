@@ -11,7 +11,9 @@ module ege_ingress
   input  logic [LANES-1:0]       id_ready,
 
   output logic [LANES-1:0]       lane_valid,
-  output logic [LANES-1:0][63:0] lane_fold,
+  output logic [LANES-1:0][63:0] lane_x,
+  output logic [LANES-1:0][1:0]  lane_shard,
+  output logic [LANES-1:0]       lane_parity,
   output logic [2:0]             count_lookups
 );
 
@@ -28,10 +30,17 @@ module ege_ingress
     end
   end
 
-  // the fold runs ahead of the register, so the shard bits are registered with the id
+  // shard bits and id parity run ahead of the register, so that admission sees the shard early
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     logic        lane_clk;
-    logic [63:0] fold;
+    logic [63:0] x_in;
+    logic [1:0]  shard_in;
+    logic [63:0] x;
+    logic [1:0]  shard;
+    logic        parity;
+
+    assign x_in = id_data[64*k +: 64] ^ seed;
+    assign shard_in = hash_shard(x_in);
 
     clock_gate u_clock_gate (
       .clk(clk),
@@ -40,11 +49,16 @@ module ege_ingress
       .gated_clk(lane_clk)
     );
 
+    // ~HASH_M0 is the tree already built for shard bit 1, so the parity of x costs one gate
     always_ff @(posedge lane_clk) begin
-      fold <= hash_prefold(id_data[64*k +: 64] ^ seed);
+      x <= x_in;
+      shard <= shard_in;
+      parity <= shard_in[0] ^ (^(x_in & ~HASH_M0));
     end
 
-    assign lane_fold[k] = fold;
+    assign lane_x[k] = x;
+    assign lane_shard[k] = shard;
+    assign lane_parity[k] = parity;
   end
 
   // lookups taken

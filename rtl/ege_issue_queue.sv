@@ -9,7 +9,7 @@ module ege_issue_queue
   input  logic                             test_enable,
 
   input  logic [LANES-1:0]                 lane_valid,
-  input  logic [LANES-1:0][63:0]           lane_fold,
+  input  logic [LANES-1:0][1:0]            lane_shard,
   input  logic [LANES-1:0][61:0]           lane_hash,
   input  logic [LANES-1:0][INDEX_BITS-1:0] lane_index,
   output logic [ADMIT_LIMIT:0]             room,
@@ -64,7 +64,7 @@ module ege_issue_queue
   always_comb begin
     arrivals = '0;
     for (int k = 0; k < LANES; k++) begin
-      arrive[k] = lane_valid[k] && lane_fold[k][1:0] == SHARD;
+      arrive[k] = lane_valid[k] && lane_shard[k] == SHARD;
       arrive_rank[k] = arrivals;
       arrivals = arrivals + 3'(arrive[k]);
     end

@@ -22,7 +22,8 @@ package ege_pkg;
   // credits
   localparam int FETCH_CREDITS = 8;
   localparam int GRAD_CREDITS = 8;
-  localparam int GRAD_QUEUE_DEPTH = 16;
+  // the gradient queue banks need a multiple of LANES
+  localparam int GRAD_QUEUE_DEPTH = 12;
 
   // row-data bus
   localparam int BUS_WIDTH = 576;
@@ -32,23 +33,20 @@ package ege_pkg;
   localparam int SCAN_CHAINS = 4 + 1 + SHARDS * SHARD_SCAN_CHAINS;
 
   // hash constants
+  localparam logic [63:0] HASH_M0 = 64'hDB6D_B6DB_6DB6_DB6D;
+  localparam logic [63:0] HASH_M1 = 64'h6DB6_DB6D_B6DB_6DB6;
   localparam logic [61:0] HASH_C0 = 62'h1555_5555_5555_5555;
   localparam logic [61:0] HASH_C1 = 62'h0F0F_0F0F_0F0F_0F0F;
   localparam logic [30:0] HASH_K0 = 31'h2B7E_1516;
   localparam logic [30:0] HASH_K1 = 31'h28AE_D2A6;
   localparam logic [30:0] HASH_K2 = 31'h1BF7_1588;
+  localparam logic [30:0] HASH_K3 = 31'h09CF_4F3C;
 
-  // suffix parity: bit i is the xor of x[63:i]
-  function automatic logic [63:0] hash_prefold(input logic [63:0] x);
-    logic [63:0] y;
-    y = x;
-    y = y ^ (y >> 1);
-    y = y ^ (y >> 2);
-    y = y ^ (y >> 4);
-    y = y ^ (y >> 8);
-    y = y ^ (y >> 16);
-    y = y ^ (y >> 32);
-    return y;
+  // the masks overlap in 21 bits, so that tree is shared by both shard bits
+  function automatic logic [1:0] hash_shard(input logic [63:0] x);
+    logic both;
+    both = ^(x & HASH_M0 & HASH_M1);
+    return {both ^ (^(x & ~HASH_M0)), both ^ (^(x & ~HASH_M1))};
   endfunction
 
   function automatic logic [30:0] rotl31(input logic [30:0] v, input int r);
@@ -59,15 +57,15 @@ package ege_pkg;
     return (rotl31(r, 1) & rotl31(r, 7)) ^ rotl31(r, 3) ^ rotl31(r, 13) ^ k;
   endfunction
 
-  // h[1:0] is the shard, h[63:2] the keyed bijection of the other 62 bits
-  function automatic logic [63:0] hash_finish(input logic [63:0] y);
+  // h[63:2] from x[63:2] and the shard bits
+  function automatic logic [61:0] hash_finish(input logic [61:0] upper, input logic [1:0] shard);
     logic [61:0] v;
     logic [30:0] left;
     logic [30:0] right;
     logic [30:0] next;
-    v = y[63:2] ^ (y[0] ? HASH_C0 : 62'd0) ^ (y[1] ? HASH_C1 : 62'd0);
+    v = upper ^ (shard[0] ? HASH_C0 : 62'd0) ^ (shard[1] ? HASH_C1 : 62'd0);
     left = v[61:31];
-    right = v[30:0];
+    right = v[30:0] ^ left;
     next = left ^ feistel_round(right, HASH_K0);
     left = right;
     right = next;
@@ -77,7 +75,10 @@ package ege_pkg;
     next = left ^ feistel_round(right, HASH_K2);
     left = right;
     right = next;
-    return {left, right, y[1:0]};
+    next = left ^ feistel_round(right, HASH_K3);
+    left = right;
+    right = next;
+    return {left, right};
   endfunction
 
   // register map (byte addresses)

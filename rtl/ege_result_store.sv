@@ -8,7 +8,9 @@ module ege_result_store
   input  logic                              test_enable,
 
   input  logic [LANES-1:0]                  lane_valid,
-  input  logic [LANES-1:0][63:0]            lane_fold,
+  input  logic [LANES-1:0][63:0]            lane_x,
+  input  logic [LANES-1:0][1:0]             lane_shard,
+  input  logic [LANES-1:0]                  lane_parity,
   output logic [LANES-1:0][INDEX_BITS-1:0]  lane_index,
   output logic [ADMIT_LIMIT:0]              store_room,
 
@@ -23,7 +25,8 @@ module ege_result_store
 
   input  logic [LANES-1:0]                  fetch_ready,
   output logic [LANES-1:0]                  fetch_send,
-  output logic [LANES-1:0][63:0]            fetch_fold,
+  output logic [LANES-1:0][63:0]            fetch_x,
+  output logic [LANES-1:0]                  fetch_parity,
   output logic [LANES-1:0][9:0]             fetch_slot,
 
   output logic                              busy,
@@ -47,6 +50,13 @@ module ege_result_store
     logic [1:0] shard;
     logic [7:0] slot;
   } result_t;
+
+  // x is kept rather than the id, so the hash stage needs no seed xor
+  typedef struct packed {
+    logic        parity;
+    logic [1:0]  shard;
+    logic [63:0] x;
+  } lookup_t;
 
   function automatic logic [INDEX_BITS-1:0] advance(input logic [INDEX_BITS-1:0] pointer,
                                                      input logic [2:0] step);
@@ -77,13 +87,13 @@ module ege_result_store
   logic [INDEX_BITS-1:0]           used_next;
   logic [RETURN_DELAY:1][LANES-1:0] return_lanes;
 
-  logic [DEPTH-1:0][63:0]          entry_fold;
+  lookup_t [DEPTH-1:0]             entry_lookup;
   result_t [DEPTH-1:0]             entry_result;
 
   logic [2:0]                      alloc_count;
   logic [LANES-1:0][2:0]           alloc_rank;
   logic [BANKS-1:0]                alloc_bank_valid;
-  logic [BANKS-1:0][63:0]          alloc_bank_fold;
+  lookup_t [BANKS-1:0]             alloc_bank_lookup;
   logic [DEPTH-1:0]                alloc_entry;
 
   logic [DEPTH-1:0]                result_write;
@@ -95,7 +105,7 @@ module ege_result_store
   result_t [BANKS-1:0]             return_bank;
   logic [LANES*12-1:0]             res_data_next;
 
-  logic [BANKS-1:0][63:0]          fetch_bank_fold;
+  lookup_t [BANKS-1:0]             fetch_bank_lookup;
   logic [BANKS-1:0][7:0]           fetch_bank_slot;
   logic [BANKS-1:0]                fetch_bank_new;
   logic [LANES-1:0]                window_new;
@@ -120,12 +130,12 @@ module ege_result_store
       lane_index[k] = advance(write_pointer, alloc_rank[k]);
     end
     alloc_bank_valid = '0;
-    alloc_bank_fold = '0;
+    alloc_bank_lookup = '0;
     for (int b = 0; b < BANKS; b++) begin
       for (int k = 0; k < LANES; k++) begin
         if (lane_valid[k] && write_pointer[1:0] + alloc_rank[k][1:0] == 2'(b)) begin
           alloc_bank_valid[b] = 1'b1;
-          alloc_bank_fold[b] = alloc_bank_fold[b] | lane_fold[k];
+          alloc_bank_lookup[b] = alloc_bank_lookup[b] | {lane_parity[k], lane_shard[k], lane_x[k]};
         end
       end
     end
@@ -150,17 +160,17 @@ module ege_result_store
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic        fold_clk;
+    logic        lookup_clk;
     logic        result_clk;
-    logic [63:0] fold;
+    lookup_t     lookup;
     logic        done;
     logic [9:0]  value;
 
-    clock_gate u_fold_gate (
+    clock_gate u_lookup_gate (
       .clk(clk),
       .enable(alloc_entry[i]),
       .test_enable(test_enable),
-      .gated_clk(fold_clk)
+      .gated_clk(lookup_clk)
     );
 
     clock_gate u_result_gate (
@@ -170,8 +180,8 @@ module ege_result_store
       .gated_clk(result_clk)
     );
 
-    always_ff @(posedge fold_clk) begin
-      fold <= alloc_bank_fold[i % BANKS];
+    always_ff @(posedge lookup_clk) begin
+      lookup <= alloc_bank_lookup[i % BANKS];
     end
 
     // allocation clears done
@@ -180,8 +190,8 @@ module ege_result_store
       value <= result_value[i];
     end
 
-    assign entry_fold[i] = fold;
-    assign entry_result[i] = {done, value[9], value[8], fold[1:0], value[7:0]};
+    assign entry_lookup[i] = lookup;
+    assign entry_result[i] = {done, value[9], value[8], lookup.shard, value[7:0]};
   end
 
   // results of the group taken nine edges ago
@@ -224,13 +234,13 @@ module ege_result_store
 
   // fetch window: the four oldest entries whose results have left
   always_comb begin
-    fetch_bank_fold = '0;
+    fetch_bank_lookup = '0;
     fetch_bank_slot = '0;
     fetch_bank_new = '0;
     for (int b = 0; b < BANKS; b++) begin
       for (int r = 0; r < ROWS; r++) begin
         if (bank_row(fetch_pointer, 2'(b)) == ROW_BITS'(r)) begin
-          fetch_bank_fold[b] = fetch_bank_fold[b] | entry_fold[r * BANKS + b];
+          fetch_bank_lookup[b] = fetch_bank_lookup[b] | entry_lookup[r * BANKS + b];
           fetch_bank_slot[b] = fetch_bank_slot[b] | entry_result[r * BANKS + b].slot;
           fetch_bank_new[b] = fetch_bank_new[b] | entry_result[r * BANKS + b].is_new;
         end
@@ -276,13 +286,15 @@ module ege_result_store
       end
       lane_rank = lane_rank + 3'(fetch_ready[l]);
     end
-    fetch_fold = '0;
+    fetch_x = '0;
+    fetch_parity = '0;
     fetch_slot = '0;
     for (int l = 0; l < LANES; l++) begin
       for (int b = 0; b < BANKS; b++) begin
         if (lane_bank[l][b]) begin
-          fetch_fold[l] = fetch_fold[l] | fetch_bank_fold[b];
-          fetch_slot[l] = fetch_slot[l] | {fetch_bank_fold[b][1:0], fetch_bank_slot[b]};
+          fetch_x[l] = fetch_x[l] | fetch_bank_lookup[b].x;
+          fetch_parity[l] = fetch_parity[l] | fetch_bank_lookup[b].parity;
+          fetch_slot[l] = fetch_slot[l] | {fetch_bank_lookup[b].shard, fetch_bank_slot[b]};
         end
       end
     end

@@ -73,7 +73,9 @@ module ege_top
   logic [2:0]                           count_parity_errors;
 
   logic [LANES-1:0]                     lane_valid;
-  logic [LANES-1:0][63:0]               lane_fold;
+  logic [LANES-1:0][63:0]               lane_x;
+  logic [LANES-1:0][1:0]                lane_shard;
+  logic [LANES-1:0]                     lane_parity;
   logic [LANES-1:0][61:0]               lane_hash;
   logic [LANES-1:0][INDEX_BITS-1:0]     lane_index;
   logic [SHARDS-1:0][ADMIT_LIMIT:0]     shard_room;
@@ -91,7 +93,8 @@ module ege_top
 
   logic [LANES-1:0]                     fetch_ready;
   logic [LANES-1:0]                     fetch_send;
-  logic [LANES-1:0][63:0]               fetch_fold;
+  logic [LANES-1:0][63:0]               fetch_x;
+  logic [LANES-1:0]                     fetch_parity;
   logic [LANES-1:0][9:0]                fetch_slot;
   logic [LANES-1:0]                     fetch_busy;
 
@@ -195,7 +198,9 @@ module ege_top
     .id_data(id_data),
     .id_ready(id_ready),
     .lane_valid(lane_valid),
-    .lane_fold(lane_fold),
+    .lane_x(lane_x),
+    .lane_shard(lane_shard),
+    .lane_parity(lane_parity),
     .count_lookups(count_lookups)
   );
 
@@ -203,7 +208,7 @@ module ege_top
     .rst_n(core_reset_n),
     .core_hold(core_hold),
     .lane_valid(lane_valid),
-    .lane_fold(lane_fold),
+    .lane_shard(lane_shard),
     .shard_room(shard_room),
     .store_room(store_room),
     .id_ready(id_ready)
@@ -211,7 +216,8 @@ module ege_top
 
   for (genvar k = 0; k < LANES; k++) begin : g_hash
     ege_hash u_hash (
-      .fold(lane_fold[k]),
+      .upper(lane_x[k][63:2]),
+      .shard(lane_shard[k]),
       .hash(lane_hash[k])
     );
   end
@@ -222,7 +228,7 @@ module ege_top
       .rst_n(core_reset_n),
       .test_enable(test_enable),
       .lane_valid(lane_valid),
-      .lane_fold(lane_fold),
+      .lane_shard(lane_shard),
       .lane_hash(lane_hash),
       .lane_index(lane_index),
       .room(shard_room[s]),
@@ -239,7 +245,9 @@ module ege_top
     .rst_n(core_reset_n),
     .test_enable(test_enable),
     .lane_valid(lane_valid),
-    .lane_fold(lane_fold),
+    .lane_x(lane_x),
+    .lane_shard(lane_shard),
+    .lane_parity(lane_parity),
     .lane_index(lane_index),
     .store_room(store_room),
     .result_due(result_due),
@@ -251,7 +259,8 @@ module ege_top
     .res_data(res_data),
     .fetch_ready(fetch_ready),
     .fetch_send(fetch_send),
-    .fetch_fold(fetch_fold),
+    .fetch_x(fetch_x),
+    .fetch_parity(fetch_parity),
     .fetch_slot(fetch_slot),
     .busy(store_busy),
     .count_hits(count_hits),
@@ -268,7 +277,8 @@ module ege_top
       .test_enable(test_enable),
       .seed(seed),
       .send(fetch_send[l]),
-      .send_fold(fetch_fold[l]),
+      .send_x(fetch_x[l]),
+      .send_parity(fetch_parity[l]),
       .send_slot(fetch_slot[l]),
       .credit_ready(fetch_ready[l]),
       .fetch_valid(fetch_valid[l]),
