@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each row gives a case that fails under the plan as it stood, its severity, the fix now in Matara-EGE specification and Matara-EGE ports and registers, and the testbench run, model test or flow run that covers it. Testbench runs are named by their ``+test`` argument.
+
+.. list-table:: findings on the plan
+   :header-rows: 1
+   :widths: 5 37 7 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The shard and both buckets were taken from the Feistel half that is final after one round, so 14 ID bits never reached a bucket field. Nine IDs that differ only in bits 50 and up fall into one bucket pair. The kicks cycle, the stash fills and a key already returned as new is dropped, so its next lookup takes a second slot and a second fetch.
+     - high
+     - The hash is two keyed bijections. A short network on all 64 bits gives the shard before the ingress register, and a Feistel network of several rounds on the other 62 bits gives buckets and tags.
+     - ``model/test_model.py`` (reach and spread), ``model/figures.py``, test=highfield
+   * - R2
+     - The admission constant was one short. Reading the backlog as queue occupancy at the start of the cycle, m = min(4, 7 - sum) holds waits to five cycles and gives 3.16 lookups per cycle on uniform hits, below the 3.2 required.
+     - high
+     - m = min(4, 8 - B, F), which allows a wait of six cycles and 44 lookups in flight.
+     - ``model/figures.py``, pipeline model under ``make model`` (six-cycle bound), test=workload (lookup rate and latency)
+   * - R3
+     - The ``id_ready`` path missed its 400 ps output budget. About 550 ps of logic and clock to output, with 5% OCV, exceeds the 570 ps left after 30 ps of uncertainty.
+     - high
+     - The shard bits are computed before the ingress register and the headroom of each shard a cycle early, which leaves a path of about 290 ps. Port registers are clocked within 30 ps of the mean arrival.
+     - sign-off timing of ``ege_top``, mode func, port ``id_ready``
+   * - R4
+     - A 12 um north channel had to turn about 1,650 signals, the north ports beyond the trunk and the trunk's overflow on M7, which is 124% of its tracks. A 15 um trunk and 117 x 184 um partitions also missed their utilization targets, and the die came to 1.614:1.
+     - high
+     - North channel of 20 um, trunk and partitions sized from their cell areas, die at 1.60:1, and a track budget per layer and channel (Matara-EGE specification, section Floorplan).
+     - floorplan check in CI, global route of ``ege_top`` (``make top-groute``)
+   * - R5
+     - The result store freed an entry as soon as its result was a hit, before the in-order result left at E10. A later group reused the entry, and the earlier group returned wrong results.
+     - high
+     - An entry is freed only after its result has left and, for a new slot, its fetch request has been chosen. Entries are freed in order.
+     - test=hits
+   * - R6
+     - Overflow results were neither hits nor fetched, so their entries were never freed. After 48 overflows ``id_ready`` stayed low until a core reset. An overflow miss was also placed in the insert queue.
+     - high
+     - An overflow frees its entry when its result leaves and is not inserted.
+     - test=overflow
+   * - R7
+     - A window access waited for a free macro cycle that never came under full-rate or hot-key lookups. ``hreadyout`` stayed low and the AHB-Lite bus hung.
+     - high
+     - A waiting window access raises ``idle_req`` like a full insert queue, and completes within about ten core cycles.
+     - test=window
+   * - R8
+     - At the core reset ``id_ready`` and ``grad_ready`` stayed high for up to a cycle after assertion, so transfers were taken into logic in reset. Credit pulses around the release met counters still in reset, and a lane could lose all its credits.
+     - high
+     - The asserted reset forces both ready outputs low without a clock edge. Credit counters reset to the controller's buffer depth, and the controller's credit side must be on the same reset (Integration notes, section Fetch credits).
+     - test=core_reset, test=credits
+   * - R9
+     - With ``hresetn`` released through a synchronizer, a NONSEQ transfer in the first ``hclk`` cycle after the release got OKAY from a register block still in reset, and the write was lost.
+     - high
+     - ``hresetn`` is used directly as a synchronous reset of the fabric domain and timed as an AHB-Lite input.
+     - test=fabric_reset, test=ahb
+   * - R10
+     - A clear during gradient traffic zeroed the accumulators while accepted beats were still queued. Those beats then landed on cleared slots, and a walk write could meet a beat's read-modify-write.
+     - medium
+     - A clear holds both ready outputs low and drains lookups, fetches and gradient beats before it takes the configuration and walks. CLEAR_BUSY shows it.
+     - test=clear, test=gradients
+
+.. list-table:: faults found since
+   :header-rows: 1
+   :widths: 5 37 7 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - The second hash took the shard from suffix parities, in which bit 0 xor bit 1 of the shard equals ID bit 0, so even IDs used two shards. IDs that differ only in bits 50 and up put 160 keys into one way-0 bucket against 32 expected, and 1,024 of them dropped 59 keys.
+     - high
+     - The shard is two parities over interleaved masks, the left half is folded into the right, and a fourth round is added (Matara-EGE ports and registers, section Hash).
+     - ``model/test_model.py`` (spread), ``model/figures.py``, test=highfield
+   * - R12
+     - Under all-miss traffic into one shard, idle-cycle grants that leave admission running, or a single outstanding grant, let lookups keep missing faster than inserts drain, and the 16-entry insert queue overflows.
+     - high
+     - While the spine's copy of any ``idle_req`` is high, the spine grants every requesting shard an idle cycle each cycle and offers no lanes. The queue then peaks at 15 entries.
+     - test=overflow (300 new IDs in one shard, no insert failure), pipeline model under ``make model``
+   * - R13
+     - A grant that entered the issue queue in the cycle the spine took a full group counted in B only from the next cycle, and a lookup waited seven cycles, so its result was late.
+     - high
+     - A grant counts in the cycle it is granted. No lanes are offered in a granting cycle, which meets this.
+     - pipeline model under ``make model``, ``model/test_model.py`` (admission bound with grants), test=overflow
+   * - R14
+     - ``idle_req`` used in the cycle it arrives brings the partition boundary, up to 55% of the period, into the ``id_ready`` path.
+     - high
+     - The spine registers ``idle_req`` once more and uses the copy for both the grant and B. The headroom of each shard is registered.
+     - sign-off timing of ``ege_top``, mode func, port ``id_ready``
+   * - R15
+     - ``win_valid`` is still high in the cycle of ``win_done``, and the shard took it as a new access, so one window access was done twice.
+     - medium
+     - The shard ignores ``win_valid`` for the two cycles after its own ``win_done``.
+     - message model under ``make model``, test=window
+   * - R16
+     - ``grad_busy`` covered only the shard's input FIFO. The credit returns when a beat leaves the FIFO, before its sum is written, so a clear could start with a beat in the adder and that beat landed after the walk.
+     - high
+     - ``grad_busy`` covers the FIFO, the adder pipeline and a beat arriving in the present cycle.
+     - message model under ``make model``, test=clear, test=gradients
+   * - R17
+     - The first interface specification gave a CTRL write with CLEAR no wait state. ``hwdata`` arrives 1,000 ps into the cycle, so the registered ``hreadyout`` cannot depend on it.
+     - low
+     - Every CTRL write, CLEAR included, takes one wait state. The register table of Matara-EGE ports and registers is to state it.
+     - test=ahb
+   * - R18
+     - The spine's datapath came to 41,474 cells and 14,695 flops, 2.4 times its estimate of 17,000 cells, and ``ege_control`` adds 2,923 cells. The 19 um trunk cannot hold it at 58%, and the spine is above the top level's cell limit of 34,000.
+     - high
+     - The trunk is rederived at 44.5 um and the die at 274.6 x 439.4 um (Matara-EGE specification, section Floorplan). The gradient queues are cut from 16 to the 10 beats derived. The cell limit stays open until the spine is resynthesized.
+     - floorplan check in CI, synthesis of ``ege_top``
+
+Cases from a second review of the plan
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A clear did not stop pending inserts and kicks. An insert or kick in progress at the clear wrote its entry after the walk, so an old key could survive the clear and hold two places.
+     - high
+     - The clear discards the insert queue, the kick register and the stash before its first walk write, and cancels any table update in progress.
+     - test=clear, the shard's own directed test, pipeline model under ``make model`` (clear against pending inserts)
+   * - C2
+     - The top-level IR-drop check has no load for the four partitions, so the summed drop of the two levels is not checked.
+     - medium
+     - The sign-off tool loads each hardened block with the power of its own run by default. The project's check of the summed drop is still to be written.
+     - open
+   * - C3
+     - A fabric reset during a clear changed the seed that the core was about to load.
+     - medium
+     - The transfer registers are not reset by ``hresetn`` and stay fixed until the acknowledge. The outstanding request completes before the toggles realign.
+     - test=fabric_reset, the tests of ``ege_control``
+
+Review of the revised plan
+--------------------------
+
+The review of the revised plan follows below.

@@ -1,0 +1,548 @@
+Matara-EGE specification
+========================
+
+Matara-EGE deduplicates embedding IDs and gathers their gradients for one quarter of an HBM3E stack. It is built in ASAP7 at 1.0 GHz as one top level, ``ege_top``, which holds the spine logic and four placements of one hardened partition, ``ege_shard``. The spine dispatches IDs, returns results in order, forms row fetch requests, dispatches gradients, carries the row-data bus and holds the AHB-Lite register block. Each shard owns a two-way cuckoo table of 256 buckets, 256 slots and the FP32 accumulators of those slots. Every port and register, and the outcome wherever two requests meet on one address or resource, is given in Matara-EGE ports and registers.
+
+Function
+--------
+
+In the forward pass the engine takes up to four 64-bit IDs a cycle. Each ID is hashed to one of four shards and to one bucket in each way of that shard. A hit returns the slot the key already holds. A miss takes the next free slot of the shard, returns it flagged as new, places the key in the shard's insert queue and produces one row fetch request to the HBM controller. A miss with all 256 slots given out returns an overflow result and is neither inserted nor fetched.
+
+In the backward pass gradient rows arrive as four beats of four BF16 elements. Each beat is widened to FP32 and added in place into the accumulator word of its slot and beat position.
+
+.. list-table:: throughput
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - case
+     - target
+     - reference model
+   * - four lanes in four shards, hits
+     - 4.0 lookups/cycle
+     - 4.000
+   * - uniform IDs, hits only
+     - at least 3.2 lookups/cycle
+     - 3.271
+   * - uniform IDs, one miss in sixty
+     - at least 3.2 lookups/cycle
+     - 3.249
+   * - gradient rows into one shard, ACC_LANES = 4
+     - one row in 4 cycles
+     - one in 4.02
+   * - gradient rows into one shard, ACC_LANES = 2
+     - one row in 8 cycles
+     - one in 8.04
+
+The model figures were taken with idle-cycle grants that do not stop admission (see Admission). The testbench workload run measures the rate of the RTL.
+
+Lookup pipeline
+---------------
+
+A lookup takes 10 cycles from the edge that takes its ID (E0) to the edge that puts its result on the same lane of ``res_*`` (E10). The latency does not depend on traffic, so the results of one transfer leave together and return is in order without reordering logic. A lookup may wait d = 0 to 6 cycles in its shard's issue queue, and the rest of the pipeline is fixed.
+
+.. list-table:: lookup pipeline
+   :header-rows: 1
+   :widths: 18 82
+
+   * - edge
+     - step
+   * - before E0
+     - ``id_ready`` is formed from registered headroom and the registered free count of the result store. The shard of each lane is computed from the port.
+   * - E0
+     - The ingress register takes the offered lanes with their shard bits.
+   * - E0 to E1
+     - The hash unit of each lane finishes h. A result store entry is allocated.
+   * - E1
+     - The ID is written into the store. The lookup enters its shard's issue queue, or the issue register when the queue is empty.
+   * - I = E1 + d
+     - The issue register drives ``lk_valid`` and ``lk_hash``, which pass one multiplexer to the macro pins.
+   * - I + 1
+     - Both table macros take the bucket address and the shard's tag flops take the key.
+   * - I + 2
+     - Tag compare, way select and the search of the pending entries finish in the macro read cycle. The shard's result flop and slot counter update.
+   * - I + 3 = E4 + d
+     - The result store takes the result from ``rs_*``.
+   * - E9 to E10
+     - The store is read for the output lanes.
+   * - E10
+     - The ``res_*`` output register takes the results.
+
+With d = 6 the result reaches the store at E10, so the output register takes it directly from the shard link at that edge.
+
+The pending search in the read cycle covers 22 registers: the 16 insert queue entries, the entry being written, the displaced resident in the kick register and the four stash entries. It starts from flops and is ORed with the four 54-bit tag compares. The lookup issued one cycle earlier has already written its key into the tail entry of the insert queue, and that entry joins the search once the earlier result is known to be new. Two lookups of one key in consecutive cycles therefore return one slot.
+
+Lanes inside the offered range with ``id_valid`` low are bubbles. They take no store entry and no issue slot, and ``res_data`` is 0 on every lane without a result.
+
+Admission
+^^^^^^^^^
+
+The spine offers m lanes a cycle, with m = min(4, 8 - B, F).
+
+* B is the largest, over the four shards, of the issue queue occupancy at the start of the cycle plus the lanes of that shard in the group held in the ingress register. Granted idle cycles sit in the issue queue and count in its occupancy.
+* F is 48 minus the store entries in use minus the lanes held in the ingress register. Entries freed at the same edge are not counted.
+
+A lookup waits at most B - 1 + m - 1 cycles, so the constant 8 bounds the wait at 6, which the latency of 10 allows. With 7 the wait stays at 5 and the uniform rate falls to 3.145.
+
+A shard raises ``idle_req`` when it needs cycles without a lookup. The spine registers each ``idle_req`` once more. While any of these copies is high, the spine grants each requesting shard one idle cycle per cycle and offers no lanes at all. The grant enters the issue queue behind the lookups already there. Because no lanes are offered in a cycle that grants, a grant cannot meet a full group in the same cycle, and no lookup waits longer than 6 cycles.
+
+Admission stops during grants to bound the insert queue. Once ``idle_req`` has risen, at most 8 more lookups reach that shard, so with the threshold of 4 and two lookups in the shard pipeline the insert queue peaks at 15 of its 16 entries under all-miss traffic. Grants that leave admission running, or a single outstanding grant, let the queue overflow under the same traffic.
+
+The extra register on ``idle_req`` keeps the partition boundary out of the ``id_ready`` path. ``idle_req`` leaves a shard flop and may use 55% of the period to reach the spine, which leaves too little for the admission logic and the port in the same cycle.
+
+Hash
+^^^^
+
+The hash is defined bit for bit in Matara-EGE ports and registers, section Hash. It is h = H(ID xor seed), where H is a bijection on 64 bits. The low two bits of h are the shard, computed as two parities of masked ID bits. The other 62 bits are a keyed Feistel network of four rounds over the remaining ID bits, whitened by the shard.
+
+The shard is computed on the port side of the ingress register, because the admission counts each shard's lanes in the held group and must know them at E0. The two parities are XOR trees of 43 and 42 inputs. The Feistel part follows in the next cycle.
+
+H is invertible, so two IDs with the same shard, bucket and tag are the same ID. A table entry therefore stores only the 54 bits that the bucket does not give, and a match on the tag is a match on the key. The tag of each way holds the other way's bucket in its low byte, so a kick moves an entry without the ID.
+
+Every ID bit must reach every bucket bit (reach), and IDs that differ in few bits must spread over shards and buckets (spread). The reference model measures both. Reach lies between 0.476 and 0.525 for each pair of ID bit and bucket bit. For uniform, sequential, even and high-field IDs (IDs that differ only in bits 50 and up) the chi-square per degree of freedom of way 0 lies between 0.83 and 1.19, and 1,024 such IDs cause no insert failure.
+
+The hash has been replaced twice. In the first plan the shard and both buckets came from the half of the Feistel output that is final after one round, and 14 ID bits never reached a bucket. The second hash took the shard from suffix parities, in which bit 0 xor bit 1 of the shard equals ID bit 0. Even IDs then fell into two shards, and high-field IDs kept one bit of information in the low 50 bits, which three rounds with one AND each did not spread. 16,384 such IDs put 160 keys into one way-0 bucket against 32 expected, and 1,024 of them dropped 59 keys. The present hash takes the shard from two interleaved masks, so that each pair of neighbouring ID bits reaches the shard independently, folds the left half into the right before the rounds and adds a fourth round.
+
+Result store and fetch requests
+-------------------------------
+
+The spine keeps every admitted lookup in a result store of 48 entries, which holds ID xor seed, the shard and the fetch parity. The store gives the in-order results and also serves as the fetch queue, so the engine holds no second copy of an ID.
+
+Entries are freed in order. A fetch pointer walks the store behind the result pointer and passes an entry once its result has left and, for a new slot, its fetch request has been chosen. An entry is freed when the fetch pointer passes it, so a hit behind a new slot that waits for a credit keeps its entry until that fetch leaves. At full rate with hits 40 entries are in flight and 4 more are held by the ingress register, 44 in all.
+
+Up to four requests are chosen a cycle at the north end of the trunk, oldest first, the oldest on the lowest lane that holds a credit. The credit count used for the choice is the spine's own, which sees a returned pulse three cycles after the port. A chosen request passes the north, centre and south registers of the trunk and leaves on ``fetch_*`` three cycles after its result when nothing older waits.
+
+.. list-table:: fetch path
+   :header-rows: 1
+   :widths: 18 82
+
+   * - edge
+     - step
+   * - E10 to E11
+     - Requests are chosen and assigned to lanes. FETCHES counts them here.
+   * - E11
+     - North register
+   * - E12
+     - Centre register
+   * - E13
+     - South output register drives ``fetch_valid`` and ``fetch_data``.
+
+A credit pulse reaches the lane's count through three registers, south to north. If the controller pulses in the cycle after it samples a request, a credit is used again 8 cycles after it was spent, so FETCH_CREDITS = 8 sustains one request per lane and cycle.
+
+Inserts, kicks and the stash
+----------------------------
+
+Lookups always own the table macro ports. Inserts, kick steps, the clear walk and window accesses to the tables use only cycles in which no lookup is issued to the shard.
+
+An insert reads both buckets of the key at the head of the insert queue in a free cycle. In the next cycle it chooses the first free entry in the order way 0 entry 0, way 0 entry 1, way 1 entry 0, way 1 entry 1. The write follows in a later free cycle. An insert without a kick takes 3 cycles, 2 of them free.
+
+With all four entries valid, the new key is written over entry 0 of its way-0 bucket, and the resident so displaced goes to the kick register. A kick step writes the current entry and reads the displaced entry's bucket in its other way in one free cycle, because the two accesses use different macros. A kick step takes 2 cycles, 1 of them free.
+
+.. list-table:: kick victim
+   :header-rows: 1
+
+   * - displacement
+     - way written
+     - entry displaced
+   * - first (the new key)
+     - way 0
+     - entry 0
+   * - later (the entry in the kick register)
+     - the other way of that entry, so ways alternate
+     - entry 0
+
+After KICK_LIMIT kick steps the entry still held goes to the stash (four entries per shard). With KICK_LIMIT = 0 the new key is written and the displaced resident goes straight to the stash. With the stash full the entry is dropped, INSERT_FAIL is set and INSERT_FAILS counts it. ``ev_kick`` pulses once per kick step.
+
+The shard raises ``idle_req`` from a flop while its insert queue holds 4 entries or more, while a kick is in progress, or while a window access to a table macro waits.
+
+Gradient path
+-------------
+
+A transfer on ``grad_*`` carries up to four beats, lane k carrying beat k of some row. Beats with good parity go to the spine queue of their shard, one queue per shard of GRAD_QUEUE_DEPTH = 12 beats, first in first out and in lane order within a transfer. A beat with bad parity is dropped and counted.
+
+``grad_ready`` is a flop. It is loaded high when, for every shard, the queue level after the edge, plus 4 if ``grad_ready`` is high in the present cycle, plus 4 more, fits in GRAD_QUEUE_DEPTH. The level counts only beats that passed parity. The flop is held low by ``core_hold``, and the synchronized core reset forces the port low without waiting for an edge.
+
+Each queue drives its shard's link at one beat a cycle against GRAD_CREDITS = 8 credits. The shard takes a beat into its input FIFO and pulses ``gr_credit`` one cycle after the beat leaves the FIFO. ``grad_busy`` is high while a beat is in the FIFO, in the adder pipeline, or arriving in the present cycle. It must cover the adder pipeline because the credit returns before the sum is written, and a clear that started on the credit alone would meet the last beat in the adder.
+
+Accumulator macro k holds beat k of every slot. A beat reads its macro word, adds ACC_LANES elements a pass and writes the word back. The shard issues beats in arrival order, which is stronger than the order required at the ports.
+
+.. list-table:: accumulate pipeline, ACC_LANES = 4
+   :header-rows: 1
+   :widths: 18 82
+
+   * - cycle
+     - step
+   * - t
+     - issue and macro read
+   * - t + 1
+     - operand register takes the read data, or the sum being written when the same word was issued at t - 4
+   * - t + 2 to t + 4
+     - align, add, normalize and round
+   * - t + 5
+     - macro write
+
+A beat for the same word issued 1 to 3 cycles after an earlier one waits. A read that would meet a write of the same macro waits one cycle. With ACC_LANES = 2 a beat takes two passes, the write is at t + 6 and the forwarding distance is 5. Beats for other words follow at one a cycle.
+
+FP32 addition, widening, subnormal, infinity and NaN handling are given in Matara-EGE ports and registers, section Gradients. A result below 2^-126 in magnitude is flushed to zero with the sign of the result. Such a sum is always exact, so the flush needs no rounding of its own.
+
+Memories
+--------
+
+Each shard holds six ``fakeram_256x128`` macros behind the ``sram_256x128`` wrapper, 24 in the engine. The table and accumulator word layouts are given in Matara-EGE ports and registers, section Table entries.
+
+.. list-table:: macros of one shard
+   :header-rows: 1
+
+   * - window code
+     - macro
+     - content
+   * - 0
+     - way 0
+     - 256 buckets of two entries
+   * - 1
+     - way 1
+     - 256 buckets of two entries
+   * - 2 to 5
+     - accumulator 0 to 3
+     - beat 0 to 3 of each of the 256 slots, four FP32 values a word
+
+Window codes 6 and 7 complete at once with read data 0 and no effect.
+
+The shard registers ``win_valid`` and ignores it for the two cycles after its own ``win_done``, because the spine lowers ``win_valid`` only at the edge after ``win_done`` and the access would otherwise be done twice. A table window write is a read followed by a write in the next free cycle. An accumulator window access waits until no beat for that macro is in the pipeline and holds beats for that macro while it runs. A window access waiting at a clear is restarted after the clear. One window access is in flight at a time.
+
+Clear
+-----
+
+A clear follows the sequence in Matara-EGE ports and registers, section Clear. ``ege_control`` raises ``core_hold``, which holds ``id_ready`` and ``grad_ready`` low, and sends ``clear_start`` once the spine is idle and no shard is gradient busy for two cycles in a row. ``spine_idle`` covers the ingress register, the store, the three fetch stages, the gradient port, queues and links and the gradient credits, and is 0 in the first cycle after reset. No window access is accepted while ``core_hold`` is high, and ``clear_start`` also waits until no window access is in flight.
+
+At ``clear_start`` the shards discard the insert queue, the kick register and the stash and cancel any insert write in progress. The walk then writes zeros to the 256 addresses of all six macros. ``clear_busy`` is high from the cycle after ``clear_start`` until the walk ends, and also while the core reset is asserted. The sticky flags are cleared at the ``clear_start`` edge.
+
+Register block
+--------------
+
+``ege_control`` holds the AHB-Lite slave, the registers, the counters, the clear sequence and the crossings. ``hreadyout`` and ``hresp`` are flops, and ``hrdata`` is a short AND-OR of registered selects.
+
+.. list-table:: register accesses beyond the crossing table
+   :header-rows: 1
+   :widths: 40 60
+
+   * - access
+     - outcome
+   * - CTRL write
+     - one wait state, CLEAR included, because ``hwdata`` arrives 1,000 ps into the cycle and the ``hreadyout`` flop cannot depend on it
+   * - CTRL write while CORE_RESET is 1
+     - ERROR if CLEAR or SNAPSHOT is set, OKAY for a write of 0
+   * - CLEAR while CLEAR_BUSY is 1
+     - OKAY, ignored
+   * - CLEAR and SNAPSHOT in one write
+     - the clear request leaves in the same cycle as the snapshot request or earlier
+   * - counter read
+     - zero-wait OKAY with the last snapshot, also while CORE_RESET is 1, because the core reset does not clear the snapshot registers
+   * - counter read while SNAPSHOT_BUSY is 1
+     - waits until the snapshot ends (only after a fabric reset cut a SNAPSHOT write short)
+   * - STATUS during a core reset
+     - CLEAR_BUSY 1, SNAPSHOT_BUSY 0, WINDOW_BUSY 0, CORE_RESET 1
+
+CLEAR_BUSY is high while a clear request is outstanding or ``core_hold`` is seen, so it reads 1 during a core reset. Counter increments are registered, so a count appears two core cycles after its event, and the carry between the two 16-bit halves of a counter is registered too.
+
+Clocks and modes
+----------------
+
+.. list-table:: clocks
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - mode func
+     - mode shift
+     - setup uncertainty
+     - hold uncertainty
+   * - ``core_clk``
+     - south edge, at the trunk
+     - 1.000 ns
+     - 10 ns
+     - 30 ps
+     - 8 ps
+   * - ``hclk``
+     - east edge, in the channel between the east partitions
+     - 2.000 ns
+     - 10 ns
+     - 60 ps
+     - 8 ps
+
+``hclk`` is asynchronous to ``core_clk``. Mode func has ``scan_en`` = 0 and ``test_mode`` = 0, and mode shift has both at 1 with both clocks at 100 MHz. Ports are sampled and launched on the rising edge.
+
+The ``core_clk`` trunk runs on M7 from the south pin to the die centre, where a balanced H feeds the four partition clock pins and the spine's three clusters. Each partition's clock pin is at the middle of its spine-facing edge, so the four placements see equal top-level wire. The top-level tree balances the spine flops against the insertion delay in the partition views. ``hclk`` feeds a small tree in the spine's centre cluster beside the east channel.
+
+Wide registers are clock gated: the ingress register, issue queues, result store, fetch lanes, gradient queues and counters of the spine, the input FIFO, insert queue and accumulate pipeline of the shard, and the register block. Each gate is a ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``. Its SE input is ``scan_en`` or ``test_mode``, so every gate is open in test.
+
+Resets
+------
+
+``core_rst_n`` is asserted asynchronously and released through ``reset_sync``, two flops with an asynchronous clear. The synchronized reset is used as a synchronous reset by the core flops, because the ASAP7 scan flops have no asynchronous reset. It also forces ``id_ready`` and ``grad_ready`` low through logic, so that the ready outputs fall without waiting for a clock edge. In ``test_mode`` the pin drives the reset directly, so that scan controls it.
+
+``hresetn`` is used directly as a synchronous reset of the fabric domain. AHB-Lite releases it synchronously to ``hclk``, so a transfer in the first cycle after the release is taken. It is timed as an AHB-Lite input.
+
+The outcome of a reset of each domain alone is given in Matara-EGE ports and registers, section Resets. The following rules of the design produce it.
+
+* The table and accumulator macros keep their contents through a reset, so the release of the core reset starts the same walk as a clear, with seed 0 and kick limit 8. ``clear_start`` is sent after the two-cycle drain check like a requested clear, and the shard's own walk and that clear both end before ``core_hold`` falls.
+* A clear requested before a core reset is dropped, and the reset's own clear replaces it. CLEAR_BUSY reads 1 during a core reset.
+* The fabric sees the core reset through ``sync_2ff`` from the pin. It waits one flop more for an acknowledge than for that indication, so an acknowledge forced to 0 by a core reset cannot complete a waiting access with OKAY.
+* The request toggles are reset only by the synchronized core reset, and the transfer registers that carry held data are not reset by ``hresetn``. A request made before a fabric reset therefore completes with its own data, and the toggles realign once its acknowledge has returned.
+* The row-data bus stations have no reset and keep flowing through both resets.
+
+Realignment of the toggles needs ``core_rst_n`` asserted for at least 16 ``core_clk`` cycles and 8 ``hclk`` cycles. ``hresetn`` must be asserted for at least 2 ``hclk`` cycles.
+
+Clock-domain crossings
+----------------------
+
+Three request and acknowledge handshakes cross between ``hclk`` and ``core_clk``: clear, snapshot and window (window read and write share one). A request is a toggle. Its data is held in transfer registers that stay fixed from the request until the acknowledge, so only the toggle passes a synchronizer. Levels pass ``sync_2ff``.
+
+.. list-table:: crossings
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - signal
+     - direction
+     - method
+   * - clear, snapshot and window request toggles
+     - fabric to core
+     - ``sync_2ff``
+   * - clear, snapshot and window acknowledge toggles
+     - core to fabric
+     - ``sync_2ff`` and one more flop
+   * - seed and kick limit
+     - fabric to core
+     - held data, qualified by the clear request, fixed until the acknowledge at the end of the walk
+   * - window address, write flag and write data
+     - fabric to core
+     - held data, qualified by the window request
+   * - counter snapshot, 320 bits
+     - core to fabric
+     - held data, qualified by no snapshot outstanding
+   * - window read data
+     - core to fabric
+     - held data, qualified by the window acknowledge
+   * - ``core_hold``, INSERT_FAIL, PARITY_ERROR
+     - core to fabric
+     - levels through ``sync_2ff``
+   * - ``core_rst_n`` pin
+     - to fabric
+     - level through ``sync_2ff``
+
+The window signals to the shards come from core-domain copies of the transfer registers, taken when the core accepts the request. The timing constraints bound each crossing path by one core cycle and remove its hold check.
+
+Scan
+----
+
+All flops outside the reset synchronizer have synchronous resets or none. After synthesis each plain flop is replaced by the ``SDFHx*`` scan flop of the same drive, and the chains are stitched after placement by location, along a serpentine through columns, so that each chain stays in one region of its block.
+
+.. list-table:: scan chains
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - location
+   * - 0 to 3
+     - ``core_clk``
+     - spine trunk
+   * - 4
+     - ``hclk``
+     - spine register block
+   * - 5 + 4s to 8 + 4s
+     - ``core_clk``
+     - ``u_shard<s>``, four per shard
+
+No chain mixes domains. The first stage of a synchronizer is followed on its chain by its own second stage, so that the first stage drives no other flop. The ``SDFHx*`` flops have only a QN output, so each chain inverts at every stage.
+
+Power and IR drop
+-----------------
+
+Each partition has rails on M1, straps on M2, M5 and M6, and supply pins on M6. The top has rails on M1 and M2 in the trunk, M7 straps over the whole die that meet the partitions' M6 pins, and M8 and M9 straps fed from the bumps. VDD and VSS are the only supplies.
+
+The static IR drop limit of 3% per rail is shared between the levels, because their drops add: 2.0% for the top and 1.0% inside a partition. The partition's grid is small and dense, so it takes the smaller share. Each 256x128 macro is taken at 5 mW at full activity, which is an estimate.
+
+Timing budgets between the levels
+---------------------------------
+
+Each signal between spine and partition starts at a flop. The shard inputs end at flops near their pins, except the lookup link, whose hash and valid pass a multiplexer to the macro address pins and the tag flops. The shard outputs leave flops. The budgets are written for the worst of the four placements, and the registers on port paths are clocked within 30 ps of the mean clock arrival.
+
+.. list-table:: partition budgets, mode func
+   :header-rows: 1
+   :widths: 32 16 52
+
+   * - ports
+     - external delay
+     - reason
+   * - ``lk_valid``, ``lk_hash``
+     - 350 ps input
+     - The shard needs the larger share for the address multiplexer and the macro setup.
+   * - other link inputs
+     - 550 ps input
+     - The spine needs the larger share for the wire from the trunk, and the shard registers at the pin.
+   * - ``rs_*``
+     - 600 ps output
+     - The results feed the spine's store and, at the longest wait, its output register through a multiplexer.
+   * - other link outputs
+     - 450 ps output
+     - The spine registers them near the trunk edge after the wire.
+
+The external delays are measured from the mean clock arrival, with 30 ps uncertainty and 5% OCV on both sides. The budgets are rederived from placed wire lengths if the first placement shows a side short. Flat timing of the assembled top with the extracted parasitics of both levels, in both modes and for all four placements, is the acceptance check.
+
+Ready outputs
+^^^^^^^^^^^^^
+
+The requirements give no figure for ``id_ready`` and ``grad_ready``. They take 400 ps of external delay, as the slot results do, which leaves 600 ps inside.
+
+.. list-table:: ``id_ready`` path
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - ps
+   * - period
+     - 1,000
+   * - external delay
+     - 400
+   * - setup uncertainty
+     - 30
+   * - left for the path
+     - 570
+   * - clock to output of the headroom flops
+     - about 90
+   * - four-lane count, minimum and thermometer decode, wire to the port
+     - about 200
+   * - path with 5% OCV
+     - about 305
+
+The path fits only because every term is registered: the per-shard headroom, the free count of the store, the copy of ``idle_req`` and the shard bits of the held group. With the shard bits and the headroom computed in the same cycle the path was about 550 ps of logic and clock to output, which does not fit. ``grad_ready`` is a flop, so only its clock to output and the wire count.
+
+Derived depths
+--------------
+
+The depths are derived in Reference model, section Derived depths.
+
+.. list-table:: depths and thresholds
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - constant
+     - value
+     - basis
+   * - LOOKUP_LATENCY
+     - 10
+     - four base stages, 6 cycles of queueing
+   * - ADMIT_LIMIT
+     - 8
+     - wait at most 6 cycles
+   * - ISSUE_QUEUE_DEPTH
+     - 8
+     - at most B - 1 entries after an edge, 7 seen
+   * - STORE_DEPTH
+     - 48
+     - 40 in flight, 4 admitted and 4 waiting for their fetch. Four-shard hits need 44 for 4.0 lookups/cycle (43 gives 3.909).
+   * - INSERT_QUEUE_DEPTH
+     - 16
+     - threshold plus 11 under all-miss traffic into one shard
+   * - INSERT_THRESHOLD
+     - 4
+     - leaves 11 entries for the lookups that still miss before the first granted cycle
+   * - STASH_DEPTH
+     - 4
+     - no insert failure in the spread sets of 1,024 IDs at kick limit 8
+   * - FETCH_CREDITS
+     - 8
+     - credit round trip of 8 cycles with the fastest controller
+   * - GRAD_CREDITS
+     - 8
+     - round trip of 4 cycles needs 4, the rest covers port and dependency stalls in the shard
+   * - GRAD_QUEUE_DEPTH
+     - 12
+     - 7 for one shard alone; rows rotating over the four shards need 12 under the registered ready rule, which counts four beats for every offered transfer whatever shard they go to (10 gave 0.500 rows a cycle and 11 gave 0.665, 12 gives 0.997); the queue keeps four banks, so its depth is a multiple of 4
+
+Floorplan
+---------
+
+The die is 1.6:1 tall. The four partitions fill its quadrants, with ``u_shard0`` south-west (R0), ``u_shard1`` north-west (MX), ``u_shard2`` south-east (MY) and ``u_shard3`` north-east (R180), so that the pins of each partition face the trunk and lie at the end of its edge nearest the die centre. The spine logic occupies the central trunk. A north and a south channel run across the die above and below the partitions, and an east and a west channel run between the upper and lower partitions. All four channels are plain.
+
+The sizes are derived by ``scripts/derive_floorplan.py`` from the placed cell and tap area of one partition and of the spine. The partition core, 1 um inside its outline on each side, holds the six macros and the partition cells at 53%. The trunk holds the spine cells at 58% over its rows, which run from the south channel to the north channel. The channels are 20 um north, 12 um south and 10 um between the partitions. The partition height is then chosen so that the die is 1.6:1, and the sizes are rounded outward to whole rows and sites.
+
+.. list-table:: floorplan from 3,358 um2 of partition cells and 10,500 um2 of spine cells
+   :header-rows: 1
+
+   * - region
+     - size
+     - utilization
+   * - partition
+     - 115.074 x 198.720 um
+     - 53.0% of its core with the six macros
+   * - trunk
+     - 44.496 x 407.44 um
+     - 57.9%
+   * - channels
+     - 20 um north, 12 um south, 10 um east and west
+     - plain
+   * - die
+     - 274.644 x 439.440 um
+     - 1.600:1
+
+The areas are a first estimate from the synthesis of both levels. The trunk is more than twice the 19 um first planned, because the spine's logic is more than twice its estimate. The first synthesis of the spine datapath gave 41,474 cells and 14,695 flops against 17,000 cells and about 9,000 flops estimated, and ``ege_control`` adds 2,923 cells. The gradient queues alone were 14,808 cells at 16 beats deep, which is why GRAD_QUEUE_DEPTH was reduced to 12, the least depth that keeps rows rotating over the four shards at full rate under the registered ready rule. The partition came out near its estimate, 23,723 cells at ACC_LANES = 4.
+
+In the trunk the dispatch, the hash units, the result store and the register clusters lie at the north end, the fetch output registers at the south end, and the register block and the crossings at the centre beside the east channel. The three bus stations lie at the south channel, the die centre and the north channel.
+
+Inside a partition the two table macros sit nearest the link pins, because the compare has about seven gates after the macro's 218 ps access. The four accumulator macros stand around the adder lanes. Partitions route on M1 to M6 with supply pins on M6. The top routes signals on M2 to M7 and power on M8 and M9, and its M7 runs over the partitions, which own nothing above M6.
+
+Track budget
+^^^^^^^^^^^^
+
+Vertical signals in the trunk run on M3, M5 and M7 and are counted against the tracks of those layers across the trunk width. Ports that lie beyond the trunk's width turn in a channel on M4 and M6, and each of them crosses the trunk edge on its side, so the crossings of each half of a channel are counted against that channel's tracks. The pitches are those of the platform's track definition.
+
+The upper half of the trunk carries about 1,470 vertical signals: the row-data bus (576), the fetch path (300), the gradient links (296), the lookup links (250) and the results (48).
+
+.. list-table:: trunk, 44.496 um
+   :header-rows: 1
+
+   * - layer
+     - pitch
+     - tracks
+   * - M3
+     - 0.036 um
+     - 1,236
+   * - M5
+     - 0.048 um
+     - 927
+   * - M7
+     - 0.064 um
+     - 695, of which about 80 lie under four power strap pairs
+   * - all three
+     -
+     - about 2,780 clear of the straps
+
+The 1,470 signals take 68% of M3 and M5 together, or 53% of all three layers. M3 is shared with the wiring of the trunk's own cells, so M7 is the reserve for the links.
+
+The north edge carries 1,197 ports at a pin step of 0.128 um: ``bus_out`` centred on the trunk, the ID and result lanes to the west and the gradient lanes to the east. 347 pin positions lie over the trunk. The south edge carries ``bus_in`` east of the clock pins, the fetch lanes to the west and the scan ports east of ``bus_in``.
+
+.. list-table:: channel crossings on M4 (0.048 um) and M6 (0.064 um)
+   :header-rows: 1
+
+   * - channel
+     - height
+     - tracks per half
+     - crossings, west half
+     - crossings, east half
+   * - north
+     - 20 um
+     - 728 (416 + 312)
+     - 430 (59%)
+     - 419 (58%)
+   * - south
+     - 12 um
+     - 437 (250 + 187)
+     - 137 (31%)
+     - 453 (104%)
+   * - east, between partitions
+     - 10 um
+     - 364 (208 + 156)
+     -
+     - 89 AHB-Lite ports (24%)
+
+The east half of the south channel holds more crossings than M4 and M6 offer, because the 576 bits of ``bus_in`` and the scan ports all lie east of the trunk centre. M2 adds about 311 tracks in the plain channel, which brings that half to 61% of M2, M4 and M6 together. The first global route judges this budget, and centring ``bus_in`` on the trunk as ``bus_out`` is the fix if it overflows.
