@@ -11,7 +11,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # mode; the flow leaves scan free, so that shift paths get their hold repair too
 if {![info exists ::env(EGE_SCAN_FREE)]} {
+  # functional mode holds the scan enable low
   set_case_analysis 0 [get_ports scan_en]
+  # functional mode keeps the clock gates and the reset synchronizer in use
   set_case_analysis 0 [get_ports test_mode]
 }
 
@@ -24,7 +26,7 @@ set_timing_derate -late -cell_delay 1.10 [get_cells -hierarchical -filter "ref_n
 
 # drivers and loads
 if {![info exists ::env(EGE_NO_DRIVER)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 2.0 [all_outputs]
 

@@ -10,7 +10,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # mode
+# shift mode holds the scan enable high
 set_case_analysis 1 [get_ports scan_en]
+# test mode opens the clock gates and hands the reset to its pin
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -22,7 +24,7 @@ set_timing_derate -late -cell_delay 1.10 [get_cells -hierarchical -filter "ref_n
 
 # drivers and loads
 if {![info exists ::env(EGE_NO_DRIVER)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 2.0 [all_outputs]
 

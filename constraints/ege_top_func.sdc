@@ -17,7 +17,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # mode; the flow leaves scan free, so that shift paths get their hold repair too
 if {![info exists ::env(EGE_SCAN_FREE)]} {
+  # functional mode holds the scan enable low
   set_case_analysis 0 [get_ports scan_en]
+  # functional mode keeps the clock gates and the reset synchronizer in use
   set_case_analysis 0 [get_ports test_mode]
 }
 
@@ -27,7 +29,7 @@ set_timing_derate -late 1.05
 
 # drivers and loads
 if {![info exists ::env(EGE_NO_DRIVER)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4.0 [all_outputs]
 

@@ -16,7 +16,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # mode
+# shift mode holds the scan enable high
 set_case_analysis 1 [get_ports scan_en]
+# test mode opens the clock gates and hands the reset to its pin
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -25,7 +27,7 @@ set_timing_derate -late 1.05
 
 # drivers and loads
 if {![info exists ::env(EGE_NO_DRIVER)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4.0 [all_outputs]
 

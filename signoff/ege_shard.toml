@@ -47,6 +47,13 @@ input_ns = [0.03, 0.5]
 name = ["scan_out*"]
 output_ns = [0.0, 0.5]
 
+# scan shift: every port carries a fifth of the period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.03, 2.0]
+output_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"

@@ -30,6 +30,18 @@ name = ["id_ready", "grad_ready"]
 modes = ["func"]
 output_ns = [0.0, 0.4]
 
+# scan shift: every port carries a fifth of the period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

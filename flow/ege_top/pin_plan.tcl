@@ -8,14 +8,17 @@ place_pin_column $west_north north [expr {$bus_start - $pin_step}] $pin_step {M5
 set east_north [port_bits {grad_ready grad_valid[*] grad_data[*]}]
 place_pin_column $east_north north [expr {$bus_start + [llength $bus_out] * $pin_step}] $pin_step {M5 M7} 1
 
-# south edge: the clock at the spine, the bus in over the trunk, fetch lanes west, test ports east
+# south edge: the clock and reset at the spine, the bus in split on both sides of them, fetch
+# lanes further west, test ports further east, so that each half of the channel turns about
+# as many signals
 place_pin_column [port_bits {core_clk}] south $centre $pin_step {M5}
-place_pin_column [port_bits {core_rst_n}] south [expr {$centre + 4 * $pin_step}] $pin_step {M5}
+place_pin_column [port_bits {core_rst_n}] south [expr {$centre + 2 * $pin_step}] $pin_step {M5}
 set bus_in [port_bits {bus_in[*]}]
-set bus_in_start [expr {$centre + 8 * $pin_step}]
-set bus_in_end [place_pin_column $bus_in south $bus_in_start $pin_step {M5 M7} 1]
-place_pin_column [port_bits {scan_en test_mode scan_in[*] scan_out[*]}] south [expr {$bus_in_end + $pin_step}] $pin_step {M5 M7} 1
-place_pin_column [port_bits {fetch_credit[*] fetch_valid[*] fetch_data[*]}] south [expr {$centre - 4 * $pin_step}] $pin_step {M5 M7} -1
+set half [expr {[llength $bus_in] / 2}]
+set west_end [place_pin_column [lrange $bus_in 0 [expr {$half - 1}]] south [expr {$centre - 4 * $pin_step}] $pin_step {M5 M7} -1]
+set east_end [place_pin_column [lrange $bus_in $half end] south [expr {$centre + 4 * $pin_step}] $pin_step {M5 M7} 1]
+place_pin_column [port_bits {fetch_credit[*] fetch_valid[*] fetch_data[*]}] south [expr {$west_end - $pin_step}] $pin_step {M5 M7} -1
+place_pin_column [port_bits {scan_en test_mode scan_in[*] scan_out[*]}] south [expr {$east_end + $pin_step}] $pin_step {M5 M7} 1
 
 # east edge at mid-height, in the channel between the east partitions
 set ahb [port_bits {hclk hresetn hsel hready htrans[*] hwrite hsize[*] haddr[*] hwdata[*] hrdata[*] hreadyout hresp}]
