@@ -60,6 +60,10 @@ $(SHARD)/abstract/ege_shard.lef: $(SHARD)/3_place.odb flow/ege_shard/abstract.tc
 	  --outputs $(SHARD)/abstract/ege_shard_fast.lib -- \
 	  env ABSTRACT_CORNER=fast BLOCK_ODB=$(SHARD)/3_place.odb SDC=constraints/ege_shard_func.sdc ABSTRACT_DIR=$(SHARD)/abstract \
 	  $(OPENROAD) flow/ege_shard/abstract.tcl
+	$(STAGE) --stamp $(SHARD)/abstract_typical.stamp --log $(SHARD)/logs/abstract_typical.log --inputs $^ \
+	  --outputs $(SHARD)/abstract/ege_shard_typical.lib -- \
+	  env ABSTRACT_CORNER=typical BLOCK_ODB=$(SHARD)/3_place.odb SDC=constraints/ege_shard_func.sdc ABSTRACT_DIR=$(SHARD)/abstract \
+	  $(OPENROAD) flow/ege_shard/abstract.tcl
 
 shard-check: $(SHARD)/3_place.odb
 	env CHECK_LEVEL=ege_shard CHECK_ODB=$(SHARD)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl

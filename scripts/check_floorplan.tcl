@@ -214,8 +214,8 @@ for {set index 0} {$index < 64} {incr index} {
     }
     dict set flops $name 1
     dict set domains [clock_source [$next findITerm CLK]] 1
-    if {[regexp {stage1} $previous] && ![regexp {stage2} $name]} {
-      fault "synchronizer stage $previous is followed by $name"
+    if {[regexp {stage1} $previous] && [second_stage [[ord::get_db_block] findInst $previous]] ne $next} {
+      fault "synchronizer stage $previous is followed by $name, not by its second stage"
     }
     set previous $name
     incr length

@@ -22,7 +22,7 @@ name = "fakeram_256x128"
 name = "ege_shard"
 lef = "build/ege_shard/abstract/ege_shard.lef"
 gds = "build/ege_shard/6_final.gds"
-lib = { slow = "build/ege_shard/abstract/ege_shard_slow.lib", fast = "build/ege_shard/abstract/ege_shard_fast.lib" }
+lib = { slow = "build/ege_shard/abstract/ege_shard_slow.lib", typical = "build/ege_shard/abstract/ege_shard_typical.lib", fast = "build/ege_shard/abstract/ege_shard_fast.lib" }
 
 # the ready outputs, whose budget the specification derives
 [[timing.port]]

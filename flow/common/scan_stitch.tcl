@@ -62,40 +62,55 @@ proc serpentine_order {flops column_width} {
   return $ordered
 }
 
-# a synchronizer's first stage is followed at once by its own second stage, so that
-# it feeds nothing else
-proc keep_synchronizers_whole {flops} {
-  set by_name {}
-  foreach inst $flops {
-    dict set by_name [$inst getName] $inst
+# a synchronizer's first stage is followed at once by its own second stage, so that it feeds
+# nothing else; the second stage is the flop whose D the first stage drives, directly or
+# through one inverter (the flops have only QN)
+proc second_stage {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  foreach iterm [[lindex $nets 0] getITerms] {
+    set load [$iterm getInst]
+    if {[string match INV* [[$load getMaster] getName]] && [$iterm isInputSignal]} {
+      lappend nets [[$load findITerm Y] getNet]
+    }
   }
-  set partner {}
-  foreach inst $flops {
-    set name [$inst getName]
-    if {[regexp {^(.*)stage1(.*)$} $name -> head tail]} {
-      set second "${head}stage2${tail}"
-      if {![dict exists $by_name $second]} {
-        error "scan: synchronizer stage $name has no second stage $second in its domain"
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        return [$iterm getInst]
       }
-      dict set partner $second [dict get $by_name $name]
+    }
+  }
+  return ""
+}
+
+proc keep_synchronizers_whole {flops} {
+  set partner {}
+  set first {}
+  foreach inst $flops {
+    if {[regexp {stage1} [$inst getName]]} {
+      set second [second_stage $inst]
+      if {$second eq ""} {
+        error "scan: synchronizer stage [$inst getName] drives no second stage"
+      }
+      dict set partner [$second getName] 1
+      dict set first [$inst getName] $second
     }
   }
   set result {}
   set placed {}
   foreach inst $flops {
     set name [$inst getName]
-    if {[dict exists $placed $name]} continue
-    if {[dict exists $partner $name]} continue
+    if {[dict exists $placed $name] || [dict exists $partner $name]} continue
     lappend result $inst
     dict set placed $name 1
-    if {[regexp {^(.*)stage1(.*)$} $name -> head tail]} {
-      set second [dict get $by_name "${head}stage2${tail}"]
+    if {[dict exists $first $name]} {
+      set second [dict get $first $name]
       lappend result $second
       dict set placed [$second getName] 1
     }
   }
   if {[llength $result] != [llength $flops]} {
-    error "scan: lost flops while ordering synchronizers"
+    error "scan: lost flops while ordering synchronizers ([llength $result] of [llength $flops])"
   }
   return $result
 }

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/common/views.tcl
 set corner $::env(ABSTRACT_CORNER)
 
 source $platform_dir/liberty_suppressions.tcl
-foreach file [kit_libs [dict get {slow SS fast FF} $corner]] {
+foreach file [kit_libs [dict get {slow SS typical TT fast FF} $corner]] {
   read_liberty $file
 }
 read_db $::env(BLOCK_ODB)
