@@ -106,7 +106,8 @@ top-check: $(TOP)/3_place.odb
 
 # ---- checks
 model:
-	bash model/run_models.sh
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
+	bash model/run_models.sh $(BUILD)/model
 
 ci:
 	bash scripts/ci_steps.sh
