@@ -1,12 +1,16 @@
-# north edge, west to east: ID lanes, results, the bus out over the trunk, gradients
+# north edge: the ID lanes over the trunk, where the shard bits are computed before the ingress
+# register within the input budget; results west of them and gradients east, the registered bus
+# out split on the outer sides
 set centre [expr {$die_width / 2.0}]
+set id_lanes [port_bits {id_ready[*] id_valid[*] id_data[*]}]
+set id_start [expr {$centre - [llength $id_lanes] * $pin_step / 2.0}]
+set id_end [place_pin_column $id_lanes north $id_start $pin_step {M5 M7} 1]
+set west_end [place_pin_column [port_bits {res_valid[*] res_data[*]}] north [expr {$id_start - $pin_step}] $pin_step {M5 M7} -1]
+set east_end [place_pin_column [port_bits {grad_ready grad_valid[*] grad_data[*]}] north $id_end $pin_step {M5 M7} 1]
 set bus_out [port_bits {bus_out[*]}]
-set bus_start [expr {$centre - [llength $bus_out] * $pin_step / 2.0}]
-place_pin_column $bus_out north $bus_start $pin_step {M5 M7} 1
-set west_north [port_bits {res_data[*] res_valid[*] id_ready[*] id_valid[*] id_data[*]}]
-place_pin_column $west_north north [expr {$bus_start - $pin_step}] $pin_step {M5 M7} -1
-set east_north [port_bits {grad_ready grad_valid[*] grad_data[*]}]
-place_pin_column $east_north north [expr {$bus_start + [llength $bus_out] * $pin_step}] $pin_step {M5 M7} 1
+set half [expr {[llength $bus_out] / 2}]
+place_pin_column [lrange $bus_out 0 [expr {$half - 1}]] north $west_end $pin_step {M5 M7} -1
+place_pin_column [lrange $bus_out $half end] north $east_end $pin_step {M5 M7} 1
 
 # south edge: the clock and reset at the spine, the bus in split on both sides of them, fetch
 # lanes further west, test ports further east, so that each half of the channel turns about

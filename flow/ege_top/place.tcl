@@ -20,7 +20,8 @@ stitch_chains [list \
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -skip_last_gasp
-detailed_placement
+# repair may leave a long-wire buffer out in a channel; it is pulled back into the trunk
+detailed_placement -max_displacement {160 60}
 optimize_mirroring
 check_placement -verbose
 
