@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 BUILD := build
 ROOT := $(CURDIR)
-THREADS ?= 8
+# every run uses the same thread count, so that runs repeat exactly
+THREADS := 8
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 export FLOW_DIR := $(ROOT)/flow
