@@ -93,6 +93,25 @@ if {$seen != [dict size $expected]} {
 
 # keep-outs: no cell in a macro's halo on its sides without pins (partition), none outside the trunk (top)
 set misplaced 0
+set macro_boxes {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] isBlock]} {
+    lappend macro_boxes [$macro getBBox]
+  }
+}
+if {$level eq "ege_shard"} {
+  set halo [expr {round($macro_halo * 1000)}]
+} else {
+  # the trunk rows form one rectangle
+  set rows [$block getRows]
+  set row_box [[lindex $rows 0] getBBox]
+  set trunk [list [$row_box xMin] [$row_box yMin] [$row_box xMax] [$row_box yMax]]
+  foreach row $rows {
+    set box [$row getBBox]
+    set trunk [list [expr {min([lindex $trunk 0], [$box xMin])}] [expr {min([lindex $trunk 1], [$box yMin])}] \
+      [expr {max([lindex $trunk 2], [$box xMax])}] [expr {max([lindex $trunk 3], [$box yMax])}]]
+  }
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$inst isPlaced]} continue
@@ -100,22 +119,12 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {$level eq "ege_top"} {
-    set inside 0
-    foreach row [$block getRows] {
-      set row_box [$row getBBox]
-      if {$x >= [$row_box xMin] && $x <= [$row_box xMax] && $y >= [$row_box yMin] && $y <= [$row_box yMax]} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
+    lassign $trunk x1 y1 x2 y2
+    if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} {
       incr misplaced
     }
   } else {
-    foreach macro [$block getInsts] {
-      if {![[$macro getMaster] isBlock]} continue
-      set mbox [$macro getBBox]
-      set halo [expr {round($macro_halo * 1000)}]
+    foreach mbox $macro_boxes {
       if {$x > [$mbox xMin] - $halo && $x < [$mbox xMax] + $halo && $y > [$mbox yMin] - $halo && $y < [$mbox yMax] + $halo} {
         incr misplaced
       }
