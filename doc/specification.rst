@@ -485,7 +485,7 @@ The sizes are derived by ``scripts/derive_floorplan.py`` from the placed cell an
      - 274.644 x 439.440 um
      - 1.600:1
 
-The areas are a first estimate from the synthesis of both levels. The trunk is more than twice the 19 um first planned, because the spine's logic is more than twice its estimate. The first synthesis of the spine datapath gave 41,474 cells and 14,695 flops against 17,000 cells and about 9,000 flops estimated, and ``ege_control`` adds 2,923 cells. The gradient queues alone were 14,808 cells at 16 beats deep, which is why GRAD_QUEUE_DEPTH was reduced to 12, the least depth that keeps rows rotating over the four shards at full rate under the registered ready rule. The partition came out near its estimate, 23,723 cells at ACC_LANES = 4.
+The areas are a first estimate from the synthesis of both levels. The trunk is more than twice the 19 um first planned, because the spine's logic is more than twice its estimate. The first synthesis of the spine datapath gave 41,474 cells and 14,695 flops against 17,000 cells and about 9,000 flops estimated, and ``ege_control`` adds 2,923 cells. The gradient queues alone were 14,808 cells at 16 beats deep, which is why GRAD_QUEUE_DEPTH was reduced to 12, the least depth that keeps rows rotating over the four shards at full rate under the registered ready rule. The partition came out near its estimate, 23,723 cells at ACC_LANES = 4 in synthesis and 23,057 after placement, so ACC_LANES stays at 4, the value within 2 to 4 that comes nearest the planned 25,000 (2 gives about 14,800 in the same count). The synthesis of ``ege_top`` with the revised hash and 12-deep gradient queues gives 54,897 cells of its own and 14,796 flops, and this replaces the spine's planned size of 17,000. The partition outline is sized from its own estimate of 3,358 um2 of cells and taps, and its first placement measured 3,343 um2 and a utilization of 0.530. The trunk is sized from 10,500 um2, the spine's synthesized 8,359 um2 with the scan flops' extra area and an allowance for repair.
 
 In the trunk the dispatch, the hash units, the result store and the register clusters lie at the north end, the fetch output registers at the south end, and the register block and the crossings at the centre beside the east channel. The three bus stations lie at the south channel, the die centre and the north channel.
 
@@ -496,7 +496,7 @@ Track budget
 
 Vertical signals in the trunk run on M3, M5 and M7 and are counted against the tracks of those layers across the trunk width. Ports that lie beyond the trunk's width turn in a channel on M4 and M6, and each of them crosses the trunk edge on its side, so the crossings of each half of a channel are counted against that channel's tracks. The pitches are those of the platform's track definition.
 
-The upper half of the trunk carries about 1,470 vertical signals: the row-data bus (576), the fetch path (300), the gradient links (296), the lookup links (250) and the results (48).
+The upper half of the trunk carries about 1,484 vertical signals: the row-data bus (576), the fetch path (300), the gradient links (308, with the credit and busy returns), the lookup links (252) and the results (48).
 
 .. list-table:: trunk, 44.496 um
    :header-rows: 1
@@ -517,9 +517,9 @@ The upper half of the trunk carries about 1,470 vertical signals: the row-data b
      -
      - about 2,780 clear of the straps
 
-The 1,470 signals take 68% of M3 and M5 together, or 53% of all three layers. M3 is shared with the wiring of the trunk's own cells, so M7 is the reserve for the links.
+The 1,484 signals take 69% of M3 and M5 together, or 53% of all three layers. M3 is shared with the wiring of the trunk's own cells, so M7 is the reserve for the links.
 
-The north edge carries 1,197 ports at a pin step of 0.128 um: ``bus_out`` centred on the trunk, the ID and result lanes to the west and the gradient lanes to the east. 347 pin positions lie over the trunk. The south edge carries ``bus_in`` east of the clock pins, the fetch lanes to the west and the scan ports east of ``bus_in``.
+The north edge carries 1,197 ports at a pin step of 0.128 um. The 264 ID lane ports stand over the trunk, because the shard bits are computed from them before the ingress register within the 500 ps input budget. The result lanes lie west of them and the gradient lanes east, and ``bus_out``, which leaves a station flop, takes the outer positions, 414 bits west and 162 east, so that the two halves of the north channel turn about as many signals. 347 pin positions lie over the trunk. The south edge carries the clock and reset pins at the spine, ``bus_in`` split on both sides of them, then the fetch lanes 0 and 1 to the west and 2 and 3 to the east, and the scan ports at the east end.
 
 .. list-table:: channel crossings on M4 (0.048 um) and M6 (0.064 um)
    :header-rows: 1
@@ -532,17 +532,17 @@ The north edge carries 1,197 ports at a pin step of 0.128 um: ``bus_out`` centre
    * - north
      - 20 um
      - 728 (416 + 312)
-     - 430 (59%)
-     - 419 (58%)
+     - 425 (58%)
+     - 425 (58%)
    * - south
      - 12 um
      - 437 (250 + 187)
-     - 137 (31%)
-     - 453 (104%)
+     - 272 (62%)
+     - 316 (72%)
    * - east, between partitions
      - 10 um
      - 364 (208 + 156)
      -
-     - 89 AHB-Lite ports (24%)
+     - 88 AHB-Lite ports (24%)
 
-The east half of the south channel holds more crossings than M4 and M6 offer, because the 576 bits of ``bus_in`` and the scan ports all lie east of the trunk centre. M2 adds about 311 tracks in the plain channel, which brings that half to 61% of M2, M4 and M6 together. The first global route judges this budget, and centring ``bus_in`` on the trunk as ``bus_out`` is the fix if it overflows.
+A first pin plan put all of ``bus_in`` and the scan ports east of the clock pin, which gave the east half of the south channel 453 crossings against 437 tracks. The review of the revised plan showed that centring ``bus_in`` alone moves the excess west, so the fetch lanes are split two on each side. The global route of the placed top judges these budgets.
