@@ -90,10 +90,13 @@ module ege_core_ctrl
   logic         drained_before;
   logic         load_config;
   logic         config_clk;
+  logic [3:0]   walk_seen;
+  logic         walk_end;
 
   assign drained = spine_idle & ~|shard_grad_busy & ~|win_valid;
   assign load_config = (clear_state == CLEAR_DRAIN) & drained & drained_before;
-  assign clear_done = (clear_state == CLEAR_WALK) & ~|shard_clear_busy & ~reset_clear;
+  assign walk_end = (clear_state == CLEAR_WALK) & (&walk_seen) & ~|shard_clear_busy;
+  assign clear_done = walk_end & ~reset_clear;
 
   // the core reset leaves the sequence in the drain with the default
   // configuration, so the walk after a reset is the same as a requested one
@@ -104,6 +107,7 @@ module ege_core_ctrl
       core_hold <= 1'b1;
       clear_start <= 1'b0;
       drained_before <= 1'b0;
+      walk_seen <= 4'd0;
     end else begin
       clear_start <= 1'b0;
       case (clear_state)
@@ -121,12 +125,14 @@ module ege_core_ctrl
             clear_start <= 1'b1;
           end
         end
-        // the shards raise clear_busy one cycle after clear_start
+        // clear_busy may reach here late, so the hold ends only on a fall after each shard was seen busy
         CLEAR_START: begin
           clear_state <= CLEAR_WALK;
+          walk_seen <= 4'd0;
         end
         CLEAR_WALK: begin
-          if (!(|shard_clear_busy)) begin
+          walk_seen <= walk_seen | shard_clear_busy;
+          if (walk_end) begin
             clear_state <= CLEAR_IDLE;
             core_hold <= 1'b0;
           end
