@@ -108,7 +108,7 @@ Fetch credits
 
 Each fetch lane starts with FETCH_CREDITS = 8 credits after a core reset. Each request sent takes one, and a one-cycle pulse on ``fetch_credit[k]`` returns one to lane k. The controller must hold 8 request buffers per lane and never return more credits than it received requests.
 
-The controller's credit side must be reset by the same ``core_rst_n``. Pulses while ``core_rst_n`` is asserted, and in the cycle in which it is released, are ignored. From the second edge after the release on, each pulse is counted. A controller that returns credits for requests taken before the reset would leave a lane with more than eight.
+The controller's credit side must be reset by the same ``core_rst_n``. Pulses while ``core_rst_n`` is asserted, and at the first two edges after its release, may be lost. From the third edge after the release on, each pulse is counted. A controller that returns credits for requests taken before the reset would leave a lane with more than eight.
 
 The engine sustains one request per lane and cycle when the controller pulses the credit in the cycle after it samples the request. A slower credit return lowers the fetch rate, and the result store then fills and stops admission.
 

@@ -203,7 +203,7 @@ Fetch requests
 
 Every lookup with new = 1 gives exactly one fetch request, with the ID as received, the slot id and parity. Requests leave in the order of their results, oldest first, and in one cycle the older request is on the lower-numbered lane. A request is never sent before its result leaves, and with every lane holding credits it leaves three cycles after its result. The spine assigns lanes from its own count of credits, which sees a returned credit a few cycles after the pulse, so which lanes carry the requests of one cycle is otherwise free. A lane never sends without a credit.
 
-Each lane holds FETCH_CREDITS = 8 credits after a core reset. Sending on a lane takes one credit, and a pulse on ``fetch_credit[k]`` returns one. A lane never sends without a credit, and never holds more than eight. The controller's credit side must be reset by the same ``core_rst_n``; pulses while ``core_rst_n`` is asserted, and in the cycle in which it is released, are ignored. From the second edge after the release on, every pulse counts.
+Each lane holds FETCH_CREDITS = 8 credits after a core reset. Sending on a lane takes one credit, and a pulse on ``fetch_credit[k]`` returns one. A lane never sends without a credit, and never holds more than eight. The controller's credit side must be reset by the same ``core_rst_n``. Pulses while ``core_rst_n`` is asserted, and at the first two edges after its release, may be lost, because the release passes the two flops of ``reset_sync`` and the core flops reset synchronously. From the third edge after the release on, every pulse counts. A pulse on a lane that already holds eight credits is a controller error.
 
 A result entry stays in the 48-entry result store until its result has left and every fetch request of its own or an older entry has been sent, so entries are freed in order. Without credits the store fills, with hits and overflows behind the first waiting fetch, and the admission then offers no lanes.
 
@@ -313,7 +313,7 @@ CTRL.CLEAR, CTRL.SNAPSHOT, a WIN_DATA read and a WIN_DATA write cross to the cor
      - none, except while SNAPSHOT_BUSY is 1 after a fabric reset cut a snapshot short
      - OKAY, the value of the last snapshot, also while CORE_RESET is 1
    * - WIN_DATA read or write
-     - until the shard has done it, within about ten core cycles under any traffic, or until a clear ends
+     - until the shard has done it, at most 15 core cycles from the shard's request to its done under any traffic (the bubble waits behind up to seven queued lookups), plus the crossing, or until a clear ends
      - OKAY
    * - CTRL write with CLEAR or SNAPSHOT set, or a WIN_DATA access, while CORE_RESET is 1
      - none more
@@ -330,7 +330,7 @@ CTRL.CLEAR, CTRL.SNAPSHOT, a WIN_DATA read and a WIN_DATA write cross to the cor
 
 STATUS reads CLEAR_BUSY 1, SNAPSHOT_BUSY 0, WINDOW_BUSY 0 and CORE_RESET 1 while the core is in reset. A clear requested before a core reset is dropped, and the reset's own clear replaces it. One window access is in flight at a time, and none is accepted while a clear is in progress. The sticky flags are cleared at the edge where the walk starts.
 
-CLEAR and SNAPSHOT in one write are both carried out, the clear first. A window access against lookups, inserts or gradients on the same address is ordered by the cycle in which the shard performs it: a read returns the word as it is in the macro at that cycle, and pending inserts or beats in the adder pipeline are not in it. A window write to a table macro while lookups run leaves the results of keys in that bucket undefined until the next clear, so software writes the table only with traffic stopped. A window write to an accumulator word meets no beat of the same word: it waits while a beat for that word is in the adder pipeline.
+CLEAR and SNAPSHOT in one write are both carried out, the clear first. A window access against lookups, inserts or gradients on the same address is ordered by the cycle in which the shard performs it: a read returns the word as it is in the macro at that cycle, and pending inserts or beats in the adder pipeline are not in it. A window write to a table macro while lookups run leaves the results of keys in that bucket undefined until the next clear, so software writes the table only with traffic stopped. A window access to an accumulator macro stops new beats for that macro from its request on, then waits until no beat for that macro is in the adder pipeline (at most 4 + 4/ACC_LANES cycles), so it meets no beat of the same word. A table window write is a read and then a write with no insert or kick write between them. An insert that read its bucket before the window write can still write that bucket afterwards, with the other entry as the insert read it, which is one more reason to write the table only with traffic stopped.
 
 Clear
 -----
@@ -361,7 +361,7 @@ Resets
 
 ``core_rst_n`` must be held asserted for at least 16 ``core_clk`` cycles and 8 ``hclk`` cycles, and ``hresetn`` for at least 2 ``hclk`` cycles. At power-up both are asserted together. The row-data bus ignores both resets.
 
-Transfers in the first cycle after the core reset: ``id_ready`` and ``grad_ready`` stay low until the walk has ended, so no ID or gradient is taken before it. A ``fetch_credit`` pulse is counted from the second edge after the release.
+Transfers in the first cycle after the core reset: ``id_ready`` and ``grad_ready`` stay low until the walk has ended, so no ID or gradient is taken before it. A ``fetch_credit`` pulse is counted from the third edge after the release.
 
 Partition ``ege_shard``
 -----------------------
@@ -443,7 +443,7 @@ Inserts, kicks and the stash
 
 A lookup that misses with a slot free places its key and slot in the insert queue (16 entries). The shard raises ``idle_req`` while the queue holds INSERT_THRESHOLD = 4 entries or more, while a kick is in progress, or while a window access waits for a table macro. An insert reads both buckets of its key in one free cycle and writes the key into a free entry, way 0 first and entry 0 first, in a later free cycle. If all four entries are valid, it writes the key into way 0 over entry 0 of its way-0 bucket, and the resident so displaced is held in the kick register and moved to its other way in the same manner, alternating ways, one kick step per read and write. An insert may take KICK_LIMIT kick steps; the entry still held after them goes to the stash (four entries). With the stash full that entry is dropped, INSERT_FAIL is set and INSERT_FAILS counts it. A stash entry stays until the next clear. Every lookup searches the insert queue, the kick register and the stash in the same cycle as its macro compare.
 
-A clear discards the insert queue, the kick register and the stash before the first walk write, and cancels any table update in progress.
+A clear discards the insert queue, the kick register and the stash before the first walk write, and cancels any table update in progress. A ``clear_start`` during a walk, including the walk after a core reset, restarts it: ``clear_busy`` stays high without a gap and falls 256 cycles after the last ``clear_start``, and the kick limit of that ``clear_start`` is kept. The spine ends its hold only after it has seen every shard's ``clear_busy`` high after ``clear_start`` and then low, so any number of flops on that link is safe.
 
 Spine control block ``ege_control``
 -----------------------------------
