@@ -144,4 +144,56 @@ Cases from a second review of the plan
 Review of the revised plan
 --------------------------
 
-The review of the revised plan follows below.
+The revised plan (Matara-EGE specification and Matara-EGE ports and registers, with the revised hash, the idle-cycle rule, the 12-deep gradient queues and the rederived floorplan) was reviewed in the same way, by a reviewer who read only the requirements and those two documents. Each fault was then checked against the RTL with a directed simulation before anything was changed.
+
+.. list-table:: findings on the revised plan
+   :header-rows: 1
+   :widths: 5 37 7 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or finding
+     - covered by
+   * - F1
+     - All IDs in shard 0 with B = 7. The held group taken at edge 100 and an idle grant made in cycle 100 reach the issue queue at edge 101. If the grant goes first, the held lookup waits seven cycles and its result misses E10.
+     - high
+     - The RTL writes the held group's lanes before the bubble. A directed run of all-miss traffic met the case 72 times, with no wait over 6 and every result at E+10. The specification now states the order.
+     - every bench run checks a latency of exactly 10
+   * - F2
+     - A snapshot copies a counter whose registered carry has not yet reached its upper half, so 0x0000_FFFC plus four reads as 0.
+     - medium
+     - Already handled: the snapshot takes the upper half plus the pending carry. No bench run reaches a carry, which stays a gap of the bench.
+     - not covered by a bench run
+   * - F3
+     - Rows at one every four cycles keep a beat for accumulator 0 always in the pipeline, so a window access that waits for the pipeline to empty never starts and the bus hangs.
+     - medium
+     - Already handled: an accumulator window access stops new beats for its macro from its request on, and a table access takes free cycles ahead of inserts and kicks. Directed runs measured 10 and 15 core cycles at worst, and the interface now states 15.
+     - test=window (under lookup traffic); the gradient case is a gap of the bench
+   * - F4
+     - A table window write reads bucket b, an insert writes key K into b, and the window writes back the stale word, so K is lost.
+     - medium
+     - Already handled: no insert or kick write falls between a window's read and its write. A directed run met pending inserts in 24 of 24 window writes without loss.
+     - not covered by a bench run
+   * - F5
+     - Centring ``bus_in`` alone moves the south channel's excess west, to 422 crossings against 437 tracks.
+     - medium
+     - The fetch lanes are split two on each side of ``bus_in``, and ``bus_out`` is put 414 bits west and 162 east, which brings every channel half to between 58% and 72% of its M4 and M6 tracks.
+     - global route of the placed top
+   * - F6
+     - A credit pulse at the second edge after the release of ``core_rst_n`` meets core flops still in reset and is lost, while the interface said it counts.
+     - low
+     - The interface now says pulses count from the third edge, and a pulse on a lane holding eight credits is a controller error.
+     - test=core_reset
+   * - F7
+     - The partition clock pins lie 108 um and 100 um from the die centre, so the H at the centre does not give equal wire.
+     - low
+     - Open: the clock tree is not built yet. Its centre is to sit at the middle of the channel between the partitions.
+     - clock tree stage (not built)
+   * - F8
+     - The trunk count used 250 lookup and 296 gradient link signals where the ports give 252 and 308.
+     - low
+     - The track budget of the specification is corrected to 1,484 signals.
+     - the specification's track budget
+
+The review also found a real fault outside its list: the clear sequence ended its hold on the first low ``clear_busy`` it saw, which held only while the link to the shards had no flop. The sequence now ends the hold only after every shard was seen busy and then idle, and a control run with one and three link flops passes.
