@@ -83,7 +83,7 @@ The spine offers m lanes a cycle, with m = min(4, 8 - B, F).
 
 A lookup waits at most B - 1 + m - 1 cycles, so the constant 8 bounds the wait at 6, which the latency of 10 allows. With 7 the wait stays at 5 and the uniform rate falls to 3.145.
 
-A shard raises ``idle_req`` when it needs cycles without a lookup. The spine registers each ``idle_req`` once more. While any of these copies is high, the spine grants each requesting shard one idle cycle per cycle and offers no lanes at all. The grant enters the issue queue behind the lookups already there. Because no lanes are offered in a cycle that grants, a grant cannot meet a full group in the same cycle, and no lookup waits longer than 6 cycles.
+A shard raises ``idle_req`` when it needs cycles without a lookup. The spine registers each ``idle_req`` once more. While any of these copies is high, the spine grants each requesting shard one idle cycle per cycle and offers no lanes at all. The grant enters the issue queue behind the lookups already there. The group held in the ingress register was offered a cycle earlier and reaches the issue queue at the same edge as a grant made in that cycle, so at any edge the held group's lanes are written first and the bubble after them. With that order no lookup waits longer than 6 cycles.
 
 Admission stops during grants to bound the insert queue. Once ``idle_req`` has risen, at most 8 more lookups reach that shard, so with the threshold of 4 and two lookups in the shard pipeline the insert queue peaks at 15 of its 16 entries under all-miss traffic. Grants that leave admission running, or a single outstanding grant, let the queue overflow under the same traffic.
 
