@@ -64,3 +64,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones at the floorplan and the chains are stitched after placement"
+
+# the project's own floorplan and scan check fails on a database whose chains are not stitched
+[[fault]]
+name = "unstitched_chains"
+build = "cp build/ege_shard/2_floorplan.odb build/ege_shard/3_place.odb"
+command = "make shard-check"
+says = "FLOORPLAN CHECK FAIL"
