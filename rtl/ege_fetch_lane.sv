@@ -106,11 +106,24 @@ module ege_fetch_lane
   assign credit_ready = credits != '0;
   assign busy = north_valid | middle_valid | fetch_valid;
 
+`ifndef SYNTHESIS
+  // checks start after the first reset, because the state before it is random in simulation
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!send || credit_ready);
       assert (credits <= CREDIT_BITS'(FETCH_CREDITS));
     end
   end
+`endif
 
 endmodule

@@ -140,11 +140,24 @@ module ege_grad_queue
     assert (DEPTH % BANKS == 0);
   end
 
+`ifndef SYNTHESIS
+  // checks start after the first reset, because the state before it is random in simulation
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (level_next <= (POINTER_BITS+1)'(DEPTH));
       assert (credits <= CREDIT_BITS'(GRAD_CREDITS));
     end
   end
+`endif
 
 endmodule

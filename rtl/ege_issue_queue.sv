@@ -202,10 +202,23 @@ module ege_issue_queue
     result_index <= due_stage_index;
   end
 
+`ifndef SYNTHESIS
+  // checks start after the first reset, because the state before it is random in simulation
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (total <= (POINTER_BITS+2)'(DEPTH + 1));
     end
   end
+`endif
 
 endmodule

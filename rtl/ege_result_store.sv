@@ -361,9 +361,21 @@ module ege_result_store
 
   assign busy = used != '0;
 
+`ifndef SYNTHESIS
+  // checks start after the first reset, because the state before it is random in simulation
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a result not yet in the store must be arriving from its shard at this edge
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int k = 0; k < LANES; k++) begin
         logic       done;
         logic [1:0] shard;
@@ -375,5 +387,6 @@ module ege_result_store
       assert (used <= INDEX_BITS'(DEPTH));
     end
   end
+`endif
 
 endmodule

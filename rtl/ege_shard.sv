@@ -319,8 +319,21 @@ module ege_shard
     .rdata(acc_rdata[511:384])
   );
 
+`ifndef SYNTHESIS
+  // checks start after the first reset, because the state before it is random in simulation
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the spine drains lookups and gradients before a clear
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) !(walk_running && lk_valid));
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) 32'(walk_running) + 32'(window_table_active) + 32'(insert_ce != 2'b00) <= 1);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) !(walk_running && lk_valid));
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) 32'(walk_running) + 32'(window_table_active) + 32'(insert_ce != 2'b00) <= 1);
+`endif
 
 endmodule

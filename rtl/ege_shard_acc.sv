@@ -207,7 +207,20 @@ module ege_shard_acc
     assign sum_q[LANE_BITS*group +: LANE_BITS] = group_q;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) (acc_we & (acc_we - 4'd1)) == 4'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) (acc_ce & acc_we) == acc_we);
+`ifndef SYNTHESIS
+  // checks start after the first reset, because the state before it is random in simulation
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (acc_we & (acc_we - 4'd1)) == 4'd0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (acc_ce & acc_we) == acc_we);
+`endif
 
 endmodule

@@ -57,8 +57,21 @@ module ege_shard_grad_fifo
   assign head_valid = count != '0;
   assign head_data = entry[read_index];
 
+`ifndef SYNTHESIS
+  // checks start after the first reset, because the state before it is random in simulation
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the spine never holds more beats than credits
-  assert property (@(posedge clk) disable iff (!rst_n) !push || pop || count < (INDEX_BITS+1)'(GRAD_CREDITS));
-  assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !push || pop || count < (INDEX_BITS+1)'(GRAD_CREDITS));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !pop || head_valid);
+`endif
 
 endmodule

@@ -352,9 +352,22 @@ module ege_shard_insert
 
   assign need_idle = queue_count >= (QUEUE_BITS+1)'(INSERT_THRESHOLD) || y_valid || (x_valid && x_kick);
 
+`ifndef SYNTHESIS
+  // checks start after the first reset, because the state before it is random in simulation
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the tail entry written by a lookup must never be a waiting entry
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !probe_valid || {1'b0, queue_count} + (QUEUE_BITS+2)'(result_new) < (QUEUE_BITS+2)'(INSERT_QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) !queue_pop || queue_count != '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !queue_pop || queue_count != '0);
+`endif
 
 endmodule

@@ -460,11 +460,24 @@ module ege_top
     .ev_insert_fail(shard_insert_fail[3])
   );
 
+`ifndef SYNTHESIS
+  // checks start after the first reset, because the state before it is random in simulation
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a shard returns exactly the results that the spine expects
   always_ff @(posedge core_clk) begin
-    if (core_reset_n) begin
+    if (core_reset_n && reset_seen) begin
       assert (rs_valid == result_due);
     end
   end
+`endif
 
 endmodule

@@ -10,6 +10,28 @@ proc fault {text} {
   lappend faults $text
   puts "FAULT $text"
 }
+proc downstream_nets {net} {
+  # the net and every net that buffers drive from it
+  set found [list $net]
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach candidate $frontier {
+      foreach iterm [$candidate getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          set out [[$inst findITerm Y] getNet]
+          if {$out ne "NULL" && [lsearch -exact $found $out] < 0} {
+            lappend found $out
+            lappend next $out
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
 proc um {dbu} {
   return [expr {$dbu / 1000.0}]
 }
@@ -184,6 +206,35 @@ for {set index 0} {$index < 64} {incr index} {
   set length 0
   set domains {}
   set previous ""
+  # a chain of a partition passes through the partition's own scan pins, with any buffers
+  # that repair put on the nets at either side
+  set partition ""
+  if {$net ne "NULL"} {
+    foreach candidate [downstream_nets $net] {
+      foreach iterm [$candidate getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> inner]} {
+          set partition "[[$iterm getInst] getName] chain $inner"
+          set out_net [[[$iterm getInst] findITerm "scan_out\[$inner\]"] getNet]
+          set reached 0
+          if {$out_net ne "NULL"} {
+            foreach later [downstream_nets $out_net] {
+              if {[lsearch -exact [lmap bterm [$later getBTerms] {$bterm getName}] "scan_out\[$index\]"] >= 0} {
+                set reached 1
+              }
+            }
+          }
+          if {!$reached} {
+            fault "scan chain $index enters $partition but does not come back to scan_out\[$index\]"
+          }
+        }
+      }
+    }
+  }
+  if {$partition ne ""} {
+    puts "scan chain $index: through $partition"
+    incr chains
+    continue
+  }
   while {$net ne "NULL"} {
     # the next scan input, found through any buffers that repair put on the net
     set frontier [list $net]
@@ -239,7 +290,7 @@ for {set index 0} {$index < 64} {incr index} {
   puts "scan chain $index: $length flops, domain [dict keys $domains]"
   incr chains
 }
-if {$level eq "ege_shard" && $chains != $scan_chains} {
+if {$chains != $scan_chains} {
   fault "$chains chains, planned $scan_chains"
 }
 set unchained [llength [lmap {name on} $flops {if {$on} continue; set name}]]

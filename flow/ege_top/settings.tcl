@@ -19,4 +19,5 @@ set max_routing_layer M7
 
 # targets the floorplan is held to
 set target_utilization 0.58
-set scan_chains 5
+# four spine chains in the core domain, one in the fabric domain, four through each partition
+set scan_chains 21
