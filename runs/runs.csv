@@ -1,3 +1,4 @@
 run,date,commit,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 shard_place_1,2026-12-22,ade409d,ege_shard,placement,+0.053,0.000,+0.014,,,22885,115.1 x 198.7 um outline; 23057 cells; utilization 0.530; SLVT 11.8%; ideal clocks
 top_place_0,2026-12-22,cf40126,ege_top,placement (failed in legalization),-0.305,-33.1,,,,121341,first spine RTL and first hash; trunk 46.4 um; ingress fold paths from pins spread over 150 um; 3 long-wire buffers left in a channel
+top_place_1,2026-12-22,ff8c1fb,ege_top,placement (stopped by the supply check),-0.121,-5.97,,,,121230,revised hash; ID pins over the trunk; 58908 cells placed; worst at id_ready[2] and the ingress shard bits; repair buffers left without supply connections

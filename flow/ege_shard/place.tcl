@@ -20,7 +20,13 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 detailed_placement
 optimize_mirroring
+# the buffers that repair added take their supplies
+global_connect
 check_placement -verbose
+
+source $::env(FLOW_DIR)/common/stage_checks.tcl
+check_macros_legal
+check_supplies_connected
 
 # timing at the slow corner
 estimate_parasitics -placement

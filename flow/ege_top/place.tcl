@@ -23,6 +23,8 @@ repair_timing -setup -setup_margin 0 -skip_last_gasp
 # repair may leave a long-wire buffer out in a channel; it is pulled back into the trunk
 detailed_placement -max_displacement {160 60}
 optimize_mirroring
+# the buffers that repair added take their supplies
+global_connect
 check_placement -verbose
 
 source $::env(FLOW_DIR)/common/stage_checks.tcl
