@@ -6,10 +6,10 @@ THREADS := 8
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 export FLOW_DIR := $(ROOT)/flow
-# the flow leaves scan_en and test_mode free, so that shift paths are repaired too
-export EGE_SCAN_FREE := 1
 STAGE := python3 scripts/run_stage.py
-OPENROAD := openroad -no_init -threads $(THREADS) -exit
+# the flow's stages leave scan_en and test_mode free, so that shift paths are repaired too;
+# sign-off reads the same SDC with both held by case analysis
+OPENROAD := env EGE_SCAN_FREE=1 openroad -no_init -threads $(THREADS) -exit
 
 PACKAGE := rtl/ege_pkg.sv
 WRAPPERS := rtl/sram_256x128.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv
