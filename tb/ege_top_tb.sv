@@ -340,6 +340,22 @@ module ege_top_tb;
 
   result_group_t result_queue [$];
   fetch_expect_t fetch_queue [$];
+
+  // result store model, one entry per id taken, freed in order
+  typedef struct packed {
+    logic [31:0] take_edge;
+    logic [31:0] result_edge;
+    logic result_left;
+    logic new_slot;
+    logic fetch_sent;
+  } store_entry_t;
+
+  // the spine may free an entry while its fetch is still in the three cycles between result and port,
+  // so the upper bound takes a fetch as sent three cycles before it is seen
+  localparam int FETCH_LOOKAHEAD = 3;
+  store_entry_t store_entry [$];
+  int store_held = 0;
+  int store_peak = 0;
   int max_latency = 0;
   int min_latency = 1000;
   int late_reported_edge = -1;
@@ -356,6 +372,7 @@ module ege_top_tb;
   int credit_delay_min = 2;
   int credit_delay_span = 5;
   bit extra_pulse [4];
+  int doubtful_pulses [4];
   int sent_per_lane [4];
   int pulses_counted [4];
   int last_starved_edge = 0;
@@ -381,9 +398,11 @@ module ege_top_tb;
   function automatic void reference_core_reset();
     result_queue.delete();
     fetch_queue.delete();
+    store_entry.delete();
     for (int k = 0; k < 4; k++) begin
       credits[k] = FETCH_CREDITS;
       credits_slow[k] = FETCH_CREDITS;
+      doubtful_pulses[k] = 0;
       pulse_history[k].delete();
       owed[k].delete();
       sent_per_lane[k] = 0;
@@ -652,6 +671,7 @@ module ege_top_tb;
         group.data[12*k +: 12] = expected;
         group.flex[k] = flex;
         group.ids[64*k +: 64] = id;
+        store_entry.push_back({32'(edge_count), 32'h0, 1'b0, 1'b0, 1'b0});
         count_lookups++;
         ids_taken++;
         if (!pool_seen.exists(id)) begin
@@ -679,7 +699,7 @@ module ege_top_tb;
     end
   endfunction
 
-  function automatic void check_result_lane(result_group_t group, int k);
+  function automatic bit check_result_lane(result_group_t group, int k);
     logic [11:0] got;
     logic [11:0] expected;
     logic [63:0] id;
@@ -715,6 +735,66 @@ module ege_top_tb;
     end else begin
       count_hits++;
     end
+    return expected[10];
+  endfunction
+
+  // the oldest entries still waiting for a result belong to the group that leaves now
+  function automatic void store_result(bit new_slot);
+    foreach (store_entry[n]) begin
+      if (!store_entry[n].result_left) begin
+        store_entry[n].result_left = 1'b1;
+        store_entry[n].result_edge = 32'(edge_count);
+        store_entry[n].new_slot = new_slot;
+        return;
+      end
+    end
+    fail("result store model has no entry waiting for this result");
+  endfunction
+
+  function automatic void store_fetch_sent();
+    foreach (store_entry[n]) begin
+      if (store_entry[n].new_slot && !store_entry[n].fetch_sent) begin
+        store_entry[n].fetch_sent = 1'b1;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic bit store_done(store_entry_t entry, int result_by);
+    return entry.result_left && int'(entry.result_edge) <= result_by && (!entry.new_slot || entry.fetch_sent);
+  endfunction
+
+  // an entry is held until it and every older entry have their result out and their fetch sent
+  function automatic void check_store();
+    int checked_edge;
+    int held_then;
+    bit blocked_then;
+    bit blocked_now;
+    checked_edge = edge_count - FETCH_LOOKAHEAD;
+    while (store_entry.size() > 0 && store_done(store_entry[0], checked_edge)) void'(store_entry.pop_front());
+    held_then = 0;
+    store_held = 0;
+    blocked_then = 1'b0;
+    blocked_now = 1'b0;
+    foreach (store_entry[n]) begin
+      if (!store_done(store_entry[n], checked_edge)) blocked_then = 1'b1;
+      if (!store_done(store_entry[n], edge_count)) blocked_now = 1'b1;
+      if (blocked_then && int'(store_entry[n].take_edge) <= checked_edge) held_then++;
+      if (blocked_now) store_held++;
+    end
+    if (held_then > store_peak) store_peak = held_then;
+    if (held_then > STORE_ENTRIES) begin
+      fail($sformatf("%0d ids held in the result store at edge %0d, more than its %0d entries", held_then, checked_edge + 1, STORE_ENTRIES));
+    end
+  endfunction
+
+  function automatic int store_waiting_fetches();
+    int waiting;
+    waiting = 0;
+    foreach (store_entry[n]) begin
+      if (store_entry[n].new_slot && !store_entry[n].fetch_sent) waiting++;
+    end
+    return waiting;
   endfunction
 
   function automatic void check_results();
@@ -732,12 +812,13 @@ module ege_top_tb;
         if (latency != LATENCY) fail($sformatf("result of the ids taken at edge %0d came after %0d cycles", group.take_edge, latency));
         if (res_valid != group.mask) fail($sformatf("res_valid %b, expected %b for the ids taken at edge %0d", res_valid, group.mask, group.take_edge));
         for (int k = 0; k < 4; k++) begin
-          if (group.mask[k]) check_result_lane(group, k);
+          if (group.mask[k]) store_result(check_result_lane(group, k));
         end
       end
     end
     while (result_queue.size() > 0 && int'(result_queue[0].take_edge) + LATENCY < edge_count) begin
       fail($sformatf("no result for the ids taken at edge %0d (lanes %b)", result_queue[0].take_edge, result_queue[0].mask));
+      for (int k = 0; k < popcount4(result_queue[0].mask); k++) store_result(1'b0);
       void'(result_queue.pop_front());
     end
   endfunction
@@ -756,6 +837,11 @@ module ege_top_tb;
     for (int k = 0; k < 4; k++) begin
       if (!fetch_valid[k]) continue;
       got = fetch_data[75*k +: 75];
+      if (credits[k] <= 0 && doubtful_pulses[k] > 0) begin
+        credits[k]++;
+        credits_slow[k]++;
+        doubtful_pulses[k]--;
+      end
       if (credits[k] <= 0) fail($sformatf("fetch on lane %0d without a credit", k));
       credits[k]--;
       credits_slow[k]--;
@@ -768,6 +854,7 @@ module ege_top_tb;
         continue;
       end
       expected = fetch_queue.pop_front();
+      store_fetch_sent();
       if (got[63:0] != expected.id || got[73:64] != expected.slot_id) begin
         fail($sformatf("fetch lane %0d: id %h slot %h, expected id %h slot %h", k, got[63:0], got[73:64], expected.id, expected.slot_id));
       end
@@ -791,7 +878,9 @@ module ege_top_tb;
     int pulse_edge;
     pulse_edge = edge_count + 1;
     for (int k = 0; k < 4; k++) begin
-      if (fetch_credit[k] && core_rst_n && !core_in_reset && pulse_edge >= release_edge + 1) begin
+      // a pulse at the first two edges after the release may be lost, so it only allows one more fetch
+      if (fetch_credit[k] && core_rst_n && !core_in_reset && pulse_edge < release_edge + 2) doubtful_pulses[k]++;
+      if (fetch_credit[k] && core_rst_n && !core_in_reset && pulse_edge >= release_edge + 2) begin
         credits[k]++;
         pulses_counted[k]++;
         pulse_history[k].push_back(pulse_edge);
@@ -842,6 +931,7 @@ module ege_top_tb;
     sample_grads();
     check_results();
     check_fetches();
+    check_store();
     account_pulses();
     check_bus();
     track_clear();
@@ -1013,6 +1103,18 @@ module ege_top_tb;
     endcase
   endfunction
 
+  // a CTRL write waits one cycle for its data, and a snapshot also until the copy is done
+  function automatic void check_ctrl_waits(ahb_command_t command, ahb_reply_t reply);
+    if (command.addr != ADDR_CTRL || !command.select || !command.write || !command.trans[1] || command.size != 3'b010) return;
+    if (reply.resp) begin
+      if (reply.waits != 2) fail($sformatf("CTRL write %h: ERROR after %0d cycles with hreadyout low, expected one wait state and the first ERROR cycle", command.wdata, reply.waits));
+    end else if (command.wdata[1]) begin
+      if (reply.waits < 1) fail($sformatf("CTRL write %h: snapshot without a wait state", command.wdata));
+    end else if (reply.waits != 1) begin
+      fail($sformatf("CTRL write %h: %0d wait states, expected one", command.wdata, reply.waits));
+    end
+  endfunction
+
   // runs a list of transfers, pipelined as the slave allows
   task automatic ahb_sequence(input ahb_command_t commands [$], input bit release_reset = 1'b0);
     int address_index;
@@ -1056,6 +1158,7 @@ module ege_top_tb;
           reply.rdata = hrdata;
           reply.waits = 32'(waits);
           ahb_replies.push_back(reply);
+          check_ctrl_waits(commands[data_index], reply);
           if (!hresp && commands[data_index].select && commands[data_index].write
               && commands[data_index].trans[1] && commands[data_index].size == 3'b010) begin
             shadow_write(commands[data_index].addr, commands[data_index].wdata);
@@ -1137,23 +1240,44 @@ module ege_top_tb;
     return {17'b0, 2'(shard), 3'(macro), 8'(address), 2'(word)};
   endfunction
 
+  // the shard takes at most 15 core cycles from its request to its done, and the crossing is allowed
+  // two synchronizer flops and a register each way on top, taken as 5 core and 5 hclk cycles
+  localparam int WINDOW_SHARD_CYCLES = 15;
+  localparam int WINDOW_CROSSING_CORE_CYCLES = 5;
+  localparam int WINDOW_CROSSING_HCLK_CYCLES = 5;
+
+  function automatic int window_wait_limit();
+    return int'($ceil(real'(WINDOW_SHARD_CYCLES + WINDOW_CROSSING_CORE_CYCLES) * period_ns / HCLK_PERIOD)) + WINDOW_CROSSING_HCLK_CYCLES;
+  endfunction
+
+  // a clear or a core reset may hold the access, otherwise the bound applies under any traffic
+  function automatic void check_window_waits(int waits, bit clear_before, string what);
+    if (waits > window_max_waits) window_max_waits = waits;
+    if (clear_before || clear_state != 0 || core_in_reset) return;
+    if (waits > window_wait_limit()) fail($sformatf("%s waited %0d hclk cycles, more than %0d", what, waits, window_wait_limit()));
+  endfunction
+
   task automatic window_read(int shard, int macro, int address, int word, output logic [31:0] data);
     ahb_command_t commands [$];
+    bit clear_before;
+    clear_before = clear_state != 0 || core_in_reset;
     commands.push_back(ahb_command(1'b1, ADDR_WIN_ADDR, window_address(shard, macro, address, word)));
     commands.push_back(ahb_command(1'b0, ADDR_WIN_DATA, 32'h0));
     ahb_sequence(commands);
     data = ahb_replies[1].rdata;
     if (ahb_replies[0].resp || ahb_replies[1].resp) fail($sformatf("window read of shard %0d macro %0d address %h: ERROR", shard, macro, address));
-    if (int'(ahb_replies[1].waits) > window_max_waits) window_max_waits = int'(ahb_replies[1].waits);
+    check_window_waits(int'(ahb_replies[1].waits), clear_before, $sformatf("window read of shard %0d macro %0d address %h", shard, macro, address));
   endtask
 
   task automatic window_write(int shard, int macro, int address, int word, logic [31:0] data);
     ahb_command_t commands [$];
+    bit clear_before;
+    clear_before = clear_state != 0 || core_in_reset;
     commands.push_back(ahb_command(1'b1, ADDR_WIN_ADDR, window_address(shard, macro, address, word)));
     commands.push_back(ahb_command(1'b1, ADDR_WIN_DATA, data));
     ahb_sequence(commands);
     if (ahb_replies[0].resp || ahb_replies[1].resp) fail($sformatf("window write of shard %0d macro %0d address %h: ERROR", shard, macro, address));
-    if (int'(ahb_replies[1].waits) > window_max_waits) window_max_waits = int'(ahb_replies[1].waits);
+    check_window_waits(int'(ahb_replies[1].waits), clear_before, $sformatf("window write of shard %0d macro %0d address %h", shard, macro, address));
   endtask
 
   task automatic check_accumulator(logic [9:0] slot_id);
@@ -1258,6 +1382,16 @@ module ege_top_tb;
     end
   endfunction
 
+  // with credits held the store fills with waiting fetches and the hits and overflows behind them
+  function automatic void check_store_full();
+    if (result_queue.size() != 0) fail("results outstanding with the admission stopped");
+    if (store_waiting_fetches() != fetch_queue.size()) fail("result store model out of step with the fetch queue");
+    if (store_held != STORE_ENTRIES) begin
+      fail($sformatf("%0d ids held in the result store when the admission stopped (%0d new slots waiting for their fetch, %0d hits and overflows behind them), expected a full store of %0d",
+                     store_held, fetch_queue.size(), store_held - fetch_queue.size(), STORE_ENTRIES));
+    end
+  endfunction
+
   // every lane must use up the credits it was given once new keys fill the store
   task automatic check_credits_used();
     int waited;
@@ -1271,6 +1405,7 @@ module ege_top_tb;
       if (waited > 4000) fatal("the result store did not fill with credits held");
     end
     id_mode = 0;
+    check_store_full();
     for (int k = 0; k < 4; k++) begin
       if (credits[k] != 0) fail($sformatf("fetch lane %0d stopped with %0d of its returned credits unused", k, credits[k]));
     end
@@ -1320,6 +1455,7 @@ module ege_top_tb;
     if (bus_checks == 0) fail("the row-data bus was never checked");
     note($sformatf("%0d core cycles, %0d ids taken, %0d gradient transfers, window wait at most %0d hclk cycles",
                    edge_count, ids_taken, grad_transfers_taken, window_max_waits));
+    note($sformatf("result store held at most %0d ids", store_peak));
     if (ids_taken > 0) note($sformatf("lookup latency %0d to %0d cycles", min_latency, max_latency));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -1453,7 +1589,6 @@ module ege_top_tb;
     commands.push_back(ahb_command(1'b0, ADDR_ID, 32'h0));
     ahb_sequence(commands);
     if (ahb_replies[0].resp) fail("WIN_ADDR write during the core reset: ERROR");
-    // a write may take one wait state to see its data before the two-cycle ERROR
     for (int n = 1; n <= 4; n++) begin
       if (!ahb_replies[n].resp) fail($sformatf("crossing access %0d during the core reset: OKAY, expected ERROR", n));
       if (ahb_replies[n].waits > 2) fail($sformatf("crossing access %0d during the core reset waited %0d cycles", n, ahb_replies[n].waits));
@@ -1463,7 +1598,7 @@ module ege_top_tb;
     if (ahb_replies[7].rdata != ege_pkg::ENGINE_ID) fail("ID read wrong during the core reset");
     while (edge_count - assert_edge < 40) wait_core(1);
 
-    // release, with a credit pulse in the release cycle that must be ignored
+    // release, with a credit pulse at the first edge that the core may drop or count
     credit_mode = 1;
     @(posedge core_clk);
     #(0.1 * period_ns);
@@ -1493,13 +1628,15 @@ module ege_top_tb;
       if (waited > 4000) fatal("the result store did not fill with credits held");
     end
     note($sformatf("fetches per lane with credits held: %0d %0d %0d %0d", sent_per_lane[0], sent_per_lane[1], sent_per_lane[2], sent_per_lane[3]));
-    if (sent_per_lane[0] != 8) fail($sformatf("lane 0 sent %0d fetches after the reset, expected 8 (the pulse in the release cycle is ignored)", sent_per_lane[0]));
+    check_store_full();
+    if (sent_per_lane[0] != 8 && sent_per_lane[0] != 9) fail($sformatf("lane 0 sent %0d fetches after the reset, expected 8, or 9 if the pulse at the release counted", sent_per_lane[0]));
     for (int k = 1; k < 4; k++) begin
       if (sent_per_lane[k] != 8) fail($sformatf("lane %0d sent %0d fetches after the reset, expected 8", k, sent_per_lane[k]));
     end
     for (int k = 0; k < 4; k++) begin
       credits[k] = 0;
       credits_slow[k] = 0;
+      doubtful_pulses[k] = 0;
     end
     credit_mode = 0;
     wait_core(500);
@@ -1583,6 +1720,7 @@ module ege_top_tb;
       if (waited > 4000) fatal("the result store did not fill with credits held");
     end
     id_mode = 0;
+    check_store_full();
     seed = 64'h0123456789ABCDEF;
     start_clear(seed, 4'd3);
     read_status(status);
@@ -1809,8 +1947,6 @@ module ege_top_tb;
     check_counters(-1, -1, 0, values);
   endtask
 
-  localparam int WINDOW_WAIT_LIMIT = 24;
-
   // window accesses under traffic
   task automatic test_window();
     logic [31:0] values [10];
@@ -1854,7 +1990,7 @@ module ege_top_tb;
       end
     end
     note($sformatf("window wait at peak rate: at most %0d hclk cycles", window_max_waits));
-    if (window_max_waits > WINDOW_WAIT_LIMIT) fail($sformatf("a window access waited %0d hclk cycles under peak traffic", window_max_waits));
+    if (window_max_waits > window_wait_limit()) fail($sformatf("a window access waited %0d hclk cycles under peak traffic, more than %0d", window_max_waits, window_wait_limit()));
 
     // one key on every lane
     window_max_waits = 0;
@@ -1864,7 +2000,7 @@ module ege_top_tb;
     for (int n = 0; n < 8; n++) check_table_entry(shard_pool[2][n]);
     check_accumulator(known[4]);
     note($sformatf("window wait with a hot key: at most %0d hclk cycles", window_max_waits));
-    if (window_max_waits > WINDOW_WAIT_LIMIT) fail($sformatf("a window access waited %0d hclk cycles with a hot key", window_max_waits));
+    if (window_max_waits > window_wait_limit()) fail($sformatf("a window access waited %0d hclk cycles with a hot key, more than %0d", window_max_waits, window_wait_limit()));
 
     // window write and read back, then add onto it
     window_write(3, 3, 7, 2, 32'h3F800000);
@@ -2105,13 +2241,12 @@ module ege_top_tb;
       waited++;
       if (waited > 4000) fatal("the result store did not fill with credits held");
     end
-    note($sformatf("credits held: fetches per lane %0d %0d %0d %0d, %0d fetches waiting in the store",
-                   sent_per_lane[0], sent_per_lane[1], sent_per_lane[2], sent_per_lane[3], fetch_queue.size()));
+    note($sformatf("credits held: fetches per lane %0d %0d %0d %0d, %0d fetches waiting, %0d ids held in the store",
+                   sent_per_lane[0], sent_per_lane[1], sent_per_lane[2], sent_per_lane[3], fetch_queue.size(), store_held));
     for (int k = 0; k < 4; k++) begin
       if (sent_per_lane[k] != FETCH_CREDITS) fail($sformatf("lane %0d sent %0d fetches on its first eight credits", k, sent_per_lane[k]));
     end
-    if (fetch_queue.size() != STORE_ENTRIES) fail($sformatf("%0d fetches waiting when the admission stopped, expected a full store of %0d", fetch_queue.size(), STORE_ENTRIES));
-    if (result_queue.size() != 0) fail("results outstanding with the admission stopped");
+    check_store_full();
 
     // credits come back slowly, then are held again
     for (int k = 0; k < 4; k++) begin
@@ -2291,6 +2426,7 @@ module ege_top_tb;
       credits[k] = FETCH_CREDITS;
       credits_slow[k] = FETCH_CREDITS;
       extra_pulse[k] = 1'b0;
+      doubtful_pulses[k] = 0;
       sent_per_lane[k] = 0;
       pulses_counted[k] = 0;
     end
