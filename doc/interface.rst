@@ -203,9 +203,9 @@ Fetch requests
 
 Every lookup with new = 1 gives exactly one fetch request, with the ID as received, the slot id and parity. Requests leave in the order of their results, oldest first, and in one cycle the older request is on the lower-numbered lane. A request is never sent before its result leaves, and with every lane holding credits it leaves three cycles after its result. The spine assigns lanes from its own count of credits, which sees a returned credit a few cycles after the pulse, so which lanes carry the requests of one cycle is otherwise free. A lane never sends without a credit.
 
-Each lane holds FETCH_CREDITS = 8 credits after a core reset. Sending on a lane takes one credit, and a pulse on ``fetch_credit[k]`` returns one. A lane never sends without a credit, and never holds more than eight. The controller's credit side must be reset by the same ``core_rst_n``. Pulses while ``core_rst_n`` is asserted, and at the first two edges after its release, may be lost, because the release passes the two flops of ``reset_sync`` and the core flops reset synchronously. From the third edge after the release on, every pulse counts. A pulse on a lane that already holds eight credits is a controller error.
+Each lane holds FETCH_CREDITS = 8 credits after a core reset. Sending on a lane takes one credit, and a pulse on ``fetch_credit[k]`` returns one. A lane never sends without a credit, and never holds more than eight. The controller's credit side must be reset by the same ``core_rst_n``. Pulses while ``core_rst_n`` is asserted, and at the first two edges after its release, may be lost, because the release passes the two flops of ``reset_sync`` and the core flops reset synchronously. From the third edge after the release on, every pulse counts. A pulse on a lane that already holds eight credits is a controller error, so a controller reset with the core never pulses in those first two edges, and a pulse there is lost.
 
-A result entry stays in the 48-entry result store until its result has left and every fetch request of its own or an older entry has been sent, so entries are freed in order. Without credits the store fills, with hits and overflows behind the first waiting fetch, and the admission then offers no lanes.
+A result entry stays in the 48-entry result store until its result has left and every fetch request of its own or an older entry has been sent, so entries are freed in order. A fetch request counts as sent when it is given its lane at the north end of the trunk, three cycles before it appears on ``fetch_valid``. Without credits the store fills, with hits and overflows behind the first waiting fetch, and the admission then offers no lanes.
 
 Gradients
 ---------
@@ -313,10 +313,10 @@ CTRL.CLEAR, CTRL.SNAPSHOT, a WIN_DATA read and a WIN_DATA write cross to the cor
      - none, except while SNAPSHOT_BUSY is 1 after a fabric reset cut a snapshot short
      - OKAY, the value of the last snapshot, also while CORE_RESET is 1
    * - WIN_DATA read or write
-     - until the shard has done it, at most 15 core cycles from the shard's request to its done under any traffic (the bubble waits behind up to seven queued lookups), plus the crossing, or until a clear ends
+     - until the shard has done it, at most 15 core cycles from the shard's request to its done under any traffic, for table and accumulator macros alike (the bubble waits behind up to seven queued lookups, an accumulator access waits at most 4 + 4/ACC_LANES cycles for the adder pipeline), plus the crossing of two synchronizer flops and a register each way, or until a clear ends
      - OKAY
    * - CTRL write with CLEAR or SNAPSHOT set, or a WIN_DATA access, while CORE_RESET is 1
-     - none more
+     - none more than the first cycle of the ERROR response (a CTRL write keeps its one wait state)
      - ERROR
    * - CTRL write of 0 while CORE_RESET is 1
      - none more
