@@ -76,9 +76,10 @@ module ege_shard_window (
   assign read_word = is_table ? (request_macro[0] ? way1_rdata : way0_rdata)
                    : is_acc ? acc_rdata[128*acc_index +: 128] : '0;
 
-  always_comb begin
-    merged_word = read_word;
-    merged_word[32*request_word +: 32] = request_wdata;
+  // one select per word instead of an indexed write, because Yosys turns the
+  // indexed write into a negative part-select that Verilator reads as zero
+  for (genvar word = 0; word < 4; word++) begin : g_merge
+    assign merged_word[32*word +: 32] = request_word == 2'(word) ? request_wdata : read_word[32*word +: 32];
   end
 
   // sequence
