@@ -31,7 +31,7 @@ verdict() {
 
 mkdir -p build/ci
 step lock signoff lock
-step function verdict build/ci/function.log signoff run signoff/ege_top.toml --only lock,design,bench --out build/signoff/ci_function
+step function verdict build/ci/function.log signoff run signoff/ege_top.toml --only lock,design,bench,goals,mutants --out build/signoff/ci_function
 step model_tests python3 -m pytest -q model
 step shard_place make shard-place
 step shard_floorplan_check make shard-check

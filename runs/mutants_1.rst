@@ -1,0 +1,32 @@
+Mutants, first run
+==================
+
+``signoff run signoff/ege_top.toml --only mutants -j 4`` at commit 1595b9a passed both items in 582 s: the bench caught enough of the 30 mutants drawn over all modules and of the 20 drawn in control logic. The first attempt could not start, because the window run failed on the RTL as Yosys reads it: a signal-indexed part-select on the left of the window's word merge became a negative-offset select that Verilator reads as word 0. The merge is now one select per word.
+
+Nine mutants survived. Each is to get a better test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place and change
+   * - 2
+     - ``ege_shard_insert.sv:320``, the clock-gate enable of stash entry 3 inverted
+   * - 22
+     - ``reset_sync.sv:11``, the first stage never reset
+   * - 26
+     - ``ege_control.sv:54``, ``test_mode`` stuck at 0 in a clock gate's test enable
+   * - 27
+     - ``ege_shard_insert.sv:241``, ``kick_entry`` stuck at 0
+   * - 95
+     - ``ege_ahb_regs.sv:210``, a bit of the ERROR phase constant inverted in the clear request
+   * - 98
+     - ``ege_shard_insert.sv:169``, ``write_done && y_valid`` stuck at 0 in the kick continuation
+   * - 102
+     - ``ege_issue_queue.sv:85``, ``bypass`` stuck at 0 in the bank valid of issue queue 3
+   * - 106
+     - ``ege_shard_insert.sv:336``, the stash write condition inverted
+   * - 107
+     - ``ege_shard_insert.sv:135``, the queue-tail match stuck at 1 in the pending search
+
+Mutants 22 and 26 change only the reset synchronizer's power-up and the scan-mode gate enable, which no functional run reaches. Mutants 27, 98, 106 and 107 sit in the kick engine and the stash, where the highfield and clear runs do not yet drive the entry-1 victim, a kick continuation after a write, or a stash write against a pending queue tail.
