@@ -29,4 +29,4 @@ Nine mutants survived. Each is to get a better test:
    * - 107
      - ``ege_shard_insert.sv:135``, the queue-tail match stuck at 1 in the pending search
 
-Mutants 22 and 26 change only the reset synchronizer's power-up and the scan-mode gate enable, which no functional run reaches. Mutants 27, 98, 106 and 107 sit in the kick engine and the stash, where the highfield and clear runs do not yet drive the entry-1 victim, a kick continuation after a write, or a stash write against a pending queue tail.
+Mutants 22 and 26 change the reset synchronizer's first stage and the test enable of a clock gate, which the functional runs may not reach. Mutants 27, 98, 106 and 107 sit in the kick engine and the stash. Which cases the bench must add to catch each one was not worked out in this run.
