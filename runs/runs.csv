@@ -2,3 +2,8 @@ run,date,commit,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 shard_place_1,2026-12-22,ade409d,ege_shard,placement,+0.053,0.000,+0.014,,,22885,115.1 x 198.7 um outline; 23057 cells; utilization 0.530; SLVT 11.8%; ideal clocks
 top_place_0,2026-12-22,cf40126,ege_top,placement (failed in legalization),-0.305,-33.1,,,,121341,first spine RTL and first hash; trunk 46.4 um; ingress fold paths from pins spread over 150 um; 3 long-wire buffers left in a channel
 top_place_1,2026-12-22,ff8c1fb,ege_top,placement (stopped by the supply check),-0.121,-5.97,,,,121230,revised hash; ID pins over the trunk; 58908 cells placed; worst at id_ready[2] and the ingress shard bits; repair buffers left without supply connections
+top_place_2,2026-12-22,9de056f,ege_top,placement,-0.031,-0.041,-0.001,,,121341,derived floorplan; ID pins over the trunk; worst at id_ready; floorplan check pass (utilization 0.568)
+top_place_3,2026-12-22,8415396,ege_top,placement,-0.090,,,,,121341,same stages after the assertion guards and the clear-sequence fix; worst at id_ready
+top_place_4,2026-12-22,8415396,ege_top,global placement (diverged),,,,,,121341,port registers fenced in a 40 um band with the gradient queues caught by the pattern (GPL-0305)
+top_place_5,2026-12-22,8415396,ege_top,global placement (diverged),,,,,,121341,fence narrowed to 640 port registers; the placer counts the partitions against the region (GPL-0304)
+top_place_6,2026-12-22,1595b9a,ege_top,placement,-0.115,-0.350,-0.003,,,121341,unfenced timing-driven placement; 57640 cells; SLVT 12.0%; utilization 0.559; floorplan check pass; worst at id_ready[2]
