@@ -7,9 +7,16 @@ Matara-EGE is the embedding ID deduplication and gather engine of a recommendati
 The partition after placement is in `runs/pictures/ege_shard_place.png`.
 
 ## Status
-Built and checked in this state: the RTL of both levels at full size, the self-checking testbench (all twelve runs pass on the RTL), the reference model with its Murphi models, the constraints of both levels in both modes, the flow through placement of both levels on the derived floorplan, and the early sign-off of both levels.
+Built and checked in this state: the RTL of both levels at full size, the self-checking testbench (all twelve runs pass on the RTL, and the mutant check passes with nine survivors listed in `runs/mutants_1.rst`), the reference model with its Murphi models, the constraints of both levels in both modes, the flow through placement of both levels on the derived floorplan with its floorplan and scan check, and the early sign-off of both levels.
 
-Open: clock trees, routing, GDS, the partition's routed abstract, the full sign-off runs and their own scripts (flat timing, scan shift simulation, four-state simulation, IR sum), coverage and mutants (the mutant check does not start yet: with no mutant on, the window run fails on the RTL as Yosys reads it), and the clock tree centre of the review's F7. The design is not signed off: no level has run the whole sign-off, and there is no signoff/pending yet because no whole run has been made.
+Open:
+
+- Timing of the placed top: the latest run misses by 115 ps on `id_ready`, whose admission logic the placer leaves near the die centre, 270 um from the ID pins (run records `runs/top_place_1.rst`). An earlier run of the same stages reached -30.6 ps. The partition meets its timing after placement.
+- The global route of the placed top, which is to judge the track budget of the trunk and the channels, has not finished in this state.
+- Clock trees, routing, GDS, the partition's routed abstract, the full sign-off runs and the project's own scripts (flat timing, scan shift simulation, four-state simulation, the summed IR drop), coverage, RTL freeze and the derived die outline.
+- Nine surviving mutants, each to get a better test, and the review's F7 (the clock H centre).
+
+The design is not signed off: no level has made a whole sign-off run yet, so there is no `signoff/pending`; the checks run so far are the ones CI runs.
 
 | level | cells | at | figure |
 |---|---|---|---|
@@ -44,7 +51,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only a
 
     make ci
 
-It runs the lock check and the testbench through `signoff` (lock, design, bench), the model's tests, the partition's flow through placement with its floorplan and scan check, the early sign-off of the placed partition, the partition's abstract, the top's synthesis and the early sign-off of the synthesized top. The last line is `ci: N passed, M failed`.
+It runs the lock check, the testbench, the goals and the mutants through `signoff` (lock, design, bench, goals, mutants), the model's tests, the partition's flow through placement with its floorplan and scan check, the early sign-off of the placed partition, the partition's abstract, the top's synthesis and the early sign-off of the synthesized top. The last line is `ci: N passed, M failed`.
 
 ## Layout of the repository
 | folder | content |
