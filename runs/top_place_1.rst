@@ -27,6 +27,10 @@ These runs place ``ege_top`` on the derived floorplan (partitions 115.074 x 198.
      - none
      - global placement diverged at its first iteration inside the region (GPL-0304)
 
+A later trial, not in the table's committed stages, placed the 640 port registers by script in the rows of a 12 um band at the north end and held them there before timing-driven placement. Repair then started from -487 ps over 5,575 endpoints, because the hash and the issue-queue writes behind the ingress register now had to reach the centre of the trunk in the same cycle; the trial was stopped and the script was not kept.
+
+The latest committed stages give run top_place_6 at -115.2 ps (TNS -0.35 ns, hold -3.0 ps at the fast corner), again at ``id_ready``.
+
 The worst path of top_place_3 runs from the ingress register's shard bits through the per-shard lane count and the room check to ``id_ready[2]``::
 
    65  u_ingress.g_lane[2].shard[1]/QN
