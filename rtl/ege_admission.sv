@@ -3,8 +3,7 @@ module ege_admission
 (
   input  logic                             rst_n,
   input  logic                             core_hold,
-  input  logic [LANES-1:0]                 lane_valid,
-  input  logic [LANES-1:0][1:0]            lane_shard,
+  input  logic [LANES-1:0][SHARDS-1:0]    lane_onehot,
   input  logic [SHARDS-1:0][ADMIT_LIMIT:0] shard_room,
   input  logic [ADMIT_LIMIT:0]             store_room,
   output logic [LANES-1:0]                 id_ready
@@ -19,9 +18,9 @@ module ege_admission
     group_lanes = '0;
     shard_lanes = '0;
     for (int k = 0; k < LANES; k++) begin
-      group_lanes = group_lanes + 3'(lane_valid[k]);
+      group_lanes = group_lanes + 3'(|lane_onehot[k]);
       for (int s = 0; s < SHARDS; s++) begin
-        shard_lanes[s] = shard_lanes[s] + 3'(lane_valid[k] && lane_shard[k] == 2'(s));
+        shard_lanes[s] = shard_lanes[s] + 3'(lane_onehot[k][s]);
       end
     end
   end

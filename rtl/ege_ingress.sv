@@ -14,11 +14,13 @@ module ege_ingress
   output logic [LANES-1:0][63:0] lane_x,
   output logic [LANES-1:0][1:0]  lane_shard,
   output logic [LANES-1:0]       lane_parity,
+  output logic [LANES-1:0][SHARDS-1:0] lane_onehot,
   output logic [2:0]             count_lookups
 );
 
   logic [LANES-1:0] take;
   logic [2:0]       taken;
+  logic [LANES-1:0][1:0] shard_early;
 
   assign take = id_valid & id_ready;
 
@@ -41,6 +43,7 @@ module ege_ingress
 
     assign x_in = id_data[64*k +: 64] ^ seed;
     assign shard_in = hash_shard(x_in);
+    assign shard_early[k] = shard_in;
 
     clock_gate u_clock_gate (
       .clk(clk),
@@ -59,6 +62,20 @@ module ege_ingress
     assign lane_x[k] = x;
     assign lane_shard[k] = shard;
     assign lane_parity[k] = parity;
+  end
+
+  // the lanes taken again, decoded by shard, for the admission alone: this copy can sit next to
+  // the ready pins, while the lane registers above serve the hash in the middle of the trunk
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_onehot <= '0;
+    end else begin
+      for (int k = 0; k < LANES; k++) begin
+        for (int s = 0; s < SHARDS; s++) begin
+          lane_onehot[k][s] <= take[k] && shard_early[k] == 2'(s);
+        end
+      end
+    end
   end
 
   // lookups taken

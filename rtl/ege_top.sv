@@ -75,6 +75,7 @@ module ege_top
   logic [LANES-1:0]                     lane_valid;
   logic [LANES-1:0][63:0]               lane_x;
   logic [LANES-1:0][1:0]                lane_shard;
+  logic [LANES-1:0][SHARDS-1:0]         lane_onehot;
   logic [LANES-1:0]                     lane_parity;
   logic [LANES-1:0][61:0]               lane_hash;
   logic [LANES-1:0][INDEX_BITS-1:0]     lane_index;
@@ -201,14 +202,14 @@ module ege_top
     .lane_x(lane_x),
     .lane_shard(lane_shard),
     .lane_parity(lane_parity),
+    .lane_onehot(lane_onehot),
     .count_lookups(count_lookups)
   );
 
   ege_admission u_admission (
     .rst_n(core_reset_n),
     .core_hold(core_hold),
-    .lane_valid(lane_valid),
-    .lane_shard(lane_shard),
+    .lane_onehot(lane_onehot),
     .shard_room(shard_room),
     .store_room(store_room),
     .id_ready(id_ready)
