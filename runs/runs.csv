@@ -7,3 +7,4 @@ top_place_3,2026-12-22,8415396,ege_top,placement,-0.090,,,,,121341,same stages a
 top_place_4,2026-12-22,8415396,ege_top,global placement (diverged),,,,,,121341,port registers fenced in a 40 um band with the gradient queues caught by the pattern (GPL-0305)
 top_place_5,2026-12-22,8415396,ege_top,global placement (diverged),,,,,,121341,fence narrowed to 640 port registers; the placer counts the partitions against the region (GPL-0304)
 top_place_6,2026-12-22,1595b9a,ege_top,placement,-0.115,-0.350,-0.003,,,121341,unfenced timing-driven placement; 57640 cells; SLVT 12.0%; utilization 0.559; floorplan check pass; worst at id_ready[2]
+top_place_7,2026-12-22,ac1c89c,ege_top,placement,-0.004,-0.009,-0.004,,,121341,admission reads its own decoded copy of the lanes taken; 58688 cells; SLVT 10.5%; utilization 0.571; floorplan check pass; worst at id_data to the copy's flops

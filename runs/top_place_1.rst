@@ -39,4 +39,33 @@ The worst path of top_place_3 runs from the ingress register's shard bits throug
   660  id_ready[2] (out)             pin at (120.5, 439.2) um
   slack -89.6 ps against the 400 ps output budget
 
-Timing-driven placement had left the admission logic near the die centre, with the issue queues it shares registers with, 270 um from the ID pins, so 145 ps of the path is wire to the port. The fence was meant to hold the port registers next to their pins, and both attempts stopped in the placer. The stages of this landing therefore keep the unfenced timing-driven placement of top_place_2. The ready path is the known risk of the plan's review (R3): its own 400 ps budget leaves no room for the length of the trunk, and the next step is a fence that the placer accepts, or a registered copy of the per-shard room at the north end.
+Timing-driven placement had left the admission logic near the die centre, with the issue queues it shares registers with, 270 um from the ID pins, so 145 ps of the path is wire to the port. The fence was meant to hold the port registers next to their pins, and both attempts stopped in the placer. The stages of this landing therefore keep the unfenced timing-driven placement of top_place_2. The ready path is the known risk of the plan's review (R3): its own 400 ps budget leaves no room for the length of the trunk.
+
+Fix in the RTL (run top_place_7)
+--------------------------------
+
+The admission shared the lane registers with the hash, and those registers follow the hash and the issue queues to the middle of the trunk. The ingress now keeps a second, 16-flop copy of the lanes taken, decoded by shard, which only the admission reads. With nothing else pulling them, the copy and the admission logic are placed next to the ready pins, and the room bits of the issue queues and the store, which arrive from the middle of the trunk, enter the logic only at its last gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_place_6
+     - top_place_7
+   * - worst setup slack, slow corner
+     - -115.2 ps (``id_ready[2]``)
+     - -4.0 ps (``id_data[185]`` to the copy's flops)
+   * - total negative slack
+     - -350 ps
+     - -8.9 ps
+   * - worst hold slack, fast corner, ideal clocks
+     - -3.0 ps
+     - -4.1 ps
+   * - cells, SLVT share
+     - 57,640, 12.0%
+     - 58,688, 10.5%
+   * - trunk utilization
+     - 0.559
+     - 0.571
+
+All twelve testbench runs pass with the same figures after the change. The global route of the top was started on top_place_6 and stopped after more than an hour in its overflow iterations, so the track budget is still to be judged by a global route that finishes.

@@ -7,12 +7,11 @@ Matara-EGE is the embedding ID deduplication and gather engine of a recommendati
 The partition after placement is in `runs/pictures/ege_shard_place.png`.
 
 ## Status
-Built and checked in this state: the RTL of both levels at full size, the self-checking testbench (all twelve runs pass on the RTL, and the mutant check passes with nine survivors listed in `runs/mutants_1.rst`), the reference model with its Murphi models, the constraints of both levels in both modes, the flow through placement of both levels on the derived floorplan with its floorplan and scan check, and the early sign-off of both levels.
+Built and checked in this state: the RTL of both levels at full size, placed on the derived floorplan within 5 ps of timing at the slow corner (partition +52.9 ps, top -4.0 ps), the self-checking testbench (all twelve runs pass on the RTL, and the mutant check passes with nine survivors listed in `runs/mutants_1.rst`), the reference model with its Murphi models, the constraints of both levels in both modes, the flow through placement of both levels on the derived floorplan with its floorplan and scan check, and the early sign-off of both levels.
 
 Open:
 
-- Timing of the placed top: the latest run misses by 115 ps on `id_ready`, whose admission logic the placer leaves near the die centre, 270 um from the ID pins (run records `runs/top_place_1.rst`). An earlier run of the same stages reached -30.6 ps. The partition meets its timing after placement.
-- The global route of the placed top, which is to judge the track budget of the trunk and the channels, has not finished in this state.
+- The global route of the placed top, which is to judge the track budget of the trunk and the channels: a first attempt on an earlier placement was stopped after more than an hour in its overflow iterations.
 - Clock trees, routing, GDS, the partition's routed abstract, the full sign-off runs and the project's own scripts (flat timing, scan shift simulation, four-state simulation, the summed IR drop), coverage, RTL freeze and the derived die outline.
 - Nine surviving mutants, each to get a better test, and the review's F7 (the clock H centre).
 
@@ -34,11 +33,11 @@ Figures from the testbench come from its runs on the RTL through `signoff run si
 | row-data bus latency | exactly 3 cycles | 3 | bench, every run |
 | gradient rows per cycle, one shard | one per 4 cycles | 0.2500 at ACC_LANES = 4 | bench, test=workload |
 | setup slack after placement, `ege_shard` | within about 50 ps of met | +52.9 ps (hold +13.6 ps) | run shard_place_2, commit b83c448 |
-| setup slack after placement, `ege_top` | within about 50 ps of met | -115.2 ps (hold -3.0 ps); best earlier run -30.6 ps | run top_place_6, commit 1595b9a; top_place_2 |
+| setup slack after placement, `ege_top` | within about 50 ps of met | -4.0 ps (hold -4.1 ps) | run top_place_7, commit ac1c89c |
 | utilization, partition | 53% | 53.0% | run shard_place_2 |
-| utilization, trunk | 58% | 55.9% | run top_place_6 |
-| SLVT share of cells | at most 25% | 11.8% partition, 12.0% top | runs shard_place_2, top_place_6 |
-| die aspect ratio | 1.6:1 | 1.600:1 (274.6 x 439.4 um) | run top_place_6 |
+| utilization, trunk | 58% | 57.1% | run top_place_7 |
+| SLVT share of cells | at most 25% | 11.8% partition, 10.5% top | runs shard_place_2, top_place_7 |
+| die aspect ratio | 1.6:1 | 1.600:1 (274.6 x 439.4 um) | run top_place_7 |
 | channels between partitions | at most 12 um | 10 um | floorplan settings |
 | routing layers | partition M1 to M6, top M1 to M7 | as set in the flow; nothing routed yet | flow settings |
 | static IR drop | 3% per rail, 2.0% top and 1.0% partition | not measured | no routed grid yet |
