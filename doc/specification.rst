@@ -85,6 +85,8 @@ A lookup waits at most B - 1 + m - 1 cycles, so the constant 8 bounds the wait a
 
 A shard raises ``idle_req`` when it needs cycles without a lookup. The spine registers each ``idle_req`` once more. While any of these copies is high, the spine grants each requesting shard one idle cycle per cycle and offers no lanes at all. The grant enters the issue queue behind the lookups already there. The group held in the ingress register was offered a cycle earlier and reaches the issue queue at the same edge as a grant made in that cycle, so at any edge the held group's lanes are written first and the bubble after them. With that order no lookup waits longer than 6 cycles.
 
+The admission does not read the lane registers that feed the hash. The ingress keeps a 16-flop copy of the lanes taken, decoded by shard, for the admission alone, so that the admission and the ready outputs are placed next to the ID pins at the north end of the trunk, while the lane registers follow the hash and the issue queues to its middle. The room bits of the issue queues and of the result store, which come from the middle of the trunk, enter the ready logic only at its last gates.
+
 Admission stops during grants to bound the insert queue. Once ``idle_req`` has risen, at most 8 more lookups reach that shard, so with the threshold of 4 and two lookups in the shard pipeline the insert queue peaks at 15 of its 16 entries under all-miss traffic. Grants that leave admission running, or a single outstanding grant, let the queue overflow under the same traffic.
 
 The extra register on ``idle_req`` keeps the partition boundary out of the ``id_ready`` path. ``idle_req`` leaves a shard flop and may use 55% of the period to reach the spine, which leaves too little for the admission logic and the port in the same cycle.
