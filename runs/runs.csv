@@ -8,3 +8,4 @@ top_place_4,2026-12-22,8415396,ege_top,global placement (diverged),,,,,,121341,p
 top_place_5,2026-12-22,8415396,ege_top,global placement (diverged),,,,,,121341,fence narrowed to 640 port registers; the placer counts the partitions against the region (GPL-0304)
 top_place_6,2026-12-22,1595b9a,ege_top,placement,-0.115,-0.350,-0.003,,,121341,unfenced timing-driven placement; 57640 cells; SLVT 12.0%; utilization 0.559; floorplan check pass; worst at id_ready[2]
 top_place_7,2026-12-22,ac1c89c,ege_top,placement,-0.004,-0.009,-0.004,,,121341,admission reads its own decoded copy of the lanes taken; 58688 cells; SLVT 10.5%; utilization 0.571; floorplan check pass; worst at id_data to the copy's flops
+top_groute_1,2026-12-22,ac1c89c,ege_top,global route (3 congestion iterations),,,,67130,,121341,placement of top_place_7; overflow M3 43674 M5 11444 M2 6353 M7 3071 M4 2003 M6 585; wirelength 1223698 um; regions at the partition pin edges between y 120 and 320 um
