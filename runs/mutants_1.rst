@@ -3,7 +3,7 @@ Mutants, first run
 
 ``signoff run signoff/ege_top.toml --only mutants -j 4`` at commit 1595b9a passed both items in 582 s: the bench caught enough of the 30 mutants drawn over all modules and of the 20 drawn in control logic. The first attempt could not start, because the window run failed on the RTL as Yosys reads it: a signal-indexed part-select on the left of the window's word merge became a negative-offset select that Verilator reads as word 0. The merge is now one select per word.
 
-Nine mutants survived. Each is to get a better test:
+The CI run on a clean checkout at commit ac1c89c, after the admission change, passed the check again in 340 s with the same draw and the same survivors. Nine mutants survived. Each is to get a better test:
 
 .. list-table::
    :header-rows: 1
