@@ -14,6 +14,6 @@ The placement of run top_place_7 was routed globally on M2 to M7, with the layer
    M7        485215   279005     57.50%       0 / 4 /  3071
    Total    3870033  1850527     47.82%      14 / 21 / 67130
 
-The overflow lies on the vertical layers M3 and M5, as the track budget of the specification expects for the trunk, but the 16,954 congestion regions of the report do not all lie in the trunk: they spread from x = 80 to 200 um, into the partitions on both sides, and from y = 120 to 320 um, where the partitions' pin groups face the trunk. Many read "capacity 0, usage 1" on gcells at and just inside a partition edge. The partition abstract obstructs M1 to M6 over its whole outline, pins included, so every connection to a partition pin starts in a gcell without capacity. The figure therefore mixes pin access with the shortage of trunk tracks, and does not yet judge the budget.
+The overflow lies on the vertical layers M3 and M5, as the track budget of the specification expects for the trunk, but the 16,954 congestion regions of the report do not all lie in the trunk: they spread from x = 80 to 200 um, into the partitions on both sides, and from y = 120 to 320 um, where the partitions' pin groups face the trunk. Many read "capacity 0, usage 1" on gcells at and just inside a partition edge. The partition abstract obstructs M1 to M6 over its whole outline, pins included, so one reading is that every connection to a partition pin starts in a gcell without capacity. A trial that cut the obstruction of the partition master back by 1.2 um from the pin edge on M2, M4 and M6, in a copy of the database, gave exactly the same resources and overflow, so that reading is not confirmed and the cause of the regions inside the partitions is not settled.
 
-Next: an abstract whose obstruction stops short of the pin edge on the pin layers, so that the pins have access gcells, and a global route that finishes its congestion iterations; then the trunk's own overflow on M3 and M5 can be read against the budget of 1,484 vertical signals, with M7 over the partitions as its reserve.
+Next: find why the router places demand on gcells inside the partitions, let a global route finish its congestion iterations, and then read the trunk's own overflow on M3 and M5 against the budget of 1,484 vertical signals, with M7 over the partitions as its reserve. As it stands, the route does not show the budget to be met.

@@ -11,7 +11,7 @@ Built and checked in this state: the RTL of both levels at full size, placed on 
 
 Open:
 
-- The track budget: a global route of the placed top (run top_groute_1) ends with 67,130 gcells of overflow, mostly on M3 and M5, but much of it at the partitions' pin edges, where the partition abstract obstructs the pins' own gcells; an abstract with pin access and a finished route are next.
+- The track budget: a global route of the placed top (run top_groute_1) ends with 67,130 gcells of overflow, mostly on M3 and M5, with congestion regions reaching into the partitions near their pin edges for a reason not yet settled; the budget is not shown to be met.
 - Clock trees, routing, GDS, the partition's routed abstract, the full sign-off runs and the project's own scripts (flat timing, scan shift simulation, four-state simulation, the summed IR drop), coverage, RTL freeze and the derived die outline.
 - Nine surviving mutants, each to get a better test, and the review's F7 (the clock H centre).
 
