@@ -15,10 +15,13 @@ PACKAGE := rtl/ege_pkg.sv
 WRAPPERS := rtl/sram_256x128.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv
 SHARD_RTL := $(PACKAGE) rtl/sram_256x128.sv rtl/clock_gate.sv $(sort $(wildcard rtl/ege_shard_*.sv)) rtl/ege_shard.sv
 TOP_RTL := $(PACKAGE) $(WRAPPERS) $(sort $(filter-out $(SHARD_RTL) $(PACKAGE) $(WRAPPERS),$(wildcard rtl/*.sv)))
-COMMON_FLOW := $(wildcard flow/common/*.tcl)
+# what the stages up to placement read, and what the later ones read besides
+COMMON_FLOW := $(addprefix flow/common/,dont_use.tcl pins.tcl report_timing.tcl scan.tcl scan_stitch.tcl stage_checks.tcl views.tcl)
+CTS_FLOW := $(COMMON_FLOW) $(addprefix flow/common/,clock_tree.tcl cts.tcl)
+LAYOUT_FLOW := $(COMMON_FLOW) $(addprefix flow/common/,grt.tcl drt.tcl final.tcl)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all ci lint bench model shard-synth shard-floorplan shard-place shard-check top-synth top-floorplan top-place top-groute signoff-early clean-flow
+.PHONY: all ci lint bench model shard-synth shard-floorplan shard-place shard-cts shard-grt shard-route shard-final shard-gds shard-abstract shard-abstract-place shard-check top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-check clean-flow
 
 all: shard-place
 
@@ -47,24 +50,64 @@ $(SHARD)/3_place.odb: $(SHARD)/2_floorplan.odb flow/ege_shard/place.tcl flow/ege
 	  --inputs $^ constraints/ege_shard_func.sdc --outputs $@ -- \
 	  env FLOORPLAN_ODB=$(SHARD)/2_floorplan.odb SDC=constraints/ege_shard_func.sdc RESULT=$@ $(OPENROAD) flow/ege_shard/place.tcl
 
+shard-cts: $(SHARD)/4_cts.odb
+$(SHARD)/4_cts.odb: $(SHARD)/3_place.odb flow/ege_shard/settings.tcl flow/ege_shard/layout.tcl $(CTS_FLOW)
+	$(STAGE) --stamp $(SHARD)/4_cts.stamp --log $(SHARD)/logs/4_cts.log \
+	  --inputs $^ constraints/ege_shard_func.sdc --outputs $@ -- \
+	  env LEVEL=ege_shard PLACE_ODB=$(SHARD)/3_place.odb SDC=constraints/ege_shard_func.sdc RESULT=$@ $(OPENROAD) flow/common/cts.tcl
+
+shard-grt: $(SHARD)/5_1_grt.odb
+$(SHARD)/5_1_grt.odb: $(SHARD)/4_cts.odb flow/ege_shard/settings.tcl flow/ege_shard/layout.tcl $(LAYOUT_FLOW)
+	$(STAGE) --stamp $(SHARD)/5_1_grt.stamp --log $(SHARD)/logs/5_1_grt.log \
+	  --inputs $^ constraints/ege_shard_func.sdc --outputs $@ -- \
+	  env LEVEL=ege_shard CTS_ODB=$(SHARD)/4_cts.odb SDC=constraints/ege_shard_func.sdc RESULT=$@ \
+	  CONGESTION_REPORT=$(SHARD)/congestion.rpt $(OPENROAD) flow/common/grt.tcl
+
+shard-route: $(SHARD)/5_2_route.odb
+$(SHARD)/5_2_route.odb: $(SHARD)/5_1_grt.odb flow/ege_shard/settings.tcl flow/ege_shard/layout.tcl $(LAYOUT_FLOW)
+	$(STAGE) --stamp $(SHARD)/5_2_route.stamp --log $(SHARD)/logs/5_2_route.log --fail-on '\[ERROR ' \
+	  --inputs $^ --outputs $@ -- \
+	  env LEVEL=ege_shard GRT_ODB=$(SHARD)/5_1_grt.odb DRC_REPORT=$(SHARD)/5_route_drc.rpt RESULT=$@ \
+	  $(OPENROAD) flow/common/drt.tcl
+
+shard-final: $(SHARD)/6_final.odb
+$(SHARD)/6_final.odb: $(SHARD)/5_2_route.odb flow/ege_shard/settings.tcl flow/ege_shard/layout.tcl $(LAYOUT_FLOW)
+	$(STAGE) --stamp $(SHARD)/6_final.stamp --log $(SHARD)/logs/6_final.log \
+	  --inputs $^ constraints/ege_shard_func.sdc --outputs $@ $(SHARD)/6_final.def $(SHARD)/6_final.v $(SHARD)/6_final.spef -- \
+	  env LEVEL=ege_shard ROUTE_ODB=$(SHARD)/5_2_route.odb SDC=constraints/ege_shard_func.sdc FINAL_DIR=$(SHARD) \
+	  $(OPENROAD) flow/common/final.tcl
+
+# the stream-out is the flow's own, run on its results folder so that the layer file finds the LEFs
+shard-gds: $(SHARD)/6_final.gds
+$(SHARD)/6_final.gds: $(SHARD)/6_final.odb
+	$(STAGE) --stamp $(SHARD)/6_gds.stamp --log $(SHARD)/logs/6_gds.log --inputs $(SHARD)/6_final.def --outputs $@ -- \
+	  bash -c 'cp $(SHARD)/6_final.def $(SHARD_ORFS)/6_final.def && \
+	    make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ege_shard/config.mk PROJECT_ROOT=$(ROOT) \
+	      WORK_HOME=$(ROOT)/$(SHARD)/orfs do-klayout_tech do-klayout do-gds-merged && \
+	    cp $(SHARD_ORFS)/6_1_merged.gds $@'
+
 clean-flow:
 	rm -rf $(BUILD)/ege_shard $(BUILD)/ege_top
 
+# the placed partition's abstract serves the top's synthesis, which reads only its pins
+shard-abstract-place: $(SHARD)/abstract_place/ege_shard.lef
+$(SHARD)/abstract_place/ege_shard.lef: $(SHARD)/3_place.odb flow/ege_shard/abstract.tcl flow/ege_shard/layout.tcl constraints/ege_shard_func.sdc
+	mkdir -p $(SHARD)/abstract_place
+	$(STAGE) --stamp $(SHARD)/abstract_place.stamp --log $(SHARD)/logs/abstract_place.log --inputs $^ \
+	  --outputs $(SHARD)/abstract_place/ege_shard_slow.lib $@ -- \
+	  env ABSTRACT_CORNER=slow BLOCK_ODB=$(SHARD)/3_place.odb SDC=constraints/ege_shard_func.sdc ABSTRACT_DIR=$(SHARD)/abstract_place \
+	  $(OPENROAD) flow/ege_shard/abstract.tcl
+
+# the routed partition's views, one corner a session, with its extracted parasitics
 shard-abstract: $(SHARD)/abstract/ege_shard.lef
-$(SHARD)/abstract/ege_shard.lef: $(SHARD)/3_place.odb flow/ege_shard/abstract.tcl constraints/ege_shard_func.sdc
+$(SHARD)/abstract/ege_shard.lef: $(SHARD)/6_final.odb $(SHARD)/6_final.spef flow/ege_shard/abstract.tcl flow/ege_shard/layout.tcl constraints/ege_shard_func.sdc
 	mkdir -p $(SHARD)/abstract
-	$(STAGE) --stamp $(SHARD)/abstract_slow.stamp --log $(SHARD)/logs/abstract_slow.log --inputs $^ \
-	  --outputs $(SHARD)/abstract/ege_shard_slow.lib $@ -- \
-	  env ABSTRACT_CORNER=slow BLOCK_ODB=$(SHARD)/3_place.odb SDC=constraints/ege_shard_func.sdc ABSTRACT_DIR=$(SHARD)/abstract \
-	  $(OPENROAD) flow/ege_shard/abstract.tcl
-	$(STAGE) --stamp $(SHARD)/abstract_fast.stamp --log $(SHARD)/logs/abstract_fast.log --inputs $^ \
-	  --outputs $(SHARD)/abstract/ege_shard_fast.lib -- \
-	  env ABSTRACT_CORNER=fast BLOCK_ODB=$(SHARD)/3_place.odb SDC=constraints/ege_shard_func.sdc ABSTRACT_DIR=$(SHARD)/abstract \
-	  $(OPENROAD) flow/ege_shard/abstract.tcl
-	$(STAGE) --stamp $(SHARD)/abstract_typical.stamp --log $(SHARD)/logs/abstract_typical.log --inputs $^ \
-	  --outputs $(SHARD)/abstract/ege_shard_typical.lib -- \
-	  env ABSTRACT_CORNER=typical BLOCK_ODB=$(SHARD)/3_place.odb SDC=constraints/ege_shard_func.sdc ABSTRACT_DIR=$(SHARD)/abstract \
-	  $(OPENROAD) flow/ege_shard/abstract.tcl
+	for corner in slow fast typical; do \
+	  $(STAGE) --stamp $(SHARD)/abstract_$$corner.stamp --log $(SHARD)/logs/abstract_$$corner.log --inputs $^ \
+	    --outputs $(SHARD)/abstract/ege_shard_$$corner.lib -- \
+	    env ABSTRACT_CORNER=$$corner BLOCK_ODB=$(SHARD)/6_final.odb BLOCK_SPEF=$(SHARD)/6_final.spef \
+	    SDC=constraints/ege_shard_func.sdc ABSTRACT_DIR=$(SHARD)/abstract $(OPENROAD) flow/ege_shard/abstract.tcl || exit 1; \
+	done
 
 shard-check: $(SHARD)/3_place.odb
 	env CHECK_LEVEL=ege_shard CHECK_ODB=$(SHARD)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
@@ -75,10 +118,10 @@ TOP_ORFS := $(TOP)/orfs/results/asap7/ege_top/base
 TOP_VIEWS := SHARD_SLOW_LIB=$(SHARD)/abstract/ege_shard_slow.lib SHARD_FAST_LIB=$(SHARD)/abstract/ege_shard_fast.lib
 
 top-synth: $(TOP)/1_synth.odb
-$(TOP)/1_synth.odb: $(TOP_RTL) flow/ege_top/config.mk constraints/ege_top_func.sdc $(SHARD)/abstract/ege_shard.lef
+$(TOP)/1_synth.odb: $(TOP_RTL) flow/ege_top/config.mk constraints/ege_top_func.sdc $(SHARD)/abstract_place/ege_shard.lef
 	$(STAGE) --stamp $(TOP)/1_synth.stamp --log $(TOP)/logs/1_synth.log \
-	  --inputs $^ $(SHARD)/abstract/ege_shard_slow.lib --outputs $@ -- \
-	  bash -c 'rm -rf $(TOP)/orfs && make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ege_top/config.mk \
+	  --inputs $^ --outputs $@ -- \
+	  bash -c 'rm -rf $(TOP)/orfs && make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ege_top/config.mk SHARD_ABSTRACT=$(ROOT)/$(SHARD)/abstract_place \
 	    PROJECT_ROOT=$(ROOT) WORK_HOME=$(ROOT)/$(TOP)/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" synth && \
 	    cp $(TOP_ORFS)/1_synth.odb $(TOP_ORFS)/1_2_yosys.v $(TOP)/ && \
 	    cp $(TOP)/orfs/reports/asap7/ege_top/base/synth_stat.txt $(TOP)/synth_stat.txt'
@@ -95,12 +138,45 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/ege_top/place.tcl flow/ege_top/s
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
 	  env FLOORPLAN_ODB=$(TOP)/2_floorplan.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) RESULT=$@ $(OPENROAD) flow/ege_top/place.tcl
 
-top-groute: $(TOP)/3_groute.odb
-$(TOP)/3_groute.odb: $(TOP)/3_place.odb flow/ege_top/groute.tcl $(COMMON_FLOW)
-	$(STAGE) --stamp $(TOP)/3_groute.stamp --log $(TOP)/logs/3_groute.log \
+TOP_LIBS := $(SHARD)/abstract/ege_shard_slow.lib $(SHARD)/abstract/ege_shard_fast.lib
+
+top-cts: $(TOP)/4_cts.odb
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/ege_top/settings.tcl flow/ege_top/layout.tcl $(CTS_FLOW) $(TOP_LIBS)
+	$(STAGE) --stamp $(TOP)/4_cts.stamp --log $(TOP)/logs/4_cts.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
-	  env PLACE_ODB=$(TOP)/3_place.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) RESULT=$@ \
-	  CONGESTION_REPORT=$(TOP)/congestion.rpt $(OPENROAD) flow/ege_top/groute.tcl
+	  env LEVEL=ege_top PLACE_ODB=$(TOP)/3_place.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) RESULT=$@ \
+	  $(OPENROAD) flow/common/cts.tcl
+
+top-grt: $(TOP)/5_1_grt.odb
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/ege_top/settings.tcl flow/ege_top/layout.tcl $(LAYOUT_FLOW) $(TOP_LIBS)
+	$(STAGE) --stamp $(TOP)/5_1_grt.stamp --log $(TOP)/logs/5_1_grt.log \
+	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
+	  env LEVEL=ege_top CTS_ODB=$(TOP)/4_cts.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) RESULT=$@ \
+	  CONGESTION_REPORT=$(TOP)/congestion.rpt $(OPENROAD) flow/common/grt.tcl
+
+top-route: $(TOP)/5_2_route.odb
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/layout.tcl $(LAYOUT_FLOW)
+	$(STAGE) --stamp $(TOP)/5_2_route.stamp --log $(TOP)/logs/5_2_route.log --fail-on '\[ERROR ' \
+	  --inputs $^ --outputs $@ -- \
+	  env LEVEL=ege_top GRT_ODB=$(TOP)/5_1_grt.odb DRC_REPORT=$(TOP)/5_route_drc.rpt RESULT=$@ \
+	  $(OPENROAD) flow/common/drt.tcl
+
+top-final: $(TOP)/6_final.odb
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/ege_top/settings.tcl flow/ege_top/layout.tcl $(LAYOUT_FLOW) $(TOP_LIBS)
+	$(STAGE) --stamp $(TOP)/6_final.stamp --log $(TOP)/logs/6_final.log \
+	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef -- \
+	  env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_route.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) FINAL_DIR=$(TOP) \
+	  $(OPENROAD) flow/common/final.tcl
+
+# the partition's stream is merged into the top's
+top-gds: $(TOP)/6_final.gds
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(SHARD)/6_final.gds
+	$(STAGE) --stamp $(TOP)/6_gds.stamp --log $(TOP)/logs/6_gds.log --inputs $(TOP)/6_final.def $(SHARD)/6_final.gds --outputs $@ -- \
+	  bash -c 'cp $(TOP)/6_final.def $(TOP_ORFS)/6_final.def && \
+	    make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ege_top/config.mk PROJECT_ROOT=$(ROOT) \
+	      WORK_HOME=$(ROOT)/$(TOP)/orfs SHARD_ABSTRACT=$(ROOT)/$(SHARD)/abstract ADDITIONAL_GDS=$(ROOT)/$(SHARD)/6_final.gds \
+	      do-klayout_tech do-klayout do-gds-merged && \
+	    cp $(TOP_ORFS)/6_1_merged.gds $@'
 
 top-check: $(TOP)/3_place.odb
 	env CHECK_LEVEL=ege_top CHECK_ODB=$(TOP)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl

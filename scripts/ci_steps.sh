@@ -36,7 +36,7 @@ step model_tests python3 -m pytest -q model
 step shard_place make shard-place
 step shard_floorplan_check make shard-check
 step shard_early verdict build/ci/shard_early.log signoff run signoff/ege_shard.toml --early build/ege_shard/3_place.odb --out build/signoff/ci_shard_early
-step shard_abstract make shard-abstract
+step shard_abstract make shard-abstract-place
 step top_synth make top-synth
 step top_early verdict build/ci/top_early.log signoff run signoff/ege_top.toml --early build/ege_top/1_2_yosys.v --out build/signoff/ci_top_early
 

@@ -1,5 +1,6 @@
 # one corner a session, so that each view keeps its own delays
 source $::env(FLOW_DIR)/common/views.tcl
+source $::env(FLOW_DIR)/ege_shard/layout.tcl
 set corner $::env(ABSTRACT_CORNER)
 
 source $platform_dir/liberty_suppressions.tcl
@@ -16,7 +17,41 @@ if {[info exists ::env(BLOCK_SPEF)]} {
   estimate_parasitics -placement
 }
 
+# the M6 obstruction ends where the strip left to the top begins; in the strip only the partition's
+# own M6 supply wires remain blocked
+proc open_strip_on_m6 {path width} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  set strip_x [expr {[$die xMax] - round($width * $unit)}]
+  set rects {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M6"} continue
+        if {[$box xMax] <= $strip_x} continue
+        lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {max([$box xMin], $strip_x) / $unit}] \
+          [expr {[$box yMin] / $unit}] [expr {[$box xMax] / $unit}] [expr {[$box yMax] / $unit}]]
+      }
+    }
+  }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set pattern {(\n    LAYER M6 ;\n)     RECT  ([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+) ;\n}
+  if {![regexp $pattern $text all head x1 y1 x2 y2]} {
+    error "abstract: no M6 obstruction to open in $path"
+  }
+  set trimmed [format "     RECT  %s %s %.3f %s ;" $x1 $y1 [expr {$strip_x / $unit}] $y2]
+  set text [string map [list $all "$head$trimmed\n[join $rects \n]\n"] $text]
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+  puts "abstract: M6 open over [expr {$width}] um at the pin edge, [llength $rects] supply rectangles kept"
+}
+
 write_timing_model -library_name ege_shard_$corner $::env(ABSTRACT_DIR)/ege_shard_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/ege_shard.lef
+  open_strip_on_m6 $::env(ABSTRACT_DIR)/ege_shard.lef $top_strip_width
 }

@@ -1,0 +1,76 @@
+# global route, then repair on global-route parasitics and antenna repair
+source $::env(FLOW_DIR)/common/views.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/layout.tcl
+
+read_db $::env(CTS_ODB)
+if {[info exists ::env(SHARD_SLOW_LIB)]} {
+  read_corners [list $::env(SHARD_SLOW_LIB)] [list $::env(SHARD_FAST_LIB)]
+} else {
+  read_corners
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_layer_parasitics
+source $::env(FLOW_DIR)/common/dont_use.tcl
+
+# strip left to the top on M6 along the pin edge, short of the pins themselves
+if {[info exists top_strip_width]} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set edge [$die xMax]
+  odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M6] \
+    [expr {$edge - round($top_strip_width * 1000)}] [$die yMin] [expr {$edge - 400}] [$die yMax]
+}
+
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+# the global router alone sees the partitions as plain cells, and only while it runs
+proc partitions_as_cells {on} {
+  if {![info exists ::route_over_partitions] || !$::route_over_partitions} return
+  set master [[ord::get_db] findMaster ege_shard]
+  $master setType [expr {$on ? "CORE" : "BLOCK"}]
+}
+
+pin_access
+partitions_as_cells 1
+global_route -congestion_iterations 30 -congestion_report_file $::env(CONGESTION_REPORT) -verbose
+partitions_as_cells 0
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+partitions_as_cells 1
+global_route -end_incremental
+partitions_as_cells 0
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+partitions_as_cells 1
+global_route -end_incremental
+partitions_as_cells 0
+
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# fill and decap go in ahead of detailed routing, so that the router sees them
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+source $::env(FLOW_DIR)/common/stage_checks.tcl
+check_macros_legal
+check_supplies_connected
+
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/common/report_timing.tcl
+report_clock_skew
+report_stage_timing
+write_db $::env(RESULT)
