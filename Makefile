@@ -17,7 +17,7 @@ SHARD_RTL := $(PACKAGE) rtl/sram_256x128.sv rtl/clock_gate.sv $(sort $(wildcard 
 TOP_RTL := $(PACKAGE) $(WRAPPERS) $(sort $(filter-out $(SHARD_RTL) $(PACKAGE) $(WRAPPERS),$(wildcard rtl/*.sv)))
 # what the stages up to placement read, and what the later ones read besides
 COMMON_FLOW := $(addprefix flow/common/,dont_use.tcl pins.tcl report_timing.tcl scan.tcl scan_stitch.tcl stage_checks.tcl views.tcl)
-CTS_FLOW := $(COMMON_FLOW) $(addprefix flow/common/,clock_tree.tcl cts.tcl)
+CTS_FLOW := $(COMMON_FLOW) flow/common/cts.tcl
 LAYOUT_FLOW := $(COMMON_FLOW) $(addprefix flow/common/,grt.tcl drt.tcl final.tcl)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -51,27 +51,27 @@ $(SHARD)/3_place.odb: $(SHARD)/2_floorplan.odb flow/ege_shard/place.tcl flow/ege
 	  env FLOORPLAN_ODB=$(SHARD)/2_floorplan.odb SDC=constraints/ege_shard_func.sdc RESULT=$@ $(OPENROAD) flow/ege_shard/place.tcl
 
 shard-cts: $(SHARD)/4_cts.odb
-$(SHARD)/4_cts.odb: $(SHARD)/3_place.odb flow/ege_shard/settings.tcl flow/ege_shard/layout.tcl $(CTS_FLOW)
+$(SHARD)/4_cts.odb: $(SHARD)/3_place.odb flow/ege_shard/settings.tcl flow/ege_shard/clock.tcl $(CTS_FLOW)
 	$(STAGE) --stamp $(SHARD)/4_cts.stamp --log $(SHARD)/logs/4_cts.log \
 	  --inputs $^ constraints/ege_shard_func.sdc --outputs $@ -- \
 	  env LEVEL=ege_shard PLACE_ODB=$(SHARD)/3_place.odb SDC=constraints/ege_shard_func.sdc RESULT=$@ $(OPENROAD) flow/common/cts.tcl
 
 shard-grt: $(SHARD)/5_1_grt.odb
-$(SHARD)/5_1_grt.odb: $(SHARD)/4_cts.odb flow/ege_shard/settings.tcl flow/ege_shard/layout.tcl $(LAYOUT_FLOW)
+$(SHARD)/5_1_grt.odb: $(SHARD)/4_cts.odb flow/ege_shard/settings.tcl flow/ege_shard/clock.tcl flow/ege_shard/route.tcl $(LAYOUT_FLOW)
 	$(STAGE) --stamp $(SHARD)/5_1_grt.stamp --log $(SHARD)/logs/5_1_grt.log \
 	  --inputs $^ constraints/ege_shard_func.sdc --outputs $@ -- \
 	  env LEVEL=ege_shard CTS_ODB=$(SHARD)/4_cts.odb SDC=constraints/ege_shard_func.sdc RESULT=$@ \
 	  CONGESTION_REPORT=$(SHARD)/congestion.rpt $(OPENROAD) flow/common/grt.tcl
 
 shard-route: $(SHARD)/5_2_route.odb
-$(SHARD)/5_2_route.odb: $(SHARD)/5_1_grt.odb flow/ege_shard/settings.tcl flow/ege_shard/layout.tcl $(LAYOUT_FLOW)
+$(SHARD)/5_2_route.odb: $(SHARD)/5_1_grt.odb flow/ege_shard/settings.tcl flow/ege_shard/clock.tcl flow/ege_shard/route.tcl $(LAYOUT_FLOW)
 	$(STAGE) --stamp $(SHARD)/5_2_route.stamp --log $(SHARD)/logs/5_2_route.log --fail-on '\[ERROR ' \
 	  --inputs $^ --outputs $@ -- \
 	  env LEVEL=ege_shard GRT_ODB=$(SHARD)/5_1_grt.odb DRC_REPORT=$(SHARD)/5_route_drc.rpt RESULT=$@ \
 	  $(OPENROAD) flow/common/drt.tcl
 
 shard-final: $(SHARD)/6_final.odb
-$(SHARD)/6_final.odb: $(SHARD)/5_2_route.odb flow/ege_shard/settings.tcl flow/ege_shard/layout.tcl $(LAYOUT_FLOW)
+$(SHARD)/6_final.odb: $(SHARD)/5_2_route.odb flow/ege_shard/settings.tcl flow/ege_shard/clock.tcl flow/ege_shard/route.tcl $(LAYOUT_FLOW)
 	$(STAGE) --stamp $(SHARD)/6_final.stamp --log $(SHARD)/logs/6_final.log \
 	  --inputs $^ constraints/ege_shard_func.sdc --outputs $@ $(SHARD)/6_final.def $(SHARD)/6_final.v $(SHARD)/6_final.spef -- \
 	  env LEVEL=ege_shard ROUTE_ODB=$(SHARD)/5_2_route.odb SDC=constraints/ege_shard_func.sdc FINAL_DIR=$(SHARD) \
@@ -91,16 +91,18 @@ clean-flow:
 
 # the placed partition's abstract serves the top's synthesis, which reads only its pins
 shard-abstract-place: $(SHARD)/abstract_place/ege_shard.lef
-$(SHARD)/abstract_place/ege_shard.lef: $(SHARD)/3_place.odb flow/ege_shard/abstract.tcl flow/ege_shard/layout.tcl constraints/ege_shard_func.sdc
+$(SHARD)/abstract_place/ege_shard.lef: $(SHARD)/3_place.odb flow/ege_shard/abstract.tcl flow/ege_shard/route.tcl constraints/ege_shard_func.sdc
 	mkdir -p $(SHARD)/abstract_place
-	$(STAGE) --stamp $(SHARD)/abstract_place.stamp --log $(SHARD)/logs/abstract_place.log --inputs $^ \
-	  --outputs $(SHARD)/abstract_place/ege_shard_slow.lib $@ -- \
-	  env ABSTRACT_CORNER=slow BLOCK_ODB=$(SHARD)/3_place.odb SDC=constraints/ege_shard_func.sdc ABSTRACT_DIR=$(SHARD)/abstract_place \
-	  $(OPENROAD) flow/ege_shard/abstract.tcl
+	for corner in slow fast; do \
+	  $(STAGE) --stamp $(SHARD)/abstract_place_$$corner.stamp --log $(SHARD)/logs/abstract_place_$$corner.log --inputs $^ \
+	    --outputs $(SHARD)/abstract_place/ege_shard_$$corner.lib -- \
+	    env ABSTRACT_CORNER=$$corner BLOCK_ODB=$(SHARD)/3_place.odb SDC=constraints/ege_shard_func.sdc \
+	    ABSTRACT_DIR=$(SHARD)/abstract_place $(OPENROAD) flow/ege_shard/abstract.tcl || exit 1; \
+	done
 
 # the routed partition's views, one corner a session, with its extracted parasitics
 shard-abstract: $(SHARD)/abstract/ege_shard.lef
-$(SHARD)/abstract/ege_shard.lef: $(SHARD)/6_final.odb $(SHARD)/6_final.spef flow/ege_shard/abstract.tcl flow/ege_shard/layout.tcl constraints/ege_shard_func.sdc
+$(SHARD)/abstract/ege_shard.lef: $(SHARD)/6_final.odb $(SHARD)/6_final.spef flow/ege_shard/abstract.tcl flow/ege_shard/route.tcl constraints/ege_shard_func.sdc
 	mkdir -p $(SHARD)/abstract
 	for corner in slow fast typical; do \
 	  $(STAGE) --stamp $(SHARD)/abstract_$$corner.stamp --log $(SHARD)/logs/abstract_$$corner.log --inputs $^ \
@@ -115,6 +117,8 @@ shard-check: $(SHARD)/3_place.odb
 # ---- ege_top
 TOP := $(BUILD)/ege_top
 TOP_ORFS := $(TOP)/orfs/results/asap7/ege_top/base
+# placement times the partitions by their placed views, the stages from the clock tree on by their routed ones
+PLACE_VIEWS := SHARD_SLOW_LIB=$(SHARD)/abstract_place/ege_shard_slow.lib SHARD_FAST_LIB=$(SHARD)/abstract_place/ege_shard_fast.lib
 TOP_VIEWS := SHARD_SLOW_LIB=$(SHARD)/abstract/ege_shard_slow.lib SHARD_FAST_LIB=$(SHARD)/abstract/ege_shard_fast.lib
 
 top-synth: $(TOP)/1_synth.odb
@@ -130,39 +134,39 @@ top-floorplan: $(TOP)/2_floorplan.odb
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/ege_top/floorplan.tcl flow/ege_top/pdn.tcl flow/ege_top/pin_plan.tcl flow/ege_top/settings.tcl flow/ege_top/sizes.tcl $(COMMON_FLOW)
 	$(STAGE) --stamp $(TOP)/2_floorplan.stamp --log $(TOP)/logs/2_floorplan.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
-	  env SYNTH_ODB=$(TOP)/1_synth.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) RESULT=$@ $(OPENROAD) flow/ege_top/floorplan.tcl
+	  env SYNTH_ODB=$(TOP)/1_synth.odb SDC=constraints/ege_top_func.sdc $(PLACE_VIEWS) RESULT=$@ $(OPENROAD) flow/ege_top/floorplan.tcl
 
 top-place: $(TOP)/3_place.odb
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/ege_top/place.tcl flow/ege_top/settings.tcl $(COMMON_FLOW)
 	$(STAGE) --stamp $(TOP)/3_place.stamp --log $(TOP)/logs/3_place.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
-	  env FLOORPLAN_ODB=$(TOP)/2_floorplan.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) RESULT=$@ $(OPENROAD) flow/ege_top/place.tcl
+	  env FLOORPLAN_ODB=$(TOP)/2_floorplan.odb SDC=constraints/ege_top_func.sdc $(PLACE_VIEWS) RESULT=$@ $(OPENROAD) flow/ege_top/place.tcl
 
 TOP_LIBS := $(SHARD)/abstract/ege_shard_slow.lib $(SHARD)/abstract/ege_shard_fast.lib
 
 top-cts: $(TOP)/4_cts.odb
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/ege_top/settings.tcl flow/ege_top/layout.tcl $(CTS_FLOW) $(TOP_LIBS)
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl $(CTS_FLOW) $(TOP_LIBS)
 	$(STAGE) --stamp $(TOP)/4_cts.stamp --log $(TOP)/logs/4_cts.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
 	  env LEVEL=ege_top PLACE_ODB=$(TOP)/3_place.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) RESULT=$@ \
 	  $(OPENROAD) flow/common/cts.tcl
 
 top-grt: $(TOP)/5_1_grt.odb
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/ege_top/settings.tcl flow/ege_top/layout.tcl $(LAYOUT_FLOW) $(TOP_LIBS)
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(LAYOUT_FLOW) $(TOP_LIBS)
 	$(STAGE) --stamp $(TOP)/5_1_grt.stamp --log $(TOP)/logs/5_1_grt.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
 	  env LEVEL=ege_top CTS_ODB=$(TOP)/4_cts.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) RESULT=$@ \
 	  CONGESTION_REPORT=$(TOP)/congestion.rpt $(OPENROAD) flow/common/grt.tcl
 
 top-route: $(TOP)/5_2_route.odb
-$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/layout.tcl $(LAYOUT_FLOW)
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(LAYOUT_FLOW)
 	$(STAGE) --stamp $(TOP)/5_2_route.stamp --log $(TOP)/logs/5_2_route.log --fail-on '\[ERROR ' \
 	  --inputs $^ --outputs $@ -- \
 	  env LEVEL=ege_top GRT_ODB=$(TOP)/5_1_grt.odb DRC_REPORT=$(TOP)/5_route_drc.rpt RESULT=$@ \
 	  $(OPENROAD) flow/common/drt.tcl
 
 top-final: $(TOP)/6_final.odb
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/ege_top/settings.tcl flow/ege_top/layout.tcl $(LAYOUT_FLOW) $(TOP_LIBS)
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(LAYOUT_FLOW) $(TOP_LIBS)
 	$(STAGE) --stamp $(TOP)/6_final.stamp --log $(TOP)/logs/6_final.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef -- \
 	  env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_route.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) FINAL_DIR=$(TOP) \

@@ -1,8 +1,7 @@
 # clock tree, then timing repair against the port budgets that follow the tree
 source $::env(FLOW_DIR)/common/views.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
-source $::env(FLOW_DIR)/$::env(LEVEL)/layout.tcl
-source $::env(FLOW_DIR)/common/clock_tree.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/clock.tcl
 
 read_db $::env(PLACE_ODB)
 if {[info exists ::env(SHARD_SLOW_LIB)]} {
@@ -14,15 +13,9 @@ read_sdc $::env(SDC)
 set_layer_parasitics
 source $::env(FLOW_DIR)/common/dont_use.tcl
 
-if {$memory_clock_buffer ne ""} {
-  set detached [detach_memory_clocks]
-}
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_extra_args
-if {$memory_clock_buffer ne ""} {
-  attach_memory_clocks $detached $memory_clock_buffer
-}
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

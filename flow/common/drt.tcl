@@ -1,7 +1,8 @@
 # detailed route, with antenna repair rounds
 source $::env(FLOW_DIR)/common/views.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
-source $::env(FLOW_DIR)/$::env(LEVEL)/layout.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/clock.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
 
 read_db $::env(GRT_ODB)
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}

@@ -1,7 +1,8 @@
 # the written views, extraction and the final timing at both corners
 source $::env(FLOW_DIR)/common/views.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
-source $::env(FLOW_DIR)/$::env(LEVEL)/layout.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/clock.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
 
 read_db $::env(ROUTE_ODB)
 

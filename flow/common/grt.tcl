@@ -1,7 +1,8 @@
 # global route, then repair on global-route parasitics and antenna repair
 source $::env(FLOW_DIR)/common/views.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
-source $::env(FLOW_DIR)/$::env(LEVEL)/layout.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/clock.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
 
 read_db $::env(CTS_ODB)
 if {[info exists ::env(SHARD_SLOW_LIB)]} {
