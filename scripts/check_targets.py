@@ -1,0 +1,423 @@
+#!/usr/bin/env python3
+"""Holds the final layouts of both levels to the targets that the sign-off command does not measure."""
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+PARTITION_UTILIZATION = 53.0
+TRUNK_UTILIZATION = 58.0
+SLVT_SHARE = 25.0
+IR_DROP = 3.0
+CHANNEL_WIDTH = 12.0
+ASPECT = 1.6
+BUS_CYCLES = 3
+PORT_SKEW = 30.0
+RAILS = ("VDD", "VSS")
+PARTITIONS = ("u_shard0", "u_shard1", "u_shard2", "u_shard3")
+
+# the requirements give no tolerance on utilization or the aspect ratio, so each is read to one digit more than
+# they state it, and utilization is a maximum
+LIMITS = {
+    "partition_utilization": f"at most {PARTITION_UTILIZATION:.1f}%, compared at 0.1 point",
+    "partition_slvt_share": f"at most {SLVT_SHARE:.0f}%",
+    "trunk_utilization": f"at most {TRUNK_UTILIZATION:.1f}%, compared at 0.1 point",
+    "channel_width": f"at most {CHANNEL_WIDTH:.0f} um",
+    "top_slvt_share": f"at most {SLVT_SHARE:.0f}%",
+    "die_aspect_ratio": f"{ASPECT:.2f}:1 within 0.005",
+    "bus_latency": f"exactly {BUS_CYCLES} register stages",
+    "partition_clock_skew_slow": f"each within {PORT_SKEW:.0f} ps of the mean, the specification's bound for port registers",
+    "partition_clock_skew_fast": f"each within {PORT_SKEW:.0f} ps of the mean, the specification's bound for port registers",
+    "ir_drop_VDD": f"at most {IR_DROP:.1f}% summed over the two levels",
+    "ir_drop_VSS": f"at most {IR_DROP:.1f}% summed over the two levels",
+}
+
+
+class Targets:
+    def __init__(self):
+        self.lines = []
+        self.failed = 0
+
+    def note(self, text):
+        self.lines.append(text)
+        print(text)
+
+    def judge(self, name, figure, passed):
+        verdict = "pass" if passed else "FAIL"
+        self.failed += not passed
+        self.note(f"target {name}: {figure} (limit {LIMITS[name]}) {verdict}")
+
+    def cannot(self, name, reason):
+        self.judge(name, f"not measured, {reason}", False)
+
+
+def run_level(level, odb, work, environment):
+    """The figures of one database, one list of words per line of the session's result."""
+    result = os.path.join(work, f"{level}.figures")
+    log = os.path.join(work, f"{level}.log")
+    if os.path.exists(result):
+        os.remove(result)
+    env = dict(os.environ, TARGETS_LEVEL=level, TARGETS_ODB=odb, TARGETS_RESULT=result, **environment)
+    env.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    command = ["openroad", "-no_init", "-threads", "4", "-exit", os.path.join(ROOT, "scripts", "check_targets.tcl")]
+    with open(log, "w") as stream:
+        finished = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=env, cwd=ROOT)
+    if finished.returncode != 0 or not os.path.exists(result):
+        return None, f"the openroad session failed (exit {finished.returncode}), see {log}"
+    with open(result) as stream:
+        return [line.split() for line in stream if line.strip()], log
+
+
+def boxes(lines, kind):
+    return [tuple(float(value) for value in words[1:5]) for words in lines if words[0] == kind]
+
+
+def value(lines, kind):
+    return next(float(words[1]) for words in lines if words[0] == kind)
+
+
+def area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def clip(box, region):
+    return (max(box[0], region[0]), max(box[1], region[1]), min(box[2], region[2]), min(box[3], region[3]))
+
+
+def union_area(rectangles):
+    """Area covered by axis-aligned rectangles, which may overlap."""
+    rectangles = [box for box in rectangles if area(box) > 0]
+    xs = sorted({x for box in rectangles for x in (box[0], box[2])})
+    total = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in rectangles if box[0] <= left and box[2] >= right)
+        covered, top = 0.0, None
+        for bottom, upper in spans:
+            if top is None or bottom > top:
+                covered += upper - bottom
+                top = upper
+            elif upper > top:
+                covered += upper - top
+                top = upper
+        total += covered * (right - left)
+    return total
+
+
+def partitions_of(lines):
+    return {words[1]: tuple(float(value) for value in words[4:8]) for words in lines
+            if words[0] == "macro" and words[2] == "ege_shard"}
+
+
+def check_shard(targets, lines):
+    core = boxes(lines, "core")[0]
+    cells, macros = value(lines, "cell_area"), value(lines, "macro_area")
+    utilization = 100 * (cells + macros) / area(core)
+    targets.note(f"partition core {area(core):.1f} um2, cells and taps {cells:.1f} um2, macros {macros:.1f} um2")
+    targets.judge("partition_utilization", f"{utilization:.2f}%", round(utilization, 1) <= PARTITION_UTILIZATION)
+    slvt_share(targets, "partition_slvt_share", lines)
+
+
+def slvt_share(targets, name, lines):
+    logic, slvt = value(lines, "logic_cells"), value(lines, "slvt_cells")
+    if not logic:
+        targets.cannot(name, "the database holds no standard cells")
+        return
+    share = 100 * slvt / logic
+    targets.judge(name, f"{share:.2f}% ({slvt:.0f} of {logic:.0f} cells)", share <= SLVT_SHARE)
+
+
+def check_top_floorplan(targets, lines):
+    die = boxes(lines, "die")[0]
+    partitions = partitions_of(lines)
+    if sorted(partitions) != list(PARTITIONS):
+        reason = f"the database holds the partitions {sorted(partitions)}"
+        for name in ("trunk_utilization", "channel_width"):
+            targets.cannot(name, reason)
+    else:
+        check_trunk(targets, lines, die, partitions)
+        check_channels(targets, lines, partitions)
+    slvt_share(targets, "top_slvt_share", lines)
+    width, height = die[2] - die[0], die[3] - die[1]
+    ratio = height / width
+    targets.judge("die_aspect_ratio", f"{ratio:.4f}:1 ({width:.3f} x {height:.3f} um)", abs(ratio - ASPECT) <= 0.005)
+
+
+def check_trunk(targets, lines, die, partitions):
+    # the trunk runs between the west and east partitions, from the south channel to the north channel
+    middle = (die[0] + die[2]) / 2
+    west = [box for box in partitions.values() if (box[0] + box[2]) / 2 < middle]
+    east = [box for box in partitions.values() if (box[0] + box[2]) / 2 >= middle]
+    if len(west) != 2 or len(east) != 2:
+        targets.cannot("trunk_utilization", "the partitions are not two on each side")
+        return
+    trunk = (max(box[2] for box in west), min(box[1] for box in partitions.values()),
+             min(box[0] for box in east), max(box[3] for box in partitions.values()))
+    blocked = union_area([clip(box, trunk) for box in boxes(lines, "blockage")])
+    free = area(trunk) - blocked
+    if free <= 0:
+        targets.cannot("trunk_utilization", "the trunk has no free area")
+        return
+    cells = value(lines, "cell_area")
+    utilization = 100 * cells / free
+    targets.note(f"trunk {trunk[0]:.3f} .. {trunk[2]:.3f} x {trunk[1]:.3f} .. {trunk[3]:.3f} um, "
+                 f"{free:.1f} um2 free of {area(trunk):.1f}, cells and taps {cells:.1f} um2")
+    targets.judge("trunk_utilization", f"{utilization:.2f}%", round(utilization, 1) <= TRUNK_UTILIZATION)
+
+
+def check_channels(targets, lines, partitions):
+    rows = boxes(lines, "row")
+    widths = []
+    names = sorted(partitions)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = partitions[first], partitions[second]
+            if min(a[2], b[2]) - max(a[0], b[0]) > 0:
+                low, high = sorted((a, b), key=lambda box: box[1])
+                gap = (max(low[0], high[0]), low[3], min(low[2], high[2]), high[1])
+                width = high[1] - low[3]
+            elif min(a[3], b[3]) - max(a[1], b[1]) > 0:
+                left, right = sorted((a, b), key=lambda box: box[0])
+                gap = (left[2], max(left[1], right[1]), right[0], min(left[3], right[3]))
+                width = right[0] - left[2]
+            else:
+                continue
+            # a gap that holds placement rows is the trunk, not a plain channel
+            if width > 0 and any(area(clip(row, gap)) > 0 for row in rows):
+                targets.note(f"between {first} and {second}: {width:.3f} um of trunk, not a channel")
+                continue
+            targets.note(f"channel between {first} and {second}: {width:.3f} um")
+            widths.append((width, first, second))
+    if not widths:
+        targets.cannot("channel_width", "no plain channel lies between the partitions")
+        return
+    width, first, second = max(widths)
+    narrowest = min(widths)[0]
+    passed = width <= CHANNEL_WIDTH and narrowest >= 0
+    figure = f"{width:.3f} um widest ({first}, {second}), {len(widths)} channels"
+    if narrowest < 0:
+        figure += f", partitions overlap by {-narrowest:.3f} um"
+    targets.judge("channel_width", figure, passed)
+
+
+def check_bus(targets, lines):
+    paths, outputs = {}, {int(words[1]) for words in lines if words[0] == "bus_out"}
+    for words in lines:
+        if words[0] == "bus":
+            paths.setdefault(int(words[1]), []).append(words[2:])
+    if not paths or not outputs:
+        targets.cannot("bus_latency", "the top has no bus_in or bus_out ports")
+        return
+    faults, stages, gates, reached = [], set(), 0, {}
+    for index in sorted(paths):
+        ends = [path for path in paths[index] if len(path) == 3 and path[0].isdigit()]
+        others = [" ".join(path) for path in paths[index] if path not in ends]
+        if others:
+            faults.append(f"bus_in[{index}] reaches {others[0]}")
+        targets_reached = {int(path[0]) for path in ends}
+        if len(targets_reached) != 1:
+            faults.append(f"bus_in[{index}] reaches {len(targets_reached)} bus_out bits")
+        for path in ends:
+            stages.add(int(path[1]))
+            gates = max(gates, int(path[2]))
+            reached.setdefault(int(path[0]), set()).add(index)
+            if int(path[1]) != BUS_CYCLES:
+                faults.append(f"bus_in[{index}] reaches bus_out[{path[0]}] through {path[1]} register stages")
+    unreached = sorted(outputs - reached.keys())
+    if unreached:
+        faults.append(f"{len(unreached)} bus_out bits are reached from no bus_in bit, bus_out[{unreached[0]}] first")
+    shared = sorted(index for index, sources in reached.items() if len(sources) > 1)
+    if shared:
+        faults.append(f"bus_out[{shared[0]}] is reached from {len(reached[shared[0]])} bus_in bits")
+    moved = sum(1 for index, sources in reached.items() if sources != {index})
+    targets.note(f"bus: {len(paths)} bus_in bits, {len(outputs)} bus_out bits, {moved} reach a bus_out bit of another index, "
+                 f"at most {gates} gates besides buffers and inverters on a path")
+    for fault in faults[:5]:
+        targets.note(f"bus fault: {fault}")
+    figure = "stages " + ",".join(str(count) for count in sorted(stages)) if stages else "no path"
+    targets.judge("bus_latency", f"{figure} on every path from bus_in to bus_out", not faults)
+
+
+def check_clocks(targets, lines, internal):
+    arrivals = {}
+    for words in lines:
+        if words[0] == "clock_net":
+            port = ", straight from the port, so no clock tree is built" if words[4] != "0" else ""
+            targets.note(f"clock net at {words[1]}/core_clk: {words[2]}, {words[3]} pins{port}")
+        if words[0] == "parasitics":
+            source = "parasitics from SPEF" if words[1] == "spef" else "parasitics estimated from placement"
+            targets.note(f"clock arrival with {source}")
+        if words[0] == "arrival" and len(words) == 5:
+            arrivals.setdefault(words[2], {})[words[1]] = (float(words[3]) + float(words[4])) / 2
+    for corner in ("slow", "fast"):
+        name = f"partition_clock_skew_{corner}"
+        found = arrivals.get(corner, {})
+        if sorted(found) != list(PARTITIONS):
+            targets.cannot(name, f"no arrival was read at {', '.join(sorted(set(PARTITIONS) - found.keys()))}")
+            continue
+        mean = sum(found.values()) / len(found)
+        inside = internal.get(corner)
+        listing = ", ".join(f"{partition} {found[partition]:.1f}" for partition in PARTITIONS)
+        insertion = (f", {inside[0]:.1f} to {inside[1]:.1f} ps more inside the partition" if inside
+                     else ", no clock tree path in the partition's Liberty")
+        targets.note(f"clock arrival at core_clk, {corner}, ps: {listing}, mean {mean:.1f}{insertion}")
+        offset = max(abs(time - mean) for time in found.values())
+        spread = max(found.values()) - min(found.values())
+        targets.judge(name, f"{offset:.1f} ps from the mean, spread {spread:.1f} ps", offset <= PORT_SKEW)
+
+
+def internal_latency(path):
+    """(min, max) of the partition's own clock tree path at core_clk, from its Liberty view, or None."""
+    try:
+        with open(path) as stream:
+            text = stream.read()
+    except OSError:
+        return None
+    pin = re.search(r'pin\s*\(\s*"?core_clk"?\s*\)\s*\{(.*?)\n    \}', text, re.S)
+    if not pin:
+        return None
+    found = {}
+    for side in ("min", "max"):
+        times = re.findall(side + r"_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*\"([-0-9.eE]+)", pin.group(1))
+        if not times:
+            return None
+        found[side] = float(times[0])
+    return found["min"], found["max"]
+
+
+def read_ir(folder, design):
+    """{rail: drop in percent} of a level's sign-off run, with its figures, or a reason."""
+    for candidate in (folder, os.path.dirname(os.path.normpath(folder))):
+        path = os.path.join(candidate, "report.json")
+        if os.path.isfile(path):
+            break
+    else:
+        return None, None, f"{folder} holds no report.json"
+    try:
+        with open(path) as stream:
+            report = json.load(stream)
+    except (OSError, ValueError) as error:
+        return None, None, f"{path} cannot be read ({error})"
+    if report.get("top") != design:
+        return None, None, f"{path} is a run of {report.get('top')}, not {design}"
+    check = report.get("checks", {}).get("ir")
+    if not check:
+        return None, None, f"the run in {os.path.dirname(path)} has no ir check"
+    drops = {}
+    for item in check.get("items", []):
+        match = re.match(r"drop/(\S+)$", item.get("name", ""))
+        figure = re.match(r"([-0-9.eE+]+) %", item.get("text", ""))
+        if match and figure:
+            drops[match.group(1)] = float(figure.group(1))
+    return drops, report.get("figures", {}), path
+
+
+def check_ir(targets, shard_folder, top_folder):
+    shard, shard_figures, shard_source = read_ir(shard_folder, "ege_shard") if shard_folder else (None, None, "no --shard-ir")
+    top, top_figures, top_source = read_ir(top_folder, "ege_top") if top_folder else (None, None, "no --top-ir")
+    for label, drops, source in (("partition", shard, shard_source), ("top", top, top_source)):
+        if drops is not None:
+            targets.note(f"ir drop, {label}: " + ", ".join(f"{rail} {drop:.3f}%" for rail, drop in sorted(drops.items()))
+                         + f" ({source})")
+
+    # the top's analysis must carry the four partitions' own power
+    load = None
+    if shard is not None and top is not None:
+        partition_mw = shard_figures.get("power_mw")
+        macro_mw = top_figures.get("macro_power_mw")
+        if not isinstance(partition_mw, (int, float)) or partition_mw <= 0:
+            load = "the partition's run gives no power_mw"
+        elif not isinstance(macro_mw, (int, float)) or macro_mw < 0.99 * len(PARTITIONS) * partition_mw:
+            load = (f"the partition load is missing from the top's analysis (macro power {macro_mw} mW, "
+                    f"{len(PARTITIONS)} x {partition_mw:.3f} mW expected)")
+        else:
+            targets.note(f"top macro power {macro_mw:.3f} mW against {len(PARTITIONS)} x {partition_mw:.3f} mW of the partition")
+
+    for rail in RAILS:
+        name = f"ir_drop_{rail}"
+        if shard is None or top is None:
+            targets.cannot(name, shard_source if shard is None else top_source)
+        elif rail not in shard or rail not in top:
+            level = "partition" if rail not in shard else "top"
+            targets.cannot(name, f"the {level}'s run gives no drop on {rail}")
+        elif load:
+            targets.cannot(name, load)
+        else:
+            total = shard[rail] + top[rail]
+            targets.judge(name, f"{total:.3f}% (partition {shard[rail]:.3f}% + top {top[rail]:.3f}%)", total <= IR_DROP)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--shard-odb", required=True)
+    parser.add_argument("--top-odb", required=True)
+    parser.add_argument("--shard-ir", required=True, help="the partition's sign-off run folder")
+    parser.add_argument("--top-ir", required=True, help="the top's sign-off run folder")
+    parser.add_argument("--shard-lib-slow", default=os.path.join(ROOT, "build/ege_shard/abstract/ege_shard_slow.lib"))
+    parser.add_argument("--shard-lib-fast", default=os.path.join(ROOT, "build/ege_shard/abstract/ege_shard_fast.lib"))
+    parser.add_argument("--top-sdc", default=os.path.join(ROOT, "constraints/ege_top_func.sdc"))
+    parser.add_argument("--top-spef-slow", help="extracted parasitics of the top; placement estimates without them")
+    parser.add_argument("--top-spef-fast")
+    parser.add_argument("--out", required=True)
+    options = parser.parse_args()
+    work = os.path.abspath(options.out) + ".d"
+    os.makedirs(work, exist_ok=True)
+    targets = Targets()
+
+    # partition
+    if not os.path.isfile(options.shard_odb):
+        for name in ("partition_utilization", "partition_slvt_share"):
+            targets.cannot(name, f"{options.shard_odb} is missing")
+    else:
+        lines, log = run_level("ege_shard", os.path.abspath(options.shard_odb), work, {})
+        if lines is None or not any(words[0] == "slvt_cells" for words in lines):
+            reason = log if lines is None else "the session gave no cell figures"
+            targets.cannot("partition_utilization", reason)
+            targets.cannot("partition_slvt_share", reason)
+        else:
+            check_shard(targets, lines)
+
+    # top
+    top_targets = ("trunk_utilization", "channel_width", "top_slvt_share", "die_aspect_ratio", "bus_latency",
+                   "partition_clock_skew_slow", "partition_clock_skew_fast")
+    inputs = [options.top_odb, options.shard_lib_slow, options.shard_lib_fast, options.top_sdc]
+    inputs += [path for path in (options.top_spef_slow, options.top_spef_fast) if path]
+    missing = [path for path in inputs if not os.path.isfile(path)]
+    if bool(options.top_spef_slow) != bool(options.top_spef_fast):
+        missing.append("the parasitics of both corners")
+    if missing:
+        for name in top_targets:
+            targets.cannot(name, f"{missing[0]} is missing")
+    else:
+        environment = {"TARGETS_SLOW_LIB": os.path.abspath(options.shard_lib_slow),
+                       "TARGETS_FAST_LIB": os.path.abspath(options.shard_lib_fast),
+                       "TARGETS_SDC": os.path.abspath(options.top_sdc)}
+        if options.top_spef_slow:
+            environment |= {"TARGETS_SLOW_SPEF": os.path.abspath(options.top_spef_slow),
+                            "TARGETS_FAST_SPEF": os.path.abspath(options.top_spef_fast)}
+        lines, log = run_level("ege_top", os.path.abspath(options.top_odb), work, environment)
+        if lines is None or not any(words[0] == "slvt_cells" for words in lines):
+            for name in top_targets:
+                targets.cannot(name, log if lines is None else "the session gave no cell figures")
+        else:
+            check_top_floorplan(targets, lines)
+            check_bus(targets, lines)
+            internal = {corner: internal_latency(path) for corner, path in
+                        (("slow", options.shard_lib_slow), ("fast", options.shard_lib_fast))}
+            check_clocks(targets, lines, internal)
+
+    # ir drop of both levels
+    check_ir(targets, options.shard_ir, options.top_ir)
+
+    verdict = "TARGETS FAIL" if targets.failed else "TARGETS PASS"
+    targets.note(f"{verdict}: {targets.failed} of {sum(line.startswith('target ') for line in targets.lines)} targets failed")
+    with open(options.out, "w") as stream:
+        stream.write("\n".join(targets.lines) + "\n")
+    return 1 if targets.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
