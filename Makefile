@@ -18,10 +18,13 @@ TOP_RTL := $(PACKAGE) $(WRAPPERS) $(sort $(filter-out $(SHARD_RTL) $(PACKAGE) $(
 # what the stages up to placement read, and what the later ones read besides
 COMMON_FLOW := $(addprefix flow/common/,dont_use.tcl pins.tcl report_timing.tcl scan.tcl scan_stitch.tcl stage_checks.tcl views.tcl)
 CTS_FLOW := $(COMMON_FLOW) flow/common/cts.tcl
-LAYOUT_FLOW := $(COMMON_FLOW) $(addprefix flow/common/,grt.tcl drt.tcl final.tcl)
+GRT_FLOW := $(COMMON_FLOW) flow/common/grt.tcl
+DRT_FLOW := $(COMMON_FLOW) flow/common/drt.tcl
+ECO_FLOW := $(COMMON_FLOW) flow/common/eco.tcl
+FINAL_FLOW := $(COMMON_FLOW) flow/common/final.tcl
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all ci lint bench model shard-synth shard-floorplan shard-place shard-cts shard-grt shard-route shard-final shard-gds shard-abstract shard-abstract-place shard-check top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-check clean-flow
+.PHONY: all ci signoff power-sources lint bench model shard-synth shard-floorplan shard-place shard-cts shard-grt shard-route shard-eco shard-final shard-gds shard-abstract shard-abstract-place shard-check top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-check clean-flow
 
 all: shard-place
 
@@ -57,24 +60,31 @@ $(SHARD)/4_cts.odb: $(SHARD)/3_place.odb flow/ege_shard/settings.tcl flow/ege_sh
 	  env LEVEL=ege_shard PLACE_ODB=$(SHARD)/3_place.odb SDC=constraints/ege_shard_func.sdc RESULT=$@ $(OPENROAD) flow/common/cts.tcl
 
 shard-grt: $(SHARD)/5_1_grt.odb
-$(SHARD)/5_1_grt.odb: $(SHARD)/4_cts.odb flow/ege_shard/settings.tcl flow/ege_shard/clock.tcl flow/ege_shard/route.tcl $(LAYOUT_FLOW)
+$(SHARD)/5_1_grt.odb: $(SHARD)/4_cts.odb flow/ege_shard/settings.tcl flow/ege_shard/clock.tcl flow/ege_shard/route.tcl $(GRT_FLOW)
 	$(STAGE) --stamp $(SHARD)/5_1_grt.stamp --log $(SHARD)/logs/5_1_grt.log \
 	  --inputs $^ constraints/ege_shard_func.sdc --outputs $@ -- \
 	  env LEVEL=ege_shard CTS_ODB=$(SHARD)/4_cts.odb SDC=constraints/ege_shard_func.sdc RESULT=$@ \
 	  CONGESTION_REPORT=$(SHARD)/congestion.rpt $(OPENROAD) flow/common/grt.tcl
 
 shard-route: $(SHARD)/5_2_route.odb
-$(SHARD)/5_2_route.odb: $(SHARD)/5_1_grt.odb flow/ege_shard/settings.tcl flow/ege_shard/clock.tcl flow/ege_shard/route.tcl $(LAYOUT_FLOW)
+$(SHARD)/5_2_route.odb: $(SHARD)/5_1_grt.odb flow/ege_shard/settings.tcl flow/ege_shard/clock.tcl flow/ege_shard/route.tcl $(DRT_FLOW)
 	$(STAGE) --stamp $(SHARD)/5_2_route.stamp --log $(SHARD)/logs/5_2_route.log --fail-on '\[ERROR ' \
 	  --inputs $^ --outputs $@ -- \
 	  env LEVEL=ege_shard GRT_ODB=$(SHARD)/5_1_grt.odb DRC_REPORT=$(SHARD)/5_route_drc.rpt RESULT=$@ \
 	  $(OPENROAD) flow/common/drt.tcl
 
+shard-eco: $(SHARD)/5_3_eco.odb
+$(SHARD)/5_3_eco.odb: $(SHARD)/5_2_route.odb flow/ege_shard/settings.tcl flow/ege_shard/clock.tcl flow/ege_shard/route.tcl $(ECO_FLOW)
+	$(STAGE) --stamp $(SHARD)/5_3_eco.stamp --log $(SHARD)/logs/5_3_eco.log --fail-on '\[ERROR ' \
+	  --inputs $^ constraints/ege_shard_func.sdc --outputs $@ -- \
+	  env LEVEL=ege_shard ROUTE_ODB=$(SHARD)/5_2_route.odb SDC=constraints/ege_shard_func.sdc DRC_REPORT=$(SHARD)/5_3_eco_drc.rpt RESULT=$@ \
+	  $(OPENROAD) flow/common/eco.tcl
+
 shard-final: $(SHARD)/6_final.odb
-$(SHARD)/6_final.odb: $(SHARD)/5_2_route.odb flow/ege_shard/settings.tcl flow/ege_shard/clock.tcl flow/ege_shard/route.tcl $(LAYOUT_FLOW)
+$(SHARD)/6_final.odb: $(SHARD)/5_3_eco.odb flow/ege_shard/settings.tcl flow/ege_shard/clock.tcl flow/ege_shard/route.tcl $(FINAL_FLOW)
 	$(STAGE) --stamp $(SHARD)/6_final.stamp --log $(SHARD)/logs/6_final.log \
 	  --inputs $^ constraints/ege_shard_func.sdc --outputs $@ $(SHARD)/6_final.def $(SHARD)/6_final.v $(SHARD)/6_final.spef -- \
-	  env LEVEL=ege_shard ROUTE_ODB=$(SHARD)/5_2_route.odb SDC=constraints/ege_shard_func.sdc FINAL_DIR=$(SHARD) \
+	  env LEVEL=ege_shard ROUTE_ODB=$(SHARD)/5_3_eco.odb SDC=constraints/ege_shard_func.sdc FINAL_DIR=$(SHARD) \
 	  $(OPENROAD) flow/common/final.tcl
 
 # the stream-out is the flow's own, run on its results folder so that the layer file finds the LEFs
@@ -91,7 +101,7 @@ clean-flow:
 
 # the placed partition's abstract serves the top's synthesis, which reads only its pins
 shard-abstract-place: $(SHARD)/abstract_place/ege_shard.lef
-$(SHARD)/abstract_place/ege_shard.lef: $(SHARD)/3_place.odb flow/ege_shard/abstract.tcl flow/ege_shard/route.tcl constraints/ege_shard_func.sdc
+$(SHARD)/abstract_place/ege_shard.lef: $(SHARD)/3_place.odb flow/ege_shard/abstract.tcl flow/ege_shard/settings.tcl flow/ege_shard/route.tcl constraints/ege_shard_func.sdc
 	mkdir -p $(SHARD)/abstract_place
 	for corner in slow fast; do \
 	  $(STAGE) --stamp $(SHARD)/abstract_place_$$corner.stamp --log $(SHARD)/logs/abstract_place_$$corner.log --inputs $^ \
@@ -102,7 +112,7 @@ $(SHARD)/abstract_place/ege_shard.lef: $(SHARD)/3_place.odb flow/ege_shard/abstr
 
 # the routed partition's views, one corner a session, with its extracted parasitics
 shard-abstract: $(SHARD)/abstract/ege_shard.lef
-$(SHARD)/abstract/ege_shard.lef: $(SHARD)/6_final.odb $(SHARD)/6_final.spef flow/ege_shard/abstract.tcl flow/ege_shard/route.tcl constraints/ege_shard_func.sdc
+$(SHARD)/abstract/ege_shard.lef: $(SHARD)/6_final.odb $(SHARD)/6_final.spef flow/ege_shard/abstract.tcl flow/ege_shard/settings.tcl flow/ege_shard/route.tcl constraints/ege_shard_func.sdc
 	mkdir -p $(SHARD)/abstract
 	for corner in slow fast typical; do \
 	  $(STAGE) --stamp $(SHARD)/abstract_$$corner.stamp --log $(SHARD)/logs/abstract_$$corner.log --inputs $^ \
@@ -152,24 +162,31 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/ege_top/settings.tcl flow/ege_top/cloc
 	  $(OPENROAD) flow/common/cts.tcl
 
 top-grt: $(TOP)/5_1_grt.odb
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(LAYOUT_FLOW) $(TOP_LIBS)
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(GRT_FLOW) $(TOP_LIBS)
 	$(STAGE) --stamp $(TOP)/5_1_grt.stamp --log $(TOP)/logs/5_1_grt.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
 	  env LEVEL=ege_top CTS_ODB=$(TOP)/4_cts.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) RESULT=$@ \
 	  CONGESTION_REPORT=$(TOP)/congestion.rpt $(OPENROAD) flow/common/grt.tcl
 
 top-route: $(TOP)/5_2_route.odb
-$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(LAYOUT_FLOW)
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(DRT_FLOW)
 	$(STAGE) --stamp $(TOP)/5_2_route.stamp --log $(TOP)/logs/5_2_route.log --fail-on '\[ERROR ' \
 	  --inputs $^ --outputs $@ -- \
 	  env LEVEL=ege_top GRT_ODB=$(TOP)/5_1_grt.odb DRC_REPORT=$(TOP)/5_route_drc.rpt RESULT=$@ \
 	  $(OPENROAD) flow/common/drt.tcl
 
+top-eco: $(TOP)/5_3_eco.odb
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(ECO_FLOW) $(TOP_LIBS)
+	$(STAGE) --stamp $(TOP)/5_3_eco.stamp --log $(TOP)/logs/5_3_eco.log --fail-on '\[ERROR ' \
+	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
+	  env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_route.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) DRC_REPORT=$(TOP)/5_3_eco_drc.rpt RESULT=$@ \
+	  $(OPENROAD) flow/common/eco.tcl
+
 top-final: $(TOP)/6_final.odb
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(LAYOUT_FLOW) $(TOP_LIBS)
+$(TOP)/6_final.odb: $(TOP)/5_3_eco.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(FINAL_FLOW) $(TOP_LIBS)
 	$(STAGE) --stamp $(TOP)/6_final.stamp --log $(TOP)/logs/6_final.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef -- \
-	  env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_route.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) FINAL_DIR=$(TOP) \
+	  env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_3_eco.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) FINAL_DIR=$(TOP) \
 	  $(OPENROAD) flow/common/final.tcl
 
 # the partition's stream is merged into the top's
@@ -185,10 +202,21 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(SHARD)/6_final.gds
 top-check: $(TOP)/3_place.odb
 	env CHECK_LEVEL=ege_top CHECK_ODB=$(TOP)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
+# the top's supply feed points for sign-off, a bump array over its M9 straps; the file is committed
+BUMP_PITCH := 40
+BUMP_PAD := 16
+power-sources: $(TOP)/2_floorplan.odb scripts/power_sources.tcl
+	env TOP_ODB=$(TOP)/2_floorplan.odb BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) RESULT=signoff/ege_top.power.toml \
+	  openroad -no_init -exit scripts/power_sources.tcl
+
 # ---- checks
 model:
 	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	bash model/run_models.sh $(BUILD)/model
 
 ci:
-	bash scripts/ci_steps.sh
+	bash scripts/ci_steps.sh ci
+
+# every level to GDS, both sign-off runs and the project's own scripts; hours, so outside CI
+signoff:
+	bash scripts/ci_steps.sh signoff

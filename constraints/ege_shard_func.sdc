@@ -51,8 +51,9 @@ set link_outputs [get_ports {idle_req clear_busy gr_credit grad_busy win_done wi
 set_output_delay {*}$outside -max 450 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
-# scan ports are idle in this mode and still carry a budget
-set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
+# scan ports are idle in this mode and still carry a budget; a chain runs from a top port straight to
+# the partition pin, so the top's wire takes most of it
+set_input_delay {*}$outside -max 750 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 30 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 750 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -62,10 +62,11 @@ set_input_delay {*}$core -min 0 [get_ports {bus_in[*]}]
 set_output_delay {*}$core -max 350 [get_ports {bus_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {bus_out[*]}]
 
-# scan ports are idle in this mode and still carry a budget
-set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
+# scan ports are idle in this mode and still carry a budget, short enough for the wire to a
+# partition's scan pins
+set_input_delay {*}$core -max 300 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # AHB-Lite, east; hresetn is released synchronously to hclk, so it is timed as an input

@@ -203,3 +203,63 @@ The revised plan (Matara-EGE specification and Matara-EGE ports and registers, w
      - the specification's track budget
 
 The review also found a real fault outside its list: the clear sequence ended its hold on the first low ``clear_busy`` it saw, which held only while the link to the shards had no flop. The sequence now ends the hold only after every shard was seen busy and then idle, and a control run with one and three link flops passes.
+
+Review of the shared M6 strip
+-----------------------------
+
+The change that shares an M6 strip along each partition's pin edge with the top was reviewed in the same way, from the requirements and the changed plan alone, with the strip 40 um wide at that time. The rows give each fault found and what became of it.
+
+.. list-table:: findings on the shared strip
+   :header-rows: 1
+   :widths: 5 37 7 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The trials that chose the width changed the router's reserve and the width together, so they do not show which of the two helped, and no trial at a fixed reserve without the strip was made.
+     - medium
+     - The width now follows from S2, not from the trials. A trial at 24 um with 15% and with no reserve on M7 was made on one placement. A run without the strip at a fixed reserve was not made.
+     - trials recorded in Matara-EGE specification, section Track budget
+   * - S2
+     - The table macros lie 25 to 41.7 um from the pin edge, inside a 40 um strip. Their obstructions take M1 to M4 and the strip takes M6, so no horizontal layer is left to the partition above them.
+     - high
+     - The strip is the 24 um link strip between the tables and the pin edge.
+     - global route of the partition, no overflow
+   * - S3
+     - The partition's M6 pins lie in the strip, where the top's wires step out on M6 beside them.
+     - medium
+     - The partition's obstruction ends 0.4 um short of the outline. The M6 supply straps, which ran through the pins at the outline, now end at the core edge.
+     - sign-off routing and LVS of both levels
+   * - S4
+     - The track budget table still counted 1,484 signals after the global route had measured 2,137 at one cut.
+     - low
+     - The specification now gives the measured count and the trials.
+     - Matara-EGE specification, section Track budget
+   * - S5
+     - The south and middle channels, 12 um and 10 um, are not whole multiples of the M4 and M6 pitches, so the R0 and MX placements put the partitions' pins on different track offsets.
+     - low
+     - Open: the channels are unchanged, and the routed top's sign-off routing and DRC judge the pins.
+     - sign-off routing of ``ege_top``
+   * - S6
+     - Flat timing of the assembled top reads each level's SPEF on its own, so coupling between the top's M6 wires in the strip and the partition's wires below is in neither.
+     - medium
+     - Open: the partition's own M6 signal wires keep out of the strip, which leaves only coupling to its M5 and its straps unmodelled.
+     - not covered
+   * - S7
+     - The abstract opens M6 over the strip by editing the written LEF, so a stray partition M6 wire in the strip would not show in the top's view.
+     - medium
+     - The partition's global and detailed router see an M6 obstruction over the strip, and the merged GDS of the top is checked by sign-off DRC and LVS, which see both levels' wires.
+     - sign-off drc and lvs of ``ege_top``
+   * - S8
+     - Nets that step out over the partition are long, and antenna repair at the top is limited.
+     - low
+     - The kit has no antenna rules, so sign-off's antenna check does not apply.
+     - not applicable
+   * - S9
+     - CI's check of routing layers holds the partition to M1 to M6 as a whole and does not see the strip.
+     - low
+     - Open.
+     - not covered

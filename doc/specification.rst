@@ -493,6 +493,8 @@ In the trunk the dispatch, the hash units, the result store and the register clu
 
 Inside a partition the two table macros sit nearest the link pins, because the compare has about seven gates after the macro's 218 ps access. The four accumulator macros stand around the adder lanes. Partitions route on M1 to M6 with supply pins on M6. The top routes signals on M2 to M7 and power on M8 and M9, and its M7 runs over the partitions, which own nothing above M6.
 
+The link strip, 24 um wide between the table macros and each partition's pin edge, is shared on M6. The partition draws only its M6 supply straps and its pins there and routes its own signals on M6 elsewhere, and its abstract blocks M6 only west of the strip and at the straps. The top routes M6 in the strip, so that a vertical signal of the trunk can step out over the partition and continue on M7 there. Without the strip the trunk's vertical tracks do not suffice (see the track budget below). The strip ends short of the table macros, because their obstructions take M1 to M4, and a wider strip would leave the partition no horizontal layer above them. The partition's M6 straps end at its core edge, 1 um inside the outline, so that the M6 signal pins at the outline stand clear of them.
+
 Track budget
 ^^^^^^^^^^^^
 
@@ -546,5 +548,7 @@ The north edge carries 1,197 ports at a pin step of 0.128 um. The 264 ID lane po
      - 364 (208 + 156)
      -
      - 88 AHB-Lite ports (24%)
+
+The global route of the placed top showed that this budget leaves out too much. The placed trunk has up to 2,137 nets crossing one horizontal cut near the middle channel, not 1,484, because the spine's logic for each shard and each bus station spreads along the trunk, and the trunk's own cells need M3 for their pins. The vertical tracks of the trunk, less the router's reserve, are about 2,000. With M7 over the partitions reachable only through the channels, the router pushed the excess horizontally into the partitions, where no horizontal layer was free, and ended with 23,755 gcells of overflow. The shared M6 strip gives the trunk's signals a way onto the M7 tracks over the partitions beside it. Trial global routes of the same placement, ten congestion iterations each, ended with 6,826 gcells of overflow with a 20 um strip, 639 with 30 um and 159 with 40 um (the last two with the router's reserve on M5 to M7 cut from 30% to 15%). A strip that wide lies over the table macros, and the partition then overflowed in its own global route, so the strip is the 24 um link strip. With it the top's trial ended with 1,154 gcells of overflow, 1,146 of them on M6 within 9 um beyond the strip's inner edge, where the vertical wires had filled the M7 tracks over the strip and looked for more. Without the router's reserve on M7, which at the top carries only long wires and the straps, the same trial ended with 9.
 
 A first pin plan put all of ``bus_in`` and the scan ports east of the clock pin, which gave the east half of the south channel 453 crossings against 437 tracks. The review of the revised plan showed that centring ``bus_in`` alone moves the excess west, so the fetch lanes are split two on each side. The global route of the placed top judges these budgets.

@@ -41,11 +41,11 @@ output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["scan_in*"]
-input_ns = [0.03, 0.5]
+input_ns = [0.03, 0.75]
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.75]
 
 # scan shift: every port carries a fifth of the period
 [[timing.port]]
@@ -65,9 +65,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones at the floorplan and the chains are stitched after placement"
 
-# the project's own floorplan and scan check fails on a database whose chains are not stitched
+# the project's own floorplan and scan check fails on a database whose chains are not stitched; it reads
+# the floorplan directly, since make would rebuild a copied placement in a copy whose dates differ
 [[fault]]
 name = "unstitched_chains"
-build = "cp build/ege_shard/2_floorplan.odb build/ege_shard/3_place.odb"
-command = "make shard-check"
+command = "FLOW_DIR=flow CHECK_LEVEL=ege_shard CHECK_ODB=build/ege_shard/2_floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl"
+needs = ["build/ege_shard/2_floorplan.odb"]
 says = "FLOORPLAN CHECK FAIL"

@@ -13,6 +13,20 @@ read_sdc $::env(SDC)
 set_layer_parasitics
 source $::env(FLOW_DIR)/common/dont_use.tcl
 
+# the tree builder gives memories a tree of their own, which came out 150 ps early once extracted; they
+# are left off the tree and then hung on it where it runs a little ahead of the registers, which keeps
+# their 50 ps hold without buffers and costs their inputs little setup
+set block [ord::get_db_block]
+set memory_clocks {}
+if {[info exists memory_clock_lead]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set iterm [$inst findITerm clk]
+    lappend memory_clocks $iterm
+    $iterm disconnect
+  }
+}
+
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_extra_args
@@ -22,15 +36,51 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-detailed_placement
+
+if {[llength $memory_clocks]} {
+  set target [expr {[mean_clock_arrival core_clk slow] - $memory_clock_lead}]
+  set drivers {}
+  foreach net [$block getNets] {
+    # ungated branches only
+    if {[$net getSigType] ne "CLOCK" || ![regexp {_core_clk(_regs)?$} [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lassign [$iterm getAvgXY] found x y
+        lappend drivers $net $x $y [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  foreach iterm $memory_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    set best_cost 1e30
+    foreach {net driver_x driver_y arrival} $drivers {
+      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
+      if {$distance > $memory_clock_reach} continue
+      set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $net
+      }
+    }
+    if {$best eq {}} {
+      error "cts: no clock buffer within $memory_clock_reach um of [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    puts "cts: [[$iterm getInst] getName] on [$best getName], [format %.1f $best_cost] ps from its target"
+  }
+}
+
+detailed_placement {*}$detail_place_args
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-detailed_placement
+detailed_placement {*}$detail_place_args
 optimize_mirroring
 global_connect
 check_placement -verbose

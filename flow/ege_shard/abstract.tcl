@@ -1,5 +1,6 @@
 # one corner a session, so that each view keeps its own delays
 source $::env(FLOW_DIR)/common/views.tcl
+source $::env(FLOW_DIR)/ege_shard/settings.tcl
 source $::env(FLOW_DIR)/ege_shard/route.tcl
 set corner $::env(ABSTRACT_CORNER)
 

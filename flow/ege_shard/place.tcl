@@ -14,10 +14,13 @@ global_placement -density $place_density -timing_driven -routability_driven -pad
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 stitch_chains [list [list core_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]]
 
+# a buffer at every port, which timing repair must keep
+buffer_ports -inputs -outputs
+
 # electrical repair and a first timing repair
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal
 detailed_placement
 optimize_mirroring
 # the buffers that repair added take their supplies

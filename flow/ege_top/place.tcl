@@ -16,10 +16,13 @@ stitch_chains [list \
   [list core_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}] \
   [list hclk {scan_in[4]} {scan_out[4]}]] 20.0
 
+# a buffer at every port, which timing repair must keep
+buffer_ports -inputs -outputs
+
 # electrical repair and a first timing repair
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal
 # repair may leave a long-wire buffer out in a channel; it is pulled back into the trunk
 detailed_placement -max_displacement {160 60}
 optimize_mirroring
