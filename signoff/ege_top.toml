@@ -34,12 +34,12 @@ output_ns = [0.0, 0.4]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.3]
 
 # scan shift: every port carries a fifth of the period
 [[timing.port]]
