@@ -29,17 +29,40 @@ verdict() {
   [ "$code" -eq 0 ] && tail -1 "$log" | grep -Eq "SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
-mkdir -p build/ci
-step lock signoff lock
-step function verdict build/ci/function.log signoff run signoff/ege_top.toml --only lock,design,bench,goals,mutants --out build/signoff/ci_function
-step model_tests python3 -m pytest -q model
-step shard_place make shard-place
-step shard_floorplan_check make shard-check
-step shard_early verdict build/ci/shard_early.log signoff run signoff/ege_shard.toml --early build/ege_shard/3_place.odb --out build/signoff/ci_shard_early
-step shard_abstract make shard-abstract-place
-step top_synth make top-synth
-step top_early verdict build/ci/top_early.log signoff run signoff/ege_top.toml --early build/ege_top/1_2_yosys.v --out build/signoff/ci_top_early
+mkdir -p build/ci build/signoff
+if [ "${1:-ci}" = ci ]; then
+  step lock signoff lock
+  step function verdict build/ci/function.log signoff run signoff/ege_top.toml --only lock,design,bench,goals,mutants,coverage --out build/signoff/ci_function
+  step shard_coverage verdict build/ci/shard_coverage.log signoff run signoff/ege_shard.toml --only coverage --out build/signoff/ci_shard_coverage
+  step model_tests python3 -m pytest -q model
+  step shard_place make shard-place
+  step shard_floorplan_check make shard-check
+  step shard_early verdict build/ci/shard_early.log signoff run signoff/ege_shard.toml --early build/ege_shard/3_place.odb --out build/signoff/ci_shard_early
+  step shard_abstract make shard-abstract-place
+  step top_synth make top-synth
+  step top_early verdict build/ci/top_early.log signoff run signoff/ege_top.toml --early build/ege_top/1_2_yosys.v --out build/signoff/ci_top_early
+else
+  # release: every level to GDS, sign-off at both levels, then the project's own scripts on the results
+  step layout make shard-gds shard-abstract top-gds
+  step shard_signoff verdict build/ci/shard_signoff.log signoff run signoff/ege_shard.toml --out build/signoff/ege_shard
+  step top_signoff verdict build/ci/top_signoff.log signoff run signoff/ege_top.toml --out build/signoff/ege_top
+  for corner in SS FF; do
+    step flat_timing_$corner python3 scripts/flat_timing.py --top-netlist build/ege_top/6_final.v \
+      --shard-netlist build/ege_shard/6_final.v --top-def build/ege_top/6_final.def \
+      --top-spef build/signoff/ege_top/parasitics/$corner.spef --shard-spef build/signoff/ege_shard/parasitics/$corner.spef \
+      --mode func shift --corner $([ $corner = SS ] && echo slow || echo fast) --out build/signoff/flat_timing_$corner
+  done
+  for level in ege_shard ege_top; do
+    step scan_shift_$level make scan-shift LEVEL=$level
+    step fourstate_$level make fourstate LEVEL=$level
+  done
+  step targets python3 scripts/check_targets.py --shard-odb build/ege_shard/6_final.odb --top-odb build/ege_top/6_final.odb \
+    --shard-ir build/signoff/ege_shard --top-ir build/signoff/ege_top \
+    --shard-lib-slow build/ege_shard/abstract/ege_shard_slow.lib --shard-lib-fast build/ege_shard/abstract/ege_shard_fast.lib \
+    --top-sdc constraints/ege_top_func.sdc --top-spef-slow build/signoff/ege_top/parasitics/SS.spef \
+    --top-spef-fast build/signoff/ege_top/parasitics/FF.spef --out build/signoff/targets.txt
+fi
 
 echo "failed steps: ${failures[*]:-none}"
-echo "ci: $passed passed, $failed failed"
+echo "${1:-ci}: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

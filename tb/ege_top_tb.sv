@@ -1362,6 +1362,15 @@ module ege_top_tb;
     return id_from_hash(h, seed);
   endfunction
 
+  function automatic logic [63:0] key_outside_pair(int shard, int first_bucket, int second_bucket, logic [63:0] seed);
+    logic [63:0] h;
+    do begin
+      h = next_random(STREAM_TEST);
+    end while (int'(h[9:2]) == first_bucket || int'(h[17:10]) == second_bucket);
+    h[1:0] = 2'(shard);
+    return id_from_hash(h, seed);
+  endfunction
+
   function automatic void make_pool(int size);
     bit seen [logic [63:0]];
     logic [63:0] id;
@@ -1645,6 +1654,27 @@ module ege_top_tb;
     check_counters(-1, -1, 0, values);
   endtask
 
+  // presents one transfer by hand and asserts hresetn while its data phase waits
+  task automatic fabric_reset_during(ahb_command_t command);
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+    ahb_drive(command);
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+    ahb_drive_idle();
+    hwdata = command.wdata;
+    #(HCLK_SAMPLE - HCLK_DRIVE);
+    if (hreadyout) fail($sformatf("transfer to %h answered without a wait state", command.addr));
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+    hresetn = 1'b0;
+    shadow_seed_lo = 32'h0;
+    shadow_seed_hi = 32'h0;
+    shadow_kick_limit = 32'd8;
+    shadow_win_addr = 32'h0;
+    wait_hclk(1);
+  endtask
+
   // fabric reset alone
   task automatic test_fabric_reset();
     logic [31:0] values [10];
@@ -1773,6 +1803,56 @@ module ege_top_tb;
     wait_core(300);
     stop_traffic();
     check_accumulator(allocated_slots[0]);
+    check_counters(-1, -1, 0, values);
+
+    // a window read cut short by a fabric reset is completed, and the next window access waits for it
+    grad_slots.delete();
+    for (int s = 0; s < 4; s++) grad_slots.push_back({2'(s), 8'd5});
+    id_mode = 1;
+    grad_mode = 1;
+    wait_core(100);
+    ahb_write(ADDR_WIN_ADDR, window_address(2, 3, 77, 1));
+    fabric_reset_during(ahb_command(1'b0, ADDR_WIN_DATA, 32'h0));
+    commands.delete();
+    commands.push_back(ahb_command(1'b1, ADDR_WIN_ADDR, window_address(1, 4, 33, 2)));
+    commands.push_back(ahb_command(1'b0, ADDR_WIN_DATA, 32'h0));
+    commands.push_back(ahb_command(1'b0, ADDR_WIN_ADDR, 32'h0));
+    ahb_sequence(commands, 1'b1);
+    foreach (ahb_replies[n]) begin
+      if (ahb_replies[n].resp) fail($sformatf("transfer %0d after a window read cut short: ERROR", n));
+    end
+    if (ahb_replies[1].rdata != ref_acc[{2'd1, 8'd33}][10]) fail($sformatf("window read after one cut short: %h, expected %h", ahb_replies[1].rdata, ref_acc[{2'd1, 8'd33}][10]));
+    if (ahb_replies[2].rdata != window_address(1, 4, 33, 2)) fail("WIN_ADDR after a window read cut short");
+    note($sformatf("window read behind one cut short by the fabric reset waited %0d hclk cycles", ahb_replies[1].waits));
+    stop_traffic();
+
+    // a snapshot cut short, then a counter read at once after the release
+    fabric_reset_during(ahb_command(1'b1, ADDR_CTRL, 32'h2));
+    commands.delete();
+    commands.push_back(ahb_command(1'b0, ADDR_COUNTER + 12'(4 * COUNTER_LOOKUPS), 32'h0));
+    commands.push_back(ahb_command(1'b0, ADDR_COUNTER + 12'(4 * COUNTER_FETCHES), 32'h0));
+    ahb_sequence(commands, 1'b1);
+    if (ahb_replies[0].resp || ahb_replies[1].resp) fail("counter read after a snapshot cut short: ERROR");
+    if (ahb_replies[0].waits > 0) begin
+      if (ahb_replies[0].rdata != count_lookups) fail($sformatf("LOOKUPS read while the snapshot cut short completes: %0d, expected %0d", ahb_replies[0].rdata, count_lookups));
+    end else if (ahb_replies[0].rdata != 32'h0) begin
+      fail($sformatf("LOOKUPS read after the fabric reset with no snapshot busy: %0d, expected 0", ahb_replies[0].rdata));
+    end
+    note($sformatf("counter read behind a snapshot cut short by the fabric reset waited %0d hclk cycles", ahb_replies[0].waits));
+
+    // a snapshot cut short, then another snapshot at once after the release
+    fabric_reset_during(ahb_command(1'b1, ADDR_CTRL, 32'h2));
+    commands.delete();
+    commands.push_back(ahb_command(1'b1, ADDR_CTRL, 32'h2));
+    commands.push_back(ahb_command(1'b0, ADDR_COUNTER + 12'(4 * COUNTER_LOOKUPS), 32'h0));
+    commands.push_back(ahb_command(1'b0, ADDR_COUNTER + 12'(4 * COUNTER_FETCHES), 32'h0));
+    ahb_sequence(commands, 1'b1);
+    foreach (ahb_replies[n]) begin
+      if (ahb_replies[n].resp) fail($sformatf("transfer %0d after a snapshot cut short: ERROR", n));
+    end
+    if (ahb_replies[1].rdata != count_lookups) fail($sformatf("LOOKUPS after a second snapshot: %0d, expected %0d", ahb_replies[1].rdata, count_lookups));
+    if (ahb_replies[2].rdata != count_fetches) fail($sformatf("FETCHES after a second snapshot: %0d, expected %0d", ahb_replies[2].rdata, count_fetches));
+    note($sformatf("snapshot behind one cut short by the fabric reset waited %0d hclk cycles", ahb_replies[0].waits));
     check_counters(-1, -1, 0, values);
   endtask
 
@@ -2049,7 +2129,7 @@ module ege_top_tb;
   endtask
 
   // kick chains, the stash and an insert failure in one bucket pair
-  task automatic kick_stash_run(logic [3:0] kick_limit);
+  task automatic kick_stash_run(logic [3:0] kick_limit, int shard);
     logic [31:0] baseline [10];
     logic [31:0] values [10];
     logic [31:0] status;
@@ -2059,21 +2139,26 @@ module ege_top_tb;
     limit = int'(kick_limit);
     do_clear(64'h0, kick_limit);
     snapshot(baseline);
-    for (int n = 0; n < 9; n++) keys[n] = key_in_pair(1, 8'h5A, 8'hC3, 64'h0);
+    for (int n = 0; n < 9; n++) keys[n] = key_in_pair(shard, 8'h5A, 8'hC3, 64'h0);
     for (int n = 0; n < 8; n++) lookup_one(keys[n], 60);
     for (int n = 0; n < 8; n++) id_queue.push_back(keys[n]);
     wait_quiet(60, 2000);
     snapshot(values);
-    if (values[COUNTER_KICKS] - baseline[COUNTER_KICKS] != 32'(4 * limit)) fail($sformatf("kick limit %0d, 8 keys: %0d kicks, expected %0d", limit, values[COUNTER_KICKS] - baseline[COUNTER_KICKS], 4 * limit));
-    if (values[COUNTER_STASH] - baseline[COUNTER_STASH] != 32'd4) fail($sformatf("kick limit %0d, 8 keys: %0d stash entries, expected 4", limit, values[COUNTER_STASH] - baseline[COUNTER_STASH]));
-    if (values[COUNTER_INSERT_FAILS] != baseline[COUNTER_INSERT_FAILS]) fail("insert failure with 8 keys in a bucket pair");
+    if (values[COUNTER_KICKS] - baseline[COUNTER_KICKS] != 32'(4 * limit)) fail($sformatf("shard %0d, kick limit %0d, 8 keys: %0d kicks, expected %0d", shard, limit, values[COUNTER_KICKS] - baseline[COUNTER_KICKS], 4 * limit));
+    if (values[COUNTER_STASH] - baseline[COUNTER_STASH] != 32'd4) fail($sformatf("shard %0d, kick limit %0d, 8 keys: %0d stash entries, expected 4", shard, limit, values[COUNTER_STASH] - baseline[COUNTER_STASH]));
+    if (values[COUNTER_INSERT_FAILS] != baseline[COUNTER_INSERT_FAILS]) fail($sformatf("shard %0d: insert failure with 8 keys in a bucket pair", shard));
     read_status(status);
     if (status[8]) fail("STATUS.INSERT_FAIL set with 8 keys in a bucket pair");
 
+    // an insert elsewhere in the shard leaves the full stash as it is
+    lookup_one(key_outside_pair(shard, 8'h5A, 8'hC3, 64'h0), 60);
+    for (int n = 0; n < 8; n++) id_queue.push_back(keys[n]);
+    wait_quiet(60, 2000);
+
     lookup_one(keys[8], 80);
     snapshot(values);
-    if (values[COUNTER_INSERT_FAILS] - baseline[COUNTER_INSERT_FAILS] != 32'd1) fail($sformatf("kick limit %0d, 9 keys: %0d insert failures, expected 1", limit, values[COUNTER_INSERT_FAILS] - baseline[COUNTER_INSERT_FAILS]));
-    if (values[COUNTER_KICKS] - baseline[COUNTER_KICKS] != 32'(5 * limit)) fail($sformatf("kick limit %0d, 9 keys: %0d kicks, expected %0d", limit, values[COUNTER_KICKS] - baseline[COUNTER_KICKS], 5 * limit));
+    if (values[COUNTER_INSERT_FAILS] - baseline[COUNTER_INSERT_FAILS] != 32'd1) fail($sformatf("shard %0d, kick limit %0d, 9 keys: %0d insert failures, expected 1", shard, limit, values[COUNTER_INSERT_FAILS] - baseline[COUNTER_INSERT_FAILS]));
+    if (values[COUNTER_KICKS] - baseline[COUNTER_KICKS] != 32'(5 * limit)) fail($sformatf("shard %0d, kick limit %0d, 9 keys: %0d kicks, expected %0d", shard, limit, values[COUNTER_KICKS] - baseline[COUNTER_KICKS], 5 * limit));
     if (values[COUNTER_STASH] - baseline[COUNTER_STASH] != 32'd4) fail("stash entries changed with the stash full");
     wait_hclk(4);
     read_status(status);
@@ -2084,12 +2169,123 @@ module ege_top_tb;
     news = flex_news;
     for (int n = 0; n < 9; n++) lookup_one(keys[n], 80);
     news = flex_news - news;
-    note($sformatf("kick limit %0d: %0d keys of the full bucket pair came back as new", limit, news));
+    note($sformatf("shard %0d, kick limit %0d: %0d keys of the full bucket pair came back as new", shard, limit, news));
     if (news < 1) fail("no key of the full bucket pair got a new slot after the insert failure");
     snapshot(values);
     if (values[COUNTER_INSERT_FAILS] - baseline[COUNTER_INSERT_FAILS] != 32'(1 + news)) fail($sformatf("%0d insert failures, expected %0d", values[COUNTER_INSERT_FAILS] - baseline[COUNTER_INSERT_FAILS], 1 + news));
     if (values[COUNTER_KICKS] - baseline[COUNTER_KICKS] != 32'(limit * (5 + news))) fail($sformatf("%0d kicks, expected %0d", values[COUNTER_KICKS] - baseline[COUNTER_KICKS], limit * (5 + news)));
     if (values[COUNTER_NEW] != count_new || values[COUNTER_HITS] != count_hits || values[COUNTER_FETCHES] != count_fetches) fail("NEW_SLOTS, HITS or FETCHES differ after insert failures");
+  endtask
+
+  // compares one table entry, read through the window, with the key that the placement rules put there
+  task automatic expect_entry(int shard, int way, int bucket, int entry, logic [63:0] id);
+    logic [63:0] h;
+    logic [63:0] expected;
+    logic [31:0] low;
+    logic [31:0] high;
+    h = id_hash(id, ref_seed);
+    expected = {1'b0, 1'b1, 8'(ref_slot[id]), (way == 0) ? tag0(h) : tag1(h)};
+    window_read(shard, way, bucket, 2 * entry, low);
+    window_read(shard, way, bucket, 2 * entry + 1, high);
+    if ({high, low} != expected) begin
+      fail($sformatf("shard %0d way %0d bucket %h entry %0d: %h, expected %h for id %h", shard, way, bucket, entry, {high, low}, expected, id));
+    end
+  endtask
+
+  function automatic void check_events(logic [31:0] baseline [10], logic [31:0] values [10], int kicks, int stash, int insert_fails, string what);
+    if (values[COUNTER_KICKS] - baseline[COUNTER_KICKS] != 32'(kicks)) fail($sformatf("%s: %0d kicks, expected %0d", what, values[COUNTER_KICKS] - baseline[COUNTER_KICKS], kicks));
+    if (values[COUNTER_STASH] - baseline[COUNTER_STASH] != 32'(stash)) fail($sformatf("%s: %0d stash entries, expected %0d", what, values[COUNTER_STASH] - baseline[COUNTER_STASH], stash));
+    if (values[COUNTER_INSERT_FAILS] - baseline[COUNTER_INSERT_FAILS] != 32'(insert_fails)) fail($sformatf("%s: %0d insert failures, expected %0d", what, values[COUNTER_INSERT_FAILS] - baseline[COUNTER_INSERT_FAILS], insert_fails));
+  endfunction
+
+  // a displaced resident takes entry 1 of its other bucket, beside the resident of entry 0
+  task automatic kick_beside_resident(int shard);
+    logic [31:0] baseline [10];
+    logic [31:0] values [10];
+    logic [63:0] keys [8];
+    do_clear(64'h0, 4'd8);
+    snapshot(baseline);
+
+    // way 0 bucket 21 full, so the third key takes way 1 bucket 77 entry 0
+    keys[0] = key_in_pair(shard, 8'h21, 8'h10, 64'h0);
+    keys[1] = key_in_pair(shard, 8'h21, 8'h11, 64'h0);
+    keys[2] = key_in_pair(shard, 8'h21, 8'h77, 64'h0);
+
+    // way 0 bucket 42 and way 1 bucket 99 full, then a key for both
+    keys[3] = key_in_pair(shard, 8'h42, 8'h77, 64'h0);
+    keys[4] = key_in_pair(shard, 8'h42, 8'h12, 64'h0);
+    keys[5] = key_in_pair(shard, 8'h42, 8'h99, 64'h0);
+    keys[6] = key_in_pair(shard, 8'h42, 8'h99, 64'h0);
+    keys[7] = key_in_pair(shard, 8'h42, 8'h99, 64'h0);
+    for (int n = 0; n < 8; n++) lookup_one(keys[n], 60);
+    snapshot(values);
+    check_events(baseline, values, 1, 0, 0, $sformatf("shard %0d, one resident displaced into a half-full bucket", shard));
+
+    for (int n = 0; n < 8; n++) id_queue.push_back(keys[n]);
+    wait_quiet(40, 2000);
+    expect_entry(shard, 0, 8'h42, 0, keys[7]);
+    expect_entry(shard, 0, 8'h42, 1, keys[4]);
+    expect_entry(shard, 1, 8'h77, 0, keys[2]);
+    expect_entry(shard, 1, 8'h77, 1, keys[3]);
+    expect_entry(shard, 1, 8'h99, 0, keys[5]);
+    expect_entry(shard, 1, 8'h99, 1, keys[6]);
+  endtask
+
+  // lookups of one bucket pair's keys while a chain of fifteen kick steps moves them
+  task automatic kick_chain_lookups(int shard);
+    logic [31:0] baseline [10];
+    logic [31:0] values [10];
+    logic [63:0] keys [5];
+    do_clear(64'h0, 4'd15);
+    make_shard_pools(4, 64'h0);
+    for (int n = 0; n < 4; n++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (s != shard) id_queue.push_back(shard_pool[s][n]);
+      end
+    end
+    wait_quiet(40, 2000);
+    snapshot(baseline);
+    for (int n = 0; n < 5; n++) keys[n] = key_in_pair(shard, 8'h33, 8'hE4, 64'h0);
+    for (int n = 0; n < 4; n++) lookup_one(keys[n], 40);
+
+    // the shard takes a lookup about every other cycle, so the chain runs in the cycles between
+    id_queue.push_back(keys[4]);
+    for (int n = 0; n < 80; n++) begin
+      id_queue.push_back(keys[random_below(STREAM_TEST, 5)]);
+      for (int k = 0; k < 7; k++) id_queue.push_back(shard_pool[(shard + 1 + k % 3) % 4][random_below(STREAM_TEST, 4)]);
+    end
+    wait_quiet(60, 3000);
+    snapshot(values);
+    check_events(baseline, values, 15, 1, 0, $sformatf("shard %0d, kick limit 15, five keys in a bucket pair", shard));
+    for (int n = 0; n < 5; n++) id_queue.push_back(keys[n]);
+    wait_quiet(40, 2000);
+  endtask
+
+  // keys from before a clear, each looked up right behind a new key of its shard, are new again
+  // the old keys pass the sixteen places of the insert queue one by one, and the two rounds
+  // look them up while their places lie ahead of the queue's tail
+  task automatic lookups_after_clear();
+    logic [63:0] seed;
+    logic [63:0] old_keys [4][16];
+    seed = 64'h7E57_0000_C1EA_0001;
+    for (int round = 0; round < 2; round++) begin
+      do_clear(seed, 4'd8);
+      for (int n = 0; n < 16; n++) begin
+        for (int s = 0; s < 4; s++) begin
+          old_keys[s][n] = key_in_shard(s, seed);
+          id_queue.push_back(old_keys[s][n]);
+        end
+        wait_quiet(10, 2000);
+      end
+      do_clear(seed, 4'd8);
+      for (int n = 1 + round; n < 16; n += 2) begin
+        for (int s = 0; s < 4; s++) begin
+          id_queue.push_back(key_in_shard(s, seed));
+          id_queue.push_back(old_keys[s][n]);
+        end
+        wait_quiet(10, 2000);
+      end
+    end
   endtask
 
   task automatic test_highfield();
@@ -2102,7 +2298,7 @@ module ege_top_tb;
     bit seen0 [1024];
     bit seen_pair [logic [17:0]];
     int distinct0;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     power_up();
     base = next_random(STREAM_TEST);
     for (int s = 0; s < 4; s++) per_shard[s] = 0;
@@ -2130,8 +2326,13 @@ module ege_top_tb;
     for (int n = 0; n < 24; n++) check_table_entry(ids[n]);
     check_counters(0, 0, 0, values);
 
-    kick_stash_run(4'd0);
-    kick_stash_run(4'd1);
+    for (int shard = 0; shard < 4; shard++) begin
+      kick_stash_run(4'd0, shard);
+      kick_stash_run(4'd1, shard);
+      kick_beside_resident(shard);
+      kick_chain_lookups(shard);
+    end
+    lookups_after_clear();
     do_clear(64'h0, 4'd8);
     read_status(status);
     if (status[8]) fail("STATUS.INSERT_FAIL not cleared by the clear");
