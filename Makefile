@@ -220,3 +220,6 @@ ci:
 # every level to GDS, both sign-off runs and the project's own scripts; hours, so outside CI
 signoff:
 	bash scripts/ci_steps.sh signoff
+
+# gate-level scan shift and four-state simulations of the final netlists
+include mk/gate.mk

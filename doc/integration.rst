@@ -143,7 +143,7 @@ The scan flops (``SDFHx*``) have only a QN output, so the data inverts at every 
 Power
 -----
 
-The engine has one supply pair, VDD and VSS, taken from straps on M8 and M9 that run over the whole die at a pitch of 20 um. The chip's bumps must feed these straps. The engine routes its signals on M1 to M7.
+The engine has one supply pair, VDD and VSS, taken from straps on M8 and M9 that run over the whole die, 1.6 um wide at a pitch of 10 um for each pair. The chip's bumps must feed these straps at least as densely as a 40 um array with VDD and VSS alternating, which is the feed that the engine's drop analysis assumes. The engine routes its signals on M1 to M7.
 
 The static IR drop limit of 3% per rail is shared inside the engine as 2.0% for the top level and 1.0% for each partition. The drop in the chip's grid above M8 and M9 comes on top. Each of the 24 memory macros is taken at 5 mW at full activity, which is an estimate.
 

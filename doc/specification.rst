@@ -359,7 +359,9 @@ No chain mixes domains. The first stage of a synchronizer is followed on its cha
 Power and IR drop
 -----------------
 
-Each partition has rails on M1, straps on M2, M5 and M6, and supply pins on M6. The top has rails on M1 and M2 in the trunk, M7 straps over the whole die that meet the partitions' M6 pins, and M8 and M9 straps fed from the bumps. VDD and VSS are the only supplies.
+Each partition has rails on M1, straps on M2, M5 and M6, and supply pins on M6. The top has rails on M1 and M2 in the trunk, M7 straps over the whole die that meet the partitions' M6 pins, and M8 and M9 straps, 1.6 um wide at a pitch of 10 um for each pair, fed from the bumps. VDD and VSS are the only supplies.
+
+The top's drop is analysed with its supply fed from a bump array at a 40 um pitch over the die, VDD and VSS alternating like a chessboard, each bump a 16 um pad that feeds the M9 straps of its rail beneath it. The chip must feed the top at least that densely. The feed points for sign-off are written by ``make power-sources`` from the top's floorplan.
 
 The static IR drop limit of 3% per rail is shared between the levels, because their drops add: 2.0% for the top and 1.0% inside a partition. The partition's grid is small and dense, so it takes the smaller share. Each 256x128 macro is taken at 5 mW at full activity, which is an estimate. The top's drop analysis loads each ``ege_shard`` instance with the power of the partition's own workload run, its six macros at 5 mW each plus its cells, drawn through its M6 supply pins, since a timing abstract carries no power; the sign-off configuration of the top takes that power by default for a hardened block. The project's own check of the summed drop of the two levels reads both figures and fails when the partition load is missing from the top's analysis. Neither the top's drop analysis nor that check has run yet, because the layout has not reached a routed grid.
 

@@ -1,4 +1,4 @@
-include = "signoff/ege_top.limits.toml"
+include = ["signoff/ege_top.limits.toml", "signoff/ege_top.power.toml"]
 design = "designs/ege_top.json"
 patience = 6
 
