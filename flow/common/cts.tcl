@@ -57,21 +57,36 @@ if {[llength $memory_clocks]} {
     set best_cost 1e30
     foreach {net driver_x driver_y arrival} $drivers {
       set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
-      if {$distance > $memory_clock_reach} continue
-      set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+      set lead [expr {$distance > $memory_clock_reach ? $memory_clock_buffer_delay : 0.0}]
+      set cost [expr {abs($arrival + $lead - $target) + 0.3 * $distance}]
       if {$cost < $best_cost} {
         set best_cost $cost
         set best $net
+        set best_distance $distance
       }
     }
-    if {$best eq {}} {
-      error "cts: no clock buffer within $memory_clock_reach um of [[$iterm getInst] getName]"
+    set memory [$iterm getInst]
+    if {$best_distance <= $memory_clock_reach} {
+      $iterm connect $best
+    } else {
+      # a far tap gets a buffer of its own beside the memory's pins, placed by the legalizer
+      set box [$memory getBBox]
+      set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 4000 : -4000}]
+      set name "[string map {. _} [$memory getName]]_clock"
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] ${name}_buffer]
+      $buffer setLocation [expr {$x + $side}] $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $best
+      set local [odb::dbNet_create $block ${name}_net]
+      $local setSigType CLOCK
+      [$buffer findITerm Y] connect $local
+      $iterm connect $local
     }
-    $iterm connect $best
-    puts "cts: [[$iterm getInst] getName] on [$best getName], [format %.1f $best_cost] ps from its target"
+    puts "cts: [$memory getName] on [$best getName], [format %.0f $best_distance] um away, [format %.1f $best_cost] ps from its target"
   }
 }
 
+global_connect
 detailed_placement {*}$detail_place_args
 estimate_parasitics -placement
 report_clock_skew
