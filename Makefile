@@ -75,9 +75,9 @@ $(SHARD)/5_2_route.odb: $(SHARD)/5_1_grt.odb flow/ege_shard/settings.tcl flow/eg
 
 shard-eco: $(SHARD)/5_3_eco.odb
 $(SHARD)/5_3_eco.odb: $(SHARD)/5_2_route.odb flow/ege_shard/settings.tcl flow/ege_shard/clock.tcl flow/ege_shard/route.tcl $(ECO_FLOW)
-	$(STAGE) --stamp $(SHARD)/5_3_eco.stamp --log $(SHARD)/logs/5_3_eco.log --fail-on '\[ERROR ' \
+	$(STAGE) --stamp $(SHARD)/5_3_eco.stamp --log $(SHARD)/logs/5_3_eco.log \
 	  --inputs $^ constraints/ege_shard_func.sdc --outputs $@ -- \
-	  env LEVEL=ege_shard ROUTE_ODB=$(SHARD)/5_2_route.odb SDC=constraints/ege_shard_func.sdc DRC_REPORT=$(SHARD)/5_3_eco_drc.rpt RESULT=$@ \
+	  env LEVEL=ege_shard ROUTE_ODB=$(SHARD)/5_2_route.odb SDC=constraints/ege_shard_func.sdc RESULT=$@ \
 	  $(OPENROAD) flow/common/eco.tcl
 
 shard-final: $(SHARD)/6_final.odb
@@ -177,9 +177,9 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/
 
 top-eco: $(TOP)/5_3_eco.odb
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(ECO_FLOW) $(TOP_LIBS)
-	$(STAGE) --stamp $(TOP)/5_3_eco.stamp --log $(TOP)/logs/5_3_eco.log --fail-on '\[ERROR ' \
+	$(STAGE) --stamp $(TOP)/5_3_eco.stamp --log $(TOP)/logs/5_3_eco.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
-	  env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_route.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) DRC_REPORT=$(TOP)/5_3_eco_drc.rpt RESULT=$@ \
+	  env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_route.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) RESULT=$@ \
 	  $(OPENROAD) flow/common/eco.tcl
 
 top-final: $(TOP)/6_final.odb

@@ -491,6 +491,35 @@ The sizes are derived by ``scripts/derive_floorplan.py`` from the placed cell an
 
 The areas are a first estimate from the synthesis of both levels. The trunk is more than twice the 19 um first planned, because the spine's logic is more than twice its estimate. The first synthesis of the spine datapath gave 41,474 cells and 14,695 flops against 17,000 cells and about 9,000 flops estimated, and ``ege_control`` adds 2,923 cells. The gradient queues alone were 14,808 cells at 16 beats deep, which is why GRAD_QUEUE_DEPTH was reduced to 12, the least depth that keeps rows rotating over the four shards at full rate under the registered ready rule. The partition came out near its estimate, 23,723 cells at ACC_LANES = 4 in synthesis and 23,057 after placement, so ACC_LANES stays at 4, the value within 2 to 4 that comes nearest the planned 25,000 (2 gives about 14,800 in the same count). The synthesis of ``ege_top`` with the revised hash and 12-deep gradient queues gives 54,897 cells of its own and 14,796 flops, and this replaces the spine's planned size of 17,000. The partition outline is sized from its own estimate of 3,358 um2 of cells and taps, and its first placement measured 3,343 um2 and a utilization of 0.530. The trunk is sized from 10,500 um2, the spine's synthesized 8,359 um2 with the scan flops' extra area and an allowance for repair.
 
+RTL freeze and die outline
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The RTL is frozen at commit ac1c89c. Later RTL changes need a reason from a report, a review or a failing test. The placed areas of the frozen design, with a buffer at every port, are 3,368 um2 of cells and taps in one partition and 10,439 um2 in the trunk. The derivation of the outline from them, with the partition core at 53% including its six macros, the trunk at 58% over its rows, the channels of 20 um north, 12 um south and 10 um between the partitions, and a die of 1.6:1, gives the following (``scripts/derive_floorplan.py 3368 10439``).
+
+.. list-table:: outline from the frozen design's areas
+   :header-rows: 1
+
+   * - item
+     - derived
+     - built
+   * - partition
+     - 115.182 x 198.720 um
+     - 115.074 x 198.720 um
+   * - trunk width
+     - 44.226 um
+     - 44.496 um
+   * - die
+     - 274.590 x 439.440 um
+     - 274.644 x 439.440 um
+   * - die area
+     - 120,666 um2
+     - 120,690 um2
+   * - utilization, partition and trunk
+     - 53.0%, 57.9%
+     - 53.1%, 57.6%
+
+The built outline was derived before the freeze from estimated areas, and it differs from the derived one by two sites in the partition width and five in the trunk width. Both meet the utilization targets within rounding, so the layout stays on the built outline, and its die area of 120,690 um2 (274.644 x 439.440 um) is the outline that the limits take as the goal on ``die_area_um2``.
+
 In the trunk the dispatch, the hash units, the result store and the register clusters lie at the north end, the fetch output registers at the south end, and the register block and the crossings at the centre beside the east channel. The three bus stations lie at the south channel, the die centre and the north channel.
 
 Inside a partition the two table macros sit nearest the link pins, because the compare has about seven gates after the macro's 218 ps access. The four accumulator macros stand around the adder lanes. Partitions route on M1 to M6 with supply pins on M6. The top routes signals on M2 to M7 and power on M8 and M9, and its M7 runs over the partitions, which own nothing above M6.
