@@ -20,7 +20,7 @@ COMMON_FLOW := $(addprefix flow/common/,dont_use.tcl pins.tcl report_timing.tcl 
 CTS_FLOW := $(COMMON_FLOW) flow/common/cts.tcl
 GRT_FLOW := $(COMMON_FLOW) flow/common/grt.tcl
 DRT_FLOW := $(COMMON_FLOW) flow/common/drt.tcl
-ECO_FLOW := $(COMMON_FLOW) flow/common/eco.tcl
+ECO_FLOW := $(COMMON_FLOW) flow/common/extract.tcl flow/common/eco.tcl
 FINAL_FLOW := $(COMMON_FLOW) flow/common/final.tcl
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -77,8 +77,9 @@ shard-eco: $(SHARD)/5_3_eco.odb
 $(SHARD)/5_3_eco.odb: $(SHARD)/5_2_route.odb flow/ege_shard/settings.tcl flow/ege_shard/clock.tcl flow/ege_shard/route.tcl $(ECO_FLOW)
 	$(STAGE) --stamp $(SHARD)/5_3_eco.stamp --log $(SHARD)/logs/5_3_eco.log \
 	  --inputs $^ constraints/ege_shard_func.sdc --outputs $@ -- \
-	  env LEVEL=ege_shard ROUTE_ODB=$(SHARD)/5_2_route.odb SDC=constraints/ege_shard_func.sdc RESULT=$@ \
-	  $(OPENROAD) flow/common/eco.tcl
+	  bash -c 'env ROUTE_ODB=$(SHARD)/5_2_route.odb SPEF=$(SHARD)/5_3_eco.spef $(OPENROAD) flow/common/extract.tcl && \
+	    env LEVEL=ege_shard ROUTE_ODB=$(SHARD)/5_2_route.odb SPEF=$(SHARD)/5_3_eco.spef SDC=constraints/ege_shard_func.sdc RESULT=$@ \
+	    $(OPENROAD) flow/common/eco.tcl'
 
 shard-final: $(SHARD)/6_final.odb
 $(SHARD)/6_final.odb: $(SHARD)/5_3_eco.odb flow/ege_shard/settings.tcl flow/ege_shard/clock.tcl flow/ege_shard/route.tcl $(FINAL_FLOW)
@@ -179,8 +180,9 @@ top-eco: $(TOP)/5_3_eco.odb
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(ECO_FLOW) $(TOP_LIBS)
 	$(STAGE) --stamp $(TOP)/5_3_eco.stamp --log $(TOP)/logs/5_3_eco.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
-	  env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_route.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) RESULT=$@ \
-	  $(OPENROAD) flow/common/eco.tcl
+	  bash -c 'env ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef $(OPENROAD) flow/common/extract.tcl && \
+	    env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) RESULT=$@ \
+	    $(OPENROAD) flow/common/eco.tcl'
 
 top-final: $(TOP)/6_final.odb
 $(TOP)/6_final.odb: $(TOP)/5_3_eco.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(FINAL_FLOW) $(TOP_LIBS)

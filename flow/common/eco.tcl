@@ -16,9 +16,7 @@ read_sdc $::env(SDC)
 set_layer_parasitics
 source $::env(FLOW_DIR)/common/dont_use.tcl
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(RESULT).spef
-read_spef $::env(RESULT).spef
+read_spef $::env(SPEF)
 report_worst_slack -max
 report_worst_slack -min
 
@@ -28,6 +26,17 @@ if {[info exists route_over_partitions] && $route_over_partitions} {
   [[ord::get_db] findMaster ege_shard] setType CORE
 }
 global_route -start_incremental
+
+# the tree's buffers in their fastest flavour, which keeps the clock pins' slew under the limit at the
+# typical corner; the footprint is the same
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![string match clkbuf_* [$inst getName]] || ![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_SL name]} continue
+  $inst swapMaster [[ord::get_db] findMaster $name]
+  incr swapped
+}
+puts "eco: $swapped clock buffers swapped to SLVT"
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
 global_route -end_incremental
 if {[info exists route_over_partitions] && $route_over_partitions} {
