@@ -78,7 +78,7 @@ $(SHARD)/5_3_eco.odb: $(SHARD)/5_2_route.odb flow/ege_shard/settings.tcl flow/eg
 	$(STAGE) --stamp $(SHARD)/5_3_eco.stamp --log $(SHARD)/logs/5_3_eco.log \
 	  --inputs $^ constraints/ege_shard_func.sdc --outputs $@ -- \
 	  bash -c 'env ROUTE_ODB=$(SHARD)/5_2_route.odb SPEF=$(SHARD)/5_3_eco.spef $(OPENROAD) flow/common/extract.tcl && \
-	    env LEVEL=ege_shard ROUTE_ODB=$(SHARD)/5_2_route.odb SPEF=$(SHARD)/5_3_eco.spef SDC=constraints/ege_shard_func.sdc RESULT=$@ \
+	    env LEVEL=ege_shard ROUTE_ODB=$(SHARD)/5_2_route.odb SPEF=$(SHARD)/5_3_eco.spef DRC_REPORT=$(SHARD)/5_3_eco_drc.rpt SDC=constraints/ege_shard_func.sdc RESULT=$@ \
 	    $(OPENROAD) flow/common/eco.tcl'
 
 shard-final: $(SHARD)/6_final.odb
@@ -181,7 +181,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/ege_top/settings.tcl flow/ege_top/
 	$(STAGE) --stamp $(TOP)/5_3_eco.stamp --log $(TOP)/logs/5_3_eco.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
 	  bash -c 'env ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef $(OPENROAD) flow/common/extract.tcl && \
-	    env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) RESULT=$@ \
+	    env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef DRC_REPORT=$(TOP)/5_3_eco_drc.rpt SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) RESULT=$@ \
 	    $(OPENROAD) flow/common/eco.tcl'
 
 top-final: $(TOP)/6_final.odb

@@ -47,7 +47,7 @@ Ports
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - section Top-level ports
 
-The north pins are placed at a step of 0.128 um on M5 and M7, with ``bus_out`` centred on the die, the ID and result lanes to its west and the gradient lanes to its east. On the south edge ``core_clk`` sits at the die centre with ``core_rst_n`` beside it, ``bus_in`` and then the test ports run east, and the fetch lanes run west. The AHB-Lite pins, ``hclk`` and ``hresetn`` are placed at mid-height on the east edge at a step of 0.096 um on M4 and M6.
+The north pins are placed at a step of 0.128 um on M5 and M7, with the ID lanes over the trunk at the die centre, the result lanes to their west, the gradient lanes to their east, and ``bus_out`` at the outer positions, 414 bits west and 162 east. On the south edge ``core_clk`` sits at the die centre with ``core_rst_n`` beside it, ``bus_in`` is split on both sides of them, the fetch lanes 0 and 1 run west and 2 and 3 east, and the test ports lie at the east end. Matara-EGE pin plan gives every group's span. The AHB-Lite pins, ``hclk`` and ``hresetn`` are placed at mid-height on the east edge at a step of 0.096 um on M4 and M6.
 
 .. list-table:: port budgets, mode func, from the mean clock arrival
    :header-rows: 1

@@ -1,5 +1,5 @@
 # setup repair on extracted parasitics of the routed database, by threshold voltage alone: a swap keeps
-# the cell's footprint and pins, so the routing stands as it is
+# the cell's footprint and pins, so only the swapped cells' nets are routed again
 source $::env(FLOW_DIR)/common/views.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/clock.tcl
@@ -38,9 +38,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "eco: $swapped clock buffers swapped to SLVT"
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+
+# each swap drops the wires of the cell's nets, which are routed again
 global_route -end_incremental
 if {[info exists route_over_partitions] && $route_over_partitions} {
   [[ord::get_db] findMaster ege_shard] setType BLOCK
+}
+detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
+
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "eco: $unrouted nets have no wires"
 }
 
 source $::env(FLOW_DIR)/common/report_timing.tcl
