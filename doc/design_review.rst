@@ -241,8 +241,8 @@ The change that shares an M6 strip along each partition's pin edge with the top 
    * - S5
      - The south and middle channels, 12 um and 10 um, are not whole multiples of the M4 and M6 pitches, so the R0 and MX placements put the partitions' pins on different track offsets.
      - low
-     - Open: the channels are unchanged, and the routed top's sign-off routing and DRC judge the pins.
-     - sign-off routing of ``ege_top``
+     - The fault showed at the top's pin access, which found no access point for ``clear_start`` of the two mirrored instances (DRT-0073). No shift of the channels puts both M4 and M6 back on the grid, so the partition's pins now span one pitch more than a wire across their layer, and a track crosses each of them in every orientation.
+     - global route of ``ege_top`` (pin access)
    * - S6
      - Flat timing of the assembled top reads each level's SPEF on its own, so coupling between the top's M6 wires in the strip and the partition's wires below is in neither.
      - medium

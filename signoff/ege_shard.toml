@@ -69,6 +69,7 @@ reason = "scan flops replace the plain ones at the floorplan and the chains are 
 # the floorplan directly, since make would rebuild a copied placement in a copy whose dates differ
 [[fault]]
 name = "unstitched_chains"
+build = "test -f build/ege_shard/2_floorplan.odb"
 command = "FLOW_DIR=flow CHECK_LEVEL=ege_shard CHECK_ODB=build/ege_shard/2_floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl"
 needs = ["build/ege_shard/2_floorplan.odb"]
 says = "FLOORPLAN CHECK FAIL"

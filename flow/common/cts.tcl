@@ -13,16 +13,15 @@ read_sdc $::env(SDC)
 set_layer_parasitics
 source $::env(FLOW_DIR)/common/dont_use.tcl
 
-# the tree builder gives memories a tree of their own, which came out 150 ps early once extracted; they
-# are left off the tree and then hung on it where it runs a little ahead of the registers, which keeps
-# their 50 ps hold without buffers and costs their inputs little setup
+# the tree builder gives macros a tree of their own and balances it poorly against the registers; they
+# are left off the tree and then hung on it where it runs ahead of the registers' mean by their lead
 set block [ord::get_db_block]
-set memory_clocks {}
-if {[info exists memory_clock_lead]} {
+set hung_clocks {}
+if {[info exists hung_clock_pins]} {
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-    set iterm [$inst findITerm clk]
-    lappend memory_clocks $iterm
+    if {![dict exists $hung_clock_pins [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm [dict get $hung_clock_pins [[$inst getMaster] getName]]]
+    lappend hung_clocks $iterm
     $iterm disconnect
   }
 }
@@ -37,8 +36,8 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-if {[llength $memory_clocks]} {
-  set target [expr {[mean_clock_arrival core_clk slow] - $memory_clock_lead}]
+if {[llength $hung_clocks]} {
+  set target [expr {[mean_clock_arrival core_clk slow] - $hung_clock_lead}]
   set drivers {}
   foreach net [$block getNets] {
     # ungated branches only
@@ -51,13 +50,13 @@ if {[llength $memory_clocks]} {
       }
     }
   }
-  foreach iterm $memory_clocks {
+  foreach iterm $hung_clocks {
     lassign [$iterm getAvgXY] found x y
     set best {}
     set best_cost 1e30
     foreach {net driver_x driver_y arrival} $drivers {
       set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
-      set lead [expr {$distance > $memory_clock_reach ? $memory_clock_buffer_delay : 0.0}]
+      set lead [expr {$distance > $hung_clock_reach ? $hung_clock_buffer_delay : 0.0}]
       set cost [expr {abs($arrival + $lead - $target) + 0.3 * $distance}]
       if {$cost < $best_cost} {
         set best_cost $cost
@@ -66,14 +65,14 @@ if {[llength $memory_clocks]} {
       }
     }
     set memory [$iterm getInst]
-    if {$best_distance <= $memory_clock_reach} {
+    if {$best_distance <= $hung_clock_reach} {
       $iterm connect $best
     } else {
-      # a far tap gets a buffer of its own beside the memory's pins, placed by the legalizer
+      # a far tap gets a buffer of its own beside the macro's pins, placed by the legalizer
       set box [$memory getBBox]
       set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 4000 : -4000}]
       set name "[string map {. _} [$memory getName]]_clock"
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] ${name}_buffer]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $hung_clock_buffer] ${name}_buffer]
       $buffer setLocation [expr {$x + $side}] $y
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $best
@@ -93,8 +92,10 @@ report_clock_skew
 report_clock_latency
 
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+if {![info exists skip_timing_repair]} {
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
 detailed_placement {*}$detail_place_args
 optimize_mirroring
 global_connect

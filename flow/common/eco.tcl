@@ -37,7 +37,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr swapped
 }
 puts "eco: $swapped clock buffers swapped to SLVT"
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+if {![info exists skip_timing_repair]} {
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+}
 
 # each swap drops the wires of the cell's nets, which are routed again
 global_route -end_incremental

@@ -50,8 +50,10 @@ global_route -end_incremental
 partitions_as_cells 0
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+if {![info exists skip_timing_repair]} {
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
 global_route -start_incremental
 detailed_placement {*}$detail_place_args
 partitions_as_cells 1
