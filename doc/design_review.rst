@@ -241,7 +241,7 @@ The change that shares an M6 strip along each partition's pin edge with the top 
    * - S5
      - The south and middle channels, 12 um and 10 um, are not whole multiples of the M4 and M6 pitches, so the R0 and MX placements put the partitions' pins on different track offsets.
      - low
-     - The fault showed at the top's pin access, which found no access point for ``clear_start`` of the two mirrored instances (DRT-0073). No shift of the channels puts both M4 and M6 back on the grid, so the partition's pins now span one pitch more than a wire across their layer, and a track crosses each of them in every orientation.
+     - The fault showed at the top's pin access, which found no access point for ``clear_start`` of the two mirrored instances (DRT-0073), an M4 pin off the top's M4 tracks. Pins one pitch wider than a wire failed in every orientation. No one shift of the channels puts both M4 and M6 back on the grid, and the M6 pins were reached off their tracks, so the middle channel is 9.96 um and the north channel 20.04 um, which puts the mirrored partitions' M4 pins on the M4 tracks.
      - global route of ``ege_top`` (pin access)
    * - S6
      - Flat timing of the assembled top reads each level's SPEF on its own, so coupling between the top's M6 wires in the strip and the partition's wires below is in neither.

@@ -468,7 +468,7 @@ Floorplan
 
 The die is 1.6:1 tall. The four partitions fill its quadrants, with ``u_shard0`` south-west (R0), ``u_shard1`` north-west (MX), ``u_shard2`` south-east (MY) and ``u_shard3`` north-east (R180), so that the pins of each partition face the trunk and lie at the end of its edge nearest the die centre. The spine logic occupies the central trunk. A north and a south channel run across the die above and below the partitions, and an east and a west channel run between the upper and lower partitions. All four channels are plain.
 
-The sizes are derived by ``scripts/derive_floorplan.py`` from the placed cell and tap area of one partition and of the spine. The partition core, 1 um inside its outline on each side, holds the six macros and the partition cells at 53%. The trunk holds the spine cells at 58% over its rows, which run from the south channel to the north channel. The channels are 20 um north, 12 um south and 10 um between the partitions. The partition height is then chosen so that the die is 1.6:1, and the sizes are rounded outward to whole rows and sites.
+The sizes are derived by ``scripts/derive_floorplan.py`` from the placed cell and tap area of one partition and of the spine. The partition core, 1 um inside its outline on each side, holds the six macros and the partition cells at 53%. The trunk holds the spine cells at 58% over its rows, which run from the south channel to the north channel. The channels are 20 um north, 12 um south and 10 um between the partitions. The partition height is then chosen so that the die is 1.6:1, and the sizes are rounded outward to whole rows and sites. In the layout 40 nm of the middle channel move to the north channel (9.96 um and 20.04 um), because only then do the M4 pins of the mirrored partitions fall on the top's M4 tracks, as those of the others do; the top's detailed router found no access to an M4 pin off its tracks.
 
 .. list-table:: floorplan from 3,358 um2 of partition cells and 10,500 um2 of spine cells
    :header-rows: 1
@@ -483,7 +483,7 @@ The sizes are derived by ``scripts/derive_floorplan.py`` from the placed cell an
      - 44.496 x 407.44 um
      - 57.9%
    * - channels
-     - 20 um north, 12 um south, 10 um east and west
+     - 20 um north, 12 um south, 10 um east and west (20.04 um and 9.96 um as built)
      - plain
    * - die
      - 274.644 x 439.440 um

@@ -14,10 +14,8 @@ proc layer_track {layer} {
   }
 }
 
-# edge is east, west (pins along y) or north, south (pins along x). A wide pin spans one pitch more than
-# a wire, so that a track crosses it whatever the offset of the grid it is placed on, as in a mirrored
-# partition
-proc place_pin_column {ports edge start step layers {sign -1} {wide 0}} {
+# edge is east, west (pins along y) or north, south (pins along x)
+proc place_pin_column {ports edge start step layers {sign -1}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set position $start
@@ -26,9 +24,6 @@ proc place_pin_column {ports edge start step layers {sign -1} {wide 0}} {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     lassign [layer_track $layer] offset pitch width
     set spot [track_snap $position $offset $pitch]
-    if {$wide} {
-      set width [expr {$width + $pitch}]
-    }
     switch $edge {
       east  { set location [list [expr {[$die xMax] / 1000.0}] $spot]; set size [list 0.24 $width] }
       west  { set location [list [expr {[$die xMin] / 1000.0}] $spot]; set size [list 0.24 $width] }

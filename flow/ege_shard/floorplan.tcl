@@ -67,11 +67,11 @@ set link_ports [port_bits {
   clear_start kick_limit[*] clear_busy ev_kick ev_stash ev_insert_fail
   core_rst_n
 }]
-set pin_bottom [place_pin_column $link_ports east $pin_group_top $pin_step {M4 M6} -1 1]
+set pin_bottom [place_pin_column $link_ports east $pin_group_top $pin_step {M4 M6}]
 puts "link pins from $pin_group_top down to $pin_bottom um"
-place_pin_column [port_bits {core_clk}] east [expr {$die_height / 2.0}] $pin_step {M6} -1 1
+place_pin_column [port_bits {core_clk}] east [expr {$die_height / 2.0}] $pin_step {M6}
 set test_ports [port_bits {scan_en test_mode scan_in[*] scan_out[*]}]
-place_pin_column $test_ports east [expr {$die_height / 2.0 - 2.0}] $pin_step {M4 M6} -1 1
+place_pin_column $test_ports east [expr {$die_height / 2.0 - 2.0}] $pin_step {M4 M6}
 check_all_pins_placed
 
 # scan flops in place of the plain ones

@@ -1,8 +1,10 @@
 # floorplan: four partitions in the quadrants, the trunk between them, four plain channels
 source [file join [file dirname [info script]] sizes.tcl]
-set north_channel 20.0
+# the middle channel is 40 nm short of 10 um, so that the mirrored partitions' M4 pins fall on the top's
+# M4 tracks as the others' do (the pin access found none off the tracks); the north channel takes it up
+set north_channel 20.04
 set south_channel 12.0
-set middle_channel 10.0
+set middle_channel 9.96
 set die_width [expr {2 * $partition_width + $trunk_width}]
 set die_height [expr {$south_channel + 2 * $partition_height + $middle_channel + $north_channel}]
 
