@@ -9,3 +9,10 @@ top_place_5,2026-12-22,8415396,ege_top,global placement (diverged),,,,,,121341,f
 top_place_6,2026-12-22,1595b9a,ege_top,placement,-0.115,-0.350,-0.003,,,121341,unfenced timing-driven placement; 57640 cells; SLVT 12.0%; utilization 0.559; floorplan check pass; worst at id_ready[2]
 top_place_7,2026-12-22,ac1c89c,ege_top,placement,-0.004,-0.009,-0.004,,,121341,admission reads its own decoded copy of the lanes taken; 58688 cells; SLVT 10.5%; utilization 0.571; floorplan check pass; worst at id_data to the copy's flops
 top_groute_1,2026-12-22,ac1c89c,ege_top,global route (3 congestion iterations),,,,67130,,121341,placement of top_place_7; overflow M3 43674 M5 11444 M2 6353 M7 3071 M4 2003 M6 585; wirelength 1223698 um; regions at the partition pin edges between y 120 and 320 um
+top_groute_2,2026-12-22,93bb58e,ege_top,global route trials (10 iterations),,,,9,,120690,24 um link strip as the shared M6 strip and no router reserve on M7; 1154 with 15% on M7; see top_groute_2.rst
+shard_signoff_1,2026-12-22,93bb58e,ege_shard,sign-off run (fail),-0.038,,+0.007,0,13,22868,M6 straps shorted the M6 pins at the outline; 11 ports without buffers; memories clocked 157 ps early; clock-pin slew 61.0 ps at TT
+shard_signoff_2,2026-12-22,1a49dd2,ege_shard,sign-off run (fail: clocks),+0.009,0.000,+0.011,0,0,22868,26 checks pass; clock-pin slew 67.8 ps at TT on 9 pins; IR 0.89%; port skew 35 ps; clock skew 68 ps; power 51.9 mW
+top_cts_1,2026-12-22,35fa2f8,ege_top,clock tree (repair stopped),-0.506,,,,,120690,stock tree with partitions and clock gates as macro sinks: 263 delay buffers; registers 315 to 1033 ps; see top_cts_1.rst
+top_cts_2,2026-12-22,be090b0,ege_top,clock tree (no repair),-0.284,-330.9,-0.456,,,120690,-no_insertion_delay and partitions hung off the tree; registers 218 to 884 ps; ICGx1 gates drive long wires at 222 ps slew
+top_groute_3,2026-12-22,be090b0,ege_top,pin access (failed),,,,,,120690,DRT-0073 on the partitions' clear_start: M4 pins off the top's M4 tracks in MX and R180; pins one pitch wider failed everywhere
+shard_signoff_3,2026-12-22,6a76e76,ege_shard,sign-off run (fail: clocks),+0.012,0.000,+0.009,0,0,22868,26 checks pass in both modes; clock-pin slew 137 ps at TT on 23 pins with 30 um leaf clusters; IR 0.96% of 1.0%; port skew 49 ps; clock skew 83 ps; power 51.7 mW; 28073 cells

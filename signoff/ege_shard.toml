@@ -65,11 +65,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones at the floorplan and the chains are stitched after placement"
 
-# the project's own floorplan and scan check fails on a database whose chains are not stitched; it reads
-# the floorplan directly, since make would rebuild a copied placement in a copy whose dates differ
+# the project's own floorplan and scan check fails on a database whose chains are not stitched; it runs
+# without make, which would rebuild a copied placement in a copy whose dates differ
 [[fault]]
 name = "unstitched_chains"
-build = "test -f build/ege_shard/2_floorplan.odb"
-command = "FLOW_DIR=flow CHECK_LEVEL=ege_shard CHECK_ODB=build/ege_shard/2_floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl"
-needs = ["build/ege_shard/2_floorplan.odb"]
+build = "cp build/ege_shard/2_floorplan.odb build/ege_shard/3_place.odb"
+command = "FLOW_DIR=flow CHECK_LEVEL=ege_shard CHECK_ODB=build/ege_shard/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl"
+needs = ["build/ege_shard/2_floorplan.odb", "build/ege_shard/3_place.odb"]
 says = "FLOORPLAN CHECK FAIL"

@@ -20,43 +20,43 @@ read_spef $::env(SPEF)
 report_worst_slack -max
 report_worst_slack -min
 
-# the global router follows every swap, and crashes unless a global route is open
-set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
-if {[info exists route_over_partitions] && $route_over_partitions} {
-  [[ord::get_db] findMaster ege_shard] setType CORE
-}
-global_route -start_incremental
-
-# the tree's buffers in their fastest flavour, which keeps the clock pins' slew under the limit at the
-# typical corner; the footprint is the same
-set swapped 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {![string match clkbuf_* [$inst getName]] || ![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_SL name]} continue
-  $inst swapMaster [[ord::get_db] findMaster $name]
-  incr swapped
-}
-puts "eco: $swapped clock buffers swapped to SLVT"
 if {![info exists skip_timing_repair]} {
-  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
-}
-
-# each swap drops the wires of the cell's nets, which are routed again
-global_route -end_incremental
-if {[info exists route_over_partitions] && $route_over_partitions} {
-  [[ord::get_db] findMaster ege_shard] setType BLOCK
-}
-detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
-
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
+  # the global router follows every swap, and crashes unless a global route is open
+  set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
+  if {[info exists route_over_partitions] && $route_over_partitions} {
+    [[ord::get_db] findMaster ege_shard] setType CORE
   }
-}
-if {$unrouted} {
-  error "eco: $unrouted nets have no wires"
+  global_route -start_incremental
+
+  # the tree's buffers in their fastest flavour, which keeps the clock pins' slew under the limit at the
+  # typical corner; the footprint is the same
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match clkbuf_* [$inst getName]] || ![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_SL name]} continue
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    incr swapped
+  }
+  puts "eco: $swapped clock buffers swapped to SLVT"
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+
+  # each swap drops the wires of the cell's nets, which are routed again
+  global_route -end_incremental
+  if {[info exists route_over_partitions] && $route_over_partitions} {
+    [[ord::get_db] findMaster ege_shard] setType BLOCK
+  }
+  detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
+
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  if {$unrouted} {
+    error "eco: $unrouted nets have no wires"
+  }
 }
 
 source $::env(FLOW_DIR)/common/report_timing.tcl
