@@ -194,8 +194,8 @@ The revised plan (Matara-EGE specification and Matara-EGE ports and registers, w
    * - F7
      - The partition clock pins lie 108 um and 100 um from the die centre, so the H at the centre does not give equal wire.
      - low
-     - Open: the clock tree is not built yet. Its centre is to sit at the middle of the channel between the partitions.
-     - clock tree stage (not built)
+     - Superseded: no H tree was built. The tree builder's own tree is used, and each partition's clock pin is hung on it where the spine's registers are ahead by the partition's insertion delay, so that equal wire to the pins is not needed. The top's tree still spreads its registers over 660 ps, which is open.
+     - clock tree stage of ``ege_top`` (runs top_cts_1 and top_cts_2)
    * - F8
      - The trunk count used 250 lookup and 296 gradient link signals where the ports give 252 and 308.
      - low
