@@ -18,3 +18,4 @@ top_groute_3,2026-12-22,be090b0,ege_top,pin access (failed),,,,,,120690,DRT-0073
 shard_signoff_3,2026-12-22,6a76e76,ege_shard,sign-off run (fail: clocks),+0.012,0.000,+0.009,0,0,22868,26 checks pass in both modes; clock-pin slew 137 ps at TT on 23 pins with 30 um leaf clusters; IR 0.96% of 1.0%; port skew 49 ps; clock skew 83 ps; power 51.7 mW; 28073 cells
 top_place_8,2026-12-22,6a76e76,ege_top,placement,-0.001,-0.001,+0.007,,,120690,frozen RTL with a buffer at every port; middle channel 9.96 um; trunk 57.7%; floorplan check pass
 top_route_1,2026-12-22,6a76e76,ege_top,global route (failed with congestion),,,,310,,120690,30 iterations in 37 min; M6 258 at the strips' inner edges over the north partitions; tree of top_cts_2 without timing repair
+flat_timing_1,2026-12-22,6a76e76,ege_top,flat timing of the placed levels (estimate),-0.001,-0.002,+0.007,,,120690,ideal clocks and placement parasitics; boundary paths +85.9 ps setup and +39.1 ps hold at worst; gate sims pass on both levels
