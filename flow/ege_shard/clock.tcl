@@ -3,8 +3,9 @@
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # no double-spacing rule on the tree, on which the global router's maze stage fails (GRT-0183), and leaf
-# clusters of at most 30 um, since the builder's own choice of 50 um left clock pins at 68 ps of slew
-set cts_extra_args {-dont_use_dummy_load -apply_ndr none -sink_clustering_max_diameter 30}
+# clusters of at most 12 registers within 40 um: the builder's own clusters left clock pins at 68 ps of
+# slew, and a diameter alone let a leaf buffer drive 30 registers at 137 ps
+set cts_extra_args {-dont_use_dummy_load -apply_ndr none -sink_clustering_size 12 -sink_clustering_max_diameter 40}
 # repair margins after the tree and at global route, in ps
 set setup_margin 10
 set hold_margin 15
