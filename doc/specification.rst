@@ -275,7 +275,7 @@ Clocks and modes
 
 Each partition's clock pin is at the middle of its spine-facing edge, so the four placements see equal top-level wire. The trees are built by the flow's tree builder on M4 and above. It would give macros a tree of their own and balance it against the registers with delay buffers, which put the partition's memories 157 ps ahead of its registers once extracted. Macros are therefore left off the tree while it is built and are then hung on its ungated part where it runs ahead of the registers' mean arrival by their own lead: 35 ps for a memory, which keeps its 50 ps hold without buffers, and the partition's own insertion delay for a partition (360 ps at the slow corner), so that the partition's registers and the spine's see the same clock. A macro far from that part of the tree gets a clock buffer of its own beside its pins. ``hclk`` has a tree of its own among the spine's registers of that domain.
 
-In the partition the registers' clock arrives between 140 and 360 ps at the slow corner, the clock-gated groups first. The top's tree does not yet meet its purpose: the spine's registers spread from about 220 to 880 ps, because each clock gate drives a long wire into a subtree spread over the trunk (runs top_cts_1 and top_cts_2).
+In the partition the registers' clock arrives 276 ps after the edge on average at the slow corner, within 67 ps of skew, the clock-gated groups first (run shard_signoff_4). The top's tree does not yet meet its purpose: the spine's registers spread from about 220 to 880 ps, because each clock gate drives a long wire into a subtree spread over the trunk (runs top_cts_1 and top_cts_2).
 
 Wide registers are clock gated: the ingress register, issue queues, result store, fetch lanes, gradient queues and counters of the spine, the input FIFO, insert queue and accumulate pipeline of the shard, and the register block. Each gate is a ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``. Its SE input is ``scan_en`` or ``test_mode``, so every gate is open in test.
 

@@ -19,3 +19,4 @@ shard_signoff_3,2026-12-22,6a76e76,ege_shard,sign-off run (fail: clocks),+0.012,
 top_place_8,2026-12-22,6a76e76,ege_top,placement,-0.001,-0.001,+0.007,,,120690,frozen RTL with a buffer at every port; middle channel 9.96 um; trunk 57.7%; floorplan check pass
 top_route_1,2026-12-22,6a76e76,ege_top,global route (failed with congestion),,,,310,,120690,30 iterations in 37 min; M6 258 at the strips' inner edges over the north partitions; tree of top_cts_2 without timing repair
 flat_timing_1,2026-12-22,6a76e76,ege_top,flat timing of the placed levels (estimate),-0.001,-0.002,+0.007,,,120690,ideal clocks and placement parasitics; boundary paths +85.9 ps setup and +39.1 ps hold at worst; gate sims pass on both levels
+shard_signoff_4,2026-12-22,4f9c563,ege_shard,sign-off run (open: clocks),+0.012,0.000,+0.010,0,0,22868,SIGNOFF OPEN: 27 checks pass in both modes; clock-pin slew 65.7 ps at TT on 4 pins; IR 0.64%; port skew 40 ps; clock skew 67 ps; power 51.7 mW; 27500 cells
