@@ -26,15 +26,145 @@ if {[info exists hung_clock_pins]} {
   }
 }
 
+# the top's partitions come off the clock net for its spine
+set spine_pins {}
+if {[info exists clock_spine_macros]} {
+  source $::env(FLOW_DIR)/common/clock_spine.tcl
+  foreach inst [$block getInsts] {
+    if {![dict exists $clock_spine_macros [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm [dict get $clock_spine_macros [[$inst getMaster] getName]]]
+    lappend spine_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# clock gates at the leaves: each gate's registers are split into clusters of at most
+# clock_gate_cluster_size registers within clock_gate_cluster_span um (width plus height), and every
+# cluster gets a copy of the gate, in a stronger cell, at its centre; the copies share the gate's
+# enable and test pins, and the tree then reaches each copy as it reaches a register
+proc split_sinks {sinks size span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && $width + $height <= $span * 1000} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_sinks [lrange $sorted $half end] $size $span]]
+}
+
+proc clone_clock_gates {cell size span} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "clock gate cell $cell not found"
+  }
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $gate} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "clock gate [$gate getName]: sink [[$iterm getInst] getName] has no place"
+      }
+      lappend sinks [list $iterm $x $y]
+    }
+    if {![llength $sinks]} continue
+    $gate swapMaster $master
+    set index 0
+    foreach cluster [split_sinks $sinks $size $span] {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $cluster {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      set x [expr {$sum_x / [llength $cluster]}]
+      set y [expr {$sum_y / [llength $cluster]}]
+      if {$index == 0} {
+        set copy $gate
+      } else {
+        set copy [odb::dbInst_create $block $master "[$gate getName]_copy$index"]
+        set local [odb::dbNet_create $block "[$net getName]_copy$index"]
+        $local setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $local
+        foreach sink $cluster {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $local
+        }
+        incr copies
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+  }
+  global_connect
+  puts "cts: [llength $gates] clock gates, $copies copies at their registers"
+}
+
+if {[info exists clock_gate_cell]} {
+  clone_clock_gates $clock_gate_cell $clock_gate_cluster_size $clock_gate_cluster_span
+  detailed_placement {*}$detail_place_args
+}
+
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_extra_args
+if {[info exists clock_spine_macros]} {
+  set cts_clock_nets [concat [build_clock_spine $clock_spine_net $spine_pins $clock_spine_taps $clock_spine_stage] \
+    $clock_spine_other_nets]
+}
+set cts_nets_args {}
+if {[info exists cts_clock_nets]} {
+  # the tree is built on these nets alone; the nets behind the clock gates' copies stay unbuffered
+  set cts_nets_args [list -clk_nets $cts_clock_nets]
+}
+# the tree builder takes the placement blockages as one box around them all, which at the top covered
+# the trunk too, and moved every tree buffer to the trunk's foot or side (clkbuf_0 of a tap 75 um below
+# its registers, 401 ps of slew); the blockages are off while it runs, since rows alone hold the cells
+set placement_blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend placement_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+}
+set clustering_args [expr {[info exists cts_no_clustering] ? {} : {-sink_clustering_enable}}]
+clock_tree_synthesis {*}$clustering_args -repair_clock_nets \
+  -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_extra_args {*}$cts_nets_args
+
+foreach box $placement_blockages {
+  odb::dbBlockage_create $block {*}$box
+}
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+if {[info exists clock_spine_macros]} {
+  balance_clock_spine $clock_spine_net $spine_pins $clock_spine_lead
+}
 
 if {[llength $hung_clocks]} {
   set target [expr {[mean_clock_arrival core_clk slow] - $hung_clock_lead}]

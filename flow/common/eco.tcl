@@ -31,7 +31,7 @@ if {![info exists skip_timing_repair]} {
   # the tree's buffers in their fastest flavour, which keeps the clock pins' slew under the limit at the
   # typical corner; the footprint is the same
   set swapped 0
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [expr {[info exists clock_cells_final] ? {} : [[ord::get_db_block] getInsts]}] {
     set master [$inst getMaster]
     if {![string match clkbuf_* [$inst getName]] || ![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_SL name]} continue
     $inst swapMaster [[ord::get_db] findMaster $name]

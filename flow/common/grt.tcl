@@ -24,6 +24,28 @@ if {[info exists top_strip_width]} {
     [expr {$edge - round($top_strip_width * 1000)}] [$die yMin] [expr {$edge - 400}] [$die yMax]
 }
 
+# the top's own layers kept out over the partitions' inner parts, beyond their open strips
+if {[info exists partition_keepout_layers]} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set strip [expr {round($partition_strip * 1000)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= $middle} {
+      set x1 [$box xMin]
+      set x2 [expr {[$box xMax] - $strip}]
+    } else {
+      set x1 [expr {[$box xMin] + $strip}]
+      set x2 [$box xMax]
+    }
+    foreach layer $partition_keepout_layers {
+      odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $x1 [$box yMin] $x2 [$box yMax]
+    }
+  }
+}
+
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
 foreach {layers adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment

@@ -1,23 +1,33 @@
 # clock tree settings
 # low-Vt buffers, as the flops are; the partitions' views give their own insertion delay
-set cts_root_buffer BUFx12f_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# no double-spacing rule on the tree, on which the global router's maze stage fails (GRT-0183), and
-# no tree buffer over the partitions, which have no rows
-set cts_extra_args {-dont_use_dummy_load -apply_ndr none -obstruction_aware -no_insertion_delay}
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# the tree is built in the fastest flavour from the start, since its balance against the partitions is
+# set by the spine's delay buffers: the routed stage's swap of the tree's cells is left out
+set clock_cells_final 1
+# no double-spacing rule on the tree, on which the global router's maze stage fails (GRT-0183); the
+# clock gates' copies are taken as registers
+set cts_extra_args {-dont_use_dummy_load -apply_ndr none -no_insertion_delay}
+# no sink clustering: at the top it put the clusters of a tap's band at the foot of the die (normalized
+# sink region of height 0 at y = -0.2), and the leaf buffers there; the plain H-tree ends at 15 sinks
+set cts_no_clustering 1
 # repair margins after the tree and at global route, in ps
 set setup_margin 10
 set hold_margin 15
 # cells that the tree or repair put over a partition are moved out of it, up to half its width away
 set detail_place_args {-max_displacement {1200 200}}
-# partitions join the register tree ahead of the registers' mean by their own insertion delay at the
-# slow corner, in ps; the tree builder's balance of them against the clock gates' branches put 263 delay
-# buffers in the tree and spread the registers from 315 to 1,033 ps
-set hung_clock_pins {ege_shard core_clk}
-set hung_clock_lead 360
-set hung_clock_reach 30
-set hung_clock_buffer BUFx12f_ASAP7_75t_L
-set hung_clock_buffer_delay 20
-# the tree spreads the registers from about 220 to 880 ps, and repair on it did not end: timing is left
-# as the tree makes it until the tree is mended, and sign-off measures it
-set skip_timing_repair 1
+# clock gates at the leaves of the tree: the stock builder gave each gate a subtree of its own behind an
+# ICGx1 far from its registers, 390 ps later than the ungated registers beside it (run top_cts_2)
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_gate_cluster_size 16
+set clock_gate_cluster_span 24
+# the spine: the clock pin's net in stages of at most 75 um to the die centre, an H to the partitions'
+# clock pins, a binary tree to eight taps along the trunk; the partitions' registers see their pins'
+# arrival plus the partitions' own insertion delay at the slow corner, in ps
+set clock_spine_net core_clk
+set clock_spine_macros {ege_shard core_clk}
+set clock_spine_buffer BUFx12f_ASAP7_75t_SL
+set clock_spine_taps 8
+set clock_spine_stage 75
+set clock_spine_lead 360
+set clock_spine_other_nets {hclk}

@@ -14,3 +14,9 @@ foreach flavour {R L SL} {
 # the global router blocks every layer over a block instance, M7 too, though the partition's
 # obstructions stop at M6; it sees the partitions as plain cells, so that it counts the M7 tracks above them
 set route_over_partitions 1
+# the top's M7 over a partition's inner part, beyond the strip that the partition leaves open on M6,
+# reaches nothing: no M6 below it to turn on. The global router still took those tracks and turned
+# into the blocked M6 beside the strip (run top_route_1, 220 gcells of capacity 0 at the strips' inner
+# edges), so M7 is kept out there; the strip's width is the partition's link strip
+set partition_strip 24.0
+set partition_keepout_layers {M7}
