@@ -117,7 +117,7 @@ $(SHARD)/abstract/ege_shard.lef: $(SHARD)/6_final.odb $(SHARD)/6_final.spef flow
 	mkdir -p $(SHARD)/abstract
 	for corner in slow fast typical; do \
 	  $(STAGE) --stamp $(SHARD)/abstract_$$corner.stamp --log $(SHARD)/logs/abstract_$$corner.log --inputs $^ \
-	    --outputs $(SHARD)/abstract/ege_shard_$$corner.lib -- \
+	    --outputs $(SHARD)/abstract/ege_shard_$$corner.lib $(SHARD)/abstract/ege_shard_$$corner.insertion -- \
 	    env ABSTRACT_CORNER=$$corner BLOCK_ODB=$(SHARD)/6_final.odb BLOCK_SPEF=$(SHARD)/6_final.spef \
 	    SDC=constraints/ege_shard_func.sdc ABSTRACT_DIR=$(SHARD)/abstract $(OPENROAD) flow/ege_shard/abstract.tcl || exit 1; \
 	done
@@ -130,7 +130,7 @@ TOP := $(BUILD)/ege_top
 TOP_ORFS := $(TOP)/orfs/results/asap7/ege_top/base
 # placement times the partitions by their placed views, the stages from the clock tree on by their routed ones
 PLACE_VIEWS := SHARD_SLOW_LIB=$(SHARD)/abstract_place/ege_shard_slow.lib SHARD_FAST_LIB=$(SHARD)/abstract_place/ege_shard_fast.lib
-TOP_VIEWS := SHARD_SLOW_LIB=$(SHARD)/abstract/ege_shard_slow.lib SHARD_FAST_LIB=$(SHARD)/abstract/ege_shard_fast.lib
+TOP_VIEWS := SHARD_SLOW_LIB=$(SHARD)/abstract/ege_shard_slow.lib SHARD_FAST_LIB=$(SHARD)/abstract/ege_shard_fast.lib SHARD_INSERTION=$(SHARD)/abstract/ege_shard_slow.insertion
 
 top-synth: $(TOP)/1_synth.odb
 $(TOP)/1_synth.odb: $(TOP_RTL) flow/ege_top/config.mk constraints/ege_top_func.sdc $(SHARD)/abstract_place/ege_shard.lef
@@ -153,7 +153,9 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/ege_top/place.tcl flow/ege_top/s
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
 	  env FLOORPLAN_ODB=$(TOP)/2_floorplan.odb SDC=constraints/ege_top_func.sdc $(PLACE_VIEWS) RESULT=$@ $(OPENROAD) flow/ege_top/place.tcl
 
-TOP_LIBS := $(SHARD)/abstract/ege_shard_slow.lib $(SHARD)/abstract/ege_shard_fast.lib
+TOP_LIBS := $(SHARD)/abstract/ege_shard_slow.lib $(SHARD)/abstract/ege_shard_fast.lib $(SHARD)/abstract/ege_shard_slow.insertion
+# the views come with the abstract
+$(TOP_LIBS): $(SHARD)/abstract/ege_shard.lef ;
 
 top-cts: $(TOP)/4_cts.odb
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl $(CTS_FLOW) $(TOP_LIBS)

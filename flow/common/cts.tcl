@@ -163,7 +163,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 if {[info exists clock_spine_macros]} {
-  balance_clock_spine $clock_spine_net $spine_pins $clock_spine_lead
+  set handle [open $::env($clock_spine_lead_file)]
+  set lead [string trim [read $handle]]
+  close $handle
+  puts "clock spine: the partitions' registers $lead ps after their clock pin"
+  balance_clock_spine $clock_spine_net $spine_pins $lead
 }
 
 if {[llength $hung_clocks]} {

@@ -10,6 +10,12 @@ foreach file [kit_libs [dict get {slow SS typical TT fast FF} $corner]] {
 }
 read_db $::env(BLOCK_ODB)
 set ::env(EGE_NO_DRIVER) 1
+# the routed partition's views carry its clock tree: every arc counts from the clock pin, so that the
+# top sees the registers' own insertion delay (ideal clocks had given a clock-to-output of 113 ps at
+# the slow corner for a tree of some 360 ps, and the top missed hold by 303 ps on it)
+if {[info exists ::env(BLOCK_SPEF)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 set_layer_parasitics
 if {[info exists ::env(BLOCK_SPEF)]} {
@@ -51,6 +57,12 @@ proc open_strip_on_m6 {path width} {
   puts "abstract: M6 open over [expr {$width}] um at the pin edge, [llength $rects] supply rectangles kept"
 }
 
+# the registers' mean clock arrival in this corner, which the top balances its own registers against
+if {[info exists ::env(BLOCK_SPEF)]} {
+  set handle [open $::env(ABSTRACT_DIR)/ege_shard_$corner.insertion w]
+  puts $handle [format %.1f [mean_clock_arrival core_clk]]
+  close $handle
+}
 write_timing_model -library_name ege_shard_$corner $::env(ABSTRACT_DIR)/ege_shard_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/ege_shard.lef

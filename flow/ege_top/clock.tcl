@@ -23,11 +23,12 @@ set clock_gate_cluster_size 16
 set clock_gate_cluster_span 24
 # the spine: the clock pin's net in stages of at most 75 um to the die centre, an H to the partitions'
 # clock pins, a binary tree to eight taps along the trunk; the partitions' registers see their pins'
-# arrival plus the partitions' own insertion delay at the slow corner, in ps
+# arrival plus the partitions' own insertion delay at the slow corner, which the partition's abstract
+# stage measures on its routed database (mean clock arrival of its registers, in ps)
 set clock_spine_net core_clk
 set clock_spine_macros {ege_shard core_clk}
 set clock_spine_buffer BUFx12f_ASAP7_75t_SL
 set clock_spine_taps 8
 set clock_spine_stage 75
-set clock_spine_lead 360
+set clock_spine_lead_file SHARD_INSERTION
 set clock_spine_other_nets {hclk}
