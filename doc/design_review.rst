@@ -194,8 +194,8 @@ The revised plan (Matara-EGE specification and Matara-EGE ports and registers, w
    * - F7
      - The partition clock pins lie 108 um and 100 um from the die centre, so the H at the centre does not give equal wire.
      - low
-     - Superseded: no H tree was built. The tree builder's own tree is used, and each partition's clock pin is hung on it where the spine's registers are ahead by the partition's insertion delay, so that equal wire to the pins is not needed. The top's tree still spreads its registers over 660 ps, which is open.
-     - clock tree stage of ``ege_top`` (runs top_cts_1 and top_cts_2)
+     - The H is built from the middle between the two rows of partition pins (y = 215.5 um), not from the die centre, so both arms are 104 um. The stock tree used before it spread the top's registers over 660 ps (runs top_cts_1 and top_cts_2).
+     - clock tree stage of ``ege_top`` (run record top_cts_3)
    * - F8
      - The trunk count used 250 lookup and 296 gradient link signals where the ports give 252 and 308.
      - low
@@ -263,3 +263,84 @@ The change that shares an M6 strip along each partition's pin edge with the top 
      - low
      - Open.
      - not covered
+
+Review of the top's clock spine
+-------------------------------
+
+The top's clock spine and the copies of its clock gates at the leaves were reviewed in the same way, from the requirements and the changed clocking section alone. The review worked its cases from the plan's sizes with estimated cell delays, and did not see the constraints, views or runs.
+
+.. list-table:: findings on the top's clock spine
+   :header-rows: 1
+   :widths: 5 37 7 29 22
+
+   * - Finding
+     - Fault
+     - Severity
+     - Resolution
+     - Checked by
+   * - K1
+     - The delay chain gives the top's registers some 350 ps of latency, which would eat the output budgets.
+     - high
+     - Not a fault of this design: every port budget counts from the mean clock arrival of the top's registers (the constraints' reference pin), so the latency is common to both sides. For integration the latency is real; the integration notes do not give it yet.
+     - sign-off timing of ``ege_top``, ports
+   * - K2
+     - The partition's insertion delay is given twice, 276 ps and 235.3 ps.
+     - high
+     - The two are different measures: 276 ps is the sign-off run's mean latency with the driving cell at the clock port, 235.3 ps is the mean arrival in the views' own session, which has none. The spine balances against the second, which is what the top's timing reads. The specification now says so.
+     - the specification's clocking section
+   * - K3
+     - The balance is set at the slow corner only; the chain and the partition's tree scale differently to the fast corner.
+     - medium
+     - Open: hold across the boundary at the fast corner rests on sign-off's fast-corner timing and on flat timing at the fast corner, and the spine's offset there is not measured on its own.
+     - sign-off timing at the fast corner; flat timing
+   * - K4
+     - On-chip variation acts on about 270 ps of clock that the two sides of a boundary path do not share.
+     - medium
+     - Accepted: the constraints derate by 0.95 and 1.05, and timing repair pads hold at the boundary and at the ports. Lowering the partition's insertion delay would cut the padding.
+     - sign-off timing
+   * - K5
+     - Nothing balances the eight taps' trees against each other.
+     - medium
+     - Measured in a trial: every tap's mean lies within 10 ps of the others' (run record top_cts_3).
+     - trial cts4 of run record top_cts_3
+   * - K6
+     - Registers behind a gate copy are later than ungated ones by the copy's delay, a hold risk between the two and in scan shift.
+     - medium
+     - Accepted: about 30 to 60 ps, which hold repair pads; an insertion offset per copy was not tried.
+     - timing repair; sign-off timing in both modes
+   * - K7
+     - The enable nets grow after placement, when the copies are made.
+     - medium
+     - The tree stage runs electrical and timing repair after the copies, which buffers and times those nets.
+     - clock tree stage of ``ege_top``
+   * - K8
+     - An equivalence check may not match many copies to one gate.
+     - medium
+     - Sign-off's equivalence treats clock gates as enables and accepts cloned gates.
+     - sign-off equiv of ``ege_top``
+   * - K9
+     - With SE on scan_en or test_mode, the gates are open in capture and their enable logic is not tested.
+     - medium
+     - Left as planned: the architecture joins SE to scan_en or test_mode. The enables' stuck-at coverage is not measured.
+     - not covered
+   * - K10
+     - With placement blockages lifted, clock cells could land in the channels.
+     - medium
+     - The blockages return before legalization, and the channels have no rows, so no cell can stay there; the placement check of each stage would fail.
+     - legalization and placement check of the tree stage
+   * - K11
+     - The H arms are unequal (108 and 100 um).
+     - low
+     - The H's root is at the middle between the pin rows, not at the die centre, so the arms are equal.
+     - clock tree stage log
+   * - K12
+     - Memories 35 ps ahead of the register mean may not keep 58 ps of hold from a gated launch.
+     - low
+     - The claim is the partition's sign-off hold result at every corner (run shard_signoff_4), not a rule; hold repair covers any miss.
+     - sign-off timing of ``ege_shard``
+   * - K13
+     - The power of the gate copies is not estimated.
+     - low
+     - Open until the top's sign-off power figure.
+     - sign-off power of ``ege_top``
+
