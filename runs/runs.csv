@@ -20,3 +20,5 @@ top_place_8,2026-12-22,6a76e76,ege_top,placement,-0.001,-0.001,+0.007,,,120690,f
 top_route_1,2026-12-22,6a76e76,ege_top,global route (failed with congestion),,,,310,,120690,30 iterations in 37 min; M6 258 at the strips' inner edges over the north partitions; tree of top_cts_2 without timing repair
 flat_timing_1,2026-12-22,6a76e76,ege_top,flat timing of the placed levels (estimate),-0.001,-0.002,+0.007,,,120690,ideal clocks and placement parasitics; boundary paths +85.9 ps setup and +39.1 ps hold at worst; gate sims pass on both levels
 shard_signoff_4,2026-12-22,4f9c563,ege_shard,sign-off run (open: clocks),+0.012,0.000,+0.010,0,0,22868,SIGNOFF OPEN: 27 checks pass in both modes; clock-pin slew 65.7 ps at TT on 4 pins; IR 0.64%; port skew 40 ps; clock skew 67 ps; power 51.7 mW; 27500 cells
+top_cts_3,2026-12-22,2499232,ege_top,clock tree trials (cts1 to cts4 on top_place_8),,,,18,,120690,gate copies at the leaves and the spine; registers 550 to 650 ps at placement parasitics (was 220 to 880); global route of cts1 18 gcells after 10 iterations; no timing repair
+top_route_2,2026-12-22,92b092a,ege_top,global route,-0.157,-2.885,+0.014,0,,120690,spine with 7 delay buffers against the partitions' 235.3 ps; 11452 hold buffers after the tree; M7 kept out beyond the strips; slack on placement parasitics of the global-route database (the stage's own report on global-route parasitics -0.181 ns)

@@ -7,25 +7,28 @@ Matara-EGE is the embedding ID deduplication and gather engine of a recommendati
 The routed partition is shown above; the placed top and partition are in `runs/pictures/ege_top_place.png` and `runs/pictures/ege_shard_place.png`.
 
 ## Status
-The RTL is frozen at commit ac1c89c (Matara-EGE specification, section RTL freeze and die outline). The partition has been taken through the whole flow: synthesis, floorplan, placement with scan chains stitched by location, clock tree, global and detailed routing, a timing ECO on the extracted routed database, extraction, its abstract (LEF and one Liberty view per corner, each written in a session of its own) and GDS. The top has been taken through placement and its clock tree, and its global route stops with congestion. The design is not signed off.
+The RTL is frozen at commit ac1c89c (Matara-EGE specification, section RTL freeze and die outline). The partition has been taken through the whole flow: synthesis, floorplan, placement with scan chains stitched by location, clock tree, global and detailed routing, a timing ECO on the extracted routed database, extraction, its abstract (LEF and one Liberty view per corner, each written in a session of its own, now with its clock tree in every arc) and GDS. The top has a clock spine with its clock gates copied to the leaves, and routes globally without overflow (run record top_route_2). The design is not signed off.
 
 Closed in this state:
 
-- `ege_shard` routes without overflow or router violations, and its whole sign-off run in both modes ends SIGNOFF OPEN: 27 checks pass and the one miss, the clock-pin slew at the typical corner, stands in `signoff/pending` (run shard_signoff_4). Setup and hold are met at every corner, the static drop is within the partition's 1.0%, and DRC and LVS as far as the kit allows pass.
+- `ege_shard` routes without overflow or router violations, and its whole sign-off run in both modes ends SIGNOFF OPEN: 27 checks pass and the one miss, the clock-pin slew at the typical corner, stands in `signoff/pending` (run shard_signoff_4). Setup and hold are met at every corner, the static drop is within the partition's 1.0%, and DRC and LVS as far as the kit allows pass. A clean clone at commit 2499232 rebuilt the partition to the same netlist and DEF, byte for byte.
+- The top's clock tree: a spine from the south pin to the die centre, an H to the partitions' clock pins and a binary tree to eight taps, with every clock gate copied to groups of at most 16 registers; the taps' means lie within 10 ps of each other and the registers within about 60 ps at placement (run record top_cts_3, was 220 to 880 ps). The spine's registers are balanced against the partitions' registers, whose insertion delay (235.3 ps at the slow corner) the partition's views now carry.
+- The top's global route: no overflow, after 310 gcells in run top_route_1 (run record top_route_2).
 - The testbench: all twelve runs pass on the RTL; coverage is 98.3% of lines and 97.4% of branches at the top and 96.8% and 97.5% at the partition, in CI; mutants 28 of 30 killed (`runs/mutants_2.rst`).
 - The project's own checks: gate-level scan shift through all 4 and 21 chains and a four-state reset simulation pass on the placed netlists of both levels and on the partition's routed one (`runs/gate_sims_1.rst`), and each fails on its fixture's broken netlist.
 - The pin plan (Matara-EGE pin plan) and the partition budgets measured on both sides of the placed design (Matara-EGE partition timing budgets).
 
 Open:
 
-- The top's layout stops at global route: after its clock tree, thirty congestion iterations left 310 gcells of overflow, 258 of them on M6 at the inner edges of the partitions' strips (run top_route_1), so the top has no detailed route, GDS or sign-off run yet, and `make signoff` cannot pass. Before the tree the same placement fitted with 9 (run top_groute_2).
-- The top's clock tree. The stock tree builder spreads the top's registers from about 220 to 880 ps (runs top_cts_1 and top_cts_2), because each clock gate is an ICGx1 beside its enable logic driving a long wire into a subtree spread over the trunk, and the trunk from the south pin to the north end has some 450 ps of buffers. The top was therefore sent on to routing without timing repair for this first pass. Moving each gate to its registers and giving it an ICGx4 took the latest register from 884 to 797 ps in a trial, which is not enough; the gated register groups need to be placed together or their gates cloned by cluster.
-- The partition's clock-pin slew at the typical corner: 65.7 ps on 4 of 3,322 pins against 60 ps, with leaf clusters of at most 12 registers within 40 um (run shard_signoff_4). Three tree settings have missed it (67.8 ps on 9 pins with the builder's own clusters, 137 ps on 23 with 30 um clusters); a leaf buffer of a gated group in the accumulator drives a long wire.
-- `make signoff` has not run from a clean checkout. The partition's sign-off figures come from a run on this session's build (shard_signoff_4), and `runs/signoff.csv` holds only the partition's rows.
-- Flat timing of the assembled top on extracted parasitics, the gate simulations of the routed top and the target check need the routed top and have not run on it.
+- The top's timing at its ports. A port's budget counts from a reference register near the mean clock arrival, and the derates act on the whole of both clock paths (about 450 ps at the top), so inputs with a minimum delay of zero needed 11,452 hold buffers, and the ingress paths from `id_data` (the shard hash of the arriving ID before the first register) miss setup by about 157 ps at placement parasitics (run record top_route_2). A lower latency at the top and a register ahead of the hash are the candidates; neither has been tried.
+- The top's detailed route, GDS and sign-off run: see the table below for what has run.
+- The partition's clock-pin slew at the typical corner: 65.7 ps on 4 of 3,322 pins against 60 ps, with leaf clusters of at most 12 registers within 40 um (run shard_signoff_4). Three tree settings have missed it (67.8 ps on 9 pins with the builder's own clusters, 137 ps on 23 with 30 um clusters); a leaf buffer of a gated group in the accumulator drives a long wire. The top's gate copies at the leaves have not been tried in the partition.
+- `make signoff` has not run from a clean checkout to its end: a run on a clean clone was stopped at the top's clock tree when the views' missing clock tree was found. `runs/signoff.csv` holds only the partition's rows.
+- Flat timing of the assembled top on extracted parasitics, the gate simulations of the routed top and the target check need the routed top.
 - Four surviving mutants: 22, 26 and 95, which no test written from the specification can tell apart, and 102, which is equivalent but whose proof did not finish (`runs/mutants_2.rst`).
+- From the review of the clock spine (Matara-EGE design review, findings K3, K6, K9, K13): the spine's balance at the fast corner, the gate copies' delay against ungated registers, the untested enables of clock gates held open by `test_mode`, and the power of the gate copies.
 
-Figures in this file come from commit 4f9c563 (the partition's layout and sign-off run) and commit 6a76e76 (the top's layout) unless a row names another run; each run and its commit are in `runs/runs.csv`.
+Figures in this file come from commit 4f9c563 (the partition's layout and sign-off run) and commit 92b092a (the top's layout) unless a row names another run; each run and its commit are in `runs/runs.csv`.
 
 ## Targets and measured results
 Testbench figures come from the bench runs inside sign-off run shard_signoff_4. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the requirements' uncertainty; after routing it is sign-off's, on its own extraction. The memory has one typical view, taken with a 10% derate, so its paths, its power and the drop are estimates.
@@ -38,7 +41,7 @@ Testbench figures come from the bench runs inside sign-off run shard_signoff_4. 
 | row-data bus latency | exactly 3 cycles | 3 | bench, every run |
 | gradient rows per cycle, one shard | one per 4 cycles | 0.2500 at ACC_LANES = 4 | bench, test=workload |
 | setup and hold, `ege_shard`, routed | met at every corner, both modes | +12.3 ps setup, +9.7 ps hold | run shard_signoff_4 |
-| setup, `ege_top` | met | -0.8 ps after placement with ideal clocks; not routed | run top_place_8 |
+| setup, `ege_top` | met | -157.3 ps after global route, placement parasitics, 28 endpoints in the ingress (miss) | run top_route_2 |
 | clock-pin slew, `ege_shard` | at most 60 ps at the typical corner | 65.7 ps on 4 of 3,322 pins (miss) | run shard_signoff_4 |
 | port skew, `ege_shard` | within 50 ps of the mean | 40 ps | run shard_signoff_4 |
 | utilization, partition | 53% | 53.1% placed | floorplan check of the partition placed at commit 6a76e76 |
@@ -59,7 +62,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only a
 
     make ci
 
-It runs the lock check, the testbench, the goals, the mutants and coverage through `signoff` at the top and coverage at the partition, the model's tests, the partition's flow through placement with its floorplan and scan check, the early sign-off of the placed partition, the partition's abstract, the top's synthesis and the early sign-off of the synthesized top. The last line is `ci: N passed, M failed`. A CI run on a clean clone at commit 1aac992 gave 10 passed, 0 failed, in about 14 minutes.
+It runs the lock check, the testbench, the goals, the mutants and coverage through `signoff` at the top and coverage at the partition, the model's tests, the partition's flow through placement with its floorplan and scan check, the early sign-off of the placed partition, the partition's abstract, the top's synthesis and the early sign-off of the synthesized top. The last line is `ci: N passed, M failed`. A CI run on a clean clone at commit 92b092a gave 10 passed, 0 failed.
 
 `make signoff` is the release run: it builds both levels to GDS, runs `signoff run` on both configurations in both modes, and then the project's own scripts (flat timing at both corners, scan shift and four-state simulations of both levels, and the targets that sign-off does not measure). It takes hours and runs outside CI.
 
