@@ -273,9 +273,9 @@ Clocks and modes
 
 ``hclk`` is asynchronous to ``core_clk``. Mode func has ``scan_en`` = 0 and ``test_mode`` = 0, and mode shift has both at 1 with both clocks at 100 MHz. Ports are sampled and launched on the rising edge.
 
-Each partition's clock pin is at the middle of its spine-facing edge, so the four placements see equal top-level wire. In the partition the tree is built by the flow's tree builder on M4 and above. It would give macros a tree of their own and balance it against the registers with delay buffers, which put the partition's memories 157 ps ahead of its registers once extracted. The memories are therefore left off the tree while it is built and are then hung on its ungated part where it runs 35 ps ahead of the registers' mean arrival, which keeps their 50 ps hold without buffers. A memory far from that part of the tree gets a clock buffer of its own beside its pins. In the partition the registers' clock arrives 276 ps after the edge on average at the slow corner, within 67 ps of skew, the clock-gated groups first (run shard_signoff_4, with the driving cell at the clock port). The partition's views are written without that driving cell, and there the mean is 235.3 ps.
+Each partition's clock pin is at the middle of its spine-facing edge, so the four placements see equal top-level wire. In the partition the tree is built by the flow's tree builder on M4 and above. It would give macros a tree of their own and balance it against the registers with delay buffers, which put the partition's memories 157 ps ahead of its registers once extracted. The memories are therefore left off the tree while it is built and are then hung on its ungated part where it runs 35 ps ahead of the registers' mean arrival, which keeps their 50 ps hold without buffers. A memory far from that part of the tree gets a clock buffer of its own beside its pins. In the partition the registers' clock arrives 276 ps after the edge on average at the slow corner, within 67 ps of skew, the clock-gated groups first (run shard_signoff_4, with the driving cell at the clock port). The partition's views are written without that driving cell, and there the mean was 235.3 ps. With the partition's clock gates copied to the leaves as the top's are, the mean is 151.9 ps and the clock-pin slew at the typical corner 27.8 ps (run shard_signoff_5).
 
-The top's tree is a spine. ``core_clk`` enters at the south edge over the trunk; its net runs up the middle of the trunk in stages of at most 75 um to the die centre. There one branch is an H: a buffer on the row of the south partitions' clock pins and one on the row of the north ones, each driving the two pins beside it. The other branch feeds a binary tree down the middle of the trunk to eight taps, one for each equal band of the trunk's height, and the tree builder builds a tree under each tap alone. A chain of delay buffers ahead of the spine's tree brings the spine's registers to the partitions' pin arrival plus the partitions' own insertion delay, which the partition's routed views carry and its abstract stage measures (the mean clock arrival of its registers: 235.3 ps at the slow corner). Every clock gate of the spine is copied to the leaves: its registers are split into groups of at most 16 within 24 um, and each group gets a copy of the gate (ICGx4) at its centre, which the tree reaches as it reaches a register. Placement blockages are lifted while the tree builder runs, since it takes them as one box around the trunk. ``hclk`` has a tree of its own among the spine's registers of that domain. How each step was found is in run record top_cts_3.
+The top's tree is a spine. ``core_clk`` enters at the south edge over the trunk; its net runs up the middle of the trunk in stages of at most 75 um to the die centre. There one branch is an H: a buffer on the row of the south partitions' clock pins and one on the row of the north ones, each driving the two pins beside it. The other branch feeds a binary tree down the middle of the trunk to eight taps, one for each equal band of the trunk's height, and the tree builder builds a tree under each tap alone. A chain of delay buffers ahead of the spine's tree brings the spine's registers to the partitions' pin arrival plus the partitions' own insertion delay, which the partition's routed views carry and its abstract stage measures (the mean clock arrival of its registers at the slow corner). Every clock gate of the spine is copied to the leaves: its registers are split into groups of at most 16 within 24 um, and each group gets a copy of the gate (ICGx4) at its centre, which the tree reaches as it reaches a register. Placement blockages are lifted while the tree builder runs, since it takes them as one box around the trunk. ``hclk`` has a tree of its own among the spine's registers of that domain. How each step was found is in run record top_cts_3.
 
 Wide registers are clock gated: the ingress register, issue queues, result store, fetch lanes, gradient queues and counters of the spine, the input FIFO, insert queue and accumulate pipeline of the shard, and the register block. Each gate is a ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``; at the top the flow copies each gate to its register groups in ICGx4 cells with the same three inputs. Its SE input is ``scan_en`` or ``test_mode``, so every gate is open in test.
 

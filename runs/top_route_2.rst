@@ -39,3 +39,12 @@ Repair at global route left 27 setup endpoints, all in the ingress: ``id_data`` 
 470 ps of XOR gates behind a 500 ps input budget and two hold buffers). With placement parasitics
 the stage's database reads -157.3 ps (TNS -2.9 ns, 28 endpoints); the stage's own report on
 global-route parasitics reads -180.6 ps and a TNS of -168 ns, which was not explained.
+
+Detailed route
+--------------
+
+Detailed route started from 36,423 violations after the first pass and was at 12 after 20
+optimization iterations and about 105 minutes, oscillating between 12 and 22 over the last five,
+when it was stopped to land this state. No routed top database exists yet, so extraction, the ECO,
+stream-out, the sign-off run, flat timing on extracted parasitics, the routed top's gate simulations
+and the target check have not run on the top.

@@ -18,3 +18,9 @@ set hung_clock_buffer BUFx8_ASAP7_75t_L
 set hung_clock_buffer_delay 20
 # detailed placement moves cells at most this far, in sites and rows
 set detail_place_args {}
+# clock gates at the leaves, as at the top: the last slew misses were a leaf buffer of a gated group in
+# the accumulator driving a long wire
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_gate_cluster_size 16
+set clock_gate_cluster_span 24
+set cts_clock_nets {core_clk}

@@ -11,7 +11,7 @@ The RTL is frozen at commit ac1c89c (Matara-EGE specification, section RTL freez
 
 Closed in this state:
 
-- `ege_shard` routes without overflow or router violations, and its whole sign-off run in both modes ends SIGNOFF OPEN: 27 checks pass and the one miss, the clock-pin slew at the typical corner, stands in `signoff/pending` (run shard_signoff_4). Setup and hold are met at every corner, the static drop is within the partition's 1.0%, and DRC and LVS as far as the kit allows pass. A clean clone at commit 2499232 rebuilt the partition to the same netlist and DEF, byte for byte.
+- `ege_shard` routes without overflow or router violations, and with its clock gates copied to the leaves its whole sign-off run in both modes passes every check but one hold endpoint and the comparison with the recorded figures (run shard_signoff_5): the clock-pin slew at the typical corner is 27.8 ps (it had missed 60 ps with three tree settings, 65.7 ps at best in run shard_signoff_4), setup +8.7 ps, port skew 28.8 ps, the static drop 0.64% of the partition's 1.0%, DRC and LVS pass as far as the kit allows. A clean clone at commit 2499232 rebuilt the partition of run shard_signoff_4 to the same netlist and DEF, byte for byte.
 - The top's clock tree: a spine from the south pin to the die centre, an H to the partitions' clock pins and a binary tree to eight taps, with every clock gate copied to groups of at most 16 registers; the taps' means lie within 10 ps of each other and the registers within about 60 ps at placement (run record top_cts_3, was 220 to 880 ps). The spine's registers are balanced against the partitions' registers, whose insertion delay (235.3 ps at the slow corner) the partition's views now carry.
 - The top's global route: no overflow, after 310 gcells in run top_route_1 (run record top_route_2).
 - The testbench: all twelve runs pass on the RTL; coverage is 98.3% of lines and 97.4% of branches at the top and 96.8% and 97.5% at the partition, in CI; mutants 28 of 30 killed (`runs/mutants_2.rst`).
@@ -22,13 +22,14 @@ Open:
 
 - The top's timing at its ports. A port's budget counts from a reference register near the mean clock arrival, and the derates act on the whole of both clock paths (about 450 ps at the top), so inputs with a minimum delay of zero needed 11,452 hold buffers, and the ingress paths from `id_data` (the shard hash of the arriving ID before the first register) miss setup by about 157 ps at placement parasitics (run record top_route_2). A lower latency at the top and a register ahead of the hash are the candidates; neither has been tried.
 - The top's detailed route, GDS and sign-off run: see the table below for what has run.
-- The partition's clock-pin slew at the typical corner: 65.7 ps on 4 of 3,322 pins against 60 ps, with leaf clusters of at most 12 registers within 40 um (run shard_signoff_4). Three tree settings have missed it (67.8 ps on 9 pins with the builder's own clusters, 137 ps on 23 with 30 um clusters); a leaf buffer of a gated group in the accumulator drives a long wire. The top's gate copies at the leaves have not been tried in the partition.
+- The partition's hold at the fast corner: -0.73 ps on one endpoint (`lk_hash[53]` to `u_lookup.probe_key[53]`, run shard_signoff_5), in `signoff/pending`. The routed stage's swaps for setup used up the hold margin there, and that stage repairs no hold. The run was not recorded with `--record`, so its check of the recorded figures fails too, and `runs/signoff.csv` still holds run shard_signoff_4.
+- The top was built on the partition of run shard_signoff_4 (tree 235.3 ps); the partition of run shard_signoff_5 has a tree of 151.9 ps, and the top has not been rebuilt on it. The top's detailed route was stopped unfinished at iteration 20 with 12 violations left after about 105 minutes, to land this state.
 - `make signoff` has not run from a clean checkout to its end: a run on a clean clone was stopped at the top's clock tree when the views' missing clock tree was found. `runs/signoff.csv` holds only the partition's rows.
 - Flat timing of the assembled top on extracted parasitics, the gate simulations of the routed top and the target check need the routed top.
 - Four surviving mutants: 22, 26 and 95, which no test written from the specification can tell apart, and 102, which is equivalent but whose proof did not finish (`runs/mutants_2.rst`).
 - From the review of the clock spine (Matara-EGE design review, findings K3, K6, K9, K13): the spine's balance at the fast corner, the gate copies' delay against ungated registers, the untested enables of clock gates held open by `test_mode`, and the power of the gate copies.
 
-Figures in this file come from commit 4f9c563 (the partition's layout and sign-off run) and commit 92b092a (the top's layout) unless a row names another run; each run and its commit are in `runs/runs.csv`.
+Figures in this file come from the commit that adds run shard_signoff_5 (the partition's layout and sign-off run; run shard_signoff_4 at commit 4f9c563 where named) and commit 92b092a (the top's layout) unless a row names another run; each run and its commit are in `runs/runs.csv`.
 
 ## Targets and measured results
 Testbench figures come from the bench runs inside sign-off run shard_signoff_4. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the requirements' uncertainty; after routing it is sign-off's, on its own extraction. The memory has one typical view, taken with a 10% derate, so its paths, its power and the drop are estimates.
@@ -40,10 +41,10 @@ Testbench figures come from the bench runs inside sign-off run shard_signoff_4. 
 | lookup latency | at most 10, fixed | 10 on every lookup | bench, every run |
 | row-data bus latency | exactly 3 cycles | 3 | bench, every run |
 | gradient rows per cycle, one shard | one per 4 cycles | 0.2500 at ACC_LANES = 4 | bench, test=workload |
-| setup and hold, `ege_shard`, routed | met at every corner, both modes | +12.3 ps setup, +9.7 ps hold | run shard_signoff_4 |
+| setup and hold, `ege_shard`, routed | met at every corner, both modes | +8.7 ps setup, -0.73 ps hold on one endpoint (miss) | run shard_signoff_5 |
 | setup, `ege_top` | met | -157.3 ps after global route, placement parasitics, 28 endpoints in the ingress (miss) | run top_route_2 |
-| clock-pin slew, `ege_shard` | at most 60 ps at the typical corner | 65.7 ps on 4 of 3,322 pins (miss) | run shard_signoff_4 |
-| port skew, `ege_shard` | within 50 ps of the mean | 40 ps | run shard_signoff_4 |
+| clock-pin slew, `ege_shard` | at most 60 ps at the typical corner | 27.8 ps | run shard_signoff_5 |
+| port skew, `ege_shard` | within 50 ps of the mean | 28.8 ps | run shard_signoff_5 |
 | utilization, partition | 53% | 53.1% placed | floorplan check of the partition placed at commit 6a76e76 |
 | utilization, trunk | 58% | 57.7% placed | floorplan check of run top_place_8 |
 | SLVT share of cells | at most 25% | not measured on this build; 11.8% and 10.5% at placement before | runs shard_place_1, top_place_7 |
