@@ -29,7 +29,7 @@ Open:
 - Four surviving mutants: 22, 26 and 95, which no test written from the specification can tell apart, and 102, which is equivalent but whose proof did not finish (`runs/mutants_2.rst`).
 - From the review of the clock spine (Matara-EGE design review, findings K3, K6, K9, K13): the spine's balance at the fast corner, the gate copies' delay against ungated registers, the untested enables of clock gates held open by `test_mode`, and the power of the gate copies.
 
-Figures in this file come from the commit that adds run shard_signoff_5 (the partition's layout and sign-off run; run shard_signoff_4 at commit 4f9c563 where named) and commit 92b092a (the top's layout) unless a row names another run; each run and its commit are in `runs/runs.csv`.
+Figures in this file come from commit 2d0fe04 (the partition's layout and sign-off run; run shard_signoff_4 at commit 4f9c563 where named) and commit 92b092a (the top's layout) unless a row names another run; each run and its commit are in `runs/runs.csv`.
 
 ## Targets and measured results
 Testbench figures come from the bench runs inside sign-off run shard_signoff_4. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the requirements' uncertainty; after routing it is sign-off's, on its own extraction. The memory has one typical view, taken with a 10% derate, so its paths, its power and the drop are estimates.
