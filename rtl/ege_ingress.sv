@@ -24,6 +24,11 @@ module ege_ingress
 
   assign take = id_valid & id_ready;
 
+  // the shard bits are parities, so the seed's share is taken from its register apart and only the
+  // id's own tree lies between the pins and the lane registers
+  logic [1:0] seed_shard;
+  assign seed_shard = hash_shard(seed);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_valid <= '0;
@@ -42,7 +47,7 @@ module ege_ingress
     logic        parity;
 
     assign x_in = id_data[64*k +: 64] ^ seed;
-    assign shard_in = hash_shard(x_in);
+    assign shard_in = hash_shard(id_data[64*k +: 64]) ^ seed_shard;
     assign shard_early[k] = shard_in;
 
     clock_gate u_clock_gate (

@@ -228,7 +228,7 @@ report_clock_latency
 repair_design -slew_margin 20 -cap_margin 20
 if {![info exists skip_timing_repair]} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 }
 detailed_placement {*}$detail_place_args
 optimize_mirroring

@@ -1,5 +1,5 @@
-# setup repair on extracted parasitics of the routed database, by threshold voltage alone: a swap keeps
-# the cell's footprint and pins, so only the swapped cells' nets are routed again
+# setup repair by threshold voltage and hold repair by delay buffers on extracted parasitics of the routed
+# database; a swap keeps the footprint, and only the new buffers are placed, so few nets are routed again
 source $::env(FLOW_DIR)/common/views.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/clock.tcl
@@ -39,6 +39,34 @@ if {![info exists skip_timing_repair]} {
   }
   puts "eco: $swapped clock buffers swapped to SLVT"
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+
+  # hold by delay buffers, which only go where cells already stand locked; the margin covers the
+  # difference between this extraction and sign-off's and the few ps that flat timing loses
+  set eco_hold_margin 8
+  if {[info exists route_over_partitions] && $route_over_partitions} {
+    [[ord::get_db] findMaster ege_shard] setType BLOCK
+  }
+  remove_fillers
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed $inst
+    }
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+  foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement {*}$detail_place_args
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  filler_placement $fill_cells
+  global_connect
+  if {[info exists route_over_partitions] && $route_over_partitions} {
+    [[ord::get_db] findMaster ege_shard] setType CORE
+  }
 
   # each swap drops the wires of the cell's nets, which are routed again
   global_route -end_incremental

@@ -74,7 +74,7 @@ partitions_as_cells 0
 estimate_parasitics -global_routing
 if {![info exists skip_timing_repair]} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 }
 global_route -start_incremental
 detailed_placement {*}$detail_place_args

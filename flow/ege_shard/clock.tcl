@@ -9,6 +9,7 @@ set cts_extra_args {-dont_use_dummy_load -apply_ndr none -sink_clustering_size 1
 # repair margins after the tree and at global route, in ps
 set setup_margin 10
 set hold_margin 15
+set hold_repair_args {-allow_setup_violations}
 # memories join the register tree where it runs this far ahead of the registers' mean, in ps, which
 # keeps their 50 ps hold without buffers; beyond the reach, in um, through a buffer of their own
 set hung_clock_pins {fakeram_256x128 clk}
