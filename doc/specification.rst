@@ -96,7 +96,7 @@ Hash
 
 The hash is defined bit for bit in Matara-EGE ports and registers, section Hash. It is h = H(ID xor seed), where H is a bijection on 64 bits. The low two bits of h are the shard, computed as two parities of masked ID bits. The other 62 bits are a keyed Feistel network of four rounds over the remaining ID bits, whitened by the shard.
 
-The shard is computed on the port side of the ingress register, because the admission counts each shard's lanes in the held group and must know them at E0. The two parities are XOR trees of 43 and 42 inputs. The Feistel part follows in the next cycle.
+The shard is computed on the port side of the ingress register, because the admission counts each shard's lanes in the held group and must know them at E0. The two parities are XOR trees of 43 and 42 inputs. Parity is linear, so each shard bit is the parity of the masked ID bits xor the same parity of the seed, and the seed's part is taken from its register apart from the lanes. Only the ID's tree then lies between the pins and the lane registers. The Feistel part follows in the next cycle.
 
 H is invertible, so two IDs with the same shard, bucket and tag are the same ID. A table entry therefore stores only the 54 bits that the bucket does not give, and a match on the tag is a match on the key. The tag of each way holds the other way's bucket in its low byte, so a kick moves an entry without the ID.
 
@@ -496,7 +496,7 @@ The areas are a first estimate from the synthesis of both levels. The trunk is m
 RTL freeze and die outline
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The RTL is frozen at commit ac1c89c. Later RTL changes need a reason from a report, a review or a failing test. The placed areas of the frozen design, with a buffer at every port, are 3,368 um2 of cells and taps in one partition and 10,439 um2 in the trunk. The derivation of the outline from them, with the partition core at 53% including its six macros, the trunk at 58% over its rows, the channels of 20 um north, 12 um south and 10 um between the partitions, and a die of 1.6:1, gives the following (``scripts/derive_floorplan.py 3368 10439``).
+The RTL is frozen at commit ac1c89c. Later RTL changes need a reason from a report, a review or a failing test. One has been made since, at commit 6a86688: the ingress takes the seed's share of the shard bits from the seed register (section Hash), because the id ports' paths through the hash missed setup by 152 ps in run record top_route_2. The function is unchanged. The placed areas of the frozen design, with a buffer at every port, are 3,368 um2 of cells and taps in one partition and 10,439 um2 in the trunk. The derivation of the outline from them, with the partition core at 53% including its six macros, the trunk at 58% over its rows, the channels of 20 um north, 12 um south and 10 um between the partitions, and a die of 1.6:1, gives the following (``scripts/derive_floorplan.py 3368 10439``).
 
 .. list-table:: outline from the frozen design's areas
    :header-rows: 1
