@@ -2349,6 +2349,53 @@ module ege_top_tb;
     grad_queue.push_back(transfer);
   endfunction
 
+  // words 0 and 2 sum 2^-15, 2^-24 and 2^-27, whose bit 14 is the only one lost when 1.0 is added.
+  // words 1 and 3 take 1.0, then subtract 1.5 * 2^-25 in beats 0 and 2 and 2^-25 in beats 1 and 3.
+  function automatic void push_alignment_rows(logic [9:0] slot_id);
+    logic [15:0] sticky_steps [4];
+    logic [15:0] gap_steps [2][4];
+    grad_transfer_t transfer;
+    sticky_steps = '{16'h3800, 16'h3380, 16'h3200, 16'h3F80};
+    gap_steps[0] = '{16'h0000, 16'h0000, 16'h3F80, 16'hB340};
+    gap_steps[1] = '{16'h0000, 16'h0000, 16'h3F80, 16'hB300};
+    for (int n = 0; n < 4; n++) begin
+      transfer = '0;
+      transfer.valid = 4'b1111;
+      for (int k = 0; k < 4; k++) begin
+        transfer.data[75*k +: 75] = make_beat(slot_id, {gap_steps[k % 2][n], sticky_steps[n], gap_steps[k % 2][n], sticky_steps[n]}, 1'b0);
+      end
+      grad_queue.push_back(transfer);
+    end
+  endfunction
+
+  // beats for one word wait behind a window access to their macro until the shard's input fifo
+  // holds all eight that the credits allow. Each round sends 25 beats to the shard, so the full
+  // fifo's head moves one place a round and the eight rounds meet every place.
+  task automatic fifo_full_rounds(int shard);
+    logic [31:0] data;
+    logic [9:0] stream_slot;
+    logic [9:0] quiet_slot;
+    int beat;
+    stream_slot = {2'(shard), 8'd90};
+    quiet_slot = {2'(shard), 8'd91};
+    for (int round = 0; round < 8; round++) begin
+      beat = round % 4;
+      push_beat(quiet_slot, beat, random_elements(0), 1'b0);
+      wait_quiet(20, 2000);
+      for (int n = 0; n < 24; n++) push_beat(stream_slot, beat, random_elements(0), 1'b0);
+      wait_core(12);
+      window_read(shard, 2 + beat, int'(quiet_slot[7:0]), 0, data);
+      if (data != ref_acc[quiet_slot][4 * beat]) begin
+        fail($sformatf("window read of slot %h element %0d behind a stream of beats: %h, expected %h", quiet_slot, 4 * beat, data, ref_acc[quiet_slot][4 * beat]));
+      end
+
+      // up to twenty beats may still wait in the spine queue and the fifo, one every four cycles
+      wait_quiet(120, 2000);
+    end
+    check_accumulator(stream_slot);
+    check_accumulator(quiet_slot);
+  endtask
+
   task automatic test_gradients();
     logic [31:0] values [10];
     logic [31:0] status;
@@ -2402,6 +2449,7 @@ module ege_top_tb;
     end
     for (int n = 0; n < 30; n++) push_beat(10'h30C, 2, random_elements(1), 1'b0);
     for (int n = 0; n < 30; n++) push_beat(10'h30C, 3, random_elements(1), 1'b0);
+    for (int s = 0; s < 4; s++) push_alignment_rows({2'(s), 8'd41});
     wait_quiet(0, 2000);
 
     // full rate with special values and parity errors
@@ -2414,9 +2462,13 @@ module ege_top_tb;
     grad_bad_parity_percent = 0;
     wait_quiet(60, 2000);
 
+    // input fifo full in every shard
+    for (int s = 0; s < 4; s++) fifo_full_rounds(s);
+
     check_accumulator(10'h105);
     check_accumulator(10'h209);
     check_accumulator(10'h30C);
+    for (int s = 0; s < 4; s++) check_accumulator({2'(s), 8'd41});
     foreach (set_a[n]) check_accumulator(set_a[n]);
     foreach (set_b[n]) check_accumulator(set_b[n]);
     check_counters(0, 0, 0, values);
