@@ -41,31 +41,37 @@ if {![info exists skip_timing_repair]} {
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
 
   # hold by delay buffers, which only go where cells already stand locked; the margin covers the
-  # difference between this extraction and sign-off's and the few ps that flat timing loses
+  # difference between this extraction and sign-off's and the few ps that flat timing loses. The fillers
+  # are placed anew only then: new fillers everywhere made the router take up the whole top again
+  # (2,496 violations in its first pass), and it stopped on a partition pin without access (DRT-1231)
   set eco_hold_margin 8
-  if {[info exists route_over_partitions] && $route_over_partitions} {
-    [[ord::get_db] findMaster ege_shard] setType BLOCK
-  }
-  remove_fillers
-  set placed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend placed $inst
+  set hold_slack [sta::worst_slack -min]
+  puts "eco: worst hold slack $hold_slack ps"
+  if {$hold_slack < $eco_hold_margin} {
+    if {[info exists route_over_partitions] && $route_over_partitions} {
+      [[ord::get_db] findMaster ege_shard] setType BLOCK
     }
-  }
-  repair_timing -hold -hold_margin $eco_hold_margin
-  foreach inst $placed {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement {*}$detail_place_args
-  foreach inst $placed {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  filler_placement $fill_cells
-  global_connect
-  if {[info exists route_over_partitions] && $route_over_partitions} {
-    [[ord::get_db] findMaster ege_shard] setType CORE
+    remove_fillers
+    set placed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst
+      }
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin
+    foreach inst $placed {
+      $inst setPlacementStatus LOCKED
+    }
+    detailed_placement {*}$detail_place_args
+    foreach inst $placed {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    filler_placement $fill_cells
+    global_connect
+    if {[info exists route_over_partitions] && $route_over_partitions} {
+      [[ord::get_db] findMaster ege_shard] setType CORE
+    }
   }
 
   # each swap drops the wires of the cell's nets, which are routed again

@@ -7,8 +7,39 @@ read_sdc $::env(SDC)
 set_layer_parasitics
 source $::env(FLOW_DIR)/common/dont_use.tcl
 
+# the ingress registers that take the shard bits stand at the north end of the trunk, each lane's below
+# its id pins, and are held there through global placement so that the hash follows them: placed freely
+# they followed the issue queues to the trunk's middle, 200 um from the pins, and the wires of the hash
+# took 120 ps of the 500 ps input budget (run record top_route_3)
+set block [ord::get_db_block]
+set trunk_top [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMax}]]
+set lane_x {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^id_data\[(\d+)\]$} [$bterm getName] -> bit]} {
+    dict lappend lane_x [expr {$bit / 64}] [[$bterm getBBox] xCenter]
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_ingress\.lane_onehot\[(\d+)\]} $name -> bit]} {
+    set lane [expr {$bit / 4}]
+  } elseif {![regexp {^u_ingress\.(?:lane_valid\[|g_lane\[)(\d)\](?:\.shard|\.parity|\$)} $name -> lane]} {
+    continue
+  }
+  set xs [dict get $lane_x $lane]
+  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+  $inst setLocation $x [expr {$trunk_top - 2 * [[$inst getMaster] getHeight]}]
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
+puts "place: [llength $held] ingress registers held below the id pins"
+
 # global placement in the trunk, timing driven
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # chains by location: four in the core domain, one in the fabric domain
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
