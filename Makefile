@@ -20,7 +20,7 @@ COMMON_FLOW := $(addprefix flow/common/,dont_use.tcl pins.tcl report_timing.tcl 
 CTS_FLOW := $(COMMON_FLOW) flow/common/cts.tcl flow/common/clock_spine.tcl
 GRT_FLOW := $(COMMON_FLOW) flow/common/grt.tcl
 DRT_FLOW := $(COMMON_FLOW) flow/common/drt.tcl
-ECO_FLOW := $(COMMON_FLOW) flow/common/extract.tcl flow/common/eco.tcl
+ECO_FLOW := $(COMMON_FLOW) flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_swaps.tcl
 FINAL_FLOW := $(COMMON_FLOW) flow/common/final.tcl
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -77,9 +77,10 @@ shard-eco: $(SHARD)/5_3_eco.odb
 $(SHARD)/5_3_eco.odb: $(SHARD)/5_2_route.odb flow/ege_shard/settings.tcl flow/ege_shard/clock.tcl flow/ege_shard/route.tcl $(ECO_FLOW)
 	$(STAGE) --stamp $(SHARD)/5_3_eco.stamp --log $(SHARD)/logs/5_3_eco.log \
 	  --inputs $^ constraints/ege_shard_func.sdc --outputs $@ -- \
-	  bash -c 'env ROUTE_ODB=$(SHARD)/5_2_route.odb SPEF=$(SHARD)/5_3_eco.spef $(OPENROAD) flow/common/extract.tcl && \
-	    env LEVEL=ege_shard ROUTE_ODB=$(SHARD)/5_2_route.odb SPEF=$(SHARD)/5_3_eco.spef DRC_REPORT=$(SHARD)/5_3_eco_drc.rpt SDC=constraints/ege_shard_func.sdc RESULT=$@ \
-	    $(OPENROAD) flow/common/eco.tcl'
+	  bash -c 'rm -f $(SHARD)/5_3_eco.swaps && env ROUTE_ODB=$(SHARD)/5_2_route.odb SPEF=$(SHARD)/5_3_eco.spef $(OPENROAD) flow/common/extract.tcl && \
+	    env LEVEL=ege_shard ROUTE_ODB=$(SHARD)/5_2_route.odb SPEF=$(SHARD)/5_3_eco.spef DRC_REPORT=$(SHARD)/5_3_eco_drc.rpt SDC=constraints/ege_shard_func.sdc \
+	    SWAPS=$(SHARD)/5_3_eco.swaps RESULT=$@ $(OPENROAD) flow/common/eco.tcl && \
+	    if [ -f $(SHARD)/5_3_eco.swaps ]; then env ROUTE_ODB=$(SHARD)/5_2_route.odb SWAPS=$(SHARD)/5_3_eco.swaps RESULT=$@ $(OPENROAD) flow/common/eco_swaps.tcl; fi'
 
 shard-final: $(SHARD)/6_final.odb
 $(SHARD)/6_final.odb: $(SHARD)/5_3_eco.odb flow/ege_shard/settings.tcl flow/ege_shard/clock.tcl flow/ege_shard/route.tcl $(FINAL_FLOW)
@@ -182,9 +183,10 @@ top-eco: $(TOP)/5_3_eco.odb
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(ECO_FLOW) $(TOP_LIBS)
 	$(STAGE) --stamp $(TOP)/5_3_eco.stamp --log $(TOP)/logs/5_3_eco.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
-	  bash -c 'env ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef $(OPENROAD) flow/common/extract.tcl && \
-	    env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef DRC_REPORT=$(TOP)/5_3_eco_drc.rpt SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) RESULT=$@ \
-	    $(OPENROAD) flow/common/eco.tcl'
+	  bash -c 'rm -f $(TOP)/5_3_eco.swaps && env ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef $(OPENROAD) flow/common/extract.tcl && \
+	    env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef DRC_REPORT=$(TOP)/5_3_eco_drc.rpt SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) \
+	    SWAPS=$(TOP)/5_3_eco.swaps RESULT=$@ $(OPENROAD) flow/common/eco.tcl && \
+	    if [ -f $(TOP)/5_3_eco.swaps ]; then env ROUTE_ODB=$(TOP)/5_2_route.odb SWAPS=$(TOP)/5_3_eco.swaps RESULT=$@ $(OPENROAD) flow/common/eco_swaps.tcl; fi'
 
 top-final: $(TOP)/6_final.odb
 $(TOP)/6_final.odb: $(TOP)/5_3_eco.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(FINAL_FLOW) $(TOP_LIBS)

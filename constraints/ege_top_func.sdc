@@ -63,11 +63,15 @@ set_output_delay {*}$core -max 350 [get_ports {bus_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {bus_out[*]}]
 
 # scan ports are idle in this mode and still carry a budget, short enough for the wire to a
-# partition's scan pins
-set_input_delay {*}$core -max 300 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 300 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# partition's scan pins; chain 4 is the fabric domain's
+set_input_delay {*}$core -max 300 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$core -max 300 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$fabric -max 300 [get_ports {scan_in[4]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[4]}]
+set_output_delay {*}$fabric -max 300 [get_ports {scan_out[4]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[4]}]
 
 # AHB-Lite, east; hresetn is released synchronously to hclk, so it is timed as an input
 set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}]

@@ -35,18 +35,18 @@ set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival hclk]
 
 # in shift every port carries a fifth of the period; the scan ports are the ones that matter
-set core_inputs [get_ports {id_valid[*] id_data[*] grad_valid[*] grad_data[*] fetch_credit[*] bus_in[*] scan_in[*]}]
+set core_inputs [get_ports {id_valid[*] id_data[*] grad_valid[*] grad_data[*] fetch_credit[*] bus_in[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -max 2000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set core_outputs [get_ports {id_ready[*] res_valid[*] res_data[*] grad_ready fetch_valid[*] fetch_data[*] bus_out[*] scan_out[*]}]
+set core_outputs [get_ports {id_ready[*] res_valid[*] res_data[*] grad_ready fetch_valid[*] fetch_data[*] bus_out[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -max 2000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
-set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}]
-set_input_delay {*}$fabric -max 2000 $ahb_inputs
-set_input_delay {*}$fabric -min 0 $ahb_inputs
-set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
-set_output_delay {*}$fabric -max 2000 $ahb_outputs
-set_output_delay {*}$fabric -min 0 $ahb_outputs
+set fabric_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn scan_in[4]}]
+set_input_delay {*}$fabric -max 2000 $fabric_inputs
+set_input_delay {*}$fabric -min 0 $fabric_inputs
+set fabric_outputs [get_ports {hrdata[*] hreadyout hresp scan_out[4]}]
+set_output_delay {*}$fabric -max 2000 $fabric_outputs
+set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # the core reset drives the core directly in test mode, and keeps a bound of one cycle and
 # no hold check

@@ -108,3 +108,8 @@ reason = "window address and data held from the window request until its acknowl
 scheme = "qualified"
 from = ["u_control.u_counters.snapshot*", "u_control.u_core_ctrl.window_rdata*"]
 reason = "counter snapshot and window read data held until the fabric has taken them after the acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite: the slave treats BUSY as IDLE, so htrans[1] alone tells a transfer from none"

@@ -27,6 +27,10 @@ if {![info exists skip_timing_repair]} {
     [[ord::get_db] findMaster ege_shard] setType CORE
   }
   global_route -start_incremental
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
 
   # the tree's buffers in their fastest flavour, which keeps the clock pins' slew under the limit at the
   # typical corner; the footprint is the same
@@ -74,12 +78,29 @@ if {![info exists skip_timing_repair]} {
     }
   }
 
-  # each swap drops the wires of the cell's nets, which are routed again
-  global_route -end_incremental
   if {[info exists route_over_partitions] && $route_over_partitions} {
     [[ord::get_db] findMaster ege_shard] setType BLOCK
   }
-  detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
+  if {$hold_slack < $eco_hold_margin} {
+    global_route -end_incremental
+    detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
+  } else {
+    # with no new cell, the swaps alone go onto the routed database in a session of its own
+    # (flow/common/eco_swaps.tcl): a swap keeps the cell's footprint, pins and wires there, while here
+    # the open global route took the wires of 657 nets at the top, and the router then routed the whole
+    # top again for an hour and stopped on a partition pin without access (DRT-1231)
+    set handle [open $::env(SWAPS) w]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[dict get $masters [$inst getName]] ne $master} {
+        puts $handle "[$inst getName] $master"
+      }
+    }
+    close $handle
+    source $::env(FLOW_DIR)/common/report_timing.tcl
+    report_stage_timing
+    exit
+  }
 
   set unrouted 0
   foreach net [[ord::get_db_block] getNets] {

@@ -24,6 +24,28 @@ if {[info exists ::env(BLOCK_SPEF)]} {
   estimate_parasitics -placement
 }
 
+# each bloated obstruction covers the whole outline: the occupied area reached the outline once the
+# partition was routed and filled, but stopped 1 um short of it at placement, and the top, whose database
+# keeps the placed abstract, must see the same obstructions as the routed one
+proc obstruct_outline {path} {
+  set die [[ord::get_db_block] getDieArea]
+  set unit [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set outline [format "     RECT  0 0 %.3f %.3f ;" [expr {[$die xMax] / $unit}] [expr {[$die yMax] / $unit}]]
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set obstructions [string first "\n  OBS" $text]
+  if {$obstructions < 0} {
+    error "abstract: no obstructions in $path"
+  }
+  set head [string range $text 0 $obstructions]
+  set tail [string range $text [expr {$obstructions + 1}] end]
+  regsub -all {(LAYER \S+ ;\n)     RECT  [0-9.]+ [0-9.]+ [0-9.]+ [0-9.]+ ;} $tail "\\1$outline" tail
+  set handle [open $path w]
+  puts -nonewline $handle $head$tail
+  close $handle
+}
+
 # the M6 obstruction ends where the strip left to the top begins; in the strip only the partition's
 # own M6 supply wires remain blocked
 proc open_strip_on_m6 {path width} {
@@ -66,5 +88,6 @@ if {[info exists ::env(BLOCK_SPEF)]} {
 write_timing_model -library_name ege_shard_$corner $::env(ABSTRACT_DIR)/ege_shard_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/ege_shard.lef
+  obstruct_outline $::env(ABSTRACT_DIR)/ege_shard.lef
   open_strip_on_m6 $::env(ABSTRACT_DIR)/ege_shard.lef $top_strip_width
 }
