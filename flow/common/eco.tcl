@@ -1,9 +1,24 @@
-# setup repair by threshold voltage and hold repair by delay buffers on extracted parasitics of the routed
-# database; a swap keeps the footprint, and only the new buffers are placed, so few nets are routed again
+# setup repair by threshold voltage, slew repair by the drivers' flavour and hold repair by delay buffers, on
+# extracted parasitics of the routed database; only new buffers are placed and routed
 source $::env(FLOW_DIR)/common/views.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/clock.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
+
+# instances that drive a pin over its slew limit
+proc slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name port]} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name/$port]] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
 
 read_db $::env(ROUTE_ODB)
 if {[info exists ::env(SHARD_SLOW_LIB)]} {
@@ -43,6 +58,18 @@ if {![info exists skip_timing_repair]} {
   }
   puts "eco: $swapped clock buffers swapped to SLVT"
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+
+  # drivers over the slew limit on the extracted wires take the fastest flavour, which keeps the
+  # footprint: the repair before routing judged them on estimated wires
+  set drivers [slew_drivers]
+  set faster 0
+  foreach name $drivers {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || ![regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] _ASAP7_75t_SL master]} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr faster
+  }
+  puts "eco: [llength $drivers] drivers over the slew limit, $faster swapped to SLVT, [llength [slew_drivers]] left"
 
   # hold by delay buffers, which only go where cells already stand locked; the margin covers the
   # difference between this extraction and sign-off's and the few ps that flat timing loses. The fillers
