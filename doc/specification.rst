@@ -522,7 +522,7 @@ The RTL is frozen at commit ac1c89c. Later RTL changes need a reason from a repo
 
 The built outline was derived before the freeze from estimated areas, and it differs from the derived one by two sites in the partition width and five in the trunk width. Both meet the utilization targets within rounding, so the layout stays on the built outline, and its die area of 120,690 um2 (274.644 x 439.440 um) is the outline that the limits take as the goal on ``die_area_um2``.
 
-In the trunk the dispatch, the hash units, the result store and the register clusters lie at the north end, the fetch output registers at the south end, and the register block and the crossings at the centre beside the east channel. The three bus stations lie at the south channel, the die centre and the north channel.
+In the trunk the dispatch, the hash units, the result store and the register clusters lie at the north end, the fetch output registers at the south end, and the register block and the crossings at the centre beside the east channel. The ingress registers that take the shard bits (``lane_onehot``, ``lane_valid`` and each lane's shard and parity) are held below their lane's id pins through global placement, so that the XOR trees of the shard bits stay within the 500 ps input budget. Placed freely they followed the issue queues to the middle of the trunk, 200 um from the pins. The three bus stations lie at the south channel, the die centre and the north channel.
 
 Inside a partition the two table macros sit nearest the link pins, because the compare has about seven gates after the macro's 218 ps access. The four accumulator macros stand around the adder lanes. Partitions route on M1 to M6 with supply pins on M6. The top routes signals on M2 to M7 and power on M8 and M9, and its M7 runs over the partitions, which own nothing above M6.
 

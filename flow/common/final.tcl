@@ -6,6 +6,26 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
 
 read_db $::env(ROUTE_ODB)
 
+# the grid's stacked vias from M2 to M7 come with V6 cuts 34 nm apart, where the deck asks for 45 nm
+# (V6.S.1-2-3, 39,473 markers on the first routed top); each such via is respaced within its width,
+# which only takes cuts away
+set block [ord::get_db_block]
+set cut_spacing [expr {round(0.046 * [$block getDbUnitsPerMicron])}]
+foreach via [$block getVias] {
+  if {![$via hasParams]} continue
+  set params [$via getViaParams]
+  if {[[$params getCutLayer] getName] ne "V6" || [$params getXCutSpacing] >= $cut_spacing} continue
+  set cuts [expr {[$params getNumCutCols] * [$params getNumCutRows]}]
+  set width [expr {[$params getNumCutCols] * ([$params getXCutSize] + [$params getXCutSpacing]) - [$params getXCutSpacing]}]
+  set height [expr {[$params getNumCutRows] * ([$params getYCutSize] + [$params getYCutSpacing]) - [$params getYCutSpacing]}]
+  $params setXCutSpacing $cut_spacing
+  $params setYCutSpacing $cut_spacing
+  $params setNumCutCols [expr {($width + $cut_spacing) / ([$params getXCutSize] + $cut_spacing)}]
+  $params setNumCutRows [expr {($height + $cut_spacing) / ([$params getYCutSize] + $cut_spacing)}]
+  $via setViaParams $params
+  puts "final: [$via getName] respaced, $cuts cuts to [expr {[$params getNumCutCols] * [$params getNumCutRows]}]"
+}
+
 source $::env(FLOW_DIR)/common/stage_checks.tcl
 check_macros_legal
 check_supplies_connected
