@@ -7,32 +7,31 @@ Matara-EGE is the embedding ID deduplication and gather engine of a recommendati
 The routed partition is shown above; the placed top and partition are in `runs/pictures/ege_top_place.png` and `runs/pictures/ege_shard_place.png`.
 
 ## Status
-The RTL is frozen at commit ac1c89c (Matara-EGE specification, section RTL freeze and die outline). The partition has been taken through the whole flow: synthesis, floorplan, placement with scan chains stitched by location, clock tree, global and detailed routing, a timing ECO on the extracted routed database, extraction, its abstract (LEF and one Liberty view per corner, each written in a session of its own, now with its clock tree in every arc) and GDS. The top has a clock spine with its clock gates copied to the leaves, and routes globally without overflow (run record top_route_2). The design is not signed off.
+The RTL is frozen at commit ac1c89c (Matara-EGE specification, section RTL freeze and die outline), with one change since, which takes the seed's share of the shard bits from its register (commit 6a86688, for the ingress's setup). The partition has been taken through the whole flow and its whole sign-off run passes in both modes (run shard_signoff_6). The top has been taken once through the whole flow to GDS, sign-off and flat timing on extracted parasitics (run record top_route_3); that layout fails sign-off, and a second layout with its causes addressed is in progress (run record top_route_4). The design is not signed off.
 
 Closed in this state:
 
-- `ege_shard` routes without overflow or router violations, and with its clock gates copied to the leaves its whole sign-off run in both modes passes every check but one hold endpoint and the comparison with the recorded figures (run shard_signoff_5): the clock-pin slew at the typical corner is 27.8 ps (it had missed 60 ps with three tree settings, 65.7 ps at best in run shard_signoff_4), setup +8.7 ps, port skew 28.8 ps, the static drop 0.64% of the partition's 1.0%, DRC and LVS pass as far as the kit allows. A clean clone at commit 2499232 rebuilt the partition of run shard_signoff_4 to the same netlist and DEF, byte for byte.
-- The top's clock tree: a spine from the south pin to the die centre, an H to the partitions' clock pins and a binary tree to eight taps, with every clock gate copied to groups of at most 16 registers; the taps' means lie within 10 ps of each other and the registers within about 60 ps at placement (run record top_cts_3, was 220 to 880 ps). The spine's registers are balanced against the partitions' registers, whose insertion delay (235.3 ps at the slow corner) the partition's views now carry.
-- The top's global route: no overflow, after 310 gcells in run top_route_1 (run record top_route_2).
-- The testbench: all twelve runs pass on the RTL; coverage is 98.3% of lines and 97.4% of branches at the top and 96.8% and 97.5% at the partition, in CI; mutants 28 of 30 killed (`runs/mutants_2.rst`).
-- The project's own checks: gate-level scan shift through all 4 and 21 chains and a four-state reset simulation pass on the placed netlists of both levels and on the partition's routed one (`runs/gate_sims_1.rst`), and each fails on its fixture's broken netlist.
+- `ege_shard`: SIGNOFF PASS, every check in both modes, recorded in `runs/signoff.csv` (run shard_signoff_6): setup +9.9 ps, hold +5.1 ps after the routed ECO's hold repair, clock-pin slew 27.8 ps at the typical corner, port skew 28.8 ps, static drop 0.64%, DRC and LVS as far as the kit allows.
+- The top's clock tree: a spine from the south pin to the die centre, an H to the partitions' clock pins and a binary tree to eight taps, with every clock gate copied to groups of at most 16 registers (run record top_cts_3). With the partition's tree of 151.9 ps the spine needs no delay buffers, and the first routed top passes sign-off's clock checks and hold at every corner (+10.6 ps at FF).
+- The top's routing: global route without overflow and detailed route without violations after 39 iterations (run top_route_3).
+- Flat timing of the assembled routed top (both final netlists, sign-off's SPEF of each level, the partition's read for each of the four placements): every path across a partition boundary meets setup and hold in both modes at both corners, with at least +183 ps of setup and +16.8 ps of hold; shift mode passes; the only miss is the ingress path below (run record top_route_3).
+- The testbench: all twelve runs pass; coverage is 98.3% of lines and 97.4% of branches at the top and 96.8% and 97.5% at the partition, in CI; the partition's own mutant check catches 29 of 30 (`runs/mutants_3.rst`), the top's 28 of 30 (`runs/mutants_2.rst`).
+- The project's own checks: gate-level scan shift through all 4 and 21 chains and a four-state reset simulation on the placed netlists of both levels and the partition's routed one (`runs/gate_sims_1.rst`); each fails on its fixture's broken netlist.
 - The pin plan (Matara-EGE pin plan) and the partition budgets measured on both sides of the placed design (Matara-EGE partition timing budgets).
 
 Open:
 
-- The top's timing at its ports. A port's budget counts from a reference register near the mean clock arrival, and the derates act on the whole of both clock paths (about 450 ps at the top), so inputs with a minimum delay of zero needed 11,452 hold buffers, and the ingress paths from `id_data` (the shard hash of the arriving ID before the first register) miss setup by about 157 ps at placement parasitics (run record top_route_2). A lower latency at the top and a register ahead of the hash are the candidates; neither has been tried.
-- The top's detailed route, GDS and sign-off run: see the table below for what has run.
-- The partition's hold at the fast corner: -0.73 ps on one endpoint (`lk_hash[53]` to `u_lookup.probe_key[53]`, run shard_signoff_5), in `signoff/pending`. The routed stage's swaps for setup used up the hold margin there, and that stage repairs no hold. The run was not recorded with `--record`, so its check of the recorded figures fails too, and `runs/signoff.csv` still holds run shard_signoff_4.
-- The top was built on the partition of run shard_signoff_4 (tree 235.3 ps); the partition of run shard_signoff_5 has a tree of 151.9 ps, and the top has not been rebuilt on it. The top's detailed route was stopped unfinished at iteration 20 with 12 violations left after about 105 minutes, to land this state.
-- `make signoff` has not run from a clean checkout to its end: a run on a clean clone was stopped at the top's clock tree when the views' missing clock tree was found. `runs/signoff.csv` holds only the partition's rows.
-- Flat timing of the assembled top on extracted parasitics, the gate simulations of the routed top and the target check need the routed top.
-- Four surviving mutants: 22, 26 and 95, which no test written from the specification can tell apart, and 102, which is equivalent but whose proof did not finish (`runs/mutants_2.rst`).
-- From the review of the clock spine (Matara-EGE design review, findings K3, K6, K9, K13): the spine's balance at the fast corner, the gate copies' delay against ungated registers, the untested enables of clock gates held open by `test_mode`, and the power of the gate copies.
+- The top's setup at the ingress: on the first routed top the id ports' paths into the registers that take the shard bits miss by 104 ps at sign-off (65 endpoints, TNS -2.26 ns), because those registers were placed 200 um from the id pins. They are now held below the pins through global placement, which took the worst slack after the tree from -82.9 ps to -18.9 ps (run record top_route_4).
+- The first routed top's other sign-off misses, each with a change made for the next layout (run record top_route_3): 11 shorts in the GDS trace and the partition LEF check (the top's database kept the placed abstract, whose obstructions stopped 1.06 um inside the outline; both abstracts now cover the outline), 34 pins over the slew limit (the routed ECO now swaps their drivers to SLVT), 39,473 V6 spacing markers from the grid's M2-to-M7 via stacks (the final stage now respaces them), the fabric scan chain's ports timed against the core clock, and `htrans[0]` unread (now listed with its reason).
+- Not addressed yet: the static drop at the trunk's north end, 2.2% of VDD against the top's 2.0% (the sum with the partition's 0.64% is 2.85%, under the requirements' 3% per rail), where the output buffers of the north edge's 1,197 ports stand; and 50 M6 markers (no bend, spacing) where the top's M6 wires enter the east partitions' strips at x = 159.9 um.
+- `make signoff` has not run from a clean checkout to its end, and `runs/signoff.csv` holds only the partition's rows. The gate simulations of the routed top and the target check have not run on a routed top.
+- Surviving mutants: at the top 22, 26 and 95, which no test written from the specification can tell apart, and 102, which is equivalent but whose proof did not finish (`runs/mutants_2.rst`); in the partition 17, which no test at the ports can tell apart (`runs/mutants_3.rst`). The top's mutant check has not run with the testbench's newest cases.
+- From the review of the clock spine (Matara-EGE design review, findings K3, K6, K9, K13): the spine's balance at the fast corner, the gate copies' delay against ungated registers (about 30 to 44 ps early at the top's ungated port registers, seen in run top_route_3), the untested enables of clock gates held open by `test_mode`, and the power of the gate copies.
 
-Figures in this file come from commit 2d0fe04 (the partition's layout and sign-off run; run shard_signoff_4 at commit 4f9c563 where named) and commit 92b092a (the top's layout) unless a row names another run; each run and its commit are in `runs/runs.csv`.
+Figures in this file come from commit ee7ab37 (run shard_signoff_6) and from the build of run record top_route_3 (flow of commit 6a86688, ECO of commit 9fb8b33) unless a row names another run; each run and its commit are in `runs/runs.csv`.
 
 ## Targets and measured results
-Testbench figures come from the bench runs inside sign-off run shard_signoff_4. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the requirements' uncertainty; after routing it is sign-off's, on its own extraction. The memory has one typical view, taken with a 10% derate, so its paths, its power and the drop are estimates.
+Testbench figures come from the bench runs inside sign-off run shard_signoff_6. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the requirements' uncertainty; after routing it is sign-off's, on its own extraction. The memory has one typical view, taken with a 10% derate, so its paths, its power and the drop are estimates.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -41,19 +40,20 @@ Testbench figures come from the bench runs inside sign-off run shard_signoff_4. 
 | lookup latency | at most 10, fixed | 10 on every lookup | bench, every run |
 | row-data bus latency | exactly 3 cycles | 3 | bench, every run |
 | gradient rows per cycle, one shard | one per 4 cycles | 0.2500 at ACC_LANES = 4 | bench, test=workload |
-| setup and hold, `ege_shard`, routed | met at every corner, both modes | +8.7 ps setup, -0.73 ps hold on one endpoint (miss) | run shard_signoff_5 |
-| setup, `ege_top` | met | -157.3 ps after global route, placement parasitics, 28 endpoints in the ingress (miss) | run top_route_2 |
-| clock-pin slew, `ege_shard` | at most 60 ps at the typical corner | 27.8 ps | run shard_signoff_5 |
-| port skew, `ege_shard` | within 50 ps of the mean | 28.8 ps | run shard_signoff_5 |
+| setup and hold, `ege_shard`, routed | met at every corner, both modes | +9.9 ps setup, +5.1 ps hold | run shard_signoff_6 |
+| setup and hold, `ege_top`, routed | met at every corner, both modes | -104.3 ps setup on 65 endpoints of the ingress (miss), +10.6 ps hold | sign-off run of run record top_route_3 |
+| clock-pin slew, `ege_shard` | at most 60 ps at the typical corner | 27.8 ps | run shard_signoff_6 |
+| port skew, `ege_shard` | within 50 ps of the mean | 28.8 ps | run shard_signoff_6 |
+| clocks, `ege_top` (slew, port skew) | as for the partition | pass | sign-off run of run record top_route_3 |
 | utilization, partition | 53% | 53.1% placed | floorplan check of the partition placed at commit 6a76e76 |
 | utilization, trunk | 58% | 57.7% placed | floorplan check of run top_place_8 |
 | SLVT share of cells | at most 25% | not measured on this build; 11.8% and 10.5% at placement before | runs shard_place_1, top_place_7 |
 | die aspect ratio | 1.6:1 | 1.600:1 (274.644 x 439.440 um) | run top_place_8 |
 | channels between partitions | at most 12 um | 9.96 um | flow settings |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6 | run shard_signoff_4 |
-| static IR drop | 3% per rail, 2.0% top and 1.0% partition | partition 0.64%; top not measured | run shard_signoff_4 |
-| DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules) | run shard_signoff_4 |
-| flat timing, both modes, four placements | met | not run on routed levels | needs the routed top |
+| routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | runs shard_signoff_6, top_route_3 |
+| static IR drop | 3% per rail, 2.0% top and 1.0% partition | partition 0.64%, top 2.21% of VDD at the trunk's north end (miss) | run shard_signoff_6, sign-off run of run record top_route_3 |
+| DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules); top: V6 and M6 markers, 11 shorts (miss) | run shard_signoff_6, run record top_route_3 |
+| flat timing, both modes, four placements | met | every boundary path met; -92.0 ps at SS in func on the ingress (miss) | run record top_route_3 |
 | coverage, lines and branches | 90% | top 98.3% / 97.4%, partition 96.8% / 97.5% | `runs/coverage_1.rst` |
 
 ## Tools
