@@ -64,10 +64,17 @@ set_output_delay {*}$core -min 0 [get_ports {bus_out[*]}]
 
 # scan ports are idle in this mode and still carry a budget, short enough for the wire to a
 # partition's scan pins; chain 4 is the fabric domain's
-set_input_delay {*}$core -max 300 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay {*}$core -max 300 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set core_scan_in {}
+set core_scan_out {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  if {[regexp {^scan_(in|out)\[(\d+)\]$} [get_full_name $port] -> direction chain] && $chain != 4} {
+    lappend core_scan_$direction $port
+  }
+}
+set_input_delay {*}$core -max 300 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 300 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$fabric -max 300 [get_ports {scan_in[4]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$fabric -max 300 [get_ports {scan_out[4]}]

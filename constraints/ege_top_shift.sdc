@@ -35,10 +35,18 @@ set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival hclk]
 
 # in shift every port carries a fifth of the period; the scan ports are the ones that matter
-set core_inputs [get_ports {id_valid[*] id_data[*] grad_valid[*] grad_data[*] fetch_credit[*] bus_in[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+# chain 4 is the fabric domain's, the others the core's
+set core_scan_in {}
+set core_scan_out {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  if {[regexp {^scan_(in|out)\[(\d+)\]$} [get_full_name $port] -> direction chain] && $chain != 4} {
+    lappend core_scan_$direction $port
+  }
+}
+set core_inputs [concat [get_ports {id_valid[*] id_data[*] grad_valid[*] grad_data[*] fetch_credit[*] bus_in[*]}] $core_scan_in]
 set_input_delay {*}$core -max 2000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set core_outputs [get_ports {id_ready[*] res_valid[*] res_data[*] grad_ready fetch_valid[*] fetch_data[*] bus_out[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set core_outputs [concat [get_ports {id_ready[*] res_valid[*] res_data[*] grad_ready fetch_valid[*] fetch_data[*] bus_out[*]}] $core_scan_out]
 set_output_delay {*}$core -max 2000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 set fabric_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn scan_in[4]}]
