@@ -111,3 +111,10 @@ partition's read once for each of the four placements), both modes, slow and fas
 The only miss is the ingress path above. Across the partition boundary, the worst setup slack at the
 slow corner is +183.0 ps (into ``u_shard1``, MX) and +274.8 ps out of a partition, and the worst hold
 slack at the fast corner is +16.8 ps into ``u_shard0`` (R0) and +28.4 ps out of ``u_shard2`` (MY).
+
+The V6 respacing was tried on this build's final database before it joined the final stage: the
+one via definition concerned (``via6_7_544_54_1_8_66_66``, 8 cuts 34 nm apart) became 6 cuts 46 nm
+apart within the same width, and sign-off's DRC of the new stream (``--only drc,lvs,macros``) then
+listed no V6 marker. The M6 markers (M6.AUX.3 28, M6.S.1 4, M6.S.2 18) remained; all lie at
+x = 159.8 to 159.9 um, 0.3 um inside the east partitions, between y = 201 and 258 um, where the top's
+M6 wires enter the partitions' strips. Their cause has not been found.

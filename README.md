@@ -22,7 +22,7 @@ Closed in this state:
 Open:
 
 - The top's setup at the ingress: on the first routed top the id ports' paths into the registers that take the shard bits miss by 104 ps at sign-off (65 endpoints, TNS -2.26 ns), because those registers were placed 200 um from the id pins. They are now held below the pins through global placement, which took the worst slack after the tree from -82.9 ps to -18.9 ps (run record top_route_4).
-- The first routed top's other sign-off misses, each with a change made for the next layout (run record top_route_3): 11 shorts in the GDS trace and the partition LEF check (the top's database kept the placed abstract, whose obstructions stopped 1.06 um inside the outline; both abstracts now cover the outline), 34 pins over the slew limit (the routed ECO now swaps their drivers to SLVT), 39,473 V6 spacing markers from the grid's M2-to-M7 via stacks (the final stage now respaces them), the fabric scan chain's ports timed against the core clock, and `htrans[0]` unread (now listed with its reason).
+- The first routed top's other sign-off misses, each with a change made for the next layout (run record top_route_3): 11 shorts in the GDS trace and the partition LEF check (the top's database kept the placed abstract, whose obstructions stopped 1.06 um inside the outline; both abstracts now cover the outline), 34 pins over the slew limit (the routed ECO now swaps their drivers to SLVT), 39,473 V6 spacing markers from the grid's M2-to-M7 via stacks (the final stage now respaces them; on that build sign-off's DRC then listed none), the fabric scan chain's ports timed against the core clock, and `htrans[0]` unread (now listed with its reason).
 - Not addressed yet: the static drop at the trunk's north end, 2.2% of VDD against the top's 2.0% (the sum with the partition's 0.64% is 2.85%, under the requirements' 3% per rail), where the output buffers of the north edge's 1,197 ports stand; and 50 M6 markers (no bend, spacing) where the top's M6 wires enter the east partitions' strips at x = 159.9 um.
 - `make signoff` has not run from a clean checkout to its end, and `runs/signoff.csv` holds only the partition's rows. The gate simulations of the routed top and the target check have not run on a routed top.
 - Surviving mutants: at the top 22, 26 and 95, which no test written from the specification can tell apart, and 102, which is equivalent but whose proof did not finish (`runs/mutants_2.rst`); in the partition 17, which no test at the ports can tell apart (`runs/mutants_3.rst`). The top's mutant check has not run with the testbench's newest cases.
@@ -63,7 +63,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only a
 
     make ci
 
-It runs the lock check, the testbench, the goals, the mutants and coverage through `signoff` at the top and coverage at the partition, the model's tests, the partition's flow through placement with its floorplan and scan check, the early sign-off of the placed partition, the partition's abstract, the top's synthesis and the early sign-off of the synthesized top. The last line is `ci: N passed, M failed`. A CI run on a clean clone at commit 84ff348 gave 10 passed, 0 failed, in about 15 minutes.
+It runs the lock check, the testbench, the goals, the mutants and coverage through `signoff` at the top and coverage at the partition, the model's tests, the partition's flow through placement with its floorplan and scan check, the early sign-off of the placed partition, the partition's abstract, the top's synthesis and the early sign-off of the synthesized top. The last line is `ci: N passed, M failed`. A CI run on a clean clone at commit 700717a gave 10 passed, 0 failed, in about 25 minutes on a machine busy with a layout run.
 
 `make signoff` is the release run: it builds both levels to GDS, runs `signoff run` on both configurations in both modes, and then the project's own scripts (flat timing at both corners, scan shift and four-state simulations of both levels, and the targets that sign-off does not measure). It takes hours and runs outside CI.
 
