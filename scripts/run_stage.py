@@ -47,6 +47,10 @@ def main():
             if handle.read().strip() == key:
                 print(f"run_stage: {os.path.basename(options.stamp)} is up to date")
                 return 0
+    if os.environ.get("RUN_STAGE_DRY"):
+        # Dry run (RUN_STAGE_DRY=1 make -k ...): name the stage that would run, run nothing.
+        print(f"run_stage: {os.path.basename(options.stamp)} would run")
+        return 0
 
     os.makedirs(os.path.dirname(os.path.abspath(options.log)), exist_ok=True)
     if os.path.exists(options.stamp):
