@@ -44,8 +44,8 @@ if [ "${1:-ci}" = ci ]; then
 else
   # release: every level to GDS, sign-off at both levels, then the project's own scripts on the results
   step layout make shard-gds shard-abstract top-gds
-  step shard_signoff verdict build/ci/shard_signoff.log signoff run signoff/ege_shard.toml --out build/signoff/ege_shard
-  step top_signoff verdict build/ci/top_signoff.log signoff run signoff/ege_top.toml --out build/signoff/ege_top
+  step shard_signoff verdict build/ci/shard_signoff.log signoff run signoff/ege_shard.toml --record --out build/signoff/ege_shard
+  step top_signoff verdict build/ci/top_signoff.log signoff run signoff/ege_top.toml --record --out build/signoff/ege_top
   for corner in SS FF; do
     step flat_timing_$corner python3 scripts/flat_timing.py --top-netlist build/ege_top/6_final.v \
       --shard-netlist build/ege_shard/6_final.v --top-def build/ege_top/6_final.def \
