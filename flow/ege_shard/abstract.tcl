@@ -47,7 +47,7 @@ proc obstruct_outline {path} {
 }
 
 # the M6 obstruction ends where the strip left to the top begins; in the strip only the partition's
-# own M6 supply wires remain blocked
+# own M6 supply and signal wires remain blocked
 proc open_strip_on_m6 {path width} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -64,6 +64,59 @@ proc open_strip_on_m6 {path width} {
       }
     }
   }
+  # the partition's own signal wires on M6 in the strip: the stubs beyond each pin's inner end, where
+  # the via from M5 lands, and any jog there; the top's router had passed its wires beside them unseen
+  # (run top_route_3: 50 M6 markers, 'may not bend' and spacing, 0.3 um inside the pin edge). The part
+  # of a stub that lies on its own net's pin stays open, so that the pin keeps its access.
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set stubs 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set pins {}
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] eq $m6} { lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        }
+      }
+    }
+    set itr [odb::new_dbWirePathItr]
+    set path_ [odb::new_dbWirePath]
+    set pshape [odb::new_dbWirePathShape]
+    $itr begin $wire
+    while {[$itr getNextPath $path_]} {
+      while {[$itr getNextShape $pshape]} {
+        set shape [$pshape cget -shape]
+        set boxes {}
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          lassign [$shape getViaXY] vx vy
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $m6} {
+              lappend boxes [list [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
+            }
+          }
+        } elseif {[$shape getTechLayer] eq $m6} {
+          lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2
+          if {$x2 <= $strip_x} continue
+          set x1 [expr {max($x1, $strip_x)}]
+          foreach pin $pins {
+            lassign $pin px1 py1 px2 py2
+            if {$y1 < $py2 && $y2 > $py1 && $x2 > $px1} { set x2 [expr {min($x2, $px1)}] }
+          }
+          if {$x2 <= $x1} continue
+          lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {$x1 / $unit}] [expr {$y1 / $unit}] [expr {$x2 / $unit}] [expr {$y2 / $unit}]]
+          incr stubs
+        }
+      }
+    }
+  }
   set handle [open $path]
   set text [read $handle]
   close $handle
@@ -76,7 +129,7 @@ proc open_strip_on_m6 {path width} {
   set handle [open $path w]
   puts -nonewline $handle $text
   close $handle
-  puts "abstract: M6 open over [expr {$width}] um at the pin edge, [llength $rects] supply rectangles kept"
+  puts "abstract: M6 open over [expr {$width}] um at the pin edge, [llength $rects] rectangles kept, $stubs of them signal wires"
 }
 
 # the registers' mean clock arrival in this corner, which the top balances its own registers against
