@@ -341,6 +341,6 @@ The top's clock spine and the copies of its clock gates at the leaves were revie
    * - K13
      - The power of the gate copies is not estimated.
      - low
-     - Open until the top's sign-off power figure.
+     - Measured on the first routed top: its 1,452 gate cells (the gates and their ICGx4 copies) draw 1.41 mW, 4.1% of the top's own 34.4 mW at sign-off's power corner, and the tree's 486 buffers 7.38 mW (21.4%) (sign-off run of run record top_route_3, summed by ``scripts/cell_power.py``). Accepted.
      - sign-off power of ``ege_top``
 
