@@ -112,12 +112,27 @@ def partitions_of(lines):
             if words[0] == "macro" and words[2] == "ege_shard"}
 
 
-def check_shard(targets, lines):
+def shard_utilization(targets, lines, stage):
     core = boxes(lines, "core")[0]
     cells, macros = value(lines, "cell_area"), value(lines, "macro_area")
     utilization = 100 * (cells + macros) / area(core)
-    targets.note(f"partition core {area(core):.1f} um2, cells and taps {cells:.1f} um2, macros {macros:.1f} um2")
-    targets.judge("partition_utilization", f"{utilization:.2f}%", round(utilization, 1) <= PARTITION_UTILIZATION)
+    targets.note(f"partition {stage}: core {area(core):.1f} um2, cells and taps {cells:.1f} um2, macros {macros:.1f} um2, "
+                 f"utilization {utilization:.2f}%")
+    return utilization
+
+
+def check_shard(targets, lines, placed):
+    # the requirements set utilization at RTL freeze: judged on the placed frozen netlist when it is given,
+    # and the final layout's figure, which carries the clock tree and the repairs, is listed beside it
+    final = shard_utilization(targets, lines, "final")
+    if placed is False:
+        pass  # the placed database could not be read, and the target has failed on it
+    elif placed is None:
+        targets.judge("partition_utilization", f"{final:.2f}% final", round(final, 1) <= PARTITION_UTILIZATION)
+    else:
+        utilization = shard_utilization(targets, placed, "placed")
+        targets.judge("partition_utilization", f"{utilization:.2f}% placed ({final:.2f}% final)",
+                      round(utilization, 1) <= PARTITION_UTILIZATION)
     slvt_share(targets, "partition_slvt_share", lines)
 
 
@@ -130,7 +145,7 @@ def slvt_share(targets, name, lines):
     targets.judge(name, f"{share:.2f}% ({slvt:.0f} of {logic:.0f} cells)", share <= SLVT_SHARE)
 
 
-def check_top_floorplan(targets, lines):
+def check_top_floorplan(targets, lines, placed):
     die = boxes(lines, "die")[0]
     partitions = partitions_of(lines)
     if sorted(partitions) != list(PARTITIONS):
@@ -138,7 +153,20 @@ def check_top_floorplan(targets, lines):
         for name in ("trunk_utilization", "channel_width"):
             targets.cannot(name, reason)
     else:
-        check_trunk(targets, lines, die, partitions)
+        final = trunk_utilization(targets, lines, die, partitions, "final")
+        if placed is False:
+            pass  # the placed database could not be read, and the target has failed on it
+        elif placed is None:
+            if final is not None:
+                targets.judge("trunk_utilization", f"{final:.2f}% final", round(final, 1) <= TRUNK_UTILIZATION)
+        elif sorted(partitions_of(placed)) != list(PARTITIONS):
+            targets.cannot("trunk_utilization", "the placed database holds other partitions")
+        else:
+            utilization = trunk_utilization(targets, placed, boxes(placed, "die")[0], partitions_of(placed), "placed")
+            if utilization is not None:
+                listed = "" if final is None else f" ({final:.2f}% final)"
+                targets.judge("trunk_utilization", f"{utilization:.2f}% placed{listed}",
+                              round(utilization, 1) <= TRUNK_UTILIZATION)
         check_channels(targets, lines, partitions)
     slvt_share(targets, "top_slvt_share", lines)
     width, height = die[2] - die[0], die[3] - die[1]
@@ -146,26 +174,26 @@ def check_top_floorplan(targets, lines):
     targets.judge("die_aspect_ratio", f"{ratio:.4f}:1 ({width:.3f} x {height:.3f} um)", abs(ratio - ASPECT) <= 0.005)
 
 
-def check_trunk(targets, lines, die, partitions):
+def trunk_utilization(targets, lines, die, partitions, stage):
     # the trunk runs between the west and east partitions, from the south channel to the north channel
     middle = (die[0] + die[2]) / 2
     west = [box for box in partitions.values() if (box[0] + box[2]) / 2 < middle]
     east = [box for box in partitions.values() if (box[0] + box[2]) / 2 >= middle]
     if len(west) != 2 or len(east) != 2:
-        targets.cannot("trunk_utilization", "the partitions are not two on each side")
-        return
+        targets.cannot("trunk_utilization", f"the partitions are not two on each side ({stage})")
+        return None
     trunk = (max(box[2] for box in west), min(box[1] for box in partitions.values()),
              min(box[0] for box in east), max(box[3] for box in partitions.values()))
     blocked = union_area([clip(box, trunk) for box in boxes(lines, "blockage")])
     free = area(trunk) - blocked
     if free <= 0:
-        targets.cannot("trunk_utilization", "the trunk has no free area")
-        return
+        targets.cannot("trunk_utilization", f"the trunk has no free area ({stage})")
+        return None
     cells = value(lines, "cell_area")
     utilization = 100 * cells / free
-    targets.note(f"trunk {trunk[0]:.3f} .. {trunk[2]:.3f} x {trunk[1]:.3f} .. {trunk[3]:.3f} um, "
-                 f"{free:.1f} um2 free of {area(trunk):.1f}, cells and taps {cells:.1f} um2")
-    targets.judge("trunk_utilization", f"{utilization:.2f}%", round(utilization, 1) <= TRUNK_UTILIZATION)
+    targets.note(f"trunk {stage}: {trunk[0]:.3f} .. {trunk[2]:.3f} x {trunk[1]:.3f} .. {trunk[3]:.3f} um, "
+                 f"{free:.1f} um2 free of {area(trunk):.1f}, cells and taps {cells:.1f} um2, utilization {utilization:.2f}%")
+    return utilization
 
 
 def check_channels(targets, lines, partitions):
@@ -350,6 +378,19 @@ def check_ir(targets, shard_folder, top_folder):
             targets.judge(name, f"{total:.3f}% (partition {shard[rail]:.3f}% + top {top[rail]:.3f}%)", total <= IR_DROP)
 
 
+def placed_lines(targets, level, odb, work, environment, target):
+    """Figures of a level's placed database; False, with the target failed, when they can't be read."""
+    if not os.path.isfile(odb):
+        targets.cannot(target, f"{odb} is missing")
+        return False
+    os.makedirs(os.path.join(work, "placed"), exist_ok=True)
+    lines, log = run_level(level, os.path.abspath(odb), os.path.join(work, "placed"), environment)
+    if lines is None or not any(words[0] == "cell_area" for words in lines):
+        targets.cannot(target, log if lines is None else "the placed database gave no cell figures")
+        return False
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--shard-odb", required=True)
@@ -361,6 +402,8 @@ def main():
     parser.add_argument("--top-sdc", default=os.path.join(ROOT, "constraints/ege_top_func.sdc"))
     parser.add_argument("--top-spef-slow", help="extracted parasitics of the top; placement estimates without them")
     parser.add_argument("--top-spef-fast")
+    parser.add_argument("--shard-place-odb", help="the placed partition, on which utilization is judged (at RTL freeze)")
+    parser.add_argument("--top-place-odb", help="the placed top, on which the trunk's utilization is judged")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     work = os.path.abspath(options.out) + ".d"
@@ -378,7 +421,10 @@ def main():
             targets.cannot("partition_utilization", reason)
             targets.cannot("partition_slvt_share", reason)
         else:
-            check_shard(targets, lines)
+            placed = None
+            if options.shard_place_odb:
+                placed = placed_lines(targets, "ege_shard", options.shard_place_odb, work, {}, "partition_utilization")
+            check_shard(targets, lines, placed)
 
     # top
     top_targets = ("trunk_utilization", "channel_width", "top_slvt_share", "die_aspect_ratio", "bus_latency",
@@ -403,7 +449,12 @@ def main():
             for name in top_targets:
                 targets.cannot(name, log if lines is None else "the session gave no cell figures")
         else:
-            check_top_floorplan(targets, lines)
+            placed = None
+            if options.top_place_odb:
+                placed = placed_lines(targets, "ege_top", options.top_place_odb, work,
+                                      {key: value for key, value in environment.items() if "SPEF" not in key},
+                                      "trunk_utilization")
+            check_top_floorplan(targets, lines, placed)
             check_bus(targets, lines)
             internal = {corner: internal_latency(path) for corner, path in
                         (("slow", options.shard_lib_slow), ("fast", options.shard_lib_fast))}
