@@ -44,5 +44,7 @@ extraction have done on every top so far (run record top_route_2), here in the g
 (``u_grad_dispatch.room``); the routed extraction below is the figure that counts.
 
 Detailed route was at 2 violations after 43 iterations and about 75 minutes (the machine also ran
-a sign-off run and CI) when this record was written; the ECO, GDS, sign-off run and flat timing of
-this layout had not run.
+a sign-off run and CI) when this record was written; it was still at 2 violations in its 53rd
+iteration when the session that ran it ended, which stopped it. Its ECO, GDS, sign-off run and flat
+timing never ran. The next layout was built from a clean checkout instead, with the grid and
+abstract changes that followed (run record release_1).
