@@ -361,7 +361,7 @@ No chain mixes domains. The first stage of a synchronizer is followed on its cha
 Power and IR drop
 -----------------
 
-Each partition has rails on M1, straps on M2, M5 and M6, and supply pins on M6. The top has rails on M1 and M2 in the trunk, M7 straps over the whole die that meet the partitions' M6 pins, and M8 and M9 straps, 1.6 um wide at a pitch of 10 um for each pair, fed from the bumps. VDD and VSS are the only supplies.
+Each partition has rails on M1, straps on M2, M5 and M6, and supply pins on M6. The top has rails on M1 and M2 in the trunk, M7 straps over the whole die that meet the partitions' M6 pins (0.288 um wide, a pair every 5.4 um, joined to the M2 rails by stacked vias, since the thin rails between two stacks carried half of the top's worst drop at a 10.8 um pitch; run record release_1), and M8 and M9 straps, 1.6 um wide at a pitch of 10 um for each pair, fed from the bumps. VDD and VSS are the only supplies.
 
 The top's drop is analysed with its supply fed from a bump array at a 40 um pitch over the die, VDD and VSS alternating like a chessboard, each bump a 16 um pad that feeds the M9 straps of its rail beneath it. The chip must feed the top at least that densely. The feed points for sign-off are written by ``make power-sources`` from the top's floorplan.
 
@@ -526,7 +526,7 @@ In the trunk the dispatch, the hash units, the result store and the register clu
 
 Inside a partition the two table macros sit nearest the link pins, because the compare has about seven gates after the macro's 218 ps access. The four accumulator macros stand around the adder lanes. Partitions route on M1 to M6 with supply pins on M6. The top routes signals on M2 to M7 and power on M8 and M9, and its M7 runs over the partitions, which own nothing above M6.
 
-The link strip, 24 um wide between the table macros and each partition's pin edge, is shared on M6. The partition draws only its M6 supply straps and its pins there and routes its own signals on M6 elsewhere, and its abstract blocks M6 only west of the strip and at the straps. The top routes M6 in the strip, so that a vertical signal of the trunk can step out over the partition and continue on M7 there. Without the strip the trunk's vertical tracks do not suffice (see the track budget below). The strip ends short of the table macros, because their obstructions take M1 to M4, and a wider strip would leave the partition no horizontal layer above them. The partition's M6 straps end at its core edge, 1 um inside the outline, so that the M6 signal pins at the outline stand clear of them.
+The link strip, 24 um wide between the table macros and each partition's pin edge, is shared on M6. The partition draws only its M6 supply straps and its pins there and routes its own signals on M6 elsewhere, except for the short stubs where each pin's via from M5 lands, at the pin's inner end. Its abstract blocks M6 west of the strip, at the straps and at those stubs; the top's placement holds the placed abstract, so the top's detailed route adds the routed abstract's stubs to it (the first routed top had 50 M6 markers beside them). The top routes M6 in the strip, so that a vertical signal of the trunk can step out over the partition and continue on M7 there. Without the strip the trunk's vertical tracks do not suffice (see the track budget below). The strip ends short of the table macros, because their obstructions take M1 to M4, and a wider strip would leave the partition no horizontal layer above them. The partition's M6 straps end at its core edge, 1 um inside the outline, so that the M6 signal pins at the outline stand clear of them.
 
 Track budget
 ^^^^^^^^^^^^
