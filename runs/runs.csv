@@ -26,3 +26,4 @@ shard_signoff_5,2026-12-22,2d0fe04,ege_shard,sign-off run (fail: one hold endpoi
 shard_signoff_6,2026-12-23,ee7ab37,ege_shard,sign-off run (pass; recorded),+0.010,0.000,+0.005,0,0,22868,SIGNOFF PASS: 27 checks in both modes; routed ECO with hold repair (15 buffers); clock-pin slew 27.8 ps at TT; port skew 28.8 ps; clock skew 48.7 ps; mean clock arrival 181.9 ps at SS in sign-off; IR 0.64%; power 52.7 mW; mutants 86.7%; run from a clean worktree
 top_route_3,2026-12-23,6a86688,ege_top,GDS; sign-off run (fail; not recorded); flat timing,-0.104,-2.263,+0.011,0,39551,120690,first routed top on the partition of shard_signoff_6; ECO and GDS with the ECO of 9fb8b33; ingress registers 200 um from the id pins; 11 GDS shorts from the placed abstract's obstructions; V6 spacing in the grid's stacks; IR 2.21% at the trunk's north end; flat timing: every boundary path met
 top_route_4,2026-12-23,9fb8b33,ege_top,detailed route (stopped at 2 violations in iteration 53),-0.075,-51.731,+0.015,0,,120690,ingress registers held below the id pins; after the tree -18.9 ps (TNS -0.28 ns); slack at global route on global-route parasitics; detailed route stopped with its session at 2 violations in iteration 53; superseded by release_1
+release_1,2026-12-23,d86f099,ege_top,detailed route (did not converge: 128 violations after 41 iterations; stopped with the session),-0.080,-19.682,+0.014,0,128,120690,make signoff from a clean clone; partition identical to shard_signoff_6; M7 straps 0.288 um every 5.4 um; partition M6 stubs blocked; after the tree -33.5 ps (TNS -0.92 ns) with 11371 hold buffers; slack at global route on global-route parasitics; violations mostly M6/V6/M7

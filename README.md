@@ -7,7 +7,7 @@ Matara-EGE is the embedding ID deduplication and gather engine of a recommendati
 The routed partition is shown above; the placed top and partition are in `runs/pictures/ege_top_place.png` and `runs/pictures/ege_shard_place.png`.
 
 ## Status
-The RTL is frozen at commit ac1c89c (Matara-EGE specification, section RTL freeze and die outline), with one change since, which takes the seed's share of the shard bits from its register (commit 6a86688, for the ingress's setup). The partition has been taken through the whole flow and its whole sign-off run passes in both modes (run shard_signoff_6). The top has been taken once through the whole flow to GDS, sign-off and flat timing on extracted parasitics (run record top_route_3); that layout fails sign-off, and a second layout with its causes addressed is in progress (run record top_route_4). The design is not signed off.
+The RTL is frozen at commit ac1c89c (Matara-EGE specification, section RTL freeze and die outline), with one change since, which takes the seed's share of the shard bits from its register (commit 6a86688, for the ingress's setup). The partition has been taken through the whole flow and its whole sign-off run passes in both modes (run shard_signoff_6). The top has been taken once through the whole flow to GDS, sign-off and flat timing on extracted parasitics (run record top_route_3); that layout fails sign-off. The second layout (run record top_route_4) stopped in detailed route, and the third, built by `make signoff` from a clean checkout of commit d86f099 with the grid and abstract fixes below, did not converge in detailed route (run record release_1). The design is not signed off.
 
 Closed in this state:
 
@@ -23,12 +23,14 @@ Open:
 
 - The top's setup at the ingress: on the first routed top the id ports' paths into the registers that take the shard bits miss by 104 ps at sign-off (65 endpoints, TNS -2.26 ns), because those registers were placed 200 um from the id pins. They are now held below the pins through global placement, which took the worst slack after the tree from -82.9 ps to -18.9 ps (run record top_route_4).
 - The first routed top's other sign-off misses, each with a change made for the next layout (run record top_route_3): 11 shorts in the GDS trace and the partition LEF check (the top's database kept the placed abstract, whose obstructions stopped 1.06 um inside the outline; both abstracts now cover the outline), 34 pins over the slew limit (the routed ECO now swaps their drivers to SLVT), 39,473 V6 spacing markers from the grid's M2-to-M7 via stacks (the final stage now respaces them; on that build sign-off's DRC then listed none), the fabric scan chain's ports timed against the core clock, and `htrans[0]` unread (now listed with its reason).
-- Not addressed yet: the static drop at the trunk's north end, 2.2% of VDD against the top's 2.0% (the sum with the partition's 0.64% is 2.85%, under the requirements' 3% per rail), where the output buffers of the north edge's 1,197 ports stand; and 50 M6 markers (no bend, spacing) where the top's M6 wires enter the east partitions' strips at x = 159.9 um.
-- `make signoff` has not run from a clean checkout to its end, and `runs/signoff.csv` holds only the partition's rows. The gate simulations of the routed top and the target check have not run on a routed top.
+- The top's detailed route with the two fixes of run record release_1 does not converge: 128 violations after 41 iterations, mostly shorts and spacing on M6, V6 and M7; the previous grid without the stubs had reached 2 by its 43rd iteration (run record top_route_4). The two fixes, not yet judged apart, are: M7 straps of 0.288 um every 5.4 um for the static drop at the trunk's north end (2.21% of VDD against the top's 2.0% in run top_route_3, half of it in the M1 rails between two via stacks, where a tap's clock buffers stand), and obstructions for the partition's own M6 stubs at its pins' inner ends in the strip (the cause found for the 50 M6 markers of run top_route_3). No layout has shown that either fix works.
+- The top's setup after the tree on that build: -33.5 ps, TNS -0.92 ns (run record release_1), at the enables of ingress lane 3's gate copies (two hold buffers on `id_valid[3]` and 190 ps of wire) and on the Feistel paths from the lane shard registers to the issue queues (launch clock 63 ps after capture).
+- The target check, tried on run top_route_3's databases: utilization judged on the placed databases, where the requirements set it, misses in the partition (53.09% against 53%) and in the trunk (58.25% against 58%); the summed drop was not measured there, since that top run had no partition load.
+- `make signoff` has not run from a clean checkout to its end (run record release_1 stopped in detailed route), and `runs/signoff.csv` holds only the partition's rows. The gate simulations of the routed top and the target check have not run on a routed top.
 - Surviving mutants: at the top 22, 26 and 95, which no test written from the specification can tell apart, and 102, which is equivalent but whose proof did not finish (`runs/mutants_2.rst`); in the partition 17, which no test at the ports can tell apart (`runs/mutants_3.rst`). The top's mutant check has not run with the testbench's newest cases.
-- From the review of the clock spine (Matara-EGE design review, findings K3, K6, K9, K13): the spine's balance at the fast corner, the gate copies' delay against ungated registers (about 30 to 44 ps early at the top's ungated port registers, seen in run top_route_3), the untested enables of clock gates held open by `test_mode`, and the power of the gate copies.
+- From the review of the clock spine (Matara-EGE design review, findings K3, K6, K9): the spine's balance at the fast corner, the gate copies' delay against ungated registers (about 30 to 44 ps early at the top's ungated port registers, seen in run top_route_3), and the untested enables of clock gates held open by `test_mode`. K13 is closed: the gate copies draw 1.41 mW, 4.1% of the top's own power (run top_route_3, `scripts/cell_power.py`).
 
-Figures in this file come from commit ee7ab37 (run shard_signoff_6) and from the build of run record top_route_3 (flow of commit 6a86688, ECO of commit 9fb8b33) unless a row names another run; each run and its commit are in `runs/runs.csv`.
+Figures in this file come from commit ee7ab37 (run shard_signoff_6) and from the build of run record top_route_3 (flow of commit 6a86688, ECO of commit 9fb8b33) unless a row or line names another run (release_1 is commit d86f099); each run and its commit are in `runs/runs.csv`.
 
 ## Targets and measured results
 Testbench figures come from the bench runs inside sign-off run shard_signoff_6. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the requirements' uncertainty; after routing it is sign-off's, on its own extraction. The memory has one typical view, taken with a 10% derate, so its paths, its power and the drop are estimates.
@@ -45,8 +47,8 @@ Testbench figures come from the bench runs inside sign-off run shard_signoff_6. 
 | clock-pin slew, `ege_shard` | at most 60 ps at the typical corner | 27.8 ps | run shard_signoff_6 |
 | port skew, `ege_shard` | within 50 ps of the mean | 28.8 ps | run shard_signoff_6 |
 | clocks, `ege_top` (slew, port skew) | as for the partition | pass | sign-off run of run record top_route_3 |
-| utilization, partition | 53% | 53.1% placed | floorplan check of the partition placed at commit 6a76e76 |
-| utilization, trunk | 58% | 57.7% placed | floorplan check of run top_place_8 |
+| utilization, partition | 53% at RTL freeze | 53.09% placed, 54.48% final (miss at the check's 0.1 point) | target check on the databases of run top_route_3 |
+| utilization, trunk | 58% at RTL freeze | 58.25% placed, 64.92% final (miss); 57.7% in run top_place_8 | target check on the databases of run top_route_3 |
 | SLVT share of cells | at most 25% | not measured on this build; 11.8% and 10.5% at placement before | runs shard_place_1, top_place_7 |
 | die aspect ratio | 1.6:1 | 1.600:1 (274.644 x 439.440 um) | run top_place_8 |
 | channels between partitions | at most 12 um | 9.96 um | flow settings |
@@ -63,7 +65,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only a
 
     make ci
 
-It runs the lock check, the testbench, the goals, the mutants and coverage through `signoff` at the top and coverage at the partition, the model's tests, the partition's flow through placement with its floorplan and scan check, the early sign-off of the placed partition, the partition's abstract, the top's synthesis and the early sign-off of the synthesized top. The last line is `ci: N passed, M failed`. A CI run on a clean clone at commit 700717a gave 10 passed, 0 failed, in about 21 minutes on a machine busy with a layout run.
+It runs the lock check, the testbench, the goals, the mutants and coverage through `signoff` at the top and coverage at the partition, the model's tests, the partition's flow through placement with its floorplan and scan check, the early sign-off of the placed partition, the partition's abstract, the top's synthesis and the early sign-off of the synthesized top. The last line is `ci: N passed, M failed`. A CI run on a clean clone at commit 22653cb gave 10 passed, 0 failed, in about 20 minutes on a machine busy with a layout run.
 
 `make signoff` is the release run: it builds both levels to GDS, runs `signoff run` on both configurations in both modes, and then the project's own scripts (flat timing at both corners, scan shift and four-state simulations of both levels, and the targets that sign-off does not measure). It takes hours and runs outside CI.
 
@@ -77,7 +79,7 @@ It runs the lock check, the testbench, the goals, the mutants and coverage throu
 | `flow/` | ORFS synthesis configurations and the openroad stages of both levels |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions, written by `scripts/design_json.py` |
-| `scripts/` | stage runner, floorplan derivation and check, the own checks (flat timing, scan shift, four-state reset, targets), the top's supply feed points, pin plan and budget generators, pictures, CI and release steps |
+| `scripts/` | stage runner, floorplan derivation and check, the own checks (flat timing, scan shift, four-state reset, targets), power by cell class, the top's supply feed points, pin plan and budget generators, pictures, CI and release steps |
 | `mk/` | make targets of the gate-level simulations |
 | `tests/fixtures/` | generators of broken inputs on which each own check is seen to fail |
 | `doc/` | specification, interface, model, design review, integration notes, pin plan, partition timing budgets |
