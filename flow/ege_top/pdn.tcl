@@ -8,10 +8,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M7 pairs every 5.4 um: the M1 rails between two M2-M7 stacks carried half of the worst drop at
-# 10.8 um (run top_route_3: 15.5 mV at the trunk's north end, 7.8 mV under the nearest strap, where a
-# tap's clock buffers stand); narrower straps at half the pitch keep the M7 tracks that they take
-add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
+# M7 pairs of 0.544 um every 10.24 um, placed so that a pair stands 1.2 um inside each edge of the
+# trunk's rows (x = 115.074 to 159.570 um; offset 3.91 is the first VSS strap's centre, VDD follows
+# 0.64 um east). The worst drop of run top_route_3 (15.5 mV at x = 115.3 um, y = 410.9 um, the
+# trunk's north end) and the worst of every other band (VDD on the west edge, VSS on the east edge)
+# sat where the M1/M2 rails end at the trunk's edges, fed from one side by a stack 5.7 to 6.3 um
+# away, since the next straps stand over the partitions, where no rails run. The pairs every 5.4 um
+# tried for it put nine M2-M7 stack columns across the trunk, and the detailed route of run
+# release_1 stopped converging (44 to 128 violations on M2 to M7 after iteration 16); this grid has
+# five, against four at 10.8 um.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.24 -offset 3.91
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
