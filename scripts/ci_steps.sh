@@ -43,8 +43,13 @@ if [ "${1:-ci}" = ci ]; then
   step top_early verdict build/ci/top_early.log signoff run signoff/ege_top.toml --early build/ege_top/1_2_yosys.v --out build/signoff/ci_top_early
 else
   # release: every level to GDS, sign-off at both levels, then the project's own scripts on the results
-  step layout make shard-gds shard-abstract top-gds
+  step shard_layout make shard-gds shard-abstract
+  # the top's layout (hours) runs beside the partition's sign-off run (minutes), which the top's run reads
+  ( make top-gds > build/ci/top_layout.log 2>&1; echo $? > build/ci/top_layout.rc ) &
+  top_layout=$!
   step shard_signoff verdict build/ci/shard_signoff.log signoff run signoff/ege_shard.toml --record --out build/signoff/ege_shard
+  wait $top_layout
+  step top_layout grep -qx 0 build/ci/top_layout.rc
   step top_signoff verdict build/ci/top_signoff.log signoff run signoff/ege_top.toml --record --out build/signoff/ege_top
   for corner in SS FF; do
     step flat_timing_$corner python3 scripts/flat_timing.py --top-netlist build/ege_top/6_final.v \
