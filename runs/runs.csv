@@ -27,3 +27,4 @@ shard_signoff_6,2026-12-23,ee7ab37,ege_shard,sign-off run (pass; recorded),+0.01
 top_route_3,2026-12-23,6a86688,ege_top,GDS; sign-off run (fail; not recorded); flat timing,-0.104,-2.263,+0.011,0,39551,120690,first routed top on the partition of shard_signoff_6; ECO and GDS with the ECO of 9fb8b33; ingress registers 200 um from the id pins; 11 GDS shorts from the placed abstract's obstructions; V6 spacing in the grid's stacks; IR 2.21% at the trunk's north end; flat timing: every boundary path met
 top_route_4,2026-12-23,9fb8b33,ege_top,detailed route (stopped at 2 violations in iteration 53),-0.075,-51.731,+0.015,0,,120690,ingress registers held below the id pins; after the tree -18.9 ps (TNS -0.28 ns); slack at global route on global-route parasitics; detailed route stopped with its session at 2 violations in iteration 53; superseded by release_1
 release_1,2026-12-23,d86f099,ege_top,detailed route (did not converge: 128 violations after 41 iterations; stopped with the session),-0.080,-19.682,+0.014,0,128,120690,make signoff from a clean clone; partition identical to shard_signoff_6; M7 straps 0.288 um every 5.4 um; partition M6 stubs blocked; after the tree -33.5 ps (TNS -0.92 ns) with 11371 hold buffers; slack at global route on global-route parasitics; violations mostly M6/V6/M7
+top_cts_4,2026-12-23,b79aa48,ege_top,clock tree (stage run again on the placement of release_1),-0.021,-0.770,+0.012,,,,hold repair with a 150 ps setup margin; was -0.034 ns (TNS -0.92 ns) in release_1 with the same placement; 11372 hold buffers (11371 before); id_valid[3] to its clock-gate enables -14.1 ps (was -31.1 ps); design area 103446 um2 in both
