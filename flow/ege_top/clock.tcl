@@ -14,14 +14,8 @@ set cts_no_clustering 1
 # repair margins after the tree and at global route, in ps
 set setup_margin 10
 set hold_margin 15
-# hold repair may not cost setup: allowed to, it padded the id ports, whose nets also feed the ingress
-# hash, with four buffers (120 ps) on paths that then missed setup by 152 ps (run record top_route_2).
-# Without a setup margin it still put one of id_valid[3]'s buffers at the port, in the north channel
-# where there are no rows, and legalization moved it 20 um, which cost the lane's clock-gate enables
-# another 18 ps. With the margin both buffers go after the input buffer. A hold buffer costs about two
-# and a half times at the slow corner what it gives at the fast one, so 150 ps covers the largest hold
-# fix (51 ps with the margin); it blocks no repair, since every hold endpoint has 290 ps or more of its
-# own setup slack (run record top_cts_4)
+# hold repair with a setup margin, since a hold buffer costs about 2.5 times at the slow corner what it
+# gives at the fast one, and without the margin id_valid's buffers went above the rows and missed setup
 set hold_repair_args {-setup_margin 150}
 # cells that the tree or repair put over a partition are moved out of it, up to half its width away
 set detail_place_args {-max_displacement {1200 200}}
