@@ -34,8 +34,12 @@ if {[info exists ::env(PARTITION_LEF)]} {
   puts "drt: $added M6 obstructions of the routed partition added to the placed abstract"
 }
 
+set route_args {}
+if {[info exists droute_end_iter]} {
+  lappend route_args -droute_end_iter $droute_end_iter -drc_report_iter_step 5
+}
 detailed_route \
-  -output_drc $::env(DRC_REPORT) -save_guide_updates -verbose 1
+  -output_drc $::env(DRC_REPORT) -save_guide_updates -verbose 1 {*}$route_args
 
 for {set round 1} {$round <= 3} {incr round} {
   if {[check_antennas] == 0} break
