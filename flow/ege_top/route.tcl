@@ -4,9 +4,10 @@ set min_clock_layer M4
 # no reserve on M7: the trunk's vertical wires fill the M7 tracks over the partitions' strips, and a
 # reserve there pushed them past the strips onto blocked M6
 set layer_adjustments {M2 0.5 M3-M4 0.3 M5-M6 0.15 M7 0.0}
-# detailed route ends after 45 iterations, with a marker report every fifth; from the 17th on, 3 to 17
-# markers were left while late iterations took 10 to 40 minutes each (run record release_2)
-set droute_end_iter 45
+# detailed route ends after 50 iterations, with a marker report every fifth; from the 22nd on, 3 to 17
+# markers were left, and the 52nd had run for more than 30 minutes when it was stopped (run record
+# release_2)
+set droute_end_iter 50
 # filler rows need a cell of each threshold voltage that abuts them
 set fill_cells {}
 foreach flavour {R L SL} {
