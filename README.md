@@ -7,11 +7,11 @@ Matara-EGE is the embedding ID deduplication and gather engine of a recommendati
 The routed partition is shown above; the placed top and partition are in `runs/pictures/ege_top_place.png` and `runs/pictures/ege_shard_place.png`.
 
 ## Status
-The RTL is frozen at commit ac1c89c (Matara-EGE specification, section RTL freeze and die outline), with one change since, which takes the seed's share of the shard bits from its register (commit 6a86688, for the ingress's setup). The partition has been taken through the whole flow and its whole sign-off run passes in both modes (run shard_signoff_6). The top has been taken once through the whole flow to GDS, sign-off and flat timing on extracted parasitics (run record top_route_3); that layout fails sign-off. The second layout (run record top_route_4) stopped in detailed route, and the third, built by `make signoff` from a clean checkout of commit d86f099 with the grid and abstract fixes below, did not converge in detailed route (run record release_1). The design is not signed off.
+The RTL is frozen at commit ac1c89c (Matara-EGE specification, section RTL freeze and die outline), with one change since, which takes the seed's share of the shard bits from its register (commit 6a86688, for the ingress's setup). The partition has been taken through the whole flow and its whole sign-off run passes in both modes (run shard_signoff_6). The top has been taken once through the whole flow to GDS, sign-off and flat timing on extracted parasitics (run record top_route_3); that layout fails sign-off. The second layout (run record top_route_4) stopped in detailed route; the third, built by `make signoff` from a clean checkout of commit d86f099, did not converge in detailed route (run record release_1), and the fourth, from a clean checkout of commit b509cfe with a new M7 grid, converged to 3 markers but was stopped in detailed route when it could no longer reach sign-off within its session (run record release_2). The design is not signed off.
 
 Closed in this state:
 
-- `ege_shard`: SIGNOFF PASS, every check in both modes, recorded in `runs/signoff.csv` (run shard_signoff_6): setup +9.9 ps, hold +5.1 ps after the routed ECO's hold repair, clock-pin slew 27.8 ps at the typical corner, port skew 28.8 ps, static drop 0.64%, DRC and LVS as far as the kit allows.
+- `ege_shard`: SIGNOFF PASS, every check in both modes, recorded in `runs/signoff.csv` (run shard_signoff_6): setup +9.9 ps, hold +5.1 ps after the routed ECO's hold repair, clock-pin slew 27.8 ps at the typical corner, port skew 28.8 ps, static drop 0.64%, DRC and LVS as far as the kit allows. `make signoff` from a clean checkout of commit b509cfe rebuilt it identically and its sign-off run passed again with the same figures (run record release_2).
 - The top's clock tree: a spine from the south pin to the die centre, an H to the partitions' clock pins and a binary tree to eight taps, with every clock gate copied to groups of at most 16 registers (run record top_cts_3). With the partition's tree of 151.9 ps the spine needs no delay buffers, and the first routed top passes sign-off's clock checks and hold at every corner (+10.6 ps at FF).
 - The top's routing: global route without overflow and detailed route without violations after 39 iterations (run top_route_3).
 - Flat timing of the assembled routed top (both final netlists, sign-off's SPEF of each level, the partition's read for each of the four placements): every path across a partition boundary meets setup and hold in both modes at both corners, with at least +183 ps of setup and +16.8 ps of hold; shift mode passes; the only miss is the ingress path below (run record top_route_3).
@@ -23,14 +23,15 @@ Open:
 
 - The top's setup at the ingress: on the first routed top the id ports' paths into the registers that take the shard bits miss by 104 ps at sign-off (65 endpoints, TNS -2.26 ns), because those registers were placed 200 um from the id pins. They are now held below the pins through global placement, which took the worst slack after the tree from -82.9 ps to -18.9 ps (run record top_route_4).
 - The first routed top's other sign-off misses, each with a change made for the next layout (run record top_route_3): 11 shorts in the GDS trace and the partition LEF check (the top's database kept the placed abstract, whose obstructions stopped 1.06 um inside the outline; both abstracts now cover the outline), 34 pins over the slew limit (the routed ECO now swaps their drivers to SLVT), 39,473 V6 spacing markers from the grid's M2-to-M7 via stacks (the final stage now respaces them; on that build sign-off's DRC then listed none), the fabric scan chain's ports timed against the core clock, and `htrans[0]` unread (now listed with its reason).
-- The top's detailed route with the two fixes of run record release_1 does not converge: 128 violations after 41 iterations, mostly shorts and spacing on M6, V6 and M7; the previous grid without the stubs had reached 2 by its 43rd iteration (run record top_route_4). The two fixes, not yet judged apart, are: M7 straps of 0.288 um every 5.4 um for the static drop at the trunk's north end (2.21% of VDD against the top's 2.0% in run top_route_3, half of it in the M1 rails between two via stacks, where a tap's clock buffers stand), and obstructions for the partition's own M6 stubs at its pins' inner ends in the strip (the cause found for the 50 M6 markers of run top_route_3). No layout has shown that either fix works.
-- The top's setup after the tree on that build: -33.5 ps, TNS -0.92 ns (run record release_1), at the enables of ingress lane 3's gate copies (two hold buffers on `id_valid[3]` and 190 ps of wire) and on the Feistel paths from the lane shard registers to the issue queues (launch clock 63 ps after capture).
+- The top's static drop: 2.21% of VDD against the top's 2.0% in run top_route_3, at the rails' one-sided ends on the trunk's edges. The M7 pairs are now 0.544 um every 10.24 um with a pair 1.2 um inside each trunk edge (commit a0fa4d1); the drop of that grid has not been measured. The 5.4 um pitch tried first left the detailed route of release_1 unconverged (44 to 203 markers from iteration 16 on); with the new grid release_2 reached 3 markers (two M2 spacing, one M3 short) by iteration 45, so the grid, not the partition's blocked M6 stubs, was the cause. Whether the stubs clear the 50 M6 markers of run top_route_3 is not yet shown.
+- The top's detailed route now ends after 50 iterations (commit 6f42c01), since late iterations of release_2 ran over 30 minutes with 3 markers left; markers that remain must be cleared by an ECO on the routed database, which is not written yet. A trial of sizing in the routed ECO (not in the flow) stopped three times on DRT-1231 at `u_shard3/win_wdata` pins that it had not touched, so incremental routing at the top needs that fixed first.
+- The top's setup after the tree: -33.5 ps, TNS -0.92 ns in release_1 and release_2, at the enables of ingress lane 3's gate copies and on the Feistel paths from the lane shard registers to the issue queues (launch clock 63 ps after capture). Hold repair after the tree now keeps a setup margin of 150 ps: the stage run again on the same placement ended at -21.5 ps, TNS -0.77 ns, with the same hold and hold-buffer count (run record top_cts_4); the rest are the Feistel paths, which setup repair had left at -19 ps. 9,006 of the 9,432 hold endpoints there are scan inputs (shift paths timed with `scan_en` free).
 - The target check, tried on run top_route_3's databases: utilization judged on the placed databases, where the requirements set it, misses in the partition (53.09% against 53%) and in the trunk (58.25% against 58%); the summed drop was not measured there, since that top run had no partition load.
-- `make signoff` has not run from a clean checkout to its end (run record release_1 stopped in detailed route), and `runs/signoff.csv` holds only the partition's rows. The gate simulations of the routed top and the target check have not run on a routed top.
+- `make signoff` has not run from a clean checkout to its end (run records release_1 and release_2 stopped in detailed route; without the iteration cap a release takes more than six hours), and `runs/signoff.csv` holds only the partition's rows. The gate simulations of the routed top and the target check have not run on a routed top.
 - Surviving mutants: at the top 22, 26 and 95, which no test written from the specification can tell apart, and 102, which is equivalent but whose proof did not finish (`runs/mutants_2.rst`); in the partition 17, which no test at the ports can tell apart (`runs/mutants_3.rst`). The top's mutant check has not run with the testbench's newest cases.
 - From the review of the clock spine (Matara-EGE design review, findings K3, K6, K9): the spine's balance at the fast corner, the gate copies' delay against ungated registers (about 30 to 44 ps early at the top's ungated port registers, seen in run top_route_3), and the untested enables of clock gates held open by `test_mode`. K13 is closed: the gate copies draw 1.41 mW, 4.1% of the top's own power (run top_route_3, `scripts/cell_power.py`).
 
-Figures in this file come from commit ee7ab37 (run shard_signoff_6) and from the build of run record top_route_3 (flow of commit 6a86688, ECO of commit 9fb8b33) unless a row or line names another run (release_1 is commit d86f099); each run and its commit are in `runs/runs.csv`.
+Figures in this file come from commit ee7ab37 (run shard_signoff_6) and from the build of run record top_route_3 (flow of commit 6a86688, ECO of commit 9fb8b33) unless a row or line names another run (release_1 is commit d86f099, release_2 commit b509cfe); each run and its commit are in `runs/runs.csv`.
 
 ## Targets and measured results
 Testbench figures come from the bench runs inside sign-off run shard_signoff_6. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the requirements' uncertainty; after routing it is sign-off's, on its own extraction. The memory has one typical view, taken with a 10% derate, so its paths, its power and the drop are estimates.
