@@ -3,7 +3,7 @@ Sizing trial in the top's routed ECO
 
 The routed ECO swaps threshold voltage and repairs hold, but the worst setup paths of the top
 already use SLVT cells. A trial on the routed database of run top_route_3 (its extraction, each
-corner's parasitics read on its own, mode func) added `repair_timing -setup -sequence sizeup`
+corner's parasitics read on its own, mode func) added ``repair_timing -setup -sequence sizeup``
 after the swaps, placed the resized cells with every other cell locked, took up the wires of their
 62 nets and routed those again. The trial's scripts are not part of the flow.
 
