@@ -28,7 +28,7 @@ Open:
 - The top's setup after the tree: -33.5 ps, TNS -0.92 ns in release_1 and release_2, at the enables of ingress lane 3's gate copies and on the Feistel paths from the lane shard registers to the issue queues (launch clock 63 ps after capture). Hold repair after the tree now keeps a setup margin of 150 ps: the stage run again on the same placement ended at -21.5 ps, TNS -0.77 ns, with the same hold and hold-buffer count (run record top_cts_4); the rest are the Feistel paths, which setup repair had left at -19 ps. 9,006 of the 9,432 hold endpoints there are scan inputs (shift paths timed with `scan_en` free).
 - The target check, tried on run top_route_3's databases: utilization judged on the placed databases, where the requirements set it, misses in the partition (53.09% against 53%) and in the trunk (58.25% against 58%); the summed drop was not measured there, since that top run had no partition load.
 - `make signoff` has not run from a clean checkout to its end (run records release_1 and release_2 stopped in detailed route; without the iteration cap a release takes more than six hours), and `runs/signoff.csv` holds only the partition's rows. The gate simulations of the routed top and the target check have not run on a routed top.
-- Surviving mutants: at the top 22, 26 and 95, which no test written from the specification can tell apart, and 102, which is equivalent but whose proof did not finish (`runs/mutants_2.rst`); in the partition 17, which no test at the ports can tell apart (`runs/mutants_3.rst`). The top's mutant check has not run with the testbench's newest cases.
+- Surviving mutants: at the top 22, 26 and 95, which no test written from the specification can tell apart, and 102, which is equivalent but whose proof did not finish (`runs/mutants_2.rst`); in the partition 17, which no test at the ports can tell apart (`runs/mutants_3.rst`). The top's mutant check runs in CI with the current testbench: at commit 22653cb it caught 28 of 30 mutants and 18 of 20 control mutants (one more proved equivalent), and the four survivors are those above.
 - From the review of the clock spine (Matara-EGE design review, findings K3, K6, K9): the spine's balance at the fast corner, the gate copies' delay against ungated registers (about 30 to 44 ps early at the top's ungated port registers, seen in run top_route_3), and the untested enables of clock gates held open by `test_mode`. K13 is closed: the gate copies draw 1.41 mW, 4.1% of the top's own power (run top_route_3, `scripts/cell_power.py`).
 
 Figures in this file come from commit ee7ab37 (run shard_signoff_6) and from the build of run record top_route_3 (flow of commit 6a86688, ECO of commit 9fb8b33) unless a row or line names another run (release_1 is commit d86f099, release_2 commit b509cfe); each run and its commit are in `runs/runs.csv`.
