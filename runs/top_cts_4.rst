@@ -160,3 +160,15 @@ Not run
 Global route, detailed route and sign-off did not run on the new tree stage. Only the flow's own
 timing (placement parasitics, both corners in one session) was read. Scan shift hold was not timed
 apart from the flow's func constraints with ``scan_en`` free.
+
+Global route
+------------
+
+The change was then taken through global route on the same placement (flow of commit 6bbab51, main
+build). After the tree the stage read -21.49 ps with 11,372 hold buffers, as above. At global route,
+on global-route parasitics, it read -173.7 ps (TNS -19.9 ns) with 415 more hold buffers, against
+-39.7 ps (TNS -8.19 ns) for the same placement without the margin (run record release_2). The worst
+paths run from ``grad_data`` ports through chains of BUFx2 hold buffers that drive long wires
+(``hold19844`` drives 29.5 fF at a 244 ps slew, and the chain takes 540 ps) into
+``u_grad_dispatch.g_lane[1].value[72]``. The margin was taken out of the flow again. Why the chain's
+buffers came to stand so far apart was not found.

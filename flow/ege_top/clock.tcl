@@ -14,9 +14,11 @@ set cts_no_clustering 1
 # repair margins after the tree and at global route, in ps
 set setup_margin 10
 set hold_margin 15
-# hold repair with a setup margin, since a hold buffer costs about 2.5 times at the slow corner what it
-# gives at the fast one, and without the margin id_valid's buffers went above the rows and missed setup
-set hold_repair_args {-setup_margin 150}
+# hold repair may not cost setup: allowed to, it padded the id ports, whose nets also feed the ingress
+# hash, with four buffers (120 ps) on paths that then missed setup by 152 ps (run record top_route_2).
+# A setup margin of 150 ps helped after the tree but strung grad_data's hold buffers over long wires,
+# -173.7 ps at global route (run record top_cts_4)
+set hold_repair_args {}
 # cells that the tree or repair put over a partition are moved out of it, up to half its width away
 set detail_place_args {-max_displacement {1200 200}}
 # clock gates at the leaves of the tree: the stock builder gave each gate a subtree of its own behind an

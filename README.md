@@ -25,7 +25,7 @@ Open:
 - The first routed top's other sign-off misses, each with a change made for the next layout (run record top_route_3): 11 shorts in the GDS trace and the partition LEF check (the top's database kept the placed abstract, whose obstructions stopped 1.06 um inside the outline; both abstracts now cover the outline), 34 pins over the slew limit (the routed ECO now swaps their drivers to SLVT), 39,473 V6 spacing markers from the grid's M2-to-M7 via stacks (the final stage now respaces them; on that build sign-off's DRC then listed none), the fabric scan chain's ports timed against the core clock, and `htrans[0]` unread (now listed with its reason).
 - The top's static drop: 2.21% of VDD against the top's 2.0% in run top_route_3, at the rails' one-sided ends on the trunk's edges. The M7 pairs are now 0.544 um every 10.24 um with a pair 1.2 um inside each trunk edge (commit a0fa4d1); the drop of that grid has not been measured. The 5.4 um pitch tried first left the detailed route of release_1 unconverged (44 to 203 markers from iteration 16 on); with the new grid release_2 reached 3 markers (two M2 spacing, one M3 short) by iteration 45, so the grid, not the partition's blocked M6 stubs, was the cause. Whether the stubs clear the 50 M6 markers of run top_route_3 is not yet shown.
 - The top's detailed route now ends after 50 iterations (commit 6f42c01), since late iterations of release_2 ran over 30 minutes with 3 markers left; markers that remain must be cleared by an ECO on the routed database, which is not written yet. A trial of sizing in the routed ECO (not in the flow) stopped three times on DRT-1231 at `u_shard3/win_wdata` pins that it had not touched, so incremental routing at the top needs that fixed first (run record top_eco_1).
-- The top's setup after the tree: -33.5 ps, TNS -0.92 ns in release_1 and release_2, at the enables of ingress lane 3's gate copies and on the Feistel paths from the lane shard registers to the issue queues (launch clock 63 ps after capture). Hold repair after the tree now keeps a setup margin of 150 ps: the stage run again on the same placement ended at -21.5 ps, TNS -0.77 ns, with the same hold and hold-buffer count (run record top_cts_4); the rest are the Feistel paths, which setup repair had left at -19 ps. 9,006 of the 9,432 hold endpoints there are scan inputs (shift paths timed with `scan_en` free).
+- The top's setup after the tree: -33.5 ps, TNS -0.92 ns in release_1 and release_2, at the enables of ingress lane 3's gate copies and on the Feistel paths from the lane shard registers to the issue queues (launch clock 63 ps after capture). A setup margin of 150 ps for hold repair after the tree gave -21.5 ps there, but -173.7 ps at global route (hold-buffer chains on `grad_data` over long wires, against -39.7 ps without it), so it was taken out again (run record top_cts_4). 9,006 of the 9,432 hold endpoints there are scan inputs (shift paths timed with `scan_en` free).
 - The target check, tried on run top_route_3's databases: utilization judged on the placed databases, where the requirements set it, misses in the partition (53.09% against 53%) and in the trunk (58.25% against 58%); the summed drop was not measured there, since that top run had no partition load.
 - `make signoff` has not run from a clean checkout to its end (run records release_1 and release_2 stopped in detailed route; without the iteration cap a release takes more than six hours), and `runs/signoff.csv` holds only the partition's rows. The gate simulations of the routed top and the target check have not run on a routed top.
 - Surviving mutants: at the top 22, 26 and 95, which no test written from the specification can tell apart, and 102, which is equivalent but whose proof did not finish (`runs/mutants_2.rst`); in the partition 17, which no test at the ports can tell apart (`runs/mutants_3.rst`). The top's mutant check runs in CI with the current testbench: at commit 22653cb it caught 28 of 30 mutants and 18 of 20 control mutants (one more proved equivalent), and the four survivors are those above.
