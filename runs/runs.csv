@@ -31,3 +31,4 @@ top_cts_4,2026-12-23,b79aa48,ege_top,clock tree (stage run again on the placemen
 release_2,2026-12-23,b509cfe,ege_top,detailed route (stopped in iteration 52 at 3 markers; session end),-0.040,-8.194,+0.015,0,3,120690,make signoff from a clean clone; partition identical to shard_signoff_6 (SIGNOFF PASS again); M7 pairs 0.544 um every 10.24 um with a pair 1.2 um inside each trunk edge; after the tree -33.5 ps (TNS -0.92 ns); slack at global route on global-route parasitics; markers 3 from iteration 45 on (two M2 spacing; one M3 short)
 top_eco_1,2026-12-23,b509cfe,ege_top,routed ECO trial on the database of top_route_3 (sizing; route stopped on DRT-1231),-0.105,-2.107,+0.011,,,120690,24 cells sized up after the swaps; 65 failing endpoints to 28 before routing; incremental route of 62 nets stopped three times on DRT-1231 at u_shard3 win_wdata pins; not in the flow
 top_cts_4b,2026-12-23,6bbab51,ege_top,global route (hold repair with a 150 ps setup margin; placement of release_2),-0.174,-19.905,+0.014,0,,120690,after the tree -21.49 ps with 11372 hold buffers; at global route on global-route parasitics -173.7 ps on grad_data hold-buffer chains over long wires (release_2 without the margin -39.7 ps); margin taken out again
+top_eco_2,2026-12-23,c4da8ca,ege_top,incremental detailed route trials on the routed database of top_route_3 (all stopped on DRT-1231),,,,,,120690,59 nets' wires taken up: DRT-1231 at u_shard3/win_wdata[22]; pin_access first: same; all 851 partition-pin nets taken up too: DRT-1231 at a register's SE pin; not in the flow
