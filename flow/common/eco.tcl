@@ -75,7 +75,10 @@ if {![info exists skip_timing_repair]} {
   # difference between this extraction and sign-off's and the few ps that flat timing loses. The fillers
   # are placed anew only then: new fillers everywhere made the router take up the whole top again
   # (2,496 violations in its first pass), and it stopped on a partition pin without access (DRT-1231)
-  set eco_hold_margin 8
+  # no margin at the top, whose routed database takes no new cell: its incremental route stopped on
+  # DRT-1231 (run record top_eco_2) and, with the partitions blocked on every layer, on GRT-0116
+  # (release_3); a real hold miss there still adds buffers and fails the stage
+  set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
   set hold_slack [sta::worst_slack -min]
   puts "eco: worst hold slack $hold_slack ps"
   if {$hold_slack < $eco_hold_margin} {
