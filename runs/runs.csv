@@ -32,3 +32,4 @@ release_2,2026-12-23,b509cfe,ege_top,detailed route (stopped in iteration 52 at 
 top_eco_1,2026-12-23,b509cfe,ege_top,routed ECO trial on the database of top_route_3 (sizing; route stopped on DRT-1231),-0.105,-2.107,+0.011,,,120690,24 cells sized up after the swaps; 65 failing endpoints to 28 before routing; incremental route of 62 nets stopped three times on DRT-1231 at u_shard3 win_wdata pins; not in the flow
 top_cts_4b,2026-12-23,6bbab51,ege_top,global route (hold repair with a 150 ps setup margin; placement of release_2),-0.174,-19.905,+0.014,0,,120690,after the tree -21.49 ps with 11372 hold buffers; at global route on global-route parasitics -173.7 ps on grad_data hold-buffer chains over long wires (release_2 without the margin -39.7 ps); margin taken out again
 top_eco_2,2026-12-23,c4da8ca,ege_top,incremental detailed route trials on the routed database of top_route_3 (all stopped on DRT-1231),,,,,,120690,59 nets' wires taken up: DRT-1231 at u_shard3/win_wdata[22]; pin_access first: same; all 851 partition-pin nets taken up too: DRT-1231 at a register's SE pin; not in the flow
+top_grt_1,2026-12-23,c4da8ca,ege_top,global route (stage run again on the tree of release_2 with critical nets on low-resistance layers),-0.020,-0.608,+0.015,0,,120690,global_route -critical_nets_percentage 10 -resistance_aware; same stage without them at 4 threads repeated release_2 (-39.7 ps; TNS -8.19 ns); before repair -202.3 ps (was -96.1)

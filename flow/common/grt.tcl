@@ -59,7 +59,11 @@ proc partitions_as_cells {on} {
 
 pin_access
 partitions_as_cells 1
-global_route -congestion_iterations 30 -congestion_report_file $::env(CONGESTION_REPORT) -verbose
+set global_route_args {}
+if {[info exists critical_nets_percentage]} {
+  lappend global_route_args -critical_nets_percentage $critical_nets_percentage -resistance_aware
+}
+global_route -congestion_iterations 30 -congestion_report_file $::env(CONGESTION_REPORT) -verbose {*}$global_route_args
 partitions_as_cells 0
 
 # repair on global-route parasitics
