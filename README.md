@@ -7,7 +7,7 @@ Matara-EGE is the embedding ID deduplication and gather engine of a recommendati
 The routed partition is shown above; the placed top and partition are in `runs/pictures/ege_top_place.png` and `runs/pictures/ege_shard_place.png`.
 
 ## Status
-The RTL is frozen at commit ac1c89c (Matara-EGE specification, section RTL freeze and die outline), with one change since, which takes the seed's share of the shard bits from its register (commit 6a86688, for the ingress's setup). The partition has been taken through the whole flow and its whole sign-off run passes in both modes (run shard_signoff_6). The top has been taken once through the whole flow to GDS, sign-off and flat timing on extracted parasitics (run record top_route_3); that layout fails sign-off. The second layout (run record top_route_4) stopped in detailed route; the third, built by `make signoff` from a clean checkout of commit d86f099, did not converge in detailed route (run record release_1), and the fourth, from a clean checkout of commit b509cfe with a new M7 grid, converged to 3 markers but was stopped in detailed route when it could no longer reach sign-off within its session (run record release_2). The design is not signed off.
+The RTL is frozen at commit ac1c89c (Matara-EGE specification, section RTL freeze and die outline), with one change since, which takes the seed's share of the shard bits from its register (commit 6a86688, for the ingress's setup). The partition has been taken through the whole flow and its whole sign-off run passes in both modes (run shard_signoff_6). The top has been taken once through the whole flow to GDS, sign-off and flat timing on extracted parasitics (run record top_route_3); that layout fails sign-off. The second layout (run record top_route_4) stopped in detailed route; the third, built by `make signoff` from a clean checkout of commit d86f099, did not converge in detailed route (run record release_1), and the fourth, from a clean checkout of commit b509cfe with a new M7 grid, converged to 3 markers but was stopped in detailed route when it could no longer reach sign-off within its session (run record release_2). The fifth, from a clean checkout of commit c4da8ca, routed the top with 3 markers after 50 iterations and stopped in the top's routed ECO; it was continued on the same build at commit 7b9bd6c, which gives that ECO no hold margin (run record release_3). The design is not signed off.
 
 Closed in this state:
 
@@ -24,8 +24,9 @@ Open:
 - The top's setup at the ingress: on the first routed top the id ports' paths into the registers that take the shard bits miss by 104 ps at sign-off (65 endpoints, TNS -2.26 ns), because those registers were placed 200 um from the id pins. They are now held below the pins through global placement, which took the worst slack after the tree from -82.9 ps to -18.9 ps (run record top_route_4).
 - The first routed top's other sign-off misses, each with a change made for the next layout (run record top_route_3): 11 shorts in the GDS trace and the partition LEF check (the top's database kept the placed abstract, whose obstructions stopped 1.06 um inside the outline; both abstracts now cover the outline), 34 pins over the slew limit (the routed ECO now swaps their drivers to SLVT), 39,473 V6 spacing markers from the grid's M2-to-M7 via stacks (the final stage now respaces them; on that build sign-off's DRC then listed none), the fabric scan chain's ports timed against the core clock, and `htrans[0]` unread (now listed with its reason).
 - The top's static drop: 2.21% of VDD against the top's 2.0% in run top_route_3, at the rails' one-sided ends on the trunk's edges. The M7 pairs are now 0.544 um every 10.24 um with a pair 1.2 um inside each trunk edge (commit a0fa4d1); the drop of that grid has not been measured. The 5.4 um pitch tried first left the detailed route of release_1 unconverged (44 to 203 markers from iteration 16 on); with the new grid release_2 reached 3 markers (two M2 spacing, one M3 short) by iteration 45, so the grid, not the partition's blocked M6 stubs, was the cause. Whether the stubs clear the 50 M6 markers of run top_route_3 is not yet shown.
-- The top's detailed route now ends after 50 iterations (commit 6f42c01), since late iterations of release_2 ran over 30 minutes with 3 markers left; markers that remain must be cleared by an ECO on the routed database, which is not written yet. A trial of sizing in the routed ECO (not in the flow) stopped three times on DRT-1231 at `u_shard3/win_wdata` pins that it had not touched, so incremental routing at the top needs that fixed first (run record top_eco_1).
-- The top's setup after the tree: -33.5 ps, TNS -0.92 ns in release_1 and release_2, at the enables of ingress lane 3's gate copies and on the Feistel paths from the lane shard registers to the issue queues (launch clock 63 ps after capture). A setup margin of 150 ps for hold repair after the tree gave -21.5 ps there, but -173.7 ps at global route (hold-buffer chains on `grad_data` over long wires, against -39.7 ps without it), so it was taken out again (run record top_cts_4). 9,006 of the 9,432 hold endpoints there are scan inputs (shift paths timed with `scan_en` free).
+- The top's detailed route ends after 50 iterations (commit 6f42c01). In release_3 it left 3 markers: two M2 spacing markers 13 nm from the north-west partition's edge and one M3 short between a gated clock and a VDD shape of the grid in the trunk. Incremental detailed route at the top stops on DRT-1231 at pins of nets that were not touched, partition and standard-cell pins alike, and running pin access first does not help (run record top_eco_2), so these markers can't be cleared by an incremental route, and the routed ECO at the top can only swap threshold voltage. Routing every net again from the saved guides was not tried.
+- The top's setup on the routed database: -52.0 ps after the ECO's swaps (TNS -13.1 ns, 1,202 endpoints; -93.8 ps before them), on the shard bits from the ingress registers under the id pins to the Feistel hash of the issue queues, about 280 um south, whose longest buffer stage takes 139 ps with its wire (run record release_3). The top's global route now sends the tenth of the nets with the least slack to the layers of least resistance, which took the same tree from -39.7 ps to -19.8 ps at global route (TNS -8.19 to -0.61 ns, run record top_grt_1); it has not yet been routed in detail.
+- The top's setup after the tree: -33.5 ps, TNS -0.92 ns in release_1, release_2 and release_3, at the enables of ingress lane 3's gate copies and on the Feistel paths from the lane shard registers to the issue queues (launch clock 63 ps after capture). A setup margin of 150 ps for hold repair after the tree gave -21.5 ps there, but -173.7 ps at global route (hold-buffer chains on `grad_data` over long wires, against -39.7 ps without it), so it was taken out again (run record top_cts_4). 9,006 of the 9,432 hold endpoints there are scan inputs (shift paths timed with `scan_en` free).
 - The target check, tried on run top_route_3's databases: utilization judged on the placed databases, where the requirements set it, misses in the partition (53.09% against 53%) and in the trunk (58.25% against 58%); the summed drop was not measured there, since that top run had no partition load.
 - `make signoff` has not run from a clean checkout to its end (run records release_1 and release_2 stopped in detailed route; without the iteration cap a release takes more than six hours), and `runs/signoff.csv` holds only the partition's rows. The gate simulations of the routed top and the target check have not run on a routed top.
 - Surviving mutants: at the top 22, 26 and 95, which no test written from the specification can tell apart, and 102, which is equivalent but whose proof did not finish (`runs/mutants_2.rst`); in the partition 17, which no test at the ports can tell apart (`runs/mutants_3.rst`). The top's mutant check runs in CI with the current testbench: at commit 22653cb it caught 28 of 30 mutants and 18 of 20 control mutants (one more proved equivalent), and the four survivors are those above.
