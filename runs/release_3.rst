@@ -111,5 +111,10 @@ checkout) is aimed at this stage.
 Sign-off and the project's own scripts
 --------------------------------------
 
-The top's sign-off run started at 23:10 on the final database of commit 7b9bd6c's ECO; its results,
-flat timing, the top's gate simulations and the target check follow it in the same run.
+The top's sign-off run (with ``--record``, 64 minutes) ended ``SIGNOFF FAIL ege_top: 23 passed;
+failed: routing, ir, lvs, slack, electrical``. Setup -52.0 ps at SS (840 endpoints, the same paths
+and figure as the ECO's extraction), hold +7.9 ps, clocks and DRC pass. Slew: 52 pins over 320 ps at
+SS (worst 422 ps). Static drop on VDD 2.13% against the top's 2.0%, at ``u_shard2``. The routing and
+LVS misses are the three router markers above. The lock comparison did not apply in the clone's
+folder. Flat timing, the top's gate simulations and the target check were still running when this
+record was written, and their results are not recorded here.

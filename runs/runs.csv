@@ -33,4 +33,4 @@ top_eco_1,2026-12-23,b509cfe,ege_top,routed ECO trial on the database of top_rou
 top_cts_4b,2026-12-23,6bbab51,ege_top,global route (hold repair with a 150 ps setup margin; placement of release_2),-0.174,-19.905,+0.014,0,,120690,after the tree -21.49 ps with 11372 hold buffers; at global route on global-route parasitics -173.7 ps on grad_data hold-buffer chains over long wires (release_2 without the margin -39.7 ps); margin taken out again
 top_eco_2,2026-12-23,c4da8ca,ege_top,incremental detailed route trials on the routed database of top_route_3 (all stopped on DRT-1231),,,,,,120690,59 nets' wires taken up: DRT-1231 at u_shard3/win_wdata[22]; pin_access first: same; all 851 partition-pin nets taken up too: DRT-1231 at a register's SE pin; not in the flow
 top_grt_1,2026-12-23,c4da8ca,ege_top,global route (stage run again on the tree of release_2 with critical nets on low-resistance layers),-0.020,-0.608,+0.015,0,,120690,global_route -critical_nets_percentage 10 -resistance_aware; same stage without them at 4 threads repeated release_2 (-39.7 ps; TNS -8.19 ns); before repair -202.3 ps (was -96.1)
-release_3,2026-12-23,c4da8ca then 7b9bd6c,ege_top,GDS (first pass stopped in the top's routed ECO on GRT-0116; continued on the same build at 7b9bd6c),-0.052,-13.091,+0.005,0,3,120690,make signoff from a clean clone; partition identical to shard_signoff_6 (SIGNOFF PASS twice); top identical to release_2 through global route; detailed route 50 iterations with 3 markers (two M2 spacing at the north-west partition edge; one M3 short clock to VDD); slack on the routed ECO's extraction after swaps (-93.8 ps before)
+release_3,2026-12-23,c4da8ca then 7b9bd6c,ege_top,GDS (first pass stopped in the top's routed ECO on GRT-0116; continued on the same build at 7b9bd6c),-0.052,-13.091,+0.008,0,3,120690,make signoff from a clean clone; partition identical to shard_signoff_6 (SIGNOFF PASS twice); top identical to release_2 through global route; detailed route 50 iterations with 3 markers (two M2 spacing at the north-west partition edge; one M3 short clock to VDD); slack on the routed ECO's extraction after swaps (-93.8 ps before)
