@@ -7,7 +7,7 @@ Matara-EGE is the embedding ID deduplication and gather engine of a recommendati
 The routed partition is shown above; the placed top and partition are in `runs/pictures/ege_top_place.png` and `runs/pictures/ege_shard_place.png`.
 
 ## Status
-The RTL is frozen at commit ac1c89c (Matara-EGE specification, section RTL freeze and die outline), with one change since, which takes the seed's share of the shard bits from its register (commit 6a86688, for the ingress's setup). The partition has been taken through the whole flow and its whole sign-off run passes in both modes (run shard_signoff_6). The top has been taken once through the whole flow to GDS, sign-off and flat timing on extracted parasitics (run record top_route_3); that layout fails sign-off. The second layout (run record top_route_4) stopped in detailed route; the third, built by `make signoff` from a clean checkout of commit d86f099, did not converge in detailed route (run record release_1), and the fourth, from a clean checkout of commit b509cfe with a new M7 grid, converged to 3 markers but was stopped in detailed route when it could no longer reach sign-off within its session (run record release_2). The fifth, from a clean checkout of commit c4da8ca, routed the top with 3 markers after 50 iterations and stopped in the top's routed ECO; it was continued on the same build at commit 7b9bd6c, which gives that ECO no hold margin (run record release_3). The design is not signed off.
+The RTL is frozen at commit ac1c89c (Matara-EGE specification, section RTL freeze and die outline), with one change since, which takes the seed's share of the shard bits from its register (commit 6a86688, for the ingress's setup). The partition has been taken through the whole flow and its whole sign-off run passes in both modes (run shard_signoff_6). The top has been taken once through the whole flow to GDS, sign-off and flat timing on extracted parasitics (run record top_route_3); that layout fails sign-off. The second layout (run record top_route_4) stopped in detailed route; the third, built by `make signoff` from a clean checkout of commit d86f099, did not converge in detailed route (run record release_1), and the fourth, from a clean checkout of commit b509cfe with a new M7 grid, converged to 3 markers but was stopped in detailed route when it could no longer reach sign-off within its session (run record release_2). The fifth, from a clean checkout of commit c4da8ca, routed the top with 3 markers after 50 iterations and stopped in the top's routed ECO; it was continued on the same build at commit 7b9bd6c, which gives that ECO no hold margin (run record release_3). Its sign-off run of the top ended SIGNOFF FAIL with 23 checks passed and routing, IR, LVS, slack and electrical failed (setup -52.0 ps, hold +7.9 ps, drop 2.13%, 52 slew pins, the three router markers), each listed in `signoff/pending`; flat timing, the top's gate simulations and the target check of that run are not recorded. The design is not signed off.
 
 Closed in this state:
 
