@@ -10,6 +10,9 @@ STAGE := python3 scripts/run_stage.py
 # the flow's stages leave scan_en and test_mode free, so that shift paths are repaired too;
 # sign-off reads the same SDC with both held by case analysis
 OPENROAD := env EGE_SCAN_FREE=1 openroad -no_init -threads $(THREADS) -exit
+# the top's detailed routes run alone, after the partition's sign-off run
+ROUTE_THREADS := 14
+OPENROAD_ROUTE := env EGE_SCAN_FREE=1 openroad -no_init -threads $(ROUTE_THREADS) -exit
 
 PACKAGE := rtl/ege_pkg.sv
 WRAPPERS := rtl/sram_256x128.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv
@@ -21,10 +24,11 @@ CTS_FLOW := $(COMMON_FLOW) flow/common/cts.tcl flow/common/clock_spine.tcl
 GRT_FLOW := $(COMMON_FLOW) flow/common/grt.tcl
 DRT_FLOW := $(COMMON_FLOW) flow/common/drt.tcl
 ECO_FLOW := $(COMMON_FLOW) flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_swaps.tcl
+REROUTE_FLOW := $(COMMON_FLOW) flow/common/extract.tcl flow/common/eco_reroute.tcl flow/common/drt.tcl
 FINAL_FLOW := $(COMMON_FLOW) flow/common/final.tcl
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all ci signoff power-sources lint bench model shard-synth shard-floorplan shard-place shard-cts shard-grt shard-route shard-eco shard-final shard-gds shard-abstract shard-abstract-place shard-check top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-check clean-flow
+.PHONY: all ci signoff power-sources lint bench model shard-synth shard-floorplan shard-place shard-cts shard-grt shard-route shard-eco shard-final shard-gds shard-abstract shard-abstract-place shard-check top-synth top-floorplan top-place top-cts top-grt top-route top-reroute top-eco top-final top-gds top-check clean-flow
 
 all: shard-place
 
@@ -177,16 +181,28 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/
 	$(STAGE) --stamp $(TOP)/5_2_route.stamp --log $(TOP)/logs/5_2_route.log --fail-on '\[ERROR ' \
 	  --inputs $^ --outputs $@ -- \
 	  env LEVEL=ege_top GRT_ODB=$(TOP)/5_1_grt.odb DRC_REPORT=$(TOP)/5_route_drc.rpt RESULT=$@ PARTITION_LEF=$(SHARD)/abstract/ege_shard.lef \
-	  $(OPENROAD) flow/common/drt.tcl
+	  FIRST_ROUTE=1 $(OPENROAD_ROUTE) flow/common/drt.tcl
+
+# the top's repair with new cells goes onto the database before detailed route, timed on the first
+# route's extraction, and the top is routed again from the updated guides
+top-reroute: $(TOP)/5_2_reroute.odb
+$(TOP)/5_2_reroute.odb: $(TOP)/5_2_route.odb $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(REROUTE_FLOW) $(TOP_LIBS) $(SHARD)/abstract/ege_shard.lef
+	$(STAGE) --stamp $(TOP)/5_2_reroute.stamp --log $(TOP)/logs/5_2_reroute.log --fail-on '\[ERROR ' \
+	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
+	  bash -c 'env ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_2_route.spef $(OPENROAD) flow/common/extract.tcl && \
+	    env LEVEL=ege_top GRT_ODB=$(TOP)/5_1_grt.odb SPEF=$(TOP)/5_2_route.spef SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) \
+	    RESULT=$(TOP)/5_2_eco_grt.odb $(OPENROAD) flow/common/eco_reroute.tcl && \
+	    env LEVEL=ege_top GRT_ODB=$(TOP)/5_2_eco_grt.odb DRC_REPORT=$(TOP)/5_2_reroute_drc.rpt RESULT=$@ PARTITION_LEF=$(SHARD)/abstract/ege_shard.lef \
+	    $(OPENROAD_ROUTE) flow/common/drt.tcl'
 
 top-eco: $(TOP)/5_3_eco.odb
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(ECO_FLOW) $(TOP_LIBS)
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_reroute.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(ECO_FLOW) $(TOP_LIBS)
 	$(STAGE) --stamp $(TOP)/5_3_eco.stamp --log $(TOP)/logs/5_3_eco.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
-	  bash -c 'rm -f $(TOP)/5_3_eco.swaps && env ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef $(OPENROAD) flow/common/extract.tcl && \
-	    env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef DRC_REPORT=$(TOP)/5_3_eco_drc.rpt SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) \
+	  bash -c 'rm -f $(TOP)/5_3_eco.swaps && env ROUTE_ODB=$(TOP)/5_2_reroute.odb SPEF=$(TOP)/5_3_eco.spef $(OPENROAD) flow/common/extract.tcl && \
+	    env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_reroute.odb SPEF=$(TOP)/5_3_eco.spef DRC_REPORT=$(TOP)/5_3_eco_drc.rpt SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) \
 	    ECO_HOLD_MARGIN=0 SWAPS=$(TOP)/5_3_eco.swaps RESULT=$@ $(OPENROAD) flow/common/eco.tcl && \
-	    if [ -f $(TOP)/5_3_eco.swaps ]; then env ROUTE_ODB=$(TOP)/5_2_route.odb SWAPS=$(TOP)/5_3_eco.swaps RESULT=$@ $(OPENROAD) flow/common/eco_swaps.tcl; fi'
+	    if [ -f $(TOP)/5_3_eco.swaps ]; then env ROUTE_ODB=$(TOP)/5_2_reroute.odb SWAPS=$(TOP)/5_3_eco.swaps RESULT=$@ $(OPENROAD) flow/common/eco_swaps.tcl; fi'
 
 top-final: $(TOP)/6_final.odb
 $(TOP)/6_final.odb: $(TOP)/5_3_eco.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(FINAL_FLOW) $(TOP_LIBS)

@@ -34,6 +34,11 @@ if {[info exists ::env(PARTITION_LEF)]} {
   puts "drt: $added M6 obstructions of the routed partition added to the placed abstract"
 }
 
+# a first route serves only the extraction that the repair before the second one reads
+set first_route [expr {[info exists ::env(FIRST_ROUTE)] && $::env(FIRST_ROUTE)}]
+if {$first_route} {
+  set droute_end_iter $first_route_end_iter
+}
 set route_args {}
 if {[info exists droute_end_iter]} {
   lappend route_args -droute_end_iter $droute_end_iter -drc_report_iter_step 5
@@ -41,7 +46,7 @@ if {[info exists droute_end_iter]} {
 detailed_route \
   -output_drc $::env(DRC_REPORT) -save_guide_updates -verbose 1 {*}$route_args
 
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 3 && !$first_route} {incr round} {
   if {[check_antennas] == 0} break
   repair_antennas
   detailed_route \

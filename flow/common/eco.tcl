@@ -76,8 +76,7 @@ if {![info exists skip_timing_repair]} {
   # are placed anew only then: new fillers everywhere made the router take up the whole top again
   # (2,496 violations in its first pass), and it stopped on a partition pin without access (DRT-1231)
   # no margin at the top, whose routed database takes no new cell: its incremental route stopped on
-  # DRT-1231 (run record top_eco_2) and, with the partitions blocked on every layer, on GRT-0116
-  # (release_3); a real hold miss there still adds buffers and fails the stage
+  # DRT-1231 (run record top_eco_2); a real hold miss there still adds buffers
   set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
   set hold_slack [sta::worst_slack -min]
   puts "eco: worst hold slack $hold_slack ps"
@@ -108,11 +107,12 @@ if {![info exists skip_timing_repair]} {
     }
   }
 
-  if {[info exists route_over_partitions] && $route_over_partitions} {
-    [[ord::get_db] findMaster ege_shard] setType BLOCK
-  }
+  # the global router sees the partitions as plain cells, the detailed router as blocks
   if {$hold_slack < $eco_hold_margin} {
     global_route -end_incremental
+    if {[info exists route_over_partitions] && $route_over_partitions} {
+      [[ord::get_db] findMaster ege_shard] setType BLOCK
+    }
     detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
   } else {
     # with no new cell, the swaps alone go onto the routed database in a session of its own
