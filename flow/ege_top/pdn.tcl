@@ -18,8 +18,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # release_1 stopped converging (44 to 128 violations on M2 to M7 after iteration 16); this grid has
 # five, against four at 10.8 um.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.24 -offset 3.91
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 4.0
+# M8 and M9 pairs every 5 um: with a pair every 10 um the drop reached 2.13% of VDD over the south-east
+# partition (release_3), and on the same routed top it fell to 1.43% with this pitch (run record top_ir_1)
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 5.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 5.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
