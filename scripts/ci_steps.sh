@@ -57,6 +57,14 @@ else
       --top-spef build/signoff/ege_top/parasitics/$corner.spef --shard-spef build/signoff/ege_shard/parasitics/$corner.spef \
       --mode func shift --corner $([ $corner = SS ] && echo slow || echo fast) --out build/signoff/flat_timing_$corner
   done
+  # the spine's balance against the partitions' registers in each corner
+  for corner in slow fast; do
+    step spine_offset_$corner env FLOW_DIR=$PWD/flow FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} CORNER=$corner \
+      SHARD_LIB=build/ege_shard/abstract/ege_shard_$corner.lib SHARD_INSERTION=build/ege_shard/abstract/ege_shard_$corner.insertion \
+      TOP_ODB=build/ege_top/6_final.odb SDC=constraints/ege_top_func.sdc \
+      SPEF=build/signoff/ege_top/parasitics/$([ $corner = slow ] && echo SS || echo FF).spef \
+      openroad -no_init -exit scripts/spine_offset.tcl
+  done
   for level in ege_shard ege_top; do
     step scan_shift_$level make scan-shift LEVEL=$level
     step fourstate_$level make fourstate LEVEL=$level

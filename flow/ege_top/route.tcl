@@ -12,8 +12,9 @@ set critical_nets_percentage 10
 # markers were left, and the 52nd had run for more than 30 minutes when it was stopped (run record
 # release_2)
 set droute_end_iter 50
-# the first route serves only the extraction that the repair before the second route reads
-set first_route_end_iter 10
+# the first route serves only the extraction that the repair before the second route reads; after
+# five iterations every net is routed and some 500 markers are left (release_3: 528)
+set first_route_end_iter 5
 # filler rows need a cell of each threshold voltage that abuts them
 set fill_cells {}
 foreach flavour {R L SL} {
