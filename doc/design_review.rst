@@ -291,8 +291,8 @@ The top's clock spine and the copies of its clock gates at the leaves were revie
    * - K3
      - The balance is set at the slow corner only; the chain and the partition's tree scale differently to the fast corner.
      - medium
-     - Open: hold across the boundary at the fast corner rests on sign-off's fast-corner timing and on flat timing at the fast corner, and the spine's offset there is not measured on its own.
-     - sign-off timing at the fast corner; flat timing
+     - Measured on the tree of release_4 (placement parasitics, one corner a session, ``scripts/spine_offset.tcl``): the spine's registers are 12.6 to 13.1 ps after the partitions' registers at the slow corner and 0.6 to 1.1 ps before them at the fast corner, so the balance moves by about 14 ps between the corners. Hold across the boundary at the fast corner rests on sign-off's fast-corner timing and flat timing; the release steps now measure the offset on the final top at both corners.
+     - ``scripts/spine_offset.tcl`` in the release steps; sign-off timing at the fast corner; flat timing
    * - K4
      - On-chip variation acts on about 270 ps of clock that the two sides of a boundary path do not share.
      - medium
