@@ -34,3 +34,5 @@ top_cts_4b,2026-12-23,6bbab51,ege_top,global route (hold repair with a 150 ps se
 top_eco_2,2026-12-23,c4da8ca,ege_top,incremental detailed route trials on the routed database of top_route_3 (all stopped on DRT-1231),,,,,,120690,59 nets' wires taken up: DRT-1231 at u_shard3/win_wdata[22]; pin_access first: same; all 851 partition-pin nets taken up too: DRT-1231 at a register's SE pin; not in the flow
 top_grt_1,2026-12-23,c4da8ca,ege_top,global route (stage run again on the tree of release_2 with critical nets on low-resistance layers),-0.020,-0.608,+0.015,0,,120690,global_route -critical_nets_percentage 10 -resistance_aware; same stage without them at 4 threads repeated release_2 (-39.7 ps; TNS -8.19 ns); before repair -202.3 ps (was -96.1)
 release_3,2026-12-23,c4da8ca then 7b9bd6c,ege_top,GDS (first pass stopped in the top's routed ECO on GRT-0116; continued on the same build at 7b9bd6c),-0.052,-13.091,+0.008,0,3,120690,make signoff from a clean clone; partition identical to shard_signoff_6 (SIGNOFF PASS twice); top identical to release_2 through global route; detailed route 50 iterations with 3 markers (two M2 spacing at the north-west partition edge; one M3 short clock to VDD); slack on the routed ECO's extraction after swaps (-93.8 ps before)
+release_4,2026-12-24,015f9e7,ege_top,detailed route (stopped at iteration 13 for want of time),-0.020,-0.608,+0.015,0,257,120690,make signoff from a clean clone; partition SIGNOFF PASS as shard_signoff_6; top identical to release_3 and top_grt_1 through global route (slack figures are global route's); markers 944 after 5 iterations and 302 after 10 (release_3: 528 and 180); 226 of the 302 in one 20 x 20 um square at the north-east end of the trunk
+top_ir_1,2026-12-24,2ae25cd,ege_top,sign-off power and IR on a routed top with M8 and M9 variants,,,,,,120690,first route of top_reroute_1 with its grid rebuilt; VDD drop 2.13% with pairs every 10 um (as release_3); 1.43% every 5 um (taken); 1.24% with 2 um straps every 5 um
