@@ -181,10 +181,11 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/
 	$(STAGE) --stamp $(TOP)/5_2_route.stamp --log $(TOP)/logs/5_2_route.log --fail-on '\[ERROR ' \
 	  --inputs $^ --outputs $@ -- \
 	  env LEVEL=ege_top GRT_ODB=$(TOP)/5_1_grt.odb DRC_REPORT=$(TOP)/5_route_drc.rpt RESULT=$@ PARTITION_LEF=$(SHARD)/abstract/ege_shard.lef \
-	  FIRST_ROUTE=1 $(OPENROAD_ROUTE) flow/common/drt.tcl
+	  $(OPENROAD_ROUTE) flow/common/drt.tcl
 
-# the top's repair with new cells goes onto the database before detailed route, timed on the first
-# route's extraction, and the top is routed again from the updated guides
+# trial stage, outside the release chain: the repair with new cells goes onto the database before
+# detailed route, timed on a first route's extraction, and the top is routed again from the updated
+# guides; its trial read worse than the first route (run record top_reroute_1)
 top-reroute: $(TOP)/5_2_reroute.odb
 $(TOP)/5_2_reroute.odb: $(TOP)/5_2_route.odb $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(REROUTE_FLOW) $(TOP_LIBS) $(SHARD)/abstract/ege_shard.lef
 	$(STAGE) --stamp $(TOP)/5_2_reroute.stamp --log $(TOP)/logs/5_2_reroute.log --fail-on '\[ERROR ' \
@@ -196,13 +197,13 @@ $(TOP)/5_2_reroute.odb: $(TOP)/5_2_route.odb $(TOP)/5_1_grt.odb flow/ege_top/set
 	    $(OPENROAD_ROUTE) flow/common/drt.tcl'
 
 top-eco: $(TOP)/5_3_eco.odb
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_reroute.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(ECO_FLOW) $(TOP_LIBS)
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(ECO_FLOW) $(TOP_LIBS)
 	$(STAGE) --stamp $(TOP)/5_3_eco.stamp --log $(TOP)/logs/5_3_eco.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
-	  bash -c 'rm -f $(TOP)/5_3_eco.swaps && env ROUTE_ODB=$(TOP)/5_2_reroute.odb SPEF=$(TOP)/5_3_eco.spef $(OPENROAD) flow/common/extract.tcl && \
-	    env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_reroute.odb SPEF=$(TOP)/5_3_eco.spef DRC_REPORT=$(TOP)/5_3_eco_drc.rpt SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) \
+	  bash -c 'rm -f $(TOP)/5_3_eco.swaps && env ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef $(OPENROAD) flow/common/extract.tcl && \
+	    env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef DRC_REPORT=$(TOP)/5_3_eco_drc.rpt SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) \
 	    ECO_HOLD_MARGIN=0 SWAPS=$(TOP)/5_3_eco.swaps RESULT=$@ $(OPENROAD) flow/common/eco.tcl && \
-	    if [ -f $(TOP)/5_3_eco.swaps ]; then env ROUTE_ODB=$(TOP)/5_2_reroute.odb SWAPS=$(TOP)/5_3_eco.swaps RESULT=$@ $(OPENROAD) flow/common/eco_swaps.tcl; fi'
+	    if [ -f $(TOP)/5_3_eco.swaps ]; then env ROUTE_ODB=$(TOP)/5_2_route.odb SWAPS=$(TOP)/5_3_eco.swaps RESULT=$@ $(OPENROAD) flow/common/eco_swaps.tcl; fi'
 
 top-final: $(TOP)/6_final.odb
 $(TOP)/6_final.odb: $(TOP)/5_3_eco.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(FINAL_FLOW) $(TOP_LIBS)

@@ -89,10 +89,41 @@ cells. Setup repair resized 1,862 cells (865 up, 997 to a faster threshold volta
 ``u_ingress`` to ``g_issue[2].u_issue_queue.lk_hash[30]``. Hold repair added 1,148 buffers. In all
 1,375 cells changed and 1,366 were added; the stage took 22 minutes.
 
-The second route, its extraction and timing were still running when this record was first written.
+The second route, also ended after six iterations, left 7,542 markers against the first route's
+944 (66,899, 24,342, 24,217, 10,953, 8,426, 7,542 after each iteration): the 1,366 new and 1,375
+resized cells made the route much harder. On its own extraction it read worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup WNS
+     - setup TNS
+     - hold
+     - slew misses at SS
+   * - first route
+     - -122.2 ps
+     - -154.4 ns
+     - +1.2 ps
+     - 155
+   * - second route
+     - -152.8 ps
+     - -97.0 ns
+     - -3.8 ps (TNS -8 ps)
+     - 26
+
+TNS and slew improved, but the worst path and hold got worse, and with thousands of markers left
+the second route's wires are not final. A second ``repair_design`` after hold repair, tried on the
+same inputs, found 105 slew misses but changed no cell (EST-0027, no estimated parasitics) and was
+not kept.
+
+The stage is therefore left out of the release chain: ``make top-reroute`` still builds it, and the
+top's ECO reads the first (whole) detailed route as before. What the trial shows is that the top's
+first routed extraction is far worse than global route predicts (-122.2 against -19.8 ps), which no
+repair after routing has closed.
 
 What was not run
 ----------------
 
-The routed ECO's swaps, GDS and sign-off on the second route. The stage as committed runs both
-routes at 14 threads; the trial ran at 12, which the markers above show makes no difference.
+The second route to convergence, the routed ECO's swaps, GDS and sign-off on it. The trial ran at
+12 threads; the committed top routes run at 14, which the markers above show makes no difference.

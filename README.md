@@ -9,11 +9,7 @@ The routed partition is shown above; the placed top and partition are in `runs/p
 ## Status
 The RTL is frozen at commit ac1c89c (Matara-EGE specification, section RTL freeze and die outline), with one change since, which takes the seed's share of the shard bits from its register (commit 6a86688, for the ingress's setup). The partition signs off in both modes (run shard_signoff_6), and `make signoff` from clean checkouts rebuilt it identically and passed again in releases 2, 3 and 4. The top has one whole sign-off run, from release_3 (a clean checkout of commit c4da8ca, continued at 7b9bd6c): SIGNOFF FAIL with 23 checks passed, failing routing, IR, LVS, slack and electrical. Release_4 (a clean checkout of commit 015f9e7) repeated the partition and the top through global route and was stopped in the top's detailed route, which converged too slowly to leave time for sign-off within its session (run record release_4). The design is not signed off, and `make signoff` has not yet run to its end with the top's own scripts.
 
-Since release_4 the flow has three changes that no release has run yet:
-
-- The top's repair with new cells moved ahead of a second detailed route (stage `5_2_reroute`): a first route of six iterations is extracted, slew, setup and hold are repaired on the database that went into detailed route with those parasitics, and the top is routed again from the updated guides. Incremental detailed route at the top stops on DRT-1231 (run record top_eco_2), so the routed ECO can only swap threshold voltages. Trials are in run record top_reroute_1.
-- M8 and M9 pairs every 5 um: sign-off's drop check on the same routed top read 1.43% of VDD instead of 2.13% (run record top_ir_1).
-- The top's detailed routes run at 14 threads, and the release steps measure the spine's balance at both corners.
+Since release_4 the flow has two changes that no release has run yet: M8 and M9 pairs every 5 um, for which sign-off's drop check on a routed top read 1.43% of VDD instead of 2.13% (run record top_ir_1), and the top's detailed routes at 14 threads. A repair before a second detailed route (`make top-reroute`) was tried and left out of the release chain, since the second route read worse (-152.8 ps against -122.2 ps) and left 7,542 markers after six iterations (run record top_reroute_1). Incremental detailed route at the top stops on DRT-1231 (run record top_eco_2), so the routed ECO can only swap threshold voltages.
 
 Closed in this state:
 
@@ -27,8 +23,8 @@ Closed in this state:
 
 Open:
 
-- Top setup. Release_3 signed off at -52.0 ps (840 endpoints) after the routed ECO's swaps, on the shard bits from the ingress registers under the id pins to the issue queues' Feistel hash, about 280 um south. Release_4's global route, with the tenth of the nets with the least slack on the layers of least resistance, read -19.8 ps, but its first route (six iterations) read -122.2 ps on its extraction (TNS -154.4 ns, 5,089 endpoints), worse than release_3's -93.8 ps before swaps, and the repair before the second route ended at -66.9 ps on that extraction (run record top_reroute_1). The remaining paths are wire-bound between the north end and the middle of the trunk; no repair so far has taken them below about -50 ps.
-- Top slew: 52 pins over 320 ps at SS in release_3. The repair before the second route fixes slew on the first route's extraction; not yet measured after the second route at sign-off.
+- Top setup. Release_3 signed off at -52.0 ps (840 endpoints) after the routed ECO's swaps, on the shard bits from the ingress registers under the id pins to the issue queues' Feistel hash, about 280 um south. Release_4's global route, with the tenth of the nets with the least slack on the layers of least resistance, read -19.8 ps, but its first route (six iterations) read -122.2 ps on its extraction (TNS -154.4 ns, 5,089 endpoints), worse than release_3's -93.8 ps before swaps, and a repair on that extraction followed by a second route read -152.8 ps (run record top_reroute_1). Global route predicts the routed timing badly (-19.8 against -122.2 ps); whether the critical-nets option or the six-iteration route causes the gap is not separated. The worst paths are wire-bound between the north end and the middle of the trunk.
+- Top slew: 52 pins over 320 ps at SS in release_3; 26 on the second route of run record top_reroute_1.
 - Top detailed route: 3 markers after 50 iterations in release_3, at the north end of the trunk, and 257 after 13 iterations in release_4, 226 of 302 of them (after 10) in one 20 x 20 um square at the north-east end of the trunk, where the rows are 85 to 93% full after the tree's hold buffers and gate copies (run record release_4). A placement blockage of limited density there failed in the detailed placer. Markers left fail sign-off's routing and, where they are shorts, LVS.
 - Utilization at placement misses in the partition (53.09% against 53%) and in the trunk (58.25% against 58%), at the target check's 0.1-point reading (run top_route_3).
 - `make signoff` has not run to its end, so flat timing, the gate simulations and the target check have not run on a routed top in a release.
@@ -70,7 +66,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only a
 
     make ci
 
-It runs the lock check, the testbench, the goals, the mutants and coverage through `signoff` at the top and coverage at the partition, the model's tests, the partition's flow through placement with its floorplan and scan check, the early sign-off of the placed partition, the partition's abstract, the top's synthesis and the early sign-off of the synthesized top. The last line is `ci: N passed, M failed`. A CI run on a clean clone at commit 76ff359 gave 10 passed, 0 failed, in about 14 minutes on a machine busy with a layout run.
+It runs the lock check, the testbench, the goals, the mutants and coverage through `signoff` at the top and coverage at the partition, the model's tests, the partition's flow through placement with its floorplan and scan check, the early sign-off of the placed partition, the partition's abstract, the top's synthesis and the early sign-off of the synthesized top. The last line is `ci: N passed, M failed`. A CI run on a clean clone at commit dcce6a9 gave 10 passed, 0 failed, in about 20 minutes on a machine busy with a layout run.
 
 `make signoff` is the release run: it builds both levels to GDS, runs `signoff run` on both configurations in both modes, and then the project's own scripts (flat timing at both corners, scan shift and four-state simulations of both levels, and the targets that sign-off does not measure). It takes hours and runs outside CI.
 
