@@ -1,12 +1,14 @@
 Mutants, survivors of the second run
 ====================================
 
-The four survivors of the top's mutant check were worked through once more against the Matara-EGE specification and Matara-EGE ports and registers. No test case could be written for any of them, and no testbench file changed. Each reason is given below, with what sign-off itself reports on them.
+The five survivors of the mutant checks, four at the top and one in the partition, were worked through once more against the Matara-EGE specification and Matara-EGE ports and registers. No test case could be written for any of them, and no testbench file changed. Each reason is given below, with what sign-off itself reports on them.
 
-The check was run again with the RTL and testbench of commit d72931a and the same draw, on two cores. Run top_mutants_4, ``signoff run signoff/ege_top.toml --only mutants -j 2``, passed both items in 767 s with the survivors of the second run::
+Both checks were run again with the RTL and testbench of commit d72931a and the same draw, on two cores. Run top_mutants_4, ``signoff run signoff/ege_top.toml --only mutants -j 2``, passed both items in 767 s with the survivors of the second run::
 
    all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
    control  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+Run shard_mutants_4, ``signoff run signoff/ege_shard.toml --only mutants -j 2``, is given with mutant 17.
 
 What sign-off can decide
 ------------------------
@@ -38,6 +40,9 @@ Survivors
    * - 102
      - ``ege_issue_queue.sv:85``, ``bypass`` stuck at 0 in the bank write of issue queue 3
      - survives: equivalent in func mode, proof stopped at 20 s
+   * - 17 (partition)
+     - ``ege_shard_insert.sv:138``, slot bit 1 of insert queue entry 2 stuck at 1 in the pending search
+     - survives: equivalent at the top's ports in func mode
 
 Mutant 22 keeps the reason given in the second run. The core leaves the reset one edge after the release instead of two, which is what a release one cycle earlier gives, and that is a legal input. The fabric sees the pin through its own synchronizer, and a shift of one core cycle there is within the uncertainty of two asynchronous clocks. In ``test_mode`` the pin drives the reset directly, so the mutant has no effect at all.
 
@@ -47,7 +52,16 @@ Mutant 95 keeps the reason given in the second run. The refused CTRL.CLEAR issue
 
 Mutant 102 keeps the reason given in the second run. An arrival that bypasses the empty queue is also written into the entry behind the head, which is not in use and is written again before the head reaches it. The proof takes ``test_mode`` as free as well and was stopped at its limit.
 
+Mutant 17 has a more exact reason than the partition's record gave. The insert queue writes each lookup into entry ``queue_tail + result_new``. The tail counts the allocations one cycle after the slot counter does, so that index is the counter's value modulo 16, and the counter is what the entry stores as its slot, whether the lookup hits or not. Entry 2 therefore holds only slots of 2 modulo 16, all of which have bit 1 set, and the mutant sets a bit that is already 1. Any other match is ORed in as before, so even a key held at two slots cannot show it.
+
+This holds as long as the tail and the counter restart together. A core reset restarts both and ``result_new`` with them. A ``clear_start`` restarts the tail and the counter but not ``result_new``, so a lookup whose new result is in flight at that edge moves the tail one past the counter, and entry 2 then takes slots of 1 modulo 16. The spine sends ``clear_start`` only after every accepted lookup has returned its result (Matara-EGE ports and registers, section Clear), and the partition asserts that no lookup arrives during its walk, so no input at the top's ports reaches that state. The partition's proof takes its ports, ``scan_en`` and ``test_mode`` as free, and it found a difference in its fifth cycle (``Networks are not equivalent``). The two ways in are that clear and the capture state, where every insert queue entry loads the current lookup at every edge. The specification gives no outcome for either, so no case can be written from it.
+
+Run shard_mutants_4 passed both items in 250 s with the same draw::
+
+   all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+   control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 2 set aside)
+
 Not run
 -------
 
-A second draw (``--seed``) was not run. The capture experiment ran only at the top, with the mutants of the top's draw.
+A second draw (``--seed``) was not run. The capture experiment ran only at the top, with the mutants of the top's draw. For mutant 17 there is only the reasoning above and the proof's verdict, whose counterexample sign-off does not print, so which of the two ways it took is not known.
