@@ -39,3 +39,4 @@ top_ir_1,2026-12-24,2ae25cd,ege_top,sign-off power and IR on a routed top with M
 top_reroute_1,2026-12-24,2ae25cd,ege_top,repair before a second detailed route (trial on release_4's global route; both routes 6 iterations),-0.153,-97.031,-0.004,0,7542,120690,first route -122.2 ps TNS -154.4 ns 944 markers; repair estimate -66.9 ps; second route -152.8 ps 7542 markers 26 slew misses; left out of the release chain; partition trial -23.0 to -0.19 ps with no marker
 top_mutants_4,2026-12-24,d72931a,ege_top,sign-off mutant check (pass),,,,,,,28 of 30 and 18 of 20 caught on two cores in 767 s; survivors 22 26 95 102 as before; no test case can be written from the specification for any of them (run record mutants_4)
 shard_mutants_4,2026-12-24,d72931a,ege_shard,sign-off mutant check (pass),,,,,,,29 of 30 and 20 of 20 caught in 250 s; survivor 17 equivalent at the top's ports in func mode (run record mutants_4)
+top_rc_1,2026-12-24,d72931a,ege_top,global route (trial on release_5's tree with M5 and M7 capacitance fitted to the routed extraction),-0.092,-12.496,+0.015,0,,120690,routed wire capacitance of long nets 1.25 to 1.4 times global route's estimate; fit M5 0.224 and M7 0.220 fF/um against the platform's 0.172 and 0.147; trial stage -228.0 ps before repair and -92.1 ps after (platform figures -202.3 and -19.8); not routed; flow unchanged
