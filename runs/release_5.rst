@@ -1,0 +1,42 @@
+Fifth release run from a clean checkout
+=======================================
+
+``make signoff`` ran on a clean clone of commit d72931a with an empty build folder, started at
+08:30, with a copy of the specification's locked limits beside the clone, so that sign-off's lock
+comparison applies. The flow is release_4's with the top's M8 and M9 pairs every 5 um (run record
+top_ir_1) and the top's detailed route at 14 threads.
+
+Partition
+---------
+
+Layout 20 minutes. Sign-off (9 minutes, with ``--record``) ended ``SIGNOFF PASS ege_shard: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, goals, record``, with the lock item now
+passing and the figures of run shard_signoff_6 (setup +9.9 ps, hold +5.1 ps).
+
+Top, stage by stage
+-------------------
+
+Placement, tree and global route repeated release_4 to the picosecond (tree -33.53 ps, global route
+-19.84 ps, TNS -0.61 ns, hold +15.0 ps, no overflow).
+
+Detailed route ran 50 iterations from 10:17 to 13:42 (3 h 25 min at 14 threads). Markers every fifth
+iteration: 955, 327, 137, 103, 74, 54, 42, 35, 36 and 28 at the 50th. After the 15th iteration most
+iterations ran on three cores or fewer, since the markers sit in one place: 239 of the 327 after the
+10th lie in the 20 x 20 um square at x = 140 to 160 um, y = 400 to 420 um, at the north-east end of
+the trunk, as in release_4.
+
+That square holds 343 um2 of cells in its 400 um2: 731 hold buffers (53 um2), 322 input buffers
+(28 um2), 50 clock cells and 1,368 other cells. The whole top has 11,629 hold buffers, every one of
+them a BUFx2_ASAP7_75t_R, since the platform's delay cells (HB1xp67 to HB4xp67) are barred with the
+other thin cells.
+
+The routed ECO read -118.4 ps on its extraction before its swaps and -102.0 ps after (TNS -69.4 ns,
+1,740 cells swapped, 59 slew drivers to SLVT and 24 slew misses left), hold +3.3 ps. Release_3,
+without the global route's critical-nets option, read -93.8 and -52.0 ps. Run record top_rc_1 gives
+the cause of the gap between global route and routed timing. Final and GDS ended at 13:52.
+
+Sign-off and the project's own scripts
+--------------------------------------
+
+The top's sign-off run started at 13:52 and was still running when this record was written. Its
+result, flat timing, the gate simulations and the target check are not recorded here.

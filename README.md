@@ -9,7 +9,9 @@ The routed partition is shown above; the placed top and partition are in `runs/p
 ## Status
 The RTL is frozen at commit ac1c89c (Matara-EGE specification, section RTL freeze and die outline), with one change since, which takes the seed's share of the shard bits from its register (commit 6a86688, for the ingress's setup). The partition signs off in both modes (run shard_signoff_6), and `make signoff` from clean checkouts rebuilt it identically and passed again in releases 2, 3 and 4. The top has one whole sign-off run, from release_3 (a clean checkout of commit c4da8ca, continued at 7b9bd6c): SIGNOFF FAIL with 23 checks passed, failing routing, IR, LVS, slack and electrical. Release_4 (a clean checkout of commit 015f9e7) repeated the partition and the top through global route and was stopped in the top's detailed route, which converged too slowly to leave time for sign-off within its session (run record release_4). The design is not signed off, and `make signoff` has not yet run to its end with the top's own scripts.
 
-Since release_4 the flow has two changes that no release has run yet: M8 and M9 pairs every 5 um, for which sign-off's drop check on a routed top read 1.43% of VDD instead of 2.13% (run record top_ir_1), and the top's detailed routes at 14 threads. A repair before a second detailed route (`make top-reroute`) was tried and left out of the release chain, since the second route read worse (-152.8 ps against -122.2 ps) and left 7,542 markers after six iterations (run record top_reroute_1). Incremental detailed route at the top stops on DRT-1231 (run record top_eco_2), so the routed ECO can only swap threshold voltages.
+Release_5 (a clean checkout of commit d72931a, with the M8 and M9 pairs every 5 um) rebuilt the partition, which passed sign-off again with the lock item applied (SIGNOFF PASS, 28 checks), and took the top to GDS: detailed route ended its 50 iterations with 28 markers after 3 h 25 min, and the routed ECO read -102.0 ps after its swaps (run record release_5). The top's sign-off run of release_5 was still running when this file was written, so its result, flat timing, the gate simulations and the target check on that top are not recorded.
+
+The gap between global route and the routed top has a found cause (run record top_rc_1): on the top's long nets the routed wire capacitance is 1.25 to 1.4 times the estimate, 0.22 fF/um on M5 and M7 against the platform's 0.17 and 0.15 (`scripts/rc_correlation.py`). A global route with the fitted figures reads -92.1 ps where the platform's figures read -19.8 ps; it has not been routed, and the flow is unchanged. A repair before a second detailed route (`make top-reroute`) was tried and left out of the release chain (run record top_reroute_1). Incremental detailed route at the top stops on DRT-1231 (run record top_eco_2), so the routed ECO can only swap threshold voltages.
 
 Closed in this state:
 
@@ -23,15 +25,15 @@ Closed in this state:
 
 Open:
 
-- Top setup. Release_3 signed off at -52.0 ps (840 endpoints) after the routed ECO's swaps, on the shard bits from the ingress registers under the id pins to the issue queues' Feistel hash, about 280 um south. Release_4's global route, with the tenth of the nets with the least slack on the layers of least resistance, read -19.8 ps, but its first route (six iterations) read -122.2 ps on its extraction (TNS -154.4 ns, 5,089 endpoints), worse than release_3's -93.8 ps before swaps, and a repair on that extraction followed by a second route read -152.8 ps (run record top_reroute_1). Global route predicts the routed timing badly (-19.8 against -122.2 ps); whether the critical-nets option or the six-iteration route causes the gap is not separated. The worst paths are wire-bound between the north end and the middle of the trunk.
+- Top setup. Release_5's routed ECO read -102.0 ps after its swaps (TNS -69.4 ns). The global route's estimate of M5 and M7 capacitance is 30 to 50% light at the top (run record top_rc_1), so global route reads -19.8 ps and the critical-nets option, which sends the worst nets to exactly those layers, looks better there than it is. Release_3 signed off at -52.0 ps (840 endpoints) after the routed ECO's swaps, on the shard bits from the ingress registers under the id pins to the issue queues' Feistel hash, about 280 um south. Release_4's global route, with the tenth of the nets with the least slack on the layers of least resistance, read -19.8 ps, but its first route (six iterations) read -122.2 ps on its extraction (TNS -154.4 ns, 5,089 endpoints), worse than release_3's -93.8 ps before swaps, and a repair on that extraction followed by a second route read -152.8 ps (run record top_reroute_1). Global route predicts the routed timing badly (-19.8 against -122.2 ps); whether the critical-nets option or the six-iteration route causes the gap is not separated. The worst paths are wire-bound between the north end and the middle of the trunk.
 - Top slew: 52 pins over 320 ps at SS in release_3; 26 on the second route of run record top_reroute_1.
-- Top detailed route: 3 markers after 50 iterations in release_3, at the north end of the trunk, and 257 after 13 iterations in release_4, 226 of 302 of them (after 10) in one 20 x 20 um square at the north-east end of the trunk, where the rows are 85 to 93% full after the tree's hold buffers and gate copies (run record release_4). A placement blockage of limited density there failed in the detailed placer. Markers left fail sign-off's routing and, where they are shorts, LVS.
+- Top detailed route: 28 markers after 50 iterations in release_5, 3 in release_3. The markers and the slow late iterations come from one 20 x 20 um square at the north-east end of the trunk, which holds 343 um2 of cells in 400 um2, among them 731 of the top's 11,629 hold buffers (all BUFx2, the platform's delay cells being barred) and 322 input buffers (run record release_5). Earlier: 3 markers after 50 iterations in release_3, at the north end of the trunk, and 257 after 13 iterations in release_4, 226 of 302 of them (after 10) in one 20 x 20 um square at the north-east end of the trunk, where the rows are 85 to 93% full after the tree's hold buffers and gate copies (run record release_4). A placement blockage of limited density there failed in the detailed placer. Markers left fail sign-off's routing and, where they are shorts, LVS.
 - Utilization at placement misses in the partition (53.09% against 53%) and in the trunk (58.25% against 58%), at the target check's 0.1-point reading (run top_route_3).
 - `make signoff` has not run to its end, so flat timing, the gate simulations and the target check have not run on a routed top in a release.
-- Surviving mutants: at the top 22, 26 and 95, which no test written from the specification can tell apart, and 102, which is equivalent but whose proof did not finish (`runs/mutants_2.rst`); in the partition 17, which no test at the ports can tell apart (`runs/mutants_3.rst`).
+- Surviving mutants: at the top 22, 26 and 95, which no test written from the specification can tell apart, and 102, which is equivalent but whose proof stops at sign-off's fixed 20 s limit; in the partition 17, which no test at the ports can tell apart. The reasons were worked through again in `runs/mutants_4.rst` (runs top_mutants_4 and shard_mutants_4, same counts): mutant 26 differs only with `test_mode` high and `scan_en` low, a state the specification gives no outcome for and in which the unmutated RTL also departs from the specified lookup results.
 - Review findings K6 (gate copies' delay against ungated registers, 30 to 44 ps at the top's ungated port registers in run top_route_3) and K9 (untested enables of clock gates held open by `test_mode`).
 
-Figures in this file come from commit ee7ab37 (run shard_signoff_6), from release_3's sign-off run of the top (commit 7b9bd6c) and from the runs named beside them; each run and its commit are in `runs/runs.csv`.
+Figures in this file come from commit ee7ab37 (run shard_signoff_6), from release_3's sign-off run of the top (commit 7b9bd6c), from release_5 (commit d72931a) and from the runs named beside them; each run and its commit are in `runs/runs.csv`.
 
 ## Targets and measured results
 Testbench figures come from the bench runs inside sign-off run shard_signoff_6. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the requirements' uncertainty; after routing it is sign-off's, on its own extraction. The memory has one typical view, taken with a 10% derate, so its paths, its power and the drop are estimates.
@@ -80,7 +82,7 @@ It runs the lock check, the testbench, the goals, the mutants and coverage throu
 | `flow/` | ORFS synthesis configurations and the openroad stages of both levels |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions, written by `scripts/design_json.py` |
-| `scripts/` | stage runner, floorplan derivation and check, the own checks (flat timing, scan shift, four-state reset, targets), power by cell class, the top's supply feed points, pin plan and budget generators, pictures, CI and release steps |
+| `scripts/` | stage runner, floorplan derivation and check, the own checks (flat timing, scan shift, four-state reset, targets), power by cell class, wire capacitance per layer fitted to an extraction, the top's supply feed points, pin plan and budget generators, pictures, CI and release steps |
 | `mk/` | make targets of the gate-level simulations |
 | `tests/fixtures/` | generators of broken inputs on which each own check is seen to fail |
 | `doc/` | specification, interface, model, design review, integration notes, pin plan, partition timing budgets |
