@@ -38,5 +38,38 @@ the cause of the gap between global route and routed timing. Final and GDS ended
 Sign-off and the project's own scripts
 --------------------------------------
 
-The top's sign-off run started at 13:52 and was still running when this record was written. Its
-result, flat timing, the gate simulations and the target check are not recorded here.
+The top's sign-off run (with ``--record``, 38 minutes) ended ``SIGNOFF FAIL ege_top (not signed
+off): 25 passed; failed: routing, slack, electrical; open: lvs``. Its figures are in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - setup, func, SS
+     - -102.0 ps, 2,010 of 31,858 endpoints, TNS -69.4 ns, ``u_ingress.g_lane[1].shard[0]`` to ``g_issue[3].u_issue_queue.lk_hash[6]``
+   * - output setup, func, SS
+     - -4.3 ps at ``id_ready[0]``
+   * - hold
+     - +3.1 ps (pass)
+   * - slew
+     - 91 pins over 320 ps at SS, worst 502 ps
+   * - routing
+     - the 28 router markers, 13 of them shorts, at x = 146 to 149 um, y = 397 to 410 um, and three M2 spacing markers at ``u_shard1``'s edge
+   * - LVS
+     - 9 shorts (open: listed)
+   * - IR
+     - pass: 1.43% of VDD, 1.30% of VSS
+   * - DRC, clocks, power, goals, lock, gate simulation, mutants
+     - pass
+
+The release steps then ran every own script. Flat timing at SS failed on the same internal path
+(-102.0 ps). Every path across a partition boundary met, the worst setup at +229.5 ps. Flat timing
+at FF passed. The spine's registers sit 28 to 37 ps after the partitions' registers at SS and 10 to
+18 ps after them at FF on the signoff extraction. Scan shift passed through all chains (5 and 22
+cases), and the four-state reset simulation passed at both levels (9 and 6 cases). The target check
+failed on utilization (partition 53.09%, trunk 58.25% placed, 66.25% final) and passed the other
+nine targets: SLVT 11.5% and 16.5%, channels 9.96 um, aspect 1.600:1, bus 3 stages, partition
+clock-pin skew 4.6 ps (SS) and 4.1 ps (FF), and the summed drop 2.04% on VDD and 1.94% on VSS.
+The summary line was ``signoff: 10 passed, 3 failed`` (top_signoff, flat_timing_SS, targets).

@@ -40,4 +40,4 @@ top_reroute_1,2026-12-24,2ae25cd,ege_top,repair before a second detailed route (
 top_mutants_4,2026-12-24,d72931a,ege_top,sign-off mutant check (pass),,,,,,,28 of 30 and 18 of 20 caught on two cores in 767 s; survivors 22 26 95 102 as before; no test case can be written from the specification for any of them (run record mutants_4)
 shard_mutants_4,2026-12-24,d72931a,ege_shard,sign-off mutant check (pass),,,,,,,29 of 30 and 20 of 20 caught in 250 s; survivor 17 equivalent at the top's ports in func mode (run record mutants_4)
 top_rc_1,2026-12-24,d72931a,ege_top,global route (trial on release_5's tree with M5 and M7 capacitance fitted to the routed extraction),-0.092,-12.496,+0.015,0,,120690,routed wire capacitance of long nets 1.25 to 1.4 times global route's estimate; fit M5 0.224 and M7 0.220 fF/um against the platform's 0.172 and 0.147; trial stage -228.0 ps before repair and -92.1 ps after (platform figures -202.3 and -19.8); not routed; flow unchanged
-release_5,2026-12-24,d72931a,ege_top,GDS (sign-off running at the time of writing),-0.102,-69.423,+0.003,0,28,120690,make signoff from a clean clone with the locked limits beside it; partition SIGNOFF PASS with 28 checks (lock passes); top identical to release_4 through global route; detailed route 50 iterations in 3 h 25 min at 14 threads leaving 28 markers; routed ECO -118.4 ps before swaps and -102.0 ps after; 11629 BUFx2 hold buffers
+release_5,2026-12-24,d72931a,ege_top,sign-off and own scripts (make signoff ran to its end),-0.102,-69.423,+0.003,0,28,120690,make signoff from a clean clone with the locked limits beside it; partition SIGNOFF PASS with 28 checks (lock passes); top identical to release_4 through global route; detailed route 50 iterations in 3 h 25 min at 14 threads leaving 28 markers; routed ECO -118.4 ps before swaps and -102.0 ps after; 11629 BUFx2 hold buffers

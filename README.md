@@ -7,9 +7,9 @@ Matara-EGE is the embedding ID deduplication and gather engine of a recommendati
 The routed partition is shown above; the placed top and partition are in `runs/pictures/ege_top_place.png` and `runs/pictures/ege_shard_place.png`.
 
 ## Status
-The RTL is frozen at commit ac1c89c (Matara-EGE specification, section RTL freeze and die outline), with one change since, which takes the seed's share of the shard bits from its register (commit 6a86688, for the ingress's setup). The partition signs off in both modes (run shard_signoff_6), and `make signoff` from clean checkouts rebuilt it identically and passed again in releases 2, 3 and 4. The top has one whole sign-off run, from release_3 (a clean checkout of commit c4da8ca, continued at 7b9bd6c): SIGNOFF FAIL with 23 checks passed, failing routing, IR, LVS, slack and electrical. Release_4 (a clean checkout of commit 015f9e7) repeated the partition and the top through global route and was stopped in the top's detailed route, which converged too slowly to leave time for sign-off within its session (run record release_4). The design is not signed off, and `make signoff` has not yet run to its end with the top's own scripts.
+The RTL is frozen at commit ac1c89c (Matara-EGE specification, section RTL freeze and die outline), with one change since, which takes the seed's share of the shard bits from its register (commit 6a86688, for the ingress's setup). The partition signs off in both modes (run shard_signoff_6), and `make signoff` from clean checkouts rebuilt it identically and passed again in releases 2, 3 and 4. `make signoff` ran to its end on a clean checkout of commit d72931a (release_5): the partition passed (SIGNOFF PASS, 28 checks), the top's sign-off ended SIGNOFF FAIL with 25 checks passed, failing setup (-102.0 ps), slew (91 pins) and routing (28 router markers), with LVS open on their 9 shorts, and the project's own scripts all ran: scan shift, four-state reset simulations and flat timing at FF pass, flat timing at SS fails on the same internal path, and the target check fails on utilization only. Every miss stands in `signoff/pending` or below with its figure. The design is not signed off.
 
-Release_5 (a clean checkout of commit d72931a, with the M8 and M9 pairs every 5 um) rebuilt the partition, which passed sign-off again with the lock item applied (SIGNOFF PASS, 28 checks), and took the top to GDS: detailed route ended its 50 iterations with 28 markers after 3 h 25 min, and the routed ECO read -102.0 ps after its swaps (run record release_5). The top's sign-off run of release_5 was still running when this file was written, so its result, flat timing, the gate simulations and the target check on that top are not recorded.
+In release_5 the top's detailed route ended its 50 iterations with 28 markers after 3 h 25 min, and the routed ECO read -102.0 ps after its swaps, worse than release_3's -52.0 ps (run record release_5).
 
 The gap between global route and the routed top has a found cause (run record top_rc_1): on the top's long nets the routed wire capacitance is 1.25 to 1.4 times the estimate, 0.22 fF/um on M5 and M7 against the platform's 0.17 and 0.15 (`scripts/rc_correlation.py`). A global route with the fitted figures reads -92.1 ps where the platform's figures read -19.8 ps; it has not been routed, and the flow is unchanged. A repair before a second detailed route (`make top-reroute`) was tried and left out of the release chain (run record top_reroute_1). Incremental detailed route at the top stops on DRT-1231 (run record top_eco_2), so the routed ECO can only swap threshold voltages.
 
@@ -26,14 +26,13 @@ Closed in this state:
 Open:
 
 - Top setup. Release_5's routed ECO read -102.0 ps after its swaps (TNS -69.4 ns). The global route's estimate of M5 and M7 capacitance is 30 to 50% light at the top (run record top_rc_1), so global route reads -19.8 ps and the critical-nets option, which sends the worst nets to exactly those layers, looks better there than it is. Release_3 signed off at -52.0 ps (840 endpoints) after the routed ECO's swaps, on the shard bits from the ingress registers under the id pins to the issue queues' Feistel hash, about 280 um south. Release_4's global route, with the tenth of the nets with the least slack on the layers of least resistance, read -19.8 ps, but its first route (six iterations) read -122.2 ps on its extraction (TNS -154.4 ns, 5,089 endpoints), worse than release_3's -93.8 ps before swaps, and a repair on that extraction followed by a second route read -152.8 ps (run record top_reroute_1). Global route predicts the routed timing badly (-19.8 against -122.2 ps); whether the critical-nets option or the six-iteration route causes the gap is not separated. The worst paths are wire-bound between the north end and the middle of the trunk.
-- Top slew: 52 pins over 320 ps at SS in release_3; 26 on the second route of run record top_reroute_1.
-- Top detailed route: 28 markers after 50 iterations in release_5, 3 in release_3. The markers and the slow late iterations come from one 20 x 20 um square at the north-east end of the trunk, which holds 343 um2 of cells in 400 um2, among them 731 of the top's 11,629 hold buffers (all BUFx2, the platform's delay cells being barred) and 322 input buffers (run record release_5). Earlier: 3 markers after 50 iterations in release_3, at the north end of the trunk, and 257 after 13 iterations in release_4, 226 of 302 of them (after 10) in one 20 x 20 um square at the north-east end of the trunk, where the rows are 85 to 93% full after the tree's hold buffers and gate copies (run record release_4). A placement blockage of limited density there failed in the detailed placer. Markers left fail sign-off's routing and, where they are shorts, LVS.
+- Top slew: 91 pins over 320 ps at SS in release_5 (worst 502 ps); 52 in release_3.
+- Top detailed route: 28 markers after 50 iterations in release_5, 3 in release_3. The markers and the slow late iterations come from one 20 x 20 um square at the north-east end of the trunk, which holds 343 um2 of cells in 400 um2, among them 731 of the top's 11,629 hold buffers (all BUFx2, the platform's delay cells being barred) and 322 input buffers (run record release_5). Earlier: 3 markers after 50 iterations in release_3, at the north end of the trunk, and 257 after 13 iterations in release_4, 226 of 302 of them (after 10) in one 20 x 20 um square at the north-east end of the trunk, where the rows are 85 to 93% full after the tree's hold buffers and gate copies (run record release_4). A placement blockage of limited density there failed in the detailed placer. Markers left fail sign-off's routing and, where they are shorts, LVS (release_5: 13 shorts in routing, 9 in LVS).
 - Utilization at placement misses in the partition (53.09% against 53%) and in the trunk (58.25% against 58%), at the target check's 0.1-point reading (run top_route_3).
-- `make signoff` has not run to its end, so flat timing, the gate simulations and the target check have not run on a routed top in a release.
 - Surviving mutants: at the top 22, 26 and 95, which no test written from the specification can tell apart, and 102, which is equivalent but whose proof stops at sign-off's fixed 20 s limit; in the partition 17, which no test at the ports can tell apart. The reasons were worked through again in `runs/mutants_4.rst` (runs top_mutants_4 and shard_mutants_4, same counts): mutant 26 differs only with `test_mode` high and `scan_en` low, a state the specification gives no outcome for and in which the unmutated RTL also departs from the specified lookup results.
 - Review findings K6 (gate copies' delay against ungated registers, 30 to 44 ps at the top's ungated port registers in run top_route_3) and K9 (untested enables of clock gates held open by `test_mode`).
 
-Figures in this file come from commit ee7ab37 (run shard_signoff_6), from release_3's sign-off run of the top (commit 7b9bd6c), from release_5 (commit d72931a) and from the runs named beside them; each run and its commit are in `runs/runs.csv`.
+Figures in this file come from commit ee7ab37 (run shard_signoff_6), from release_5's runs (commit d72931a: both sign-off runs, flat timing and the target check), from release_3 (commit 7b9bd6c) and from the runs named beside them; each run and its commit are in `runs/runs.csv`.
 
 ## Targets and measured results
 Testbench figures come from the bench runs inside sign-off run shard_signoff_6. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the requirements' uncertainty; after routing it is sign-off's, on its own extraction. The memory has one typical view, taken with a 10% derate, so its paths, its power and the drop are estimates.
@@ -46,19 +45,19 @@ Testbench figures come from the bench runs inside sign-off run shard_signoff_6. 
 | row-data bus latency | exactly 3 cycles | 3 | bench, every run |
 | gradient rows per cycle, one shard | one per 4 cycles | 0.2500 at ACC_LANES = 4 | bench, test=workload |
 | setup and hold, `ege_shard`, routed | met at every corner, both modes | +9.9 ps setup, +5.1 ps hold | run shard_signoff_6 |
-| setup and hold, `ege_top`, routed | met at every corner, both modes | -52.0 ps setup on 840 endpoints, ingress shard bits to the issue queues (miss), +7.9 ps hold | sign-off run of release_3 |
+| setup and hold, `ege_top`, routed | met at every corner, both modes | -102.0 ps setup on 2,010 endpoints, ingress shard bits to the issue queues, and -4.3 ps at `id_ready[0]` (miss); +3.1 ps hold | sign-off run of release_5 |
 | clock-pin slew, `ege_shard` | at most 60 ps at the typical corner | 27.8 ps | run shard_signoff_6 |
 | port skew, `ege_shard` | within 50 ps of the mean | 28.8 ps | run shard_signoff_6 |
-| clocks, `ege_top` (slew, port skew) | as for the partition | pass | sign-off run of release_3 |
-| utilization, partition | 53% at RTL freeze | 53.09% placed, 54.48% final (miss at the check's 0.1 point) | target check on the databases of run top_route_3 |
-| utilization, trunk | 58% at RTL freeze | 58.25% placed, 64.92% final (miss); 57.7% in run top_place_8 | target check on the databases of run top_route_3 |
-| SLVT share of cells | at most 25% | not measured on this build; 11.8% and 10.5% at placement before | runs shard_place_1, top_place_7 |
+| clocks, `ege_top` (slew, port skew) | as for the partition | pass; partition clock pins within 4.6 ps of their mean | sign-off run and target check of release_5 |
+| utilization, partition | 53% at RTL freeze | 53.09% placed, 54.48% final (miss at the check's 0.1 point) | target check of release_5 |
+| utilization, trunk | 58% at RTL freeze | 58.25% placed, 66.25% final (miss); 57.7% in run top_place_8 | target check of release_5 |
+| SLVT share of cells | at most 25% | partition 11.5%, top 16.5% | target check of release_5 |
 | die aspect ratio | 1.6:1 | 1.600:1 (274.644 x 439.440 um) | run top_place_8 |
 | channels between partitions | at most 12 um | 9.96 um | flow settings |
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | runs shard_signoff_6, top_route_3 |
-| static IR drop | 3% per rail, 2.0% top and 1.0% partition | partition 0.64%; top 1.43% of VDD and 1.30% of VSS with M8 and M9 pairs every 5 um (2.13% with the 10 um pitch of release_3) | run shard_signoff_6, run record top_ir_1 |
-| DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules); top: DRC clean, 3 router markers in routing and one short in LVS (miss) | run shard_signoff_6, sign-off run of release_3 |
-| flat timing, both modes, four placements | met | every boundary path met; -92.0 ps at SS in func on the ingress (miss) | run record top_route_3 |
+| static IR drop | 3% per rail, 2.0% top and 1.0% partition | partition 0.62% of VDD and 0.64% of VSS; top 1.43% and 1.30%; summed 2.04% and 1.94% | sign-off runs and target check of release_5 |
+| DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules); top: DRC clean, 28 router markers (13 shorts) in routing and 9 shorts in LVS (miss) | run shard_signoff_6, sign-off run of release_5 |
+| flat timing, both modes, four placements | met | every boundary path met (worst setup +229.5 ps); -102.0 ps at SS in func on the ingress (miss) | release_5 |
 | coverage, lines and branches | 90% | top 98.3% / 97.4%, partition 96.8% / 97.5% | `runs/coverage_1.rst` |
 
 ## Tools
