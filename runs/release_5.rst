@@ -30,6 +30,12 @@ That square holds 343 um2 of cells in its 400 um2: 731 hold buffers (53 um2), 32
 them a BUFx2_ASAP7_75t_R, since the platform's delay cells (HB1xp67 to HB4xp67) are barred with the
 other thin cells.
 
+A trial tree stage on release_5's placement (run top_cts_5, not committed) freed HB1xp67 to HB4xp67
+for hold repair alone. It placed 8,885 HB4xp67 instead of 11,371 BUFx2 hold buffers, 439 instead of
+731 in the square, but their area there fell only from 53 to 45 um2 and the square's cells from 343
+to 329 um2. Setup after the tree read -28.6 ps (TNS -2.04 ns) against -33.5 ps (-0.92 ns). It was
+not routed, so its effect on the markers is not known.
+
 The routed ECO read -118.4 ps on its extraction before its swaps and -102.0 ps after (TNS -69.4 ns,
 1,740 cells swapped, 59 slew drivers to SLVT and 24 slew misses left), hold +3.3 ps. Release_3,
 without the global route's critical-nets option, read -93.8 and -52.0 ps. Run record top_rc_1 gives
