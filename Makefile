@@ -147,13 +147,13 @@ $(TOP)/1_synth.odb: $(TOP_RTL) flow/ege_top/config.mk constraints/ege_top_func.s
 	    cp $(TOP)/orfs/reports/asap7/ege_top/base/synth_stat.txt $(TOP)/synth_stat.txt'
 
 top-floorplan: $(TOP)/2_floorplan.odb
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/ege_top/floorplan.tcl flow/ege_top/pdn.tcl flow/ege_top/pin_plan.tcl flow/ege_top/settings.tcl flow/ege_top/sizes.tcl $(COMMON_FLOW)
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/ege_top/floorplan.tcl flow/ege_top/pdn.tcl flow/ege_top/pin_plan.tcl flow/ege_top/settings.tcl flow/ege_top/layer_rc.tcl flow/ege_top/sizes.tcl $(COMMON_FLOW)
 	$(STAGE) --stamp $(TOP)/2_floorplan.stamp --log $(TOP)/logs/2_floorplan.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
 	  env SYNTH_ODB=$(TOP)/1_synth.odb SDC=constraints/ege_top_func.sdc $(PLACE_VIEWS) RESULT=$@ $(OPENROAD) flow/ege_top/floorplan.tcl
 
 top-place: $(TOP)/3_place.odb
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/ege_top/place.tcl flow/ege_top/settings.tcl $(COMMON_FLOW)
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/ege_top/place.tcl flow/ege_top/settings.tcl flow/ege_top/layer_rc.tcl $(COMMON_FLOW)
 	$(STAGE) --stamp $(TOP)/3_place.stamp --log $(TOP)/logs/3_place.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
 	  env FLOORPLAN_ODB=$(TOP)/2_floorplan.odb SDC=constraints/ege_top_func.sdc $(PLACE_VIEWS) RESULT=$@ $(OPENROAD) flow/ege_top/place.tcl
@@ -163,21 +163,21 @@ TOP_LIBS := $(SHARD)/abstract/ege_shard_slow.lib $(SHARD)/abstract/ege_shard_fas
 $(TOP_LIBS): $(SHARD)/abstract/ege_shard.lef ;
 
 top-cts: $(TOP)/4_cts.odb
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl $(CTS_FLOW) $(TOP_LIBS)
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/ege_top/settings.tcl flow/ege_top/layer_rc.tcl flow/ege_top/clock.tcl $(CTS_FLOW) $(TOP_LIBS)
 	$(STAGE) --stamp $(TOP)/4_cts.stamp --log $(TOP)/logs/4_cts.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
 	  env LEVEL=ege_top PLACE_ODB=$(TOP)/3_place.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) RESULT=$@ \
 	  $(OPENROAD) flow/common/cts.tcl
 
 top-grt: $(TOP)/5_1_grt.odb
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(GRT_FLOW) $(TOP_LIBS)
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/ege_top/settings.tcl flow/ege_top/layer_rc.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(GRT_FLOW) $(TOP_LIBS)
 	$(STAGE) --stamp $(TOP)/5_1_grt.stamp --log $(TOP)/logs/5_1_grt.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
 	  env LEVEL=ege_top CTS_ODB=$(TOP)/4_cts.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) RESULT=$@ \
 	  CONGESTION_REPORT=$(TOP)/congestion.rpt $(OPENROAD) flow/common/grt.tcl
 
 top-route: $(TOP)/5_2_route.odb
-$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(DRT_FLOW) $(SHARD)/abstract/ege_shard.lef
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/layer_rc.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(DRT_FLOW) $(SHARD)/abstract/ege_shard.lef
 	$(STAGE) --stamp $(TOP)/5_2_route.stamp --log $(TOP)/logs/5_2_route.log --fail-on '\[ERROR ' \
 	  --inputs $^ --outputs $@ -- \
 	  env LEVEL=ege_top GRT_ODB=$(TOP)/5_1_grt.odb DRC_REPORT=$(TOP)/5_route_drc.rpt RESULT=$@ PARTITION_LEF=$(SHARD)/abstract/ege_shard.lef \
@@ -187,7 +187,7 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/
 # detailed route, timed on a first route's extraction, and the top is routed again from the updated
 # guides; its trial read worse than the first route (run record top_reroute_1)
 top-reroute: $(TOP)/5_2_reroute.odb
-$(TOP)/5_2_reroute.odb: $(TOP)/5_2_route.odb $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(REROUTE_FLOW) $(TOP_LIBS) $(SHARD)/abstract/ege_shard.lef
+$(TOP)/5_2_reroute.odb: $(TOP)/5_2_route.odb $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/layer_rc.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(REROUTE_FLOW) $(TOP_LIBS) $(SHARD)/abstract/ege_shard.lef
 	$(STAGE) --stamp $(TOP)/5_2_reroute.stamp --log $(TOP)/logs/5_2_reroute.log --fail-on '\[ERROR ' \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
 	  bash -c 'env ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_2_route.spef $(OPENROAD) flow/common/extract.tcl && \
@@ -197,7 +197,7 @@ $(TOP)/5_2_reroute.odb: $(TOP)/5_2_route.odb $(TOP)/5_1_grt.odb flow/ege_top/set
 	    $(OPENROAD_ROUTE) flow/common/drt.tcl'
 
 top-eco: $(TOP)/5_3_eco.odb
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(ECO_FLOW) $(TOP_LIBS)
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/ege_top/settings.tcl flow/ege_top/layer_rc.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(ECO_FLOW) $(TOP_LIBS)
 	$(STAGE) --stamp $(TOP)/5_3_eco.stamp --log $(TOP)/logs/5_3_eco.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
 	  bash -c 'rm -f $(TOP)/5_3_eco.swaps && env ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef $(OPENROAD) flow/common/extract.tcl && \
@@ -206,7 +206,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/ege_top/settings.tcl flow/ege_top/
 	    if [ -f $(TOP)/5_3_eco.swaps ]; then env ROUTE_ODB=$(TOP)/5_2_route.odb SWAPS=$(TOP)/5_3_eco.swaps RESULT=$@ $(OPENROAD) flow/common/eco_swaps.tcl; fi'
 
 top-final: $(TOP)/6_final.odb
-$(TOP)/6_final.odb: $(TOP)/5_3_eco.odb flow/ege_top/settings.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(FINAL_FLOW) $(TOP_LIBS)
+$(TOP)/6_final.odb: $(TOP)/5_3_eco.odb flow/ege_top/settings.tcl flow/ege_top/layer_rc.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(FINAL_FLOW) $(TOP_LIBS)
 	$(STAGE) --stamp $(TOP)/6_final.stamp --log $(TOP)/logs/6_final.log \
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef -- \
 	  env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_3_eco.odb SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) FINAL_DIR=$(TOP) \

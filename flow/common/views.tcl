@@ -40,4 +40,8 @@ proc set_layer_parasitics {} {
   source $platform_dir/setRC.tcl
   # the clock wires are routed on M5 and above, not at the platform's mean
   set_wire_rc -clock -layer M5
+  # a level whose routed extraction departs from the platform's figures gives its own fit
+  if {[info exists ::layer_rc_file]} {
+    source $::layer_rc_file
+  }
 }

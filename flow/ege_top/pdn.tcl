@@ -8,8 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M7 pairs of 0.544 um every 10.24 um, placed so that a pair stands 1.2 um inside each edge of the
-# trunk's rows (x = 115.074 to 159.570 um; offset 3.91 is the first VSS strap's centre, VDD follows
+# M7 pairs of 0.544 um every 10.24 um, placed so that a pair stands 1.0 to 1.1 um inside each edge of the
+# trunk's rows (x = 115.182 to 159.462 um; offset 3.91 is the first VSS strap's centre, VDD follows
 # 0.64 um east). The worst drop of run top_route_3 (15.5 mV at x = 115.3 um, y = 410.9 um, the
 # trunk's north end) and the worst of every other band (VDD on the west edge, VSS on the east edge)
 # sat where the M1/M2 rails end at the trunk's edges, fed from one side by a stack 5.7 to 6.3 um

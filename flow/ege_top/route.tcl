@@ -4,10 +4,9 @@ set min_clock_layer M4
 # no reserve on M7: the trunk's vertical wires fill the M7 tracks over the partitions' strips, and a
 # reserve there pushed them past the strips onto blocked M6
 set layer_adjustments {M2 0.5 M3-M4 0.3 M5-M6 0.15 M7 0.0}
-# the worst tenth of the nets by slack go to the layers of least resistance: the shard bits run about
-# 280 um from the ingress registers under the id pins to the issue queues, and the path read -39.7 ps
-# at global route without this, -19.8 ps with it (run record top_grt_1)
-set critical_nets_percentage 10
+# no critical-nets option: it sent the worst nets to M5 and M7, whose routed capacitance the estimate
+# understated most, and the routed top read -102.0 ps with it (release_5) against -52.0 without
+# (release_3); the estimates now take the fitted figures instead (run record top_rc_1)
 # detailed route ends after 50 iterations, with a marker report every fifth; from the 22nd on, 3 to 17
 # markers were left, and the 52nd had run for more than 30 minutes when it was stopped (run record
 # release_2)

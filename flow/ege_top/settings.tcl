@@ -12,6 +12,10 @@ set die_height [expr {$south_channel + 2 * $partition_height + $middle_channel +
 set pin_step 0.128
 set east_pin_step 0.096
 
+# wire estimates from placement on: M5 and M7 carry 30 to 50% more capacitance over the top's grid
+# than the platform's figures give (run record top_rc_1)
+set ::layer_rc_file [file join [file dirname [info script]] layer_rc.tcl]
+
 # placement
 set place_density 0.62
 
