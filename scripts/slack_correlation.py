@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--platform-rc", action="store_true", help="estimate with the platform's figures alone")
     parser.add_argument("--count", type=int, default=1000)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--table", help="write each endpoint's two slacks to this file")
     parser.add_argument("--wns-limit", type=float, default=15.0, help="ps between the two setup WNS")
     parser.add_argument("--mean-limit", type=float, default=10.0, help="ps, mean over the worst setup endpoints")
     args = parser.parse_args()
@@ -68,7 +69,14 @@ def main():
         grt_worst, grt = run_side("global_route", args.grt_odb, "global_route", args, work, str(ends))
 
     verdict = True
-    print("check  endpoints  global route WNS  routed WNS  mean |difference|  mean routed - global route")
+    if args.table:
+        with open(args.table, "w") as handle:
+            for check in ("setup", "hold"):
+                for end, slack in routed[check].items():
+                    if end in grt[check]:
+                        handle.write(f"{check} {end} {grt[check][end]:.2f} {slack:.2f}\n")
+    print("check  endpoints  global route WNS  routed WNS  mean |difference|  mean routed - global route  "
+          "5% / 95% of routed - global route")
     for check in ("setup", "hold"):
         common = [end for end in routed[check] if end in grt[check]]
         if len(common) < 0.9 * len(routed[check]):
@@ -76,8 +84,10 @@ def main():
         differences = [routed[check][end] - grt[check][end] for end in common]
         mean_abs = sum(abs(value) for value in differences) / len(differences)
         mean = sum(differences) / len(differences)
+        ordered = sorted(differences)
+        low, high = ordered[len(ordered) // 20], ordered[-1 - len(ordered) // 20]
         print(f"{check:5s}  {len(common):9d}  {grt_worst[check]:15.1f}  {routed_worst[check]:10.1f}  "
-              f"{mean_abs:17.1f}  {mean:26.1f}")
+              f"{mean_abs:17.1f}  {mean:26.1f}  {low:7.1f} / {high:.1f}")
         if check == "setup":
             verdict = abs(routed_worst[check] - grt_worst[check]) <= args.wns_limit and mean_abs <= args.mean_limit
     print(f"slack_correlation: {'within' if verdict else 'outside'} {args.wns_limit:g} ps on setup WNS and "

@@ -13,7 +13,11 @@ set cts_extra_args {-dont_use_dummy_load -apply_ndr none -no_insertion_delay}
 set cts_no_clustering 1
 # repair margins after the tree and at global route, in ps
 set setup_margin 10
-set hold_margin 15
+# sign-off already holds 8 ps of hold uncertainty and 5% OCV; the margin covers only the step from
+# global route to the routed extraction, where 95% of release_5's 1,612 worst hold endpoints lost at
+# most 10.9 ps and the worst lost 13 ps (scan inputs of one gradient queue in the north-east
+# hotspot); 15 ps had put 11,629 hold buffers into the top
+set hold_margin 10
 # hold repair may not cost setup: allowed to, it padded the id ports, whose nets also feed the ingress
 # hash, with four buffers (120 ps) on paths that then missed setup by 152 ps (run record top_route_2).
 # A setup margin of 150 ps helped after the tree but strung grad_data's hold buffers over long wires,
