@@ -53,8 +53,11 @@ package ege_pkg;
     return (v << r) | (v >> (31 - r));
   endfunction
 
-  function automatic logic [30:0] feistel_round(input logic [30:0] r, input logic [30:0] k);
-    return (rotl31(r, 1) & rotl31(r, 7)) ^ rotl31(r, 3) ^ rotl31(r, 13) ^ k;
+  // one round, left ^ F(right, k), grouped so that the newest half passes two XOR levels after its
+  // AND and the older half joins at the last level: written as one chain it took four XOR levels a
+  // round on the ingress path that missed setup by 102 ps in release_5
+  function automatic logic [30:0] feistel_step(input logic [30:0] l, input logic [30:0] r, input logic [30:0] k);
+    return ((rotl31(r, 1) & rotl31(r, 7)) ^ rotl31(r, 3)) ^ (rotl31(r, 13) ^ (l ^ k));
   endfunction
 
   // h[63:2] from x[63:2] and the shard bits
@@ -63,19 +66,22 @@ package ege_pkg;
     logic [30:0] left;
     logic [30:0] right;
     logic [30:0] next;
-    v = upper ^ (shard[0] ? HASH_C0 : 62'd0) ^ (shard[1] ? HASH_C1 : 62'd0);
-    left = v[61:31];
-    right = v[30:0] ^ left;
-    next = left ^ feistel_round(right, HASH_K0);
+    // the shard bits whiten both halves through constants, folded so that they pass one XOR level
+    // before the rounds
+    v[61:31] = (shard[0] ? HASH_C0[61:31] : 31'd0) ^ (shard[1] ? HASH_C1[61:31] : 31'd0);
+    v[30:0] = (shard[0] ? HASH_C0[61:31] ^ HASH_C0[30:0] : 31'd0) ^ (shard[1] ? HASH_C1[61:31] ^ HASH_C1[30:0] : 31'd0);
+    left = upper[61:31] ^ v[61:31];
+    right = (upper[30:0] ^ upper[61:31]) ^ v[30:0];
+    next = feistel_step(left, right, HASH_K0);
     left = right;
     right = next;
-    next = left ^ feistel_round(right, HASH_K1);
+    next = feistel_step(left, right, HASH_K1);
     left = right;
     right = next;
-    next = left ^ feistel_round(right, HASH_K2);
+    next = feistel_step(left, right, HASH_K2);
     left = right;
     right = next;
-    next = left ^ feistel_round(right, HASH_K3);
+    next = feistel_step(left, right, HASH_K3);
     left = right;
     right = next;
     return {left, right};
