@@ -41,7 +41,7 @@ $(SHARD)/1_synth.odb: $(SHARD_RTL) flow/ege_shard/config.mk constraints/ege_shar
 	$(STAGE) --stamp $(SHARD)/1_synth.stamp --log $(SHARD)/logs/1_synth.log \
 	  --inputs $(SHARD_RTL) flow/ege_shard/config.mk constraints/ege_shard_func.sdc --outputs $@ -- \
 	  bash -c 'rm -rf $(SHARD)/orfs && make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ege_shard/config.mk \
-	    PROJECT_ROOT=$(ROOT) WORK_HOME=$(ROOT)/$(SHARD)/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" synth && \
+	    PROJECT_ROOT=$(ROOT) WORK_HOME=$(abspath $(SHARD))/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" synth && \
 	    cp $(SHARD_ORFS)/1_synth.odb $(SHARD_ORFS)/1_2_yosys.v $(SHARD)/ && \
 	    cp $(SHARD)/orfs/reports/asap7/ege_shard/base/synth_stat.txt $(SHARD)/synth_stat.txt'
 
@@ -54,8 +54,8 @@ $(SHARD)/2_floorplan.odb: $(SHARD)/1_synth.odb flow/ege_shard/floorplan.tcl flow
 shard-place: $(SHARD)/3_place.odb
 $(SHARD)/3_place.odb: $(SHARD)/2_floorplan.odb flow/ege_shard/place.tcl flow/ege_shard/settings.tcl $(COMMON_FLOW)
 	$(STAGE) --stamp $(SHARD)/3_place.stamp --log $(SHARD)/logs/3_place.log \
-	  --inputs $^ constraints/ege_shard_func.sdc --outputs $@ -- \
-	  env FLOORPLAN_ODB=$(SHARD)/2_floorplan.odb SDC=constraints/ege_shard_func.sdc RESULT=$@ $(OPENROAD) flow/ege_shard/place.tcl
+	  --inputs $^ constraints/ege_shard_func.sdc --outputs $@ $(SHARD)/3_place_freeze.odb -- \
+	  env FLOORPLAN_ODB=$(SHARD)/2_floorplan.odb FREEZE_RESULT=$(SHARD)/3_place_freeze.odb SDC=constraints/ege_shard_func.sdc RESULT=$@ $(OPENROAD) flow/ege_shard/place.tcl
 
 shard-cts: $(SHARD)/4_cts.odb
 $(SHARD)/4_cts.odb: $(SHARD)/3_place.odb flow/ege_shard/settings.tcl flow/ege_shard/clock.tcl $(CTS_FLOW)
@@ -99,7 +99,7 @@ $(SHARD)/6_final.gds: $(SHARD)/6_final.odb
 	$(STAGE) --stamp $(SHARD)/6_gds.stamp --log $(SHARD)/logs/6_gds.log --inputs $(SHARD)/6_final.def --outputs $@ -- \
 	  bash -c 'cp $(SHARD)/6_final.def $(SHARD_ORFS)/6_final.def && \
 	    make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ege_shard/config.mk PROJECT_ROOT=$(ROOT) \
-	      WORK_HOME=$(ROOT)/$(SHARD)/orfs do-klayout_tech do-klayout do-gds-merged && \
+	      WORK_HOME=$(abspath $(SHARD))/orfs do-klayout_tech do-klayout do-gds-merged && \
 	    cp $(SHARD_ORFS)/6_1_merged.gds $@'
 
 clean-flow:
@@ -141,8 +141,8 @@ top-synth: $(TOP)/1_synth.odb
 $(TOP)/1_synth.odb: $(TOP_RTL) flow/ege_top/config.mk constraints/ege_top_func.sdc $(SHARD)/abstract_place/ege_shard.lef
 	$(STAGE) --stamp $(TOP)/1_synth.stamp --log $(TOP)/logs/1_synth.log \
 	  --inputs $^ --outputs $@ -- \
-	  bash -c 'rm -rf $(TOP)/orfs && make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ege_top/config.mk SHARD_ABSTRACT=$(ROOT)/$(SHARD)/abstract_place \
-	    PROJECT_ROOT=$(ROOT) WORK_HOME=$(ROOT)/$(TOP)/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" synth && \
+	  bash -c 'rm -rf $(TOP)/orfs && make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ege_top/config.mk SHARD_ABSTRACT=$(abspath $(SHARD))/abstract_place \
+	    PROJECT_ROOT=$(ROOT) WORK_HOME=$(abspath $(TOP))/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" synth && \
 	    cp $(TOP_ORFS)/1_synth.odb $(TOP_ORFS)/1_2_yosys.v $(TOP)/ && \
 	    cp $(TOP)/orfs/reports/asap7/ege_top/base/synth_stat.txt $(TOP)/synth_stat.txt'
 
@@ -155,8 +155,8 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/ege_top/floorplan.tcl flow/ege_t
 top-place: $(TOP)/3_place.odb
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/ege_top/place.tcl flow/ege_top/settings.tcl flow/ege_top/layer_rc.tcl $(COMMON_FLOW)
 	$(STAGE) --stamp $(TOP)/3_place.stamp --log $(TOP)/logs/3_place.log \
-	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
-	  env FLOORPLAN_ODB=$(TOP)/2_floorplan.odb SDC=constraints/ege_top_func.sdc $(PLACE_VIEWS) RESULT=$@ $(OPENROAD) flow/ege_top/place.tcl
+	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ $(TOP)/3_place_freeze.odb -- \
+	  env FLOORPLAN_ODB=$(TOP)/2_floorplan.odb FREEZE_RESULT=$(TOP)/3_place_freeze.odb SDC=constraints/ege_top_func.sdc $(PLACE_VIEWS) RESULT=$@ $(OPENROAD) flow/ege_top/place.tcl
 
 TOP_LIBS := $(SHARD)/abstract/ege_shard_slow.lib $(SHARD)/abstract/ege_shard_fast.lib $(SHARD)/abstract/ege_shard_slow.insertion
 # the views come with the abstract
@@ -218,7 +218,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(SHARD)/6_final.gds
 	$(STAGE) --stamp $(TOP)/6_gds.stamp --log $(TOP)/logs/6_gds.log --inputs $(TOP)/6_final.def $(SHARD)/6_final.gds --outputs $@ -- \
 	  bash -c 'cp $(TOP)/6_final.def $(TOP_ORFS)/6_final.def && \
 	    make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ege_top/config.mk PROJECT_ROOT=$(ROOT) \
-	      WORK_HOME=$(ROOT)/$(TOP)/orfs SHARD_ABSTRACT=$(ROOT)/$(SHARD)/abstract ADDITIONAL_GDS=$(ROOT)/$(SHARD)/6_final.gds \
+	      WORK_HOME=$(abspath $(TOP))/orfs SHARD_ABSTRACT=$(abspath $(SHARD))/abstract ADDITIONAL_GDS=$(abspath $(SHARD))/6_final.gds \
 	      do-klayout_tech do-klayout do-gds-merged && \
 	    cp $(TOP_ORFS)/6_1_merged.gds $@'
 

@@ -17,6 +17,9 @@ stitch_chains [list [list core_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 # a buffer at every port, which timing repair must keep
 buffer_ports -inputs -outputs
 
+# the design as frozen, before any repair, for the utilization target
+write_db $::env(FREEZE_RESULT)
+
 # electrical repair and a first timing repair
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20

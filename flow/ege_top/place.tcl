@@ -50,6 +50,9 @@ stitch_chains [list \
 # a buffer at every port, which timing repair must keep
 buffer_ports -inputs -outputs
 
+# the design as frozen, before any repair, for the utilization target
+write_db $::env(FREEZE_RESULT)
+
 # electrical repair and a first timing repair
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
