@@ -18,6 +18,7 @@ ASPECT = 1.6
 BUS_CYCLES = 3
 PORT_SKEW = 30.0
 RAILS = ("VDD", "VSS")
+THREADS = os.environ.get("TARGETS_THREADS", "4")
 PARTITIONS = ("u_shard0", "u_shard1", "u_shard2", "u_shard3")
 
 # the requirements give no tolerance on utilization or the aspect ratio, so each is read to one digit more than
@@ -63,7 +64,7 @@ def run_level(level, odb, work, environment):
         os.remove(result)
     env = dict(os.environ, TARGETS_LEVEL=level, TARGETS_ODB=odb, TARGETS_RESULT=result, **environment)
     env.setdefault("FLOW_HOME", "/opt/orfs/flow")
-    command = ["openroad", "-no_init", "-threads", "4", "-exit", os.path.join(ROOT, "scripts", "check_targets.tcl")]
+    command = ["openroad", "-no_init", "-threads", THREADS, "-exit", os.path.join(ROOT, "scripts", "check_targets.tcl")]
     with open(log, "w") as stream:
         finished = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=env, cwd=ROOT)
     if finished.returncode != 0 or not os.path.exists(result):
@@ -121,19 +122,31 @@ def shard_utilization(targets, lines, stage):
     return utilization
 
 
-def check_shard(targets, lines, placed):
-    # the requirements set utilization at RTL freeze: judged on the placed frozen netlist when it is given,
-    # and the final layout's figure, which carries the clock tree and the repairs, is listed beside it
+def check_shard(targets, lines, frozen, placed):
+    # the requirements set utilization at RTL freeze, so it is judged on the frozen netlist as placed, with a
+    # buffer at every port and before any repair; the placed and final figures are listed beside it
     final = shard_utilization(targets, lines, "final")
-    if placed is False:
-        pass  # the placed database could not be read, and the target has failed on it
-    elif placed is None:
-        targets.judge("partition_utilization", f"{final:.2f}% final", round(final, 1) <= PARTITION_UTILIZATION)
-    else:
-        utilization = shard_utilization(targets, placed, "placed")
-        targets.judge("partition_utilization", f"{utilization:.2f}% placed ({final:.2f}% final)",
-                      round(utilization, 1) <= PARTITION_UTILIZATION)
+    listed = [f"{final:.2f}% final"]
+    if placed:
+        listed.insert(0, f"{shard_utilization(targets, placed, 'placed'):.2f}% placed")
+    if frozen is None:
+        targets.cannot("partition_utilization", "no database of the frozen design was given")
+    elif frozen:
+        utilization = shard_utilization(targets, frozen, "at freeze")
+        figure = f"{utilization:.2f}% at freeze ({', '.join(listed)})"
+        moved = outline_change(boxes(frozen, "die")[0], boxes(lines, "die")[0])
+        if moved:
+            figure += f", {moved}"
+        targets.judge("partition_utilization", figure, round(utilization, 1) <= PARTITION_UTILIZATION and not moved)
     slvt_share(targets, "partition_slvt_share", lines)
+
+
+def outline_change(frozen, final):
+    """How the frozen design's outline differs from the final layout's, or an empty string."""
+    if all(abs(a - b) < 0.001 for a, b in zip(frozen, final)):
+        return ""
+    return (f"the frozen design's outline {frozen[2] - frozen[0]:.3f} x {frozen[3] - frozen[1]:.3f} um "
+            f"is not the final layout's {final[2] - final[0]:.3f} x {final[3] - final[1]:.3f} um")
 
 
 def slvt_share(targets, name, lines):
@@ -145,7 +158,7 @@ def slvt_share(targets, name, lines):
     targets.judge(name, f"{share:.2f}% ({slvt:.0f} of {logic:.0f} cells)", share <= SLVT_SHARE)
 
 
-def check_top_floorplan(targets, lines, placed):
+def check_top_floorplan(targets, lines, frozen, placed):
     die = boxes(lines, "die")[0]
     partitions = partitions_of(lines)
     if sorted(partitions) != list(PARTITIONS):
@@ -153,20 +166,33 @@ def check_top_floorplan(targets, lines, placed):
         for name in ("trunk_utilization", "channel_width"):
             targets.cannot(name, reason)
     else:
-        final = trunk_utilization(targets, lines, die, partitions, "final")
-        if placed is False:
-            pass  # the placed database could not be read, and the target has failed on it
-        elif placed is None:
-            if final is not None:
-                targets.judge("trunk_utilization", f"{final:.2f}% final", round(final, 1) <= TRUNK_UTILIZATION)
-        elif sorted(partitions_of(placed)) != list(PARTITIONS):
-            targets.cannot("trunk_utilization", "the placed database holds other partitions")
-        else:
-            utilization = trunk_utilization(targets, placed, boxes(placed, "die")[0], partitions_of(placed), "placed")
-            if utilization is not None:
-                listed = "" if final is None else f" ({final:.2f}% final)"
-                targets.judge("trunk_utilization", f"{utilization:.2f}% placed{listed}",
-                              round(utilization, 1) <= TRUNK_UTILIZATION)
+        listed = []
+        for stage, stage_lines in (("placed", placed), ("final", lines)):
+            if stage_lines and sorted(partitions_of(stage_lines)) == list(PARTITIONS):
+                utilization = trunk_utilization(targets, stage_lines, boxes(stage_lines, "die")[0],
+                                                partitions_of(stage_lines), stage)
+                if utilization is not None:
+                    listed.append(f"{utilization:.2f}% {stage}")
+        if frozen is None:
+            targets.cannot("trunk_utilization", "no database of the frozen design was given")
+        elif frozen:
+            frozen_die, frozen_partitions = boxes(frozen, "die")[0], partitions_of(frozen)
+            if sorted(frozen_partitions) != list(PARTITIONS):
+                targets.cannot("trunk_utilization", "the frozen design's database holds other partitions")
+            else:
+                utilization = trunk_utilization(targets, frozen, frozen_die, frozen_partitions, "at freeze", judged=True)
+                if utilization is not None:
+                    figure = f"{utilization:.2f}% at freeze" + (f" ({', '.join(listed)})" if listed else "")
+                    moved = outline_change(frozen_die, die)
+                    shifted = [name for name in PARTITIONS
+                               if any(abs(a - b) >= 0.001 for a, b in zip(frozen_partitions[name], partitions[name]))]
+                    if moved:
+                        figure += f", {moved}"
+                    elif shifted:
+                        moved = f"{shifted[0]} lies elsewhere in the final layout"
+                        figure += f", {moved}"
+                    targets.judge("trunk_utilization", figure,
+                                  round(utilization, 1) <= TRUNK_UTILIZATION and not moved)
         check_channels(targets, lines, partitions)
     slvt_share(targets, "top_slvt_share", lines)
     width, height = die[2] - die[0], die[3] - die[1]
@@ -174,26 +200,33 @@ def check_top_floorplan(targets, lines, placed):
     targets.judge("die_aspect_ratio", f"{ratio:.4f}:1 ({width:.3f} x {height:.3f} um)", abs(ratio - ASPECT) <= 0.005)
 
 
-def trunk_utilization(targets, lines, die, partitions, stage):
+def trunk_utilization(targets, lines, die, partitions, stage, judged=False):
     # the trunk runs between the west and east partitions, from the south channel to the north channel
     middle = (die[0] + die[2]) / 2
     west = [box for box in partitions.values() if (box[0] + box[2]) / 2 < middle]
     east = [box for box in partitions.values() if (box[0] + box[2]) / 2 >= middle]
     if len(west) != 2 or len(east) != 2:
-        targets.cannot("trunk_utilization", f"the partitions are not two on each side ({stage})")
+        report(targets, judged, f"the partitions are not two on each side ({stage})")
         return None
     trunk = (max(box[2] for box in west), min(box[1] for box in partitions.values()),
              min(box[0] for box in east), max(box[3] for box in partitions.values()))
     blocked = union_area([clip(box, trunk) for box in boxes(lines, "blockage")])
     free = area(trunk) - blocked
     if free <= 0:
-        targets.cannot("trunk_utilization", f"the trunk has no free area ({stage})")
+        report(targets, judged, f"the trunk has no free area ({stage})")
         return None
     cells = value(lines, "cell_area")
     utilization = 100 * cells / free
     targets.note(f"trunk {stage}: {trunk[0]:.3f} .. {trunk[2]:.3f} x {trunk[1]:.3f} .. {trunk[3]:.3f} um, "
                  f"{free:.1f} um2 free of {area(trunk):.1f}, cells and taps {cells:.1f} um2, utilization {utilization:.2f}%")
     return utilization
+
+
+def report(targets, judged, reason):
+    if judged:
+        targets.cannot("trunk_utilization", reason)
+    else:
+        targets.note(f"trunk utilization not measured, {reason}")
 
 
 def check_channels(targets, lines, partitions):
@@ -343,6 +376,20 @@ def read_ir(folder, design):
     return drops, report.get("figures", {}), path
 
 
+def analysis_load(run, rail):
+    """{instance: watts} that the top's static analysis of a rail put on the partitions, or a reason."""
+    path = os.path.join(run, "ir", f"{rail}.tcl")
+    try:
+        with open(path) as stream:
+            line = next((line for line in stream if line.startswith("set ::so::watts ")), None)
+    except OSError as error:
+        return f"{path} cannot be read ({error})"
+    if line is None:
+        return f"{path} sets no instance power"
+    watts = dict(re.findall(r'"([^"\s]+)" "([-0-9.eE+]+)"', line))
+    return {name: float(watts.get(name, 0.0)) for name in PARTITIONS}
+
+
 def check_ir(targets, shard_folder, top_folder):
     shard, shard_figures, shard_source = read_ir(shard_folder, "ege_shard") if shard_folder else (None, None, "no --shard-ir")
     top, top_figures, top_source = read_ir(top_folder, "ege_top") if top_folder else (None, None, "no --top-ir")
@@ -351,18 +398,30 @@ def check_ir(targets, shard_folder, top_folder):
             targets.note(f"ir drop, {label}: " + ", ".join(f"{rail} {drop:.3f}%" for rail, drop in sorted(drops.items()))
                          + f" ({source})")
 
-    # the top's analysis must carry the four partitions' own power
-    load = None
+    # the top's analysis must carry the four partitions' own power, in the power figures and in the load
+    # that its solver was given on each rail
+    load = {rail: None for rail in RAILS}
     if shard is not None and top is not None:
         partition_mw = shard_figures.get("power_mw")
         macro_mw = top_figures.get("macro_power_mw")
         if not isinstance(partition_mw, (int, float)) or partition_mw <= 0:
-            load = "the partition's run gives no power_mw"
+            load = dict.fromkeys(RAILS, "the partition's run gives no power_mw")
         elif not isinstance(macro_mw, (int, float)) or macro_mw < 0.99 * len(PARTITIONS) * partition_mw:
-            load = (f"the partition load is missing from the top's analysis (macro power {macro_mw} mW, "
-                    f"{len(PARTITIONS)} x {partition_mw:.3f} mW expected)")
+            load = dict.fromkeys(RAILS, f"the partition load is missing from the top's analysis (macro power {macro_mw} mW, "
+                                        f"{len(PARTITIONS)} x {partition_mw:.3f} mW expected)")
         else:
             targets.note(f"top macro power {macro_mw:.3f} mW against {len(PARTITIONS)} x {partition_mw:.3f} mW of the partition")
+            for rail in RAILS:
+                given = analysis_load(os.path.dirname(top_source), rail)
+                if isinstance(given, str):
+                    load[rail] = given
+                    continue
+                targets.note(f"top {rail} analysis load, mW: " + ", ".join(f"{name} {1000 * watts:.3f}"
+                                                                           for name, watts in given.items()))
+                short = [name for name, watts in given.items() if 1000 * watts < 0.99 * partition_mw]
+                if short:
+                    load[rail] = (f"the partition load is missing from the top's {rail} analysis ({short[0]} carries "
+                                  f"{1000 * given[short[0]]:.3f} mW, {partition_mw:.3f} mW expected)")
 
     for rail in RAILS:
         name = f"ir_drop_{rail}"
@@ -371,24 +430,29 @@ def check_ir(targets, shard_folder, top_folder):
         elif rail not in shard or rail not in top:
             level = "partition" if rail not in shard else "top"
             targets.cannot(name, f"the {level}'s run gives no drop on {rail}")
-        elif load:
-            targets.cannot(name, load)
+        elif load[rail]:
+            targets.cannot(name, load[rail])
         else:
             total = shard[rail] + top[rail]
             targets.judge(name, f"{total:.3f}% (partition {shard[rail]:.3f}% + top {top[rail]:.3f}%)", total <= IR_DROP)
 
 
-def placed_lines(targets, level, odb, work, environment, target):
-    """Figures of a level's placed database; False, with the target failed, when they can't be read."""
-    if not os.path.isfile(odb):
-        targets.cannot(target, f"{odb} is missing")
-        return False
-    os.makedirs(os.path.join(work, "placed"), exist_ok=True)
-    lines, log = run_level(level, os.path.abspath(odb), os.path.join(work, "placed"), environment)
-    if lines is None or not any(words[0] == "cell_area" for words in lines):
-        targets.cannot(target, log if lines is None else "the placed database gave no cell figures")
-        return False
-    return lines
+def stage_lines(targets, level, odb, work, stage, target=None):
+    """Outline and cell figures of an earlier database of a level; False when they can't be read, which fails the
+    target if one is named."""
+    reason = f"{odb} is missing"
+    if os.path.isfile(odb):
+        folder = os.path.join(work, stage)
+        os.makedirs(folder, exist_ok=True)
+        lines, log = run_level(level, os.path.abspath(odb), folder, {"TARGETS_AREA_ONLY": "1"})
+        if lines is not None and any(words[0] == "cell_area" for words in lines):
+            return lines
+        reason = log if lines is None else f"the {stage} database gave no cell figures"
+    if target:
+        targets.cannot(target, reason)
+    else:
+        targets.note(f"{level} {stage} not measured, {reason}")
+    return False
 
 
 def main():
@@ -402,8 +466,11 @@ def main():
     parser.add_argument("--top-sdc", default=os.path.join(ROOT, "constraints/ege_top_func.sdc"))
     parser.add_argument("--top-spef-slow", help="extracted parasitics of the top; placement estimates without them")
     parser.add_argument("--top-spef-fast")
-    parser.add_argument("--shard-place-odb", help="the placed partition, on which utilization is judged (at RTL freeze)")
-    parser.add_argument("--top-place-odb", help="the placed top, on which the trunk's utilization is judged")
+    parser.add_argument("--shard-freeze-odb", required=True,
+                        help="the partition's frozen netlist as placed, before repair, on which utilization is judged")
+    parser.add_argument("--top-freeze-odb", required=True, help="the same for the top, on which the trunk is judged")
+    parser.add_argument("--shard-place-odb", help="the placed partition after repair, listed only")
+    parser.add_argument("--top-place-odb", help="the placed top after repair, listed only")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     work = os.path.abspath(options.out) + ".d"
@@ -421,10 +488,9 @@ def main():
             targets.cannot("partition_utilization", reason)
             targets.cannot("partition_slvt_share", reason)
         else:
-            placed = None
-            if options.shard_place_odb:
-                placed = placed_lines(targets, "ege_shard", options.shard_place_odb, work, {}, "partition_utilization")
-            check_shard(targets, lines, placed)
+            frozen = stage_lines(targets, "ege_shard", options.shard_freeze_odb, work, "frozen", "partition_utilization")
+            placed = options.shard_place_odb and stage_lines(targets, "ege_shard", options.shard_place_odb, work, "placed")
+            check_shard(targets, lines, frozen, placed)
 
     # top
     top_targets = ("trunk_utilization", "channel_width", "top_slvt_share", "die_aspect_ratio", "bus_latency",
@@ -449,12 +515,9 @@ def main():
             for name in top_targets:
                 targets.cannot(name, log if lines is None else "the session gave no cell figures")
         else:
-            placed = None
-            if options.top_place_odb:
-                placed = placed_lines(targets, "ege_top", options.top_place_odb, work,
-                                      {key: value for key, value in environment.items() if "SPEF" not in key},
-                                      "trunk_utilization")
-            check_top_floorplan(targets, lines, placed)
+            frozen = stage_lines(targets, "ege_top", options.top_freeze_odb, work, "frozen", "trunk_utilization")
+            placed = options.top_place_odb and stage_lines(targets, "ege_top", options.top_place_odb, work, "placed")
+            check_top_floorplan(targets, lines, frozen, placed)
             check_bus(targets, lines)
             internal = {corner: internal_latency(path) for corner, path in
                         (("slow", options.shard_lib_slow), ("fast", options.shard_lib_fast))}

@@ -49,7 +49,8 @@ puts $result [format "macro_area %.4f" $macro_area]
 puts $result "logic_cells $logic_cells"
 puts $result "slvt_cells $slvt_cells"
 
-if {$level ne "ege_top"} {
+# earlier databases of a level give only their outline and cells
+if {$level ne "ege_top" || [info exists ::env(TARGETS_AREA_ONLY)]} {
   close $result
   exit 0
 }
