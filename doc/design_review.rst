@@ -110,7 +110,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R18
      - The spine's datapath came to 41,474 cells and 14,695 flops, 2.4 times its estimate of 17,000 cells, and ``ege_control`` adds 2,923 cells. The 19 um trunk cannot hold it at 58%.
      - high
-     - The trunk is rederived at 44.5 um and the die at 274.6 x 439.4 um (Matara-EGE specification, section Floorplan). The gradient queues are cut from 16 to 12 beats, the least depth that keeps rows rotating over the four shards at full rate. Resynthesized with the revised hash, the top has 54,897 cells of its own, about 3.2 times the estimate, and the sign-off size check passes, since buffers and ties aside the count lies within 1.5 times the limit of 34,000. The planned size of the spine is corrected to this figure in Matara-EGE specification, section Floorplan.
+     - The trunk is rederived at 44.5 um and the die at 274.6 x 439.4 um (Matara-EGE specification, section Floorplan). The trunk is 44.280 um wide since the partitions were sized from the frozen design's areas inside the same die (Matara-EGE specification, section RTL freeze and die outline). The gradient queues are cut from 16 to 12 beats, the least depth that keeps rows rotating over the four shards at full rate. Resynthesized with the revised hash, the top has 54,897 cells of its own, about 3.2 times the estimate, and the sign-off size check passes, since buffers and ties aside the count lies within 1.5 times the limit of 34,000. The planned size of the spine is corrected to this figure in Matara-EGE specification, section Floorplan.
      - floorplan check in CI, synthesis of ``ege_top``
    * - R19
      - The placed top missed by 90 to 115 ps at ``id_ready``. The admission read the lane registers that feed the hash, and the placer put them with the issue queues near the die centre, 270 um from the ID pins, so 145 ps of the ready path was wire.

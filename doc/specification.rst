@@ -472,17 +472,17 @@ The die is 1.6:1 tall. The four partitions fill its quadrants, with ``u_shard0``
 
 The sizes are derived by ``scripts/derive_floorplan.py`` from the placed cell and tap area of one partition and of the spine. The partition core, 1 um inside its outline on each side, holds the six macros and the partition cells at 53%. The trunk holds the spine cells at 58% over its rows, which run from the south channel to the north channel. The channels are 20 um north, 12 um south and 10 um between the partitions. The partition height is then chosen so that the die is 1.6:1, and the sizes are rounded outward to whole rows and sites. In the layout 40 nm of the middle channel move to the north channel (9.96 um and 20.04 um), because only then do the M4 pins of the mirrored partitions fall on the top's M4 tracks, as those of the others do; the top's detailed router found no access to an M4 pin off its tracks.
 
-.. list-table:: floorplan from 3,358 um2 of partition cells and 10,500 um2 of spine cells
+.. list-table:: floorplan as built
    :header-rows: 1
 
    * - region
      - size
      - utilization
    * - partition
-     - 115.074 x 198.720 um
+     - 115.182 x 198.720 um
      - 53.0% of its core with the six macros
    * - trunk
-     - 44.496 x 407.44 um
+     - 44.280 x 407.44 um
      - 57.9%
    * - channels
      - 20 um north, 12 um south, 10 um east and west (20.04 um and 9.96 um as built)
@@ -491,7 +491,7 @@ The sizes are derived by ``scripts/derive_floorplan.py`` from the placed cell an
      - 274.644 x 439.440 um
      - 1.600:1
 
-The areas are a first estimate from the synthesis of both levels. The trunk is more than twice the 19 um first planned, because the spine's logic is more than twice its estimate. The first synthesis of the spine datapath gave 41,474 cells and 14,695 flops against 17,000 cells and about 9,000 flops estimated, and ``ege_control`` adds 2,923 cells. The gradient queues alone were 14,808 cells at 16 beats deep, which is why GRAD_QUEUE_DEPTH was reduced to 12, the least depth that keeps rows rotating over the four shards at full rate under the registered ready rule. The partition came out near its estimate, 23,723 cells at ACC_LANES = 4 in synthesis and 23,057 after placement, so ACC_LANES stays at 4, the value within 2 to 4 that comes nearest the planned 25,000 (2 gives about 14,800 in the same count). The synthesis of ``ege_top`` with the revised hash and 12-deep gradient queues gives 54,897 cells of its own and 14,796 flops, and this replaces the spine's planned size of 17,000. The partition outline is sized from its own estimate of 3,358 um2 of cells and taps, and its first placement measured 3,343 um2 and a utilization of 0.530. The trunk is sized from 10,500 um2, the spine's synthesized 8,359 um2 with the scan flops' extra area and an allowance for repair.
+The first outline was sized from estimates made at the synthesis of both levels, 3,358 um2 of partition cells and 10,500 um2 of spine cells, and the built one comes from the frozen design's areas (section RTL freeze and die outline). The trunk is more than twice the 19 um first planned, because the spine's logic is more than twice its estimate. The first synthesis of the spine datapath gave 41,474 cells and 14,695 flops against 17,000 cells and about 9,000 flops estimated, and ``ege_control`` adds 2,923 cells. The gradient queues alone were 14,808 cells at 16 beats deep, which is why GRAD_QUEUE_DEPTH was reduced to 12, the least depth that keeps rows rotating over the four shards at full rate under the registered ready rule. The partition came out near its estimate, 23,723 cells at ACC_LANES = 4 in synthesis and 23,057 after placement, so ACC_LANES stays at 4, the value within 2 to 4 that comes nearest the planned 25,000 (2 gives about 14,800 in the same count). The synthesis of ``ege_top`` with the revised hash and 12-deep gradient queues gives 54,897 cells of its own and 14,796 flops, and this replaces the spine's planned size of 17,000. The first partition outline was sized from its own estimate of 3,358 um2 of cells and taps, and its first placement measured 3,343 um2 and a utilization of 0.530. The first trunk was sized from 10,500 um2, the spine's synthesized 8,359 um2 with the scan flops' extra area and an allowance for repair.
 
 RTL freeze and die outline
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -506,10 +506,10 @@ The RTL is frozen at commit ac1c89c. Later RTL changes need a reason from a repo
      - built
    * - partition
      - 115.182 x 198.720 um
-     - 115.074 x 198.720 um
+     - 115.182 x 198.720 um
    * - trunk width
      - 44.226 um
-     - 44.496 um
+     - 44.280 um
    * - die
      - 274.590 x 439.440 um
      - 274.644 x 439.440 um
@@ -518,9 +518,29 @@ The RTL is frozen at commit ac1c89c. Later RTL changes need a reason from a repo
      - 120,690 um2
    * - utilization, partition and trunk
      - 53.0%, 57.9%
-     - 53.1%, 57.6%
+     - 53.0%, 57.9%
 
-The built outline was derived before the freeze from estimated areas, and it differs from the derived one by two sites in the partition width and five in the trunk width. Both meet the utilization targets within rounding, so the layout stays on the built outline, and its die area of 120,690 um2 (274.644 x 439.440 um) is the outline that the limits take as the goal on ``die_area_um2``.
+The first layouts, up to release_5, used an outline derived before the freeze from estimated areas, with the partition 115.074 um wide and the trunk 44.496 um. On it the placed partition of release_5 came to 53.09%, a miss at the target check's reading to 0.1 point. The partition is therefore built at its derived width. The die keeps the 274.644 x 439.440 um of the earlier outline, which the limits take as the goal on ``die_area_um2``, so the trunk takes the 44.280 um that the partitions leave (``scripts/derive_floorplan.py 3368 10439 --die-width 274.644``), two sites more than derived.
+
+The target check judges both utilization targets on the database that placement writes right after the buffers at the ports, before its electrical and timing repair (``3_place_freeze.odb``). It lists the figures after that repair and of the final layout beside them, unjudged, because the clock tree and the hold buffers are not part of the design as frozen. Note that timing-driven global placement keeps the buffers and sizes of its own electrical repair, so this database holds them too.
+
+.. list-table:: utilization of the built outline (run targets_check_1)
+   :header-rows: 1
+
+   * - database
+     - partition
+     - trunk
+   * - frozen netlist with a buffer at every port, no repair
+     - 3,354 um2, 52.98%
+     - 9,715 um2, 53.88%
+   * - ``3_place_freeze.odb``, judged
+     - 3,370 um2, 53.05% (miss)
+     - 10,646 um2, 59.05% (miss)
+   * - ``3_place.odb``
+     - 3,375 um2, 53.07%
+     - 10,710 um2, 59.40%
+
+The partition core is 113.130 x 196.560 um (22,237 um2), because its rows start at whole sites and rows, 1.026 um and 1.080 um inside the outline. The derivation takes it as exactly 1 um inside (22,265 um2). With that core the judged database would read 52.99%, so at the check's reading to 0.1 point the core's rounding to whole sites and rows decides the partition's miss. The trunk's miss comes from the buffers of global placement's repair, 931 um2 at the top against 17 um2 net in the partition.
 
 In the trunk the dispatch, the hash units, the result store and the register clusters lie at the north end, the fetch output registers at the south end, and the register block and the crossings at the centre beside the east channel. The ingress registers that take the shard bits (``lane_onehot``, ``lane_valid`` and each lane's shard and parity) are held below their lane's id pins through global placement, so that the XOR trees of the shard bits stay within the 500 ps input budget. Placed freely they followed the issue queues to the middle of the trunk, 200 um from the pins. The three bus stations lie at the south channel, the die centre and the north channel.
 
@@ -535,7 +555,7 @@ Vertical signals in the trunk run on M3, M5 and M7 and are counted against the t
 
 The upper half of the trunk carries about 1,484 vertical signals: the row-data bus (576), the fetch path (300), the gradient links (308, with the credit and busy returns), the lookup links (252) and the results (48).
 
-.. list-table:: trunk, 44.496 um
+.. list-table:: trunk, 44.280 um
    :header-rows: 1
 
    * - layer
@@ -543,20 +563,20 @@ The upper half of the trunk carries about 1,484 vertical signals: the row-data b
      - tracks
    * - M3
      - 0.036 um
-     - 1,236
+     - 1,230
    * - M5
      - 0.048 um
-     - 927
+     - 922
    * - M7
      - 0.064 um
-     - 695, of which about 80 lie under four power strap pairs
+     - 691, of which about 80 lie under four power strap pairs
    * - all three
      -
-     - about 2,780 clear of the straps
+     - about 2,760 clear of the straps
 
-The 1,484 signals take 69% of M3 and M5 together, or 53% of all three layers. M3 is shared with the wiring of the trunk's own cells, so M7 is the reserve for the links.
+The 1,484 signals take 69% of M3 and M5 together, or 54% of all three layers. M3 is shared with the wiring of the trunk's own cells, so M7 is the reserve for the links.
 
-The north edge carries 1,197 ports at a pin step of 0.128 um. The 264 ID lane ports stand over the trunk, because the shard bits are computed from them before the ingress register within the 500 ps input budget. The result lanes lie west of them and the gradient lanes east, and ``bus_out``, which leaves a station flop, takes the outer positions, 414 bits west and 162 east, so that the two halves of the north channel turn about as many signals. 347 pin positions lie over the trunk. The south edge carries the clock and reset pins at the spine, ``bus_in`` split on both sides of them, then the fetch lanes 0 and 1 to the west and 2 and 3 to the east, and the scan ports at the east end.
+The north edge carries 1,197 ports at a pin step of 0.128 um. The 264 ID lane ports stand over the trunk, because the shard bits are computed from them before the ingress register within the 500 ps input budget. The result lanes lie west of them and the gradient lanes east, and ``bus_out``, which leaves a station flop, takes the outer positions, 414 bits west and 162 east, so that the two halves of the north channel turn about as many signals. 346 pin positions lie over the trunk. The south edge carries the clock and reset pins at the spine, ``bus_in`` split on both sides of them, then the fetch lanes 0 and 1 to the west and 2 and 3 to the east, and the scan ports at the east end.
 
 .. list-table:: channel crossings on M4 (0.048 um) and M6 (0.064 um)
    :header-rows: 1
