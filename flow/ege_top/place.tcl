@@ -35,41 +35,6 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $held] ingress registers held below the id pins"
 
-# trial: the issue queues' registers held in a band under the ingress registers, a column for each
-# queue, so that the hash and the queue select follow them north and the flight south falls in the
-# issue register's cycle to the partitions
-if {[info exists ::env(EGE_TRIAL_ISSUE_NORTH)]} {
-  set rows [$block getRows]
-  set trunk_left [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] xMin}]]
-  set trunk_right [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] xMax}]]
-  set band_top [expr {$trunk_top - 6000}]
-  set band_bottom [expr {$trunk_top - 6000 - $::env(EGE_TRIAL_ISSUE_NORTH) * 1000}]
-  set column [expr {($trunk_right - $trunk_left) / 4}]
-  for {set queue 0} {$queue < 4} {incr queue} {
-    set flops {}
-    foreach inst [$block getInsts] {
-      set name [string map {\\ {}} [$inst getName]]
-      if {[string match "g_issue\\\[$queue\\\].u_issue_queue.*" $name] && [regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} {
-        lappend flops $inst
-      }
-    }
-    set count [llength $flops]
-    set across 6
-    set down [expr {int(ceil(double($count) / $across))}]
-    set x0 [expr {$trunk_left + $queue * $column}]
-    set index 0
-    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
-      set x [expr {$x0 + int(($index % $across + 0.5) * $column / $across) - [[$inst getMaster] getWidth] / 2}]
-      set y [expr {$band_top - int(($index / $across + 0.5) * ($band_top - $band_bottom) / $down)}]
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-      incr index
-    }
-    puts "place: trial, $count registers of issue queue $queue held at x [expr {$x0 / 1000.0}] um"
-  }
-}
-
 # global placement in the trunk, timing driven
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 foreach inst $held {
