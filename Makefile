@@ -246,3 +246,6 @@ signoff:
 
 # gate-level scan shift and four-state simulations of the final netlists
 include mk/gate.mk
+
+# hand-off views of both levels from the final databases and sign-off's extraction (RUN names the run)
+include mk/views.mk

@@ -75,6 +75,8 @@ else
     --shard-lib-slow build/ege_shard/abstract/ege_shard_slow.lib --shard-lib-fast build/ege_shard/abstract/ege_shard_fast.lib \
     --top-sdc constraints/ege_top_func.sdc --top-spef-slow build/signoff/ege_top/parasitics/SS.spef \
     --top-spef-fast build/signoff/ege_top/parasitics/FF.spef --out build/signoff/targets.txt
+  # the hand-off views last, from the databases and extraction above; RUN names the run in their manifest
+  step views make views
 fi
 
 echo "failed steps: ${failures[*]:-none}"
