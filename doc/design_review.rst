@@ -281,8 +281,8 @@ The top's clock spine and the copies of its clock gates at the leaves were revie
    * - K1
      - The delay chain gives the top's registers some 350 ps of latency, which would eat the output budgets.
      - high
-     - Not a fault of this design: every port budget counts from the mean clock arrival of the top's registers (the constraints' reference pin), so the latency is common to both sides. For integration the latency is real; the integration notes do not give it yet.
-     - sign-off timing of ``ege_top``, ports
+     - Not a fault of this design: every port budget counts from the mean clock arrival of the top's registers (the constraints' reference pin), so the latency is common to both sides. For integration the latency is real: the integration notes give each clock's insertion delay at every corner and the register that the budgets count from (392 ps for ``core_clk`` at SS in release_5).
+     - sign-off timing of ``ege_top``, ports; Matara-EGE integration notes, section Clocks
    * - K2
      - The partition's insertion delay is given twice, 276 ps and 235.3 ps.
      - high
