@@ -122,13 +122,12 @@ def shard_utilization(targets, lines, stage):
     return utilization
 
 
-def check_shard(targets, lines, frozen, placed):
-    # the requirements set utilization at RTL freeze, so it is judged on the frozen netlist as placed, with a
-    # buffer at every port and before any repair; the placed and final figures are listed beside it
-    final = shard_utilization(targets, lines, "final")
-    listed = [f"{final:.2f}% final"]
-    if placed:
-        listed.insert(0, f"{shard_utilization(targets, placed, 'placed'):.2f}% placed")
+def check_shard(targets, lines, frozen, listed_stages):
+    # the requirements set utilization at RTL freeze, so it is judged on the frozen design: the floorplan's
+    # netlist with its taps and a buffer at every port, before any repair; the later figures are listed beside it
+    listed = [f"{shard_utilization(targets, stage_lines, stage):.2f}% {stage}"
+              for stage, stage_lines in listed_stages if stage_lines]
+    listed.append(f"{shard_utilization(targets, lines, 'final'):.2f}% final")
     if frozen is None:
         targets.cannot("partition_utilization", "no database of the frozen design was given")
     elif frozen:
@@ -141,12 +140,12 @@ def check_shard(targets, lines, frozen, placed):
     slvt_share(targets, "partition_slvt_share", lines)
 
 
-def outline_change(frozen, final):
+def outline_change(frozen, final, first="the frozen design's", second="the final layout's"):
     """How the frozen design's outline differs from the final layout's, or an empty string."""
     if all(abs(a - b) < 0.001 for a, b in zip(frozen, final)):
         return ""
-    return (f"the frozen design's outline {frozen[2] - frozen[0]:.3f} x {frozen[3] - frozen[1]:.3f} um "
-            f"is not the final layout's {final[2] - final[0]:.3f} x {final[3] - final[1]:.3f} um")
+    return (f"{first} outline {frozen[2] - frozen[0]:.3f} x {frozen[3] - frozen[1]:.3f} um "
+            f"is not {second} {final[2] - final[0]:.3f} x {final[3] - final[1]:.3f} um")
 
 
 def slvt_share(targets, name, lines):
@@ -158,7 +157,7 @@ def slvt_share(targets, name, lines):
     targets.judge(name, f"{share:.2f}% ({slvt:.0f} of {logic:.0f} cells)", share <= SLVT_SHARE)
 
 
-def check_top_floorplan(targets, lines, frozen, placed):
+def check_top_floorplan(targets, lines, frozen, listed_stages):
     die = boxes(lines, "die")[0]
     partitions = partitions_of(lines)
     if sorted(partitions) != list(PARTITIONS):
@@ -167,7 +166,7 @@ def check_top_floorplan(targets, lines, frozen, placed):
             targets.cannot(name, reason)
     else:
         listed = []
-        for stage, stage_lines in (("placed", placed), ("final", lines)):
+        for stage, stage_lines in listed_stages + [("final", lines)]:
             if stage_lines and sorted(partitions_of(stage_lines)) == list(PARTITIONS):
                 utilization = trunk_utilization(targets, stage_lines, boxes(stage_lines, "die")[0],
                                                 partitions_of(stage_lines), stage)
@@ -437,14 +436,15 @@ def check_ir(targets, shard_folder, top_folder):
             targets.judge(name, f"{total:.3f}% (partition {shard[rail]:.3f}% + top {top[rail]:.3f}%)", total <= IR_DROP)
 
 
-def stage_lines(targets, level, odb, work, stage, target=None):
+def stage_lines(targets, level, odb, work, stage, target=None, cells=False):
     """Outline and cell figures of an earlier database of a level; False when they can't be read, which fails the
     target if one is named."""
     reason = f"{odb} is missing"
     if os.path.isfile(odb):
         folder = os.path.join(work, stage)
         os.makedirs(folder, exist_ok=True)
-        lines, log = run_level(level, os.path.abspath(odb), folder, {"TARGETS_AREA_ONLY": "1"})
+        environment = {"TARGETS_AREA_ONLY": "1"} | ({"TARGETS_CELLS": "1"} if cells else {})
+        lines, log = run_level(level, os.path.abspath(odb), folder, environment)
         if lines is not None and any(words[0] == "cell_area" for words in lines):
             return lines
         reason = log if lines is None else f"the {stage} database gave no cell figures"
@@ -453,6 +453,89 @@ def stage_lines(targets, level, odb, work, stage, target=None):
     else:
         targets.note(f"{level} {stage} not measured, {reason}")
     return False
+
+
+def port_buffer_report(path):
+    """Input and output buffers that buffer_ports reports in a placement log, or why they can't be read."""
+    try:
+        with open(path, errors="replace") as stream:
+            text = stream.read()
+    except OSError as error:
+        return f"{path} cannot be read ({error})"
+    counts = {}
+    for code, direction in (("RSZ-0027", "INPUT"), ("RSZ-0028", "OUTPUT")):
+        found = re.findall(rf"\[INFO {code}\] Inserted (\d+) \S+ (?:input|output) buffers", text)
+        if len(found) != 1:
+            return f"{path} holds {len(found)} lines {code} of buffer_ports, one expected"
+        counts[direction] = int(found[0])
+    return counts
+
+
+def frozen_design(targets, level, floorplan_odb, freeze_odb, place_log, work, target):
+    """The frozen design: the cells of the floorplan database with their own masters and the buffers that
+    buffer_ports put at the ports, on the freeze database's outline. Returns its figures and the freeze database's,
+    each False when it can't be read."""
+    floorplan = stage_lines(targets, level, floorplan_odb, work, "floorplan", target, cells=True)
+    freeze = floorplan and stage_lines(targets, level, freeze_odb, work, "freeze", target, cells=True)
+    if not freeze:
+        return False, freeze
+
+    # the floorplan must be the one that the freeze database was placed on
+    fault = outline_change(boxes(floorplan, "die")[0], boxes(freeze, "die")[0],
+                           "the floorplan database's", "the freeze database's")
+    macros = {words[1]: words[2:] for words in floorplan if words[0] == "macro"}
+    placed_macros = {words[1]: words[2:] for words in freeze if words[0] == "macro"}
+    ports = {words[1]: words[2:] for words in freeze if words[0] == "port"}
+    if not fault and boxes(floorplan, "core") != boxes(freeze, "core"):
+        fault = "the floorplan database's core is not the freeze database's"
+    if not fault and macros != placed_macros:
+        name = sorted(name for name in macros.keys() | placed_macros.keys()
+                      if macros.get(name) != placed_macros.get(name))[0]
+        fault = f"macro {name} differs between the floorplan and freeze databases"
+    if not fault and {words[1] for words in floorplan if words[0] == "port"} != ports.keys():
+        fault = "the floorplan and freeze databases hold other ports"
+
+    # port buffers: cells new in the freeze database under buffer_ports' names, each alone on the net of a port
+    cells = {words[4]: (words[1], float(words[3])) for words in floorplan if words[0] == "cell"}
+    placed_cells = {words[4]: (words[1], float(words[3])) for words in freeze if words[0] == "cell"}
+    added = {name: cell for name, cell in placed_cells.items() if name not in cells}
+    buffers = {name: cell for name, cell in added.items() if re.fullmatch(r"(input|output)\d+", name)}
+    buffered = {}
+    for port, (direction, count, pin_direction, instance) in ports.items():
+        if count == "1" and instance in buffers and pin_direction == direction:
+            buffered.setdefault(direction, set()).add(instance)
+    buffered_ports = sum(len(instances) for instances in buffered.values())
+    report = port_buffer_report(place_log)
+    others = sorted(name for name, (master, _) in buffers.items() if not master.startswith("BUF"))
+    if not fault and isinstance(report, str):
+        fault = report
+    if not fault and others:
+        fault = f"{len(others)} cells under the port buffers' names are not buffers ({others[0]})"
+    if not fault and len(buffers) != buffered_ports:
+        fault = f"the freeze database holds {len(buffers)} port buffers for {buffered_ports} buffered ports"
+    if not fault:
+        shown = {direction: len(buffered.get(direction, ())) for direction in ("INPUT", "OUTPUT")}
+        if shown != report:
+            fault = (f"the freeze database buffers {shown['INPUT']} input and {shown['OUTPUT']} output ports, "
+                     f"buffer_ports reported {report['INPUT']} and {report['OUTPUT']} in {place_log}")
+    if fault:
+        targets.cannot(target, fault)
+        return False, freeze
+
+    floorplan_area = sum(area for _, area in cells.values())
+    buffer_area = sum(area for _, area in buffers.values())
+    repair = {name: cell for name, cell in added.items() if name not in buffers}
+    removed = [name for name in cells if name not in placed_cells]
+    resized = [name for name, (master, _) in cells.items() if name in placed_cells and placed_cells[name][0] != master]
+    targets.note(f"{level} frozen design: {len(cells)} cells and taps of the floorplan database, {floorplan_area:.1f} um2, "
+                 f"and {len(buffers)} port buffers of buffer_ports, {buffer_area:.1f} um2; "
+                 f"{len(ports) - buffered_ports} signal ports carry none")
+    targets.note(f"{level} left out of the frozen design: {len(repair)} cells that placement's repair added "
+                 f"({sum(area for _, area in repair.values()):.1f} um2), {len(removed)} floorplan cells it removed and "
+                 f"{len(resized)} it resized, which count with their floorplan masters")
+    frozen = [words for words in freeze if words[0] not in ("cell", "port", "cell_area")]
+    frozen.append(["cell_area", f"{floorplan_area + buffer_area:.4f}"])
+    return frozen, freeze
 
 
 def main():
@@ -466,9 +549,14 @@ def main():
     parser.add_argument("--top-sdc", default=os.path.join(ROOT, "constraints/ege_top_func.sdc"))
     parser.add_argument("--top-spef-slow", help="extracted parasitics of the top; placement estimates without them")
     parser.add_argument("--top-spef-fast")
+    parser.add_argument("--shard-floorplan-odb", required=True,
+                        help="the partition's floorplan, whose cells are the frozen design on which utilization is judged")
+    parser.add_argument("--top-floorplan-odb", required=True, help="the same for the top, on which the trunk is judged")
     parser.add_argument("--shard-freeze-odb", required=True,
-                        help="the partition's frozen netlist as placed, before repair, on which utilization is judged")
-    parser.add_argument("--top-freeze-odb", required=True, help="the same for the top, on which the trunk is judged")
+                        help="the partition as placed right after buffer_ports, which gives the port buffers and outline")
+    parser.add_argument("--top-freeze-odb", required=True, help="the same for the top")
+    parser.add_argument("--shard-place-log", required=True, help="the partition's placement log, with buffer_ports' counts")
+    parser.add_argument("--top-place-log", required=True, help="the same for the top")
     parser.add_argument("--shard-place-odb", help="the placed partition after repair, listed only")
     parser.add_argument("--top-place-odb", help="the placed top after repair, listed only")
     parser.add_argument("--out", required=True)
@@ -488,9 +576,10 @@ def main():
             targets.cannot("partition_utilization", reason)
             targets.cannot("partition_slvt_share", reason)
         else:
-            frozen = stage_lines(targets, "ege_shard", options.shard_freeze_odb, work, "frozen", "partition_utilization")
+            frozen, freeze = frozen_design(targets, "ege_shard", options.shard_floorplan_odb, options.shard_freeze_odb,
+                                           options.shard_place_log, work, "partition_utilization")
             placed = options.shard_place_odb and stage_lines(targets, "ege_shard", options.shard_place_odb, work, "placed")
-            check_shard(targets, lines, frozen, placed)
+            check_shard(targets, lines, frozen, [("after buffer_ports", freeze), ("placed", placed)])
 
     # top
     top_targets = ("trunk_utilization", "channel_width", "top_slvt_share", "die_aspect_ratio", "bus_latency",
@@ -515,9 +604,10 @@ def main():
             for name in top_targets:
                 targets.cannot(name, log if lines is None else "the session gave no cell figures")
         else:
-            frozen = stage_lines(targets, "ege_top", options.top_freeze_odb, work, "frozen", "trunk_utilization")
+            frozen, freeze = frozen_design(targets, "ege_top", options.top_floorplan_odb, options.top_freeze_odb,
+                                           options.top_place_log, work, "trunk_utilization")
             placed = options.top_place_odb and stage_lines(targets, "ege_top", options.top_place_odb, work, "placed")
-            check_top_floorplan(targets, lines, frozen, placed)
+            check_top_floorplan(targets, lines, frozen, [("after buffer_ports", freeze), ("placed", placed)])
             check_bus(targets, lines)
             internal = {corner: internal_latency(path) for corner, path in
                         (("slow", options.shard_lib_slow), ("fast", options.shard_lib_fast))}

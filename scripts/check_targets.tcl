@@ -49,6 +49,24 @@ puts $result [format "macro_area %.4f" $macro_area]
 puts $result "logic_cells $logic_cells"
 puts $result "slvt_cells $slvt_cells"
 
+# every cell of a database and what each signal port connects to, for the frozen design
+if {[info exists ::env(TARGETS_CELLS)]} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    puts $result [format "cell %s %s %.6f %s" [$master getName] [$master getType] $area [$inst getName]]
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set iterms [$net getITerms]
+    set first [lindex $iterms 0]
+    set pin [expr {$first eq "" ? "- -" : "[[$first getMTerm] getIoType] [[$first getInst] getName]"}]
+    puts $result "port [$bterm getName] [$bterm getIoType] [llength $iterms] $pin"
+  }
+}
+
 # earlier databases of a level give only their outline and cells
 if {$level ne "ege_top" || [info exists ::env(TARGETS_AREA_ONLY)]} {
   close $result

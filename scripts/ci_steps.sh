@@ -70,7 +70,9 @@ else
     step fourstate_$level make fourstate LEVEL=$level
   done
   step targets python3 scripts/check_targets.py --shard-odb build/ege_shard/6_final.odb --top-odb build/ege_top/6_final.odb \
+    --shard-floorplan-odb build/ege_shard/2_floorplan.odb --top-floorplan-odb build/ege_top/2_floorplan.odb \
     --shard-freeze-odb build/ege_shard/3_place_freeze.odb --top-freeze-odb build/ege_top/3_place_freeze.odb \
+    --shard-place-log build/ege_shard/logs/3_place.log --top-place-log build/ege_top/logs/3_place.log \
     --shard-place-odb build/ege_shard/3_place.odb --top-place-odb build/ege_top/3_place.odb \
     --shard-ir build/signoff/ege_shard --top-ir build/signoff/ege_top \
     --shard-lib-slow build/ege_shard/abstract/ege_shard_slow.lib --shard-lib-fast build/ege_shard/abstract/ege_shard_fast.lib \
