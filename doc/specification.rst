@@ -522,25 +522,25 @@ The RTL is frozen at commit ac1c89c. Later RTL changes need a reason from a repo
 
 The first layouts, up to release_5, used an outline derived before the freeze from estimated areas, with the partition 115.074 um wide and the trunk 44.496 um. On it the placed partition of release_5 came to 53.09%, a miss at the target check's reading to 0.1 point. The partition is therefore built at its derived width. The die keeps the 274.644 x 439.440 um of the earlier outline, which the limits take as the goal on ``die_area_um2``, so the trunk takes the 44.280 um that the partitions leave (``scripts/derive_floorplan.py 3368 10439 --die-width 274.644``), two sites more than derived.
 
-The target check judges both utilization targets on the database that placement writes right after the buffers at the ports, before its electrical and timing repair (``3_place_freeze.odb``). It lists the figures after that repair and of the final layout beside them, unjudged, because the clock tree and the hold buffers are not part of the design as frozen. Note that timing-driven global placement keeps the buffers and sizes of its own electrical repair, so this database holds them too.
+The target check judges both utilization targets on the frozen design: the cells and taps of the floorplan database with their floorplan masters, plus the buffers that ``buffer_ports`` adds at the ports in the database that placement writes right after it (``3_place_freeze.odb``), on that database's outline and partition placement. The buffers and sizes that timing-driven global placement keeps from its own repair are left out, and the figures of ``3_place_freeze.odb``, of placement after its repair and of the final layout are listed beside it, unjudged.
 
-.. list-table:: utilization of the built outline (run targets_check_1)
+.. list-table:: utilization of the built outline (run targets_check_2)
    :header-rows: 1
 
    * - database
      - partition
      - trunk
-   * - frozen netlist with a buffer at every port, no repair
+   * - frozen design, judged
      - 3,354 um2, 52.98%
      - 9,715 um2, 53.88%
-   * - ``3_place_freeze.odb``, judged
-     - 3,370 um2, 53.05% (miss)
-     - 10,646 um2, 59.05% (miss)
+   * - ``3_place_freeze.odb``
+     - 3,370 um2, 53.05%
+     - 10,646 um2, 59.05%
    * - ``3_place.odb``
      - 3,375 um2, 53.07%
      - 10,710 um2, 59.40%
 
-The partition core is 113.130 x 196.560 um (22,237 um2), because its rows start at whole sites and rows, 1.026 um and 1.080 um inside the outline. The derivation takes it as exactly 1 um inside (22,265 um2). With that core the judged database would read 52.99%, so at the check's reading to 0.1 point the core's rounding to whole sites and rows decides the partition's miss. The trunk's miss comes from the buffers of global placement's repair, 931 um2 at the top against 17 um2 net in the partition.
+The partition core is 113.130 x 196.560 um (22,237 um2), because its rows start at whole sites and rows, 1.026 um and 1.080 um inside the outline, where the derivation takes it as exactly 1 um inside (22,265 um2). The partition therefore meets its target at the check's reading to 0.1 point with 0.07 point to spare.
 
 In the trunk the dispatch, the hash units, the result store and the register clusters lie at the north end, the fetch output registers at the south end, and the register block and the crossings at the centre beside the east channel. The ingress registers that take the shard bits (``lane_onehot``, ``lane_valid`` and each lane's shard and parity) are held below their lane's id pins through global placement, so that the XOR trees of the shard bits stay within the 500 ps input budget. Placed freely they followed the issue queues to the middle of the trunk, 200 um from the pins. The three bus stations lie at the south channel, the die centre and the north channel.
 

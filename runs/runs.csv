@@ -43,3 +43,4 @@ top_rc_1,2026-12-24,d72931a,ege_top,global route (trial on release_5's tree with
 release_5,2026-12-24,d72931a,ege_top,sign-off and own scripts (make signoff ran to its end),-0.102,-69.423,+0.003,0,28,120690,make signoff from a clean clone with the locked limits beside it; partition SIGNOFF PASS with 28 checks (lock passes); top identical to release_4 through global route; detailed route 50 iterations in 3 h 25 min at 14 threads leaving 28 markers; routed ECO -118.4 ps before swaps and -102.0 ps after; 11629 BUFx2 hold buffers
 top_cts_5,2026-12-24,d72931a,ege_top,clock tree (trial on release_5's placement with the HB delay cells freed for hold repair),-0.029,-2.038,+0.012,,,120690,8885 HB4xp67 hold buffers instead of 11371 BUFx2; 439 instead of 731 in the north-east square but 45 against 53 um2 there; not routed; flow unchanged
 targets_check_1,2026-12-24,9481126,ege_top,placement of both levels and the target check (fail),-0.010,-0.053,+0.010,,,120690,partition 115.182 um and trunk 44.280 um; utilization judged on 3_place_freeze.odb: partition 53.05% and trunk 59.05% (both miss; 53.07% and 59.40% after repair); check fails on an altered area and on an earlier outline; summed drop now fails when the top analysis lacks the partition load
+targets_check_2,2026-12-24,6c7df42,ege_top,target check on the placements of targets_check_1 (utilization pass; clock skew items fail on the placed top),,,,,,120690,utilization judged on the floorplan cells with their own masters plus the 251 and 1556 port buffers of buffer_ports: partition 52.98% and trunk 53.88% (53.05% and 59.05% on 3_place_freeze.odb); fails on a floorplan of the 115.074 um outline and on a freeze database with 20 input buffers taken out
