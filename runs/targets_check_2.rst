@@ -57,7 +57,7 @@ The two bad inputs read::
     target partition_utilization: not measured, the floorplan database's outline 115.074 x 198.720 um is not the freeze database's 115.182 x 198.720 um (limit at most 53.0%, compared at 0.1 point) FAIL
     target trunk_utilization: not measured, the freeze database buffers 544 input and 992 output ports, buffer_ports reported 564 and 992 in B/ege_top/logs/3_place.log (limit at most 58.0%, compared at 0.1 point) FAIL
 
-The second input is a scratch copy of the top's ``3_place_freeze.odb`` in which ``input20070`` to ``input20089`` were removed and each port net was joined again to the buffer's loads. The partition's 52.98% (52.978%) passes at the reading to 0.1 point, 0.07 point below a miss. Both rows for these targets are taken out of ``signoff/pending``.
+The second input is a copy of the top's ``3_place_freeze.odb`` written by ``tests/fixtures/targets/remove_port_buffers.tcl`` with ``REMOVE_COUNT=20``, which takes out ``input20070`` to ``input20089`` (at ``grad_data``) and joins each port net again to the buffer's loads. The partition's 52.98% (52.978%) passes at the reading to 0.1 point, 0.07 point below a miss. Both rows for these targets are taken out of ``signoff/pending``.
 
 Ports without a port buffer
 ---------------------------
