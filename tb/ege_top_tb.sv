@@ -8,6 +8,8 @@ module ege_top_tb;
   localparam int LATENCY = 10;
   localparam int STORE_ENTRIES = 48;
   localparam int FETCH_CREDITS = 8;
+  // the ready outputs rise after this rising edge of core_clk, counting the first edge after the release as 1
+  localparam int READY_EDGE = 263;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -384,6 +386,7 @@ module ege_top_tb;
   int reset_samples = 0;
   int reset_grace = 1;
   int release_edge = 0;
+  bit ready_awaited = 1'b0;
 
   // bus
   logic [575:0] bus_history [8];
@@ -636,6 +639,16 @@ module ege_top_tb;
       release_edge = edge_count + 1;
       first_grad_edge_after_release = -1;
       first_id_edge_after_release = -1;
+      ready_awaited = 1'b1;
+    end else if (ready_awaited && (id_ready != 4'b0000 || grad_ready)) begin
+      ready_awaited = 1'b0;
+      if (edge_count - release_edge + 1 != READY_EDGE) begin
+        fail($sformatf("ready outputs rose after edge %0d from the release of core_rst_n, expected edge %0d",
+                       edge_count - release_edge + 1, READY_EDGE));
+      end
+      if (id_ready != 4'b1111 || !grad_ready) begin
+        fail($sformatf("ready outputs after the reset's clear: id_ready %b, grad_ready %b, expected both high", id_ready, grad_ready));
+      end
     end
   endfunction
 
@@ -1442,7 +1455,7 @@ module ege_top_tb;
     core_rst_n = 1'b1;
     reset_grace = 1;
     wait_id_ready(3000);
-    note($sformatf("core ready %0d cycles after the release", edge_count - release_edge));
+    note($sformatf("ready outputs high after edge %0d from the release", edge_count - release_edge + 1));
   endtask
 
   task automatic assert_core_reset();
@@ -1628,6 +1641,16 @@ module ege_top_tb;
     wait_id_ready(3000);
     note($sformatf("first ids taken at edge %0d, first gradients at edge %0d, release at edge %0d",
                    first_id_edge_after_release, first_grad_edge_after_release, release_edge));
+
+    // ids and gradients wait at the ports, so both are taken in the first cycle with ready high
+    if (first_id_edge_after_release - release_edge + 1 != READY_EDGE + 1) begin
+      fail($sformatf("first ids after the reset taken at edge %0d from the release, expected %0d",
+                     first_id_edge_after_release - release_edge + 1, READY_EDGE + 1));
+    end
+    if (first_grad_edge_after_release - release_edge + 1 != READY_EDGE + 1) begin
+      fail($sformatf("first gradients after the reset taken at edge %0d from the release, expected %0d",
+                     first_grad_edge_after_release - release_edge + 1, READY_EDGE + 1));
+    end
 
     // credits are back at eight
     waited = 0;
