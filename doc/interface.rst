@@ -350,7 +350,7 @@ Resets
      - ``id_ready`` and ``grad_ready`` fall at once; lookups, results, fetches, gradients, counters and flags are dropped at the next edge; fetch credits return to eight; results of IDs taken before are not returned
      - STATUS.CORE_RESET rises two to three ``hclk`` cycles later; a waiting crossing access ends with ERROR; new crossing accesses get ERROR
    * - ``core_rst_n`` released
-     - a clear with seed 0 and kick limit 8 starts; ``id_ready`` and ``grad_ready`` rise when it ends
+     - a clear with seed 0 and kick limit 8 starts; ``id_ready`` and ``grad_ready`` rise when it ends, after the 263rd ``core_clk`` edge
      - CORE_RESET falls; crossing accesses are accepted again
    * - ``hresetn`` asserted
      - keeps running with the configuration of the last clear; a crossing request already made is completed
@@ -361,7 +361,7 @@ Resets
 
 ``core_rst_n`` must be held asserted for at least 16 ``core_clk`` cycles and 8 ``hclk`` cycles, and ``hresetn`` for at least 2 ``hclk`` cycles. At power-up both are asserted together. The row-data bus ignores both resets.
 
-Transfers in the first cycle after the core reset: ``id_ready`` and ``grad_ready`` stay low until the walk has ended, so no ID or gradient is taken before it. A ``fetch_credit`` pulse is counted from the third edge after the release.
+Transfers in the first cycle after the core reset: ``id_ready`` and ``grad_ready`` stay low until the walk has ended, so no ID or gradient is taken before it. Counting the first rising edge of ``core_clk`` after the release as edge 1, both ready outputs are low up to edge 262 and high after edge 263, with ``id_ready`` = 1111, so an ID or gradient transfer waiting at the port is taken at edge 264 exactly. This holds for a release that meets the recovery time of the core's reset synchronizer before edge 1. A release closer to that edge can add one edge. A ``fetch_credit`` pulse is counted from the third edge after the release. On the fabric side a NONSEQ transfer whose address phase falls in the first ``hclk`` cycle after the release of ``hresetn`` is taken with no wait state.
 
 Partition ``ege_shard``
 -----------------------

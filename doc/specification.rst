@@ -296,6 +296,35 @@ The outcome of a reset of each domain alone is given in Matara-EGE ports and reg
 
 Realignment of the toggles needs ``core_rst_n`` asserted for at least 16 ``core_clk`` cycles and 8 ``hclk`` cycles. ``hresetn`` must be asserted for at least 2 ``hclk`` cycles.
 
+The core must accept its first transfers a fixed number of ``core_clk`` edges after the release of ``core_rst_n``, because integration counts on it. Edges are counted from the first rising edge after the release, edge 1, for a release that meets the recovery time of ``reset_sync`` before that edge. The count follows from the stages below and holds in mode func whatever the ports and the fabric domain do meanwhile.
+
+.. list-table:: first cycles after the release of ``core_rst_n``
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - event
+   * - 1
+     - the first flop of ``reset_sync`` loads 1
+   * - 2
+     - the second flop loads 1, and the synchronized reset is released
+   * - 3
+     - the core flops leave their reset, and ``spine_idle`` rises
+   * - 4
+     - the clear sequence has seen the spine drained for two cycles
+   * - 5
+     - ``clear_start`` is sent with seed 0 and kick limit 8
+   * - 6
+     - the shards restart their walk at address 0
+   * - 262
+     - the walk ends after its 256th address, and ``clear_busy`` falls
+   * - 263
+     - ``core_hold`` falls, and ``id_ready`` (all four lanes) and ``grad_ready`` rise
+   * - 264
+     - the first ID and gradient transfers are taken
+
+A release within the recovery time of edge 1 can move every event one edge later, never earlier. In ``test_mode`` the pin drives the reset directly and the count does not apply. The fabric domain has no such delay: a transfer in the first ``hclk`` cycle after the release of ``hresetn`` is taken.
+
 Clock-domain crossings
 ----------------------
 
