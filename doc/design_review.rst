@@ -139,8 +139,8 @@ Cases from a second review of the plan
    * - C2
      - The top-level IR-drop check has no load for the four partitions, so the summed drop of the two levels is not checked.
      - medium
-     - The sign-off tool loads each hardened block with the power of its own run by default. The project's check of the summed drop is still to be written.
-     - open
+     - The sign-off tool loads each hardened block with the power of its own run by default. The target check of the release steps (``scripts/check_targets.py``) reads the drop on VDD and on VSS from each level's sign-off report, adds the two levels per rail and holds the sum to 3%. It fails the rail when either report or its drop is missing, or when the top's macro power is below four times the partition's, which would mean the partitions' load is not in the top's analysis.
+     - target check of the release steps: summed drop 2.04% on VDD and 1.94% on VSS in release_5
    * - C3
      - A fabric reset during a clear changed the seed that the core was about to load.
      - medium
@@ -246,8 +246,8 @@ The change that shares an M6 strip along each partition's pin edge with the top 
    * - S6
      - Flat timing of the assembled top reads each level's SPEF on its own, so coupling between the top's M6 wires in the strip and the partition's wires below is in neither.
      - medium
-     - Open: the partition's own M6 signal wires keep out of the strip, which leaves only coupling to its M5 and its straps unmodelled.
-     - not covered
+     - Not closed. The partition's own M6 signal wires keep out of the strip (S7), which leaves only the coupling to its M5 wires and its straps unmodelled. M5 runs across M6 in its preferred direction, so that coupling is mostly at crossings, but no extraction of the merged layout exists to put a figure on it: each level's extraction reads the other level as an abstract. The boundary paths hold a margin that such coupling would have to exceed, since every path across a partition boundary met setup in release_5, the worst at +229.5 ps.
+     - not covered; flat timing of release_5 for the margin
    * - S7
      - The abstract opens M6 over the strip by editing the written LEF, so a stray partition M6 wire in the strip would not show in the top's view.
      - medium
@@ -261,8 +261,8 @@ The change that shares an M6 strip along each partition's pin edge with the top 
    * - S9
      - CI's check of routing layers holds the partition to M1 to M6 as a whole and does not see the strip.
      - low
-     - Open.
-     - not covered
+     - Not closed in CI. CI takes the partition only through placement, where it has no wires, and the strip's M6 obstruction is made at the partition's global route, so the check has nothing in the strip to read. A stray partition M6 wire in the strip is caught later: the abstract stage keeps every partition M6 wire in the strip blocked in the top's view, and sign-off DRC and LVS of the top read the merged GDS with both levels' wires (S7). Closing it in CI needs the floorplan check to read the strip's width from the partition's routing settings and hold the placed partition's M6 pins to it.
+     - sign-off DRC and LVS of ``ege_top`` (release_5), not CI
 
 Review of the top's clock spine
 -------------------------------
@@ -306,8 +306,8 @@ The top's clock spine and the copies of its clock gates at the leaves were revie
    * - K6
      - Registers behind a gate copy are later than ungated ones by the copy's delay, a hold risk between the two and in scan shift.
      - medium
-     - Accepted: about 30 to 60 ps, which hold repair pads; an insertion offset per copy was not tried.
-     - timing repair; sign-off timing in both modes
+     - Reopened. It was accepted at 30 to 60 ps, for hold repair to pad, but the padding is what fills the trunk (L1, L6). The runs measured the ungated ingress registers that capture the shard bits about 44 ps before the port budget's reference register, which sits behind a gate copy (run top_route_3), and the gated port register of ``lane_valid[3]`` 28 ps after the reference at the fast corner (run record top_cts_4). The target is that the registers of one leaf group, gated or not, lie within about 15 ps of each other. Planned: an insertion offset for each gate copy against the ungated registers of its leaf. Open.
+     - runs top_route_3 and top_cts_4 as evidence; clock arrival per leaf group on the tree stage's database
    * - K7
      - The enable nets grow after placement, when the copies are made.
      - medium
@@ -344,3 +344,58 @@ The top's clock spine and the copies of its clock gates at the leaves were revie
      - Measured on the first routed top: its 1,452 gate cells (the gates and their ICGx4 copies) draw 1.41 mW, 4.1% of the top's own 34.4 mW at sign-off's power corner, and the tree's 486 buffers 7.38 mW (21.4%) (sign-off run of run record top_route_3, summed by ``scripts/cell_power.py``). Accepted.
      - sign-off power of ``ege_top``
 
+
+Faults found in the top's layout runs
+-------------------------------------
+
+The top's layout runs showed the faults below, which no review of the plan had found. Each row names the run that showed it. The fixes are planned in the layout flow and none has yet been taken through a routed run, so every row stays open until a run shows the fault gone.
+
+.. list-table:: faults shown by the layout runs
+   :header-rows: 1
+   :widths: 5 37 7 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The tree stage repairs hold to a margin of 15 ps under func timing with ``scan_en`` free. Of the 9,432 endpoints inside that margin after the tree, 9,006 are scan inputs, and only 828 of those are below 0 ps. The top of release_5 holds 11,629 hold buffers, all BUFx2, of its 73,756 placed cells (fillers, decaps and tap cells aside), about one in six. Sign-off's hold check already carries 8 ps of uncertainty and 5% OCV, so the margin is paid twice.
+     - high
+     - Open. Planned: hold repair after the tree to 0 ps, so that only endpoints that miss get buffers, with L2 removing most scan-input misses at their cause.
+     - run record top_cts_4 (hold endpoints), release_5 (buffer count); hold buffer count of the tree stage and sign-off hold at the fast corner in both modes
+   * - L2
+     - The scan chains are stitched at placement, along a serpentine through columns, before the tree is built. Neighbours in a chain then sit on different taps and leaves, and the shift path between them, a wire with no logic, must cover the whole skew between two leaves. The 9,006 scan inputs of L1 are the ends of such paths.
+     - medium
+     - Open. Planned: the chains ordered again after the tree, by tap and leaf, so that consecutive flops share a leaf wherever a leaf holds more than one of the chain's flops.
+     - run record top_cts_4; scan shift simulation of the placed and final netlists; hold in mode shift
+   * - L3
+     - The input budgets' minimum delay of 0 counts from the reference register's clock, but the port registers are clocked later. In the check of ``lane_valid[3]`` the capture clock arrives at 249.8 ps against the reference's 221.8 ps at the fast corner, about 28 ps after it, and the port path takes 31.7 ps. After the tree 313 input-port endpoints lay inside the hold margin, 300 of them on ``grad_data``, and 307 were below 0 ps. Their hold buffers stand at the north ports. The constraints follow the specification's minimum input delay of 0 and stay as they are.
+     - medium
+     - Open. Planned: the port registers' clock brought to the reference arrival or earlier, so that a minimum input delay of 0 needs no hold buffer.
+     - run record top_cts_4; sign-off hold at the fast corner and port budgets of ``ege_top``
+   * - L4
+     - The estimate of the top's wires is not correlated with its routed extraction. Routed M5 and M7 carry 0.224 and 0.220 fF/um against the platform's 0.172 and 0.147, 30 and 50% more (run record top_rc_1), and the global route's critical-nets option sent the worst nets to exactly those layers. Global route read -19.8 ps, and release_5's routed top -118.4 ps before the ECO's swaps and -102.0 ps after.
+     - high
+     - Open. Planned: the fitted M5 and M7 capacitance in every estimate from placement on, and global route without the critical-nets option. A global route with the fitted figures read -92.1 ps, close to the routed result (run record top_rc_1). No routed run has used them yet.
+     - run record top_rc_1, release_5; ``scripts/slack_correlation.py`` on the next routed top
+   * - L5
+     - The ingress cycle holds both the wire and the logic of the lookup path. The shard bits ``u_ingress.g_lane[*].shard`` are registered under the id pins, and ``g_issue[*].u_issue_queue.lk_hash`` lies about 280 um south, reached through the four-round Feistel network and the lane-to-queue select in the same cycle. Release_5 missed setup by 102.0 ps on 2,010 endpoints of this path, TNS -69.4 ns.
+     - high
+     - Open. Planned in the layout flow: the Feistel network and the select placed together at one end of the path, so that the 280 um are one buffered run on the upper layers with the fitted figures of L4, and not spread through the logic.
+     - release_5 (sign-off setup of ``ege_top``, mode func, slow corner)
+   * - L6
+     - A 20 x 20 um square at the north-east end of the trunk (x = 140 to 160 um, y = 400 to 420 um) held 343 um2 of cells in its 400 um2 after the tree, among them 731 BUFx2 hold buffers (53 um2) and 322 input buffers of the gradient ports (28 um2). The router's markers of release_5 sit there, the 13 shorts among them, and its late iterations ran on three cores or fewer. Freeing the platform's delay cells for hold repair alone took the square only to 329 um2 (run top_cts_5).
+     - high
+     - Open. Planned: fewer hold buffers in the square through L1 and L3, and the gradient ports' input buffers spread along their pin row.
+     - release_5 (router markers, cell area of the square); sign-off routing and LVS of ``ege_top``
+   * - L7
+     - The routed ECO can only swap threshold voltages. Incremental detailed route at the top stops on DRT-1231 at pins that the change did not touch (``u_shard3/win_wdata[22]``, then ``[24]`` and ``[8]``, and in one trial a register's SE pin), so the ECO cannot size, buffer or move cells, and the last router markers cannot be cleared by an incremental route. The cause inside the router is not known.
+     - medium
+     - Open. Planned: every change beyond swaps made before detailed route, through L4 and L5. A whole detailed route from the saved guides is the other way and has not been tried.
+     - run records top_eco_1 and top_eco_2
+   * - L8
+     - A release run takes longer than a working session. Release_5's ``make signoff`` took about six and a half hours, 3 h 25 min of it in the top's detailed route at 14 threads, whose iterations after the 15th served mostly the square of L6.
+     - medium
+     - Open. Planned: the detailed route shortened by clearing L6. The first routed top routed with no marker after 39 iterations in 53 minutes at 8 threads (run top_route_3).
+     - release_5 (stage times), run top_route_3
