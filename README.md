@@ -19,7 +19,7 @@ Closed in this state:
 - The top's clock tree: a spine from the south pin to the die centre, an H to the partitions' clock pins and a binary tree to eight taps, with every clock gate copied to groups of at most 16 registers (run record top_cts_3). The spine's registers sit 13 ps after the partitions' registers at SS and 1 ps before them at FF on release_4's tree (review finding K3). Release_3's top passed sign-off's clock checks, hold (+7.9 ps) and DRC.
 - The top's static drop with the new M8 and M9 pitch: 1.43% on VDD and 1.30% on VSS, under the top's 2.0%, by sign-off's own power and IR checks on a routed top (run record top_ir_1); with the partition's 0.64% the sum is 2.07% of the 3% per rail.
 - Flat timing of the first routed top (both final netlists, sign-off's SPEF of each level, the partition's read for each of the four placements): every path across a partition boundary met setup and hold in both modes at both corners (run record top_route_3).
-- The testbench: all twelve runs pass; coverage is 98.3% of lines and 97.4% of branches at the top and 96.8% and 97.5% at the partition, in CI; the partition's own mutant check catches 29 of 30 (`runs/mutants_3.rst`), the top's 28 of 30 (`runs/mutants_2.rst`).
+- The testbench: all twelve runs pass; coverage is 98.3% of lines and 97.4% of branches at the top and 96.8% and 97.5% at the partition, in CI; the partition's own mutant check catches 29 of 30 (`runs/mutants_3.rst`), the top's 29 of 30 (run top_mutants_5, `runs/mutants_5.rst`).
 - The project's own checks: gate-level scan shift through all 4 and 21 chains and a four-state reset simulation on the placed netlists of both levels and the partition's routed one (`runs/gate_sims_1.rst`); each fails on its fixture's broken netlist.
 - The pin plan (Matara-EGE pin plan) and the partition budgets measured on both sides of the placed design (Matara-EGE partition timing budgets).
 
@@ -29,8 +29,8 @@ Open:
 - Top slew: 91 pins over 320 ps at SS in release_5 (worst 502 ps); 52 in release_3.
 - Top detailed route: 28 markers after 50 iterations in release_5, 3 in release_3. The markers and the slow late iterations come from one 20 x 20 um square at the north-east end of the trunk, which holds 343 um2 of cells in 400 um2, among them 731 of the top's 11,629 hold buffers (all BUFx2, the platform's delay cells being barred) and 322 input buffers (run record release_5). Earlier: 3 markers after 50 iterations in release_3, at the north end of the trunk, and 257 after 13 iterations in release_4, 226 of 302 of them (after 10) in one 20 x 20 um square at the north-east end of the trunk, where the rows are 85 to 93% full after the tree's hold buffers and gate copies (run record release_4). A placement blockage of limited density there failed in the detailed placer. Markers left fail sign-off's routing and, where they are shorts, LVS (release_5: 13 shorts in routing, 9 in LVS).
 - Utilization at placement misses in the partition (53.09% against 53%) and in the trunk (58.25% against 58%), at the target check's 0.1-point reading (run top_route_3).
-- Surviving mutants: at the top 22, 26 and 95, which no test written from the specification can tell apart, and 102, which is equivalent but whose proof stops at sign-off's fixed 20 s limit; in the partition 17, which no test at the ports can tell apart. The reasons were worked through again in `runs/mutants_4.rst` (runs top_mutants_4 and shard_mutants_4, same counts): mutant 26 differs only with `test_mode` high and `scan_en` low, a state the specification gives no outcome for and in which the unmutated RTL also departs from the specified lookup results.
-- Review findings K6 (gate copies' delay against ungated registers, 30 to 44 ps at the top's ungated port registers in run top_route_3) and K9 (untested enables of clock gates held open by `test_mode`).
+- Surviving mutants: at the top 26 and 95, which no test written from the specification can tell apart, and 102, which is equivalent but whose proof stops at sign-off's fixed 20 s limit; in the partition 17, which no test at the ports can tell apart. Mutant 22 is now caught, because the specification fixes the edge after the release of `core_rst_n` at which the ready outputs rise and the testbench checks it (run top_mutants_5, `runs/mutants_5.rst`). The other reasons were worked through again in `runs/mutants_4.rst` (runs top_mutants_4 and shard_mutants_4): mutant 26 differs only with `test_mode` high and `scan_en` low, a state the specification gives no outcome for and in which the unmutated RTL also departs from the specified lookup results.
+- Review findings K6 (gate copies' delay against ungated registers, reopened: about 44 ps at the top's ungated ingress registers in run top_route_3, with a target of about 15 ps within a leaf group) and K9 (untested enables of clock gates held open by `test_mode`), and the faults L1 to L8 that the layout runs showed, each open with its planned fix (Design review, section Faults found in the top's layout runs).
 
 Figures in this file come from commit ee7ab37 (run shard_signoff_6), from release_5's runs (commit d72931a: both sign-off runs, flat timing and the target check), from release_3 (commit 7b9bd6c) and from the runs named beside them; each run and its commit are in `runs/runs.csv`.
 
