@@ -306,7 +306,7 @@ The top's clock spine and the copies of its clock gates at the leaves were revie
    * - K6
      - Registers behind a gate copy are later than ungated ones by the copy's delay, a hold risk between the two and in scan shift.
      - medium
-     - Reopened. It was accepted at 30 to 60 ps, for hold repair to pad, but the padding is what fills the trunk (L1, L6). The runs measured the ungated ingress registers that capture the shard bits about 44 ps before the port budget's reference register, which sits behind a gate copy (run top_route_3), and the gated port register of ``lane_valid[3]`` 28 ps after the reference at the fast corner (run record top_cts_4). The target is that the registers of one leaf group, gated or not, lie within about 15 ps of each other. Planned: an insertion offset for each gate copy against the ungated registers of its leaf. Open.
+     - Reopened. It was accepted at 30 to 60 ps, for hold repair to pad, but the padding is what fills the trunk (L1, L6). The runs measured the ungated ingress registers that capture the shard bits about 44 ps before the port budget's reference register, which sits behind a gate copy (run top_route_3), and the ungated port register of ``lane_valid[3]`` 28 ps after the reference register chosen in that run, at the fast corner (run record top_cts_4). The target is that the registers of one leaf group, gated or not, lie within about 15 ps of each other. Planned: an insertion offset for each gate copy against the ungated registers of its leaf. Open.
      - runs top_route_3 and top_cts_4 as evidence; clock arrival per leaf group on the tree stage's database
    * - K7
      - The enable nets grow after placement, when the copies are made.
