@@ -25,7 +25,8 @@ taken at edge 264.
 Runs
 ----
 
-All twelve bench runs passed on the RTL (Verilator, built as sign-off builds the bench, seed 1).
+All twelve bench runs passed on the RTL (Verilator, built as sign-off builds the bench, seed 1), and
+so did sign-off's own bench check (``--only design,bench``, 16 of 16 items).
 Mutant 22 alone was then run on sign-off's mutated netlist of release_5 (the RTL is unchanged
 since), built with the new testbench and selected with ``+signoff_mutant=22``:
 
