@@ -382,7 +382,7 @@ The top's layout runs showed the faults below, which no review of the plan had f
    * - L5
      - The ingress cycle holds both the wire and the logic of the lookup path. The shard bits ``u_ingress.g_lane[*].shard`` are registered under the id pins, and ``g_issue[*].u_issue_queue.lk_hash`` lies about 280 um south, reached through the four-round Feistel network and the lane-to-queue select in the same cycle. Release_5 missed setup by 102.0 ps on 2,010 endpoints of this path, TNS -69.4 ns.
      - high
-     - Open. Planned in the layout flow: the Feistel network and the select placed together at one end of the path, so that the 280 um are one buffered run on the upper layers with the fitted figures of L4, and not spread through the logic.
+     - Open. The Feistel rounds and the whitening regrouped as a balanced XOR tree (same function), 16 XOR levels down to 13; a second shard register beside the hash was reviewed and withdrawn (section Review of a second shard register), and the issue queues held at the north end failed at placement (run record top_place_2). Earlier plan: the Feistel network and the select placed together at one end of the path, so that the 280 um are one buffered run on the upper layers with the fitted figures of L4, and not spread through the logic.
      - release_5 (sign-off setup of ``ege_top``, mode func, slow corner)
    * - L6
      - A 20 x 20 um square at the north-east end of the trunk (x = 140 to 160 um, y = 400 to 420 um) held 343 um2 of cells in its 400 um2 after the tree, among them 731 BUFx2 hold buffers (53 um2) and 322 input buffers of the gradient ports (28 um2). The router's markers of release_5 sit there, the 13 shorts among them, and its late iterations ran on three cores or fewer. Freeing the platform's delay cells for hold repair alone took the square only to 329 um2 (run top_cts_5).
@@ -399,3 +399,40 @@ The top's layout runs showed the faults below, which no review of the plan had f
      - medium
      - Open. Planned: the detailed route shortened by clearing L6. The first routed top routed with no marker after 39 iterations in 53 minutes at 8 threads (run top_route_3).
      - release_5 (stage times), run top_route_3
+
+Review of a second shard register
+---------------------------------
+
+To take the flight of the shard bits out of the ingress cycle, a change proposed a second register of each lane's shard bits, held inverted so that synthesis keeps it apart, feeding only the lane's hash unit and placed beside it in the middle of the trunk, while the first copy stayed under the id pins for the issue select. The change was reviewed from the requirements and the changed specification and RTL alone. The reviewer built the ingress alone in a 5,000-cycle simulation (both copies equal on every one of 19,996 lane-cycles after the first take) and worked the cases below. The change was withdrawn, and the RTL keeps one shard register per lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 40
+
+   * - id
+     - case
+     - severity
+     - outcome
+   * - T1
+     - The copy beside the hash takes its input from the 43- and 42-input XOR trees at the pins, so the 235 ps flight moves into the cycle before E0, whose internal budget the trees already use. In release_5 the id bits to the shard registers under the pins met by about 15 ps, and the plain id bits to ``x``, whose registers sit in the middle of the trunk, missed by 13.1 ps.
+     - blocking
+     - Confirmed on release_5's extraction. Change withdrawn (run record top_place_2).
+   * - T2
+     - The issue select keeps the full flight from the copy under the pins: ``arrive``, the rank, the bank multiplexer and the room chain. In release_5 these paths missed too (``room`` -12.1 ps, ``count`` -23.3 ps, the entries' gate-copy enables -58.6 ps).
+     - must fix
+     - Confirmed; the second copy would not have fixed them. Withdrawn with T1.
+   * - T3
+     - The specification text of the change contradicted the floorplan section (hash units placed at the north end against the middle) and gave the 500 ps input delay as the internal budget.
+     - must fix
+     - Withdrawn with T1.
+   * - T4
+     - After power-up or a scan load the copies differ until the lane's next take. Harmless, since every user qualifies them with the reset ``lane_valid``.
+     - minor
+     - Withdrawn with T1.
+   * - T5
+     - A mutant that drops the inversion keeps the hash a bijection for each shard, so only bucket and tag placement change, and a testbench that checks slots alone would not see it.
+     - minor
+     - Withdrawn with T1.
+
+What went in instead changes no register and no function. The four Feistel rounds and the shard whitening were written as one XOR chain each, four levels a round on the ingress path. They are now grouped as a balanced tree, three levels a round and one for the whitening. A SAT miter of the two ``hash_finish`` functions over all 64 inputs proves them equal, and the testbench runs pass unchanged. A trial that held the issue queues at the north end, so that the flight would fall in the issue register's cycle to the partitions, cost the gradient inputs 80 ps at placement and was taken out (run record top_place_2).
+
