@@ -32,7 +32,8 @@ verdict() {
 mkdir -p build/ci build/signoff
 if [ "${1:-ci}" = ci ]; then
   step lock signoff lock
-  step function verdict build/ci/function.log signoff run signoff/ege_top.toml --only lock,design,bench,goals,mutants,coverage --out build/signoff/ci_function
+  # the goals wait for the whole runs of make signoff: the die-area goal is measured on the layout
+  step function verdict build/ci/function.log signoff run signoff/ege_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
   step shard_coverage verdict build/ci/shard_coverage.log signoff run signoff/ege_shard.toml --only coverage --out build/signoff/ci_shard_coverage
   step model_tests python3 -m pytest -q model
   step shard_place make shard-place
