@@ -222,6 +222,13 @@ if {[llength $hung_clocks]} {
 global_connect
 detailed_placement {*}$detail_place_args
 estimate_parasitics -placement
+
+# chains again by leaf, now that the leaves are known
+if {[info exists scan_leaf_chains]} {
+  source $::env(FLOW_DIR)/common/scan_stitch.tcl
+  restitch_by_leaf $scan_leaf_chains $scan_leaf_column_width $scan_leaf_band_height
+  estimate_parasitics -placement
+}
 report_clock_skew
 report_clock_latency
 

@@ -37,3 +37,12 @@ set clock_spine_taps 8
 set clock_spine_stage 75
 set clock_spine_lead_file SHARD_INSERTION
 set clock_spine_other_nets {hclk}
+# the spine's chains are cut again after the tree, flops of one leaf driver next to each other, in
+# columns and bands as at placement and the later-clocked leaves first within a band; stitched by
+# location alone, 9,006 scan inputs fell inside the hold margin (run record top_cts_4). The chains
+# through the partitions keep their order
+set scan_leaf_chains [list \
+  [list core_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}] \
+  [list hclk {scan_in[4]} {scan_out[4]}]]
+set scan_leaf_column_width 20.0
+set scan_leaf_band_height 10.0
