@@ -138,7 +138,7 @@ The engine has 21 scan chains. ``scan_en`` = 1 selects shift, and ``test_mode`` 
      - ``core_clk``
      - partition ``u_shard<s>``, s = 0 to 3
 
-The scan flops (``SDFHx*``) have only a QN output, so the data inverts at every stage of a chain. Test patterns must take the inversion into account. The chains are stitched after placement, so their lengths follow the layout. In the placement of commit 6a76e76 the four core chains of the spine hold 3,634, 3,634, 3,634 and 3,632 flops, the fabric chain 282, and each partition's four chains 831, 831, 831 and 829, which each of the sixteen partition chains at the top's ports carries as well. A gate-level shift through all 21 chains of that netlist returned every pattern (run record Flat timing and gate simulations of the placed levels).
+The scan flops (``SDFHx*``) have only a QN output, so the data inverts at every stage of a chain. Test patterns must take the inversion into account. The chains are stitched after placement, and the spine's five are cut again after the clock tree by leaf driver, so their lengths and order follow the layout and must be taken from the final netlist. In the placement of commit 6a76e76 the four core chains of the spine hold 3,634, 3,634, 3,634 and 3,632 flops, the fabric chain 282, and each partition's four chains 831, 831, 831 and 829, which each of the sixteen partition chains at the top's ports carries as well. A gate-level shift through all 21 chains of that netlist returned every pattern (run record Flat timing and gate simulations of the placed levels).
 
 Power
 -----

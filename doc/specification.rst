@@ -340,6 +340,8 @@ Scan
 
 All flops outside the reset synchronizer have synchronous resets or none. After synthesis each plain flop is replaced by the ``SDFHx*`` scan flop of the same drive, and the chains are stitched after placement by location, along a serpentine through columns, so that each chain stays in one region of its block.
 
+At the top the spine's five chains are cut again once the clock tree is built, because flops that follow each other on a chain but hang on different leaves of the tree see tens of ps of skew on their shift path, and hold repair then pads nearly every scan input. The flops of one leaf driver (a tree buffer or a copy of a clock gate) follow each other, in nearest-neighbour order. The leaf groups follow the serpentine of the placement, through columns 20 um wide and bands 10 um high, with the later-clocked groups first within a band, so that a step between groups tends to go from a later clock to an earlier one. Each domain's chains keep equal lengths, their ports and their port buffers. On release_5's tree this left 1,108 of the spine's 14,816 scan inputs inside the tree stage's 15 ps hold margin, against 8,556 in the placement's order (run record top_chains_1). The partition keeps its placement order, and the top's chains through the partitions are not touched. Tools that need the order of a chain trace it from the netlist.
+
 .. list-table:: scan chains
    :header-rows: 1
 
