@@ -42,3 +42,4 @@ shard_mutants_4,2026-12-24,d72931a,ege_shard,sign-off mutant check (pass),,,,,,,
 top_rc_1,2026-12-24,d72931a,ege_top,global route (trial on release_5's tree with M5 and M7 capacitance fitted to the routed extraction),-0.092,-12.496,+0.015,0,,120690,routed wire capacitance of long nets 1.25 to 1.4 times global route's estimate; fit M5 0.224 and M7 0.220 fF/um against the platform's 0.172 and 0.147; trial stage -228.0 ps before repair and -92.1 ps after (platform figures -202.3 and -19.8); not routed; flow unchanged
 release_5,2026-12-24,d72931a,ege_top,sign-off and own scripts (make signoff ran to its end),-0.102,-69.423,+0.003,0,28,120690,make signoff from a clean clone with the locked limits beside it; partition SIGNOFF PASS with 28 checks (lock passes); top identical to release_4 through global route; detailed route 50 iterations in 3 h 25 min at 14 threads leaving 28 markers; routed ECO -118.4 ps before swaps and -102.0 ps after; 11629 BUFx2 hold buffers
 top_cts_5,2026-12-24,d72931a,ege_top,clock tree (trial on release_5's placement with the HB delay cells freed for hold repair),-0.029,-2.038,+0.012,,,120690,8885 HB4xp67 hold buffers instead of 11371 BUFx2; 439 instead of 731 in the north-east square but 45 against 53 um2 there; not routed; flow unchanged
+top_chains_1,2026-12-24,b4887d4,ege_top,clock tree (trial on release_5's placement with the spine's chains cut again by clock leaf after the tree),-0.040,-10.045,+0.014,,,,2481 hold buffers (scan input 1200; input port 1117; functional 164) against 11371 (10037; 1157; 177) in release_5; SI endpoints under 15 ps on release_5's tree 8556 before and 1108 after the cut; setup not comparable (fitted wire capacitance of top_rc_1); not routed

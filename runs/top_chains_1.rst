@@ -140,13 +140,75 @@ with its latest group. A trial that kept the leaves of one parent driver togethe
 Tree stage
 ----------
 
-TREE_STAGE_RESULTS
+The whole tree stage ran with the change on release_5's placement (``3_place.odb``, the
+partition's release_5 views, the environment of the Makefile's top-cts rule, 3 threads, 43 min).
+The cut printed the same lengths and changes of leaf as on release_5's tree, and hold repair then
+found 1,608 endpoints instead of 9,432::
+
+   scan: chain scan_in[0] -> scan_out[0], core_clk, 3634 flops, 414 changes of leaf
+   scan: 38 buffers left without a load removed
+   [INFO RSZ-0046] Found 1608 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2481 hold buffers.
+   hold buffers: 2481, scan input 1200, from an input port 1117, functional 164
+
+.. list-table:: end of the tree stage, slow setup and fast hold, placement parasitics
+   :header-rows: 1
+
+   * - figure
+     - release_5
+     - cut by leaf
+   * - hold endpoints before hold repair
+     - 9,432
+     - 1,608
+   * - hold buffers
+     - 11,371
+     - 2,481
+   * - on scan inputs
+     - 10,037
+     - 1,200
+   * - from an input port
+     - 1,157
+     - 1,117
+   * - functional
+     - 177
+     - 164
+   * - worst hold
+     - +11.8 ps
+     - +13.5 ps
+   * - worst setup
+     - -33.5 ps
+     - -40.4 ps
+   * - setup TNS
+     - -0.92 ns
+     - -10.04 ns
+
+The setup figures do not compare. This branch's flow reads the fitted wire capacitance of run record
+top_rc_1 from placement on, which release_5 did not, and setup repair began at -154.1 ps on 3,379
+endpoints against -104.2 ps on 2,376 in release_5. The worst path is the one that release_5 ended on,
+from ``u_ingress.g_lane[0].shard[0]`` to ``g_issue[3].u_issue_queue.lk_hash[3]``. A tree stage with
+the fitted capacitance and the placement's chain order was not run, so the cut's own effect on setup
+is not measured. The chains carry no functional path. Hold repair added 0.2% to the area, against 0.8% in
+release_5.
+
+The project's floorplan and scan check, run on the new tree database, traced all 21 chains (3,634,
+3,634, 3,634, 3,632 and 282 flops in the spine, one domain each, every synchronizer whole, no flop
+left off a chain). It failed only on utilization (0.627), which it holds at placement. The gate-level scan shift
+(``scripts/scan_shift.py``) on the same database, with release_5's partition tree netlist, returned
+every word through all 21 chains::
+
+   chain 0: 3634 flops, not inverting, pass
+   chain 4: 282 flops, not inverting, pass
+   flops: 28104 on chains, 28104 scan flops in the netlist (14816 in the spine and 4 x 3322 in the partitions), pass
+   scan_shift: 22 passed, 0 failed
+
+A first start of the stage ended without a message during setup repair and left no database. It was
+started again unchanged.
 
 Not run
 -------
 
-Global route, detailed route and sign-off did not run with the change, so the hold buffer count at
-the later stages and the effect on the north-east square of run record release_5 are not known.
-Shift mode was not timed apart from the flow's func constraints with ``scan_en`` free. The
-partition's own tree stage (1,806 hold buffers in release_5) was not measured and keeps its
-placement order, since its netlist is signed off and shared by all four placements.
+Global route, detailed route, the ECO and sign-off did not run with the change, so the hold buffer
+count at the later stages and the effect on the north-east square of run record release_5 are not
+known. Shift mode was not timed apart from the flow's func constraints with ``scan_en`` free. The
+partition's tree stage (1,806 hold buffers in release_5) was not measured and keeps its placement
+order, since its netlist is signed off and shared by all four placements.
