@@ -226,7 +226,7 @@ The engine has 21 scan chains, stitched after placement. Chain n runs from ``sca
      - 831, 831, 831, 829
      - inverted
 
-The scan flops (``SDFHx*``) have only a QN output, so the data inverts at every stage, and a chain returns its data inverted when it holds an odd number of inversions. The lengths and inversions are those that the gate-level shift through all 21 chains of release_5's final netlists found (scan shift step of release_5).
+The scan flops (``SDFHx*``) have only a QN output, so the data inverts at every stage, and a chain returns its data inverted when it holds an odd number of inversions. The chains are stitched after placement, and the spine's five are cut again after the clock tree by leaf driver, so their order follows the layout and must be taken from the final netlist. The lengths and inversions are those that the gate-level shift through all 21 chains of release_5's final netlists found (scan shift step of release_5).
 
 .. list-table:: modes
    :header-rows: 1
