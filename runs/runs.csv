@@ -46,3 +46,4 @@ targets_check_1,2026-12-24,9481126,ege_top,placement of both levels and the targ
 targets_check_2,2026-12-24,6c7df42,ege_top,target check on the placements of targets_check_1 (utilization pass; clock skew items fail on the placed top),,,,,,120690,utilization judged on the floorplan cells with their own masters plus the 251 and 1556 port buffers of buffer_ports: partition 52.98% and trunk 53.88% (53.05% and 59.05% on 3_place_freeze.odb); fails on a floorplan of the 115.074 um outline and on a freeze database with 20 input buffers taken out
 top_mutants_5,2026-12-24,f735e7f,ege_top,sign-off mutant check (pass),,,,,,,29 of 30 and 18 of 20 caught on two cores in 782 s; mutant 22 caught by the testbench's count of 263 edges from the release of core_rst_n to the ready outputs; survivors 26 95 102 as before (run record mutants_5)
 top_chains_1,2026-12-24,b4887d4,ege_top,clock tree (trial on release_5's placement with the spine's chains cut again by clock leaf after the tree),-0.040,-10.045,+0.014,,,,2481 hold buffers (scan input 1200; input port 1117; functional 164) against 11371 (10037; 1157; 177) in release_5; SI endpoints under 15 ps on release_5's tree 8556 before and 1108 after the cut; setup not comparable (fitted wire capacitance of top_rc_1); not routed
+top_grt_2,2026-12-24,68ef7e1,ege_top,global route (fitted estimates from placement on; no critical-nets option; hold margin 10 ps; Feistel as a balanced XOR tree),-0.019,-0.299,+0.006,0,,120690,partition 115.182 um wide; 5948 hold buffers against 11629; north-east square still 344 um2 with 592 hold buffers (527 on grad_data inputs); worst path ingress shard bits to lk_hash with the capture clock 79 ps early
