@@ -47,3 +47,4 @@ targets_check_2,2026-12-24,6c7df42,ege_top,target check on the placements of tar
 top_mutants_5,2026-12-24,f735e7f,ege_top,sign-off mutant check (pass),,,,,,,29 of 30 and 18 of 20 caught on two cores in 782 s; mutant 22 caught by the testbench's count of 263 edges from the release of core_rst_n to the ready outputs; survivors 26 95 102 as before (run record mutants_5)
 top_chains_1,2026-12-24,b4887d4,ege_top,clock tree (trial on release_5's placement with the spine's chains cut again by clock leaf after the tree),-0.040,-10.045,+0.014,,,,2481 hold buffers (scan input 1200; input port 1117; functional 164) against 11371 (10037; 1157; 177) in release_5; SI endpoints under 15 ps on release_5's tree 8556 before and 1108 after the cut; setup not comparable (fitted wire capacitance of top_rc_1); not routed
 top_grt_2,2026-12-24,68ef7e1,ege_top,global route (fitted estimates from placement on; no critical-nets option; hold margin 10 ps; Feistel as a balanced XOR tree),-0.019,-0.299,+0.006,0,,120690,partition 115.182 um wide; 5948 hold buffers against 11629; north-east square still 344 um2 with 592 hold buffers (527 on grad_data inputs); worst path ingress shard bits to lk_hash with the capture clock 79 ps early
+shard_signoff_7,2026-12-24,5427c3b,ege_shard,sign-off (partition widened to 115.182 um; not a release run),+0.017,0.000,+0.009,0,0,22889,SIGNOFF FAIL with 29 checks passed: static drop 1.12% of VSS against 1.0% at a clock buffer (x 70.8 y 155.5 um); 0.64% at the old width; die area goal 22889 um2 met
