@@ -348,7 +348,7 @@ The top's clock spine and the copies of its clock gates at the leaves were revie
 Faults found in the top's layout runs
 -------------------------------------
 
-The top's layout runs showed the faults below, which no review of the plan had found. Each row names the run that showed it. The fixes are planned in the layout flow and none has yet been taken through a routed run, so every row stays open until a run shows the fault gone.
+The top's layout runs showed the faults below, which no review of the plan had found. Each row names the run that showed it. Some fixes are in the layout flow and others planned. None has yet been taken through a routed run, so every row stays open until a run shows the fault gone.
 
 .. list-table:: faults shown by the layout runs
    :header-rows: 1
@@ -362,22 +362,22 @@ The top's layout runs showed the faults below, which no review of the plan had f
    * - L1
      - The tree stage repairs hold to a margin of 15 ps under func timing with ``scan_en`` free. Of the 9,432 endpoints inside that margin after the tree, 9,006 are scan inputs, and only 828 of those are below 0 ps. The top of release_5 holds 11,629 hold buffers, all BUFx2, of its 73,756 placed cells (fillers, decaps and tap cells aside), about one in six. Sign-off's hold check already carries 8 ps of uncertainty and 5% OCV, so the margin is paid twice.
      - high
-     - Open. Planned: hold repair after the tree to 0 ps, so that only endpoints that miss get buffers, with L2 removing most scan-input misses at their cause.
+     - Open. In the flow: a hold margin of 10 ps after the tree and at global route, the step that release_5's global route to routed extraction showed for 95% of its worst hold endpoints (run record top_rc_2), with L2 removing most scan-input misses at their cause. The top through global route then held 5,948 hold buffers (run record top_grt_2). Not yet routed.
      - run record top_cts_4 (hold endpoints), release_5 (buffer count); hold buffer count of the tree stage and sign-off hold at the fast corner in both modes
    * - L2
      - The scan chains are stitched at placement, along a serpentine through columns, before the tree is built. Neighbours in a chain then sit on different taps and leaves, and the shift path between them, a wire with no logic, must cover the whole skew between two leaves. The 9,006 scan inputs of L1 are the ends of such paths.
      - medium
-     - Open. Planned: the chains ordered again after the tree, by tap and leaf, so that consecutive flops share a leaf wherever a leaf holds more than one of the chain's flops.
+     - Open. In the flow: the spine's chains cut again after the tree by leaf driver (``restitch_by_leaf``). On release_5's placement the tree stage then added 2,481 hold buffers instead of 11,371, 1,200 of them on scan inputs, and the shift through all 21 chains passed (run record top_chains_1). Not yet routed.
      - run record top_cts_4; scan shift simulation of the placed and final netlists; hold in mode shift
    * - L3
      - The input budgets' minimum delay of 0 counts from the reference register's clock, but the port registers are clocked later. In the check of ``lane_valid[3]`` the capture clock arrives at 249.8 ps against the reference's 221.8 ps at the fast corner, about 28 ps after it, and the port path takes 31.7 ps. After the tree 313 input-port endpoints lay inside the hold margin, 300 of them on ``grad_data``, and 307 were below 0 ps. Their hold buffers stand at the north ports. The constraints follow the specification's minimum input delay of 0 and stay as they are.
      - medium
-     - Open. Planned: the port registers' clock brought to the reference arrival or earlier, so that a minimum input delay of 0 needs no hold buffer.
+     - Open. A trial staged the port registers about 20 ps before the mean arrival (run record top_cts_6): the input ports' hold misses stayed (312, mean -10.7 ps), because the 5% derates on both clock paths take about 35 ps from every port path, and 29 port registers fell outside sign-off's 30 ps window. Not in the flow; the clock alone within the window does not close it.
      - run record top_cts_4; sign-off hold at the fast corner and port budgets of ``ege_top``
    * - L4
      - The estimate of the top's wires is not correlated with its routed extraction. Routed M5 and M7 carry 0.224 and 0.220 fF/um against the platform's 0.172 and 0.147, 30 and 50% more (run record top_rc_1), and the global route's critical-nets option sent the worst nets to exactly those layers. Global route read -19.8 ps, and release_5's routed top -118.4 ps before the ECO's swaps and -102.0 ps after.
      - high
-     - Open. Planned: the fitted M5 and M7 capacitance in every estimate from placement on, and global route without the critical-nets option. A global route with the fitted figures read -92.1 ps, close to the routed result (run record top_rc_1). No routed run has used them yet.
+     - Open. In the flow: the fitted capacitance of every layer that carries a tenth of the wire, from placement on (``flow/ege_top/layer_rc.tcl``), and global route without the critical-nets option (run record top_rc_2). The top through global route read -18.95 ps on them (run record top_grt_2). The check of the estimate against the routed extraction waits for its detailed route.
      - run record top_rc_1, release_5; ``scripts/slack_correlation.py`` on the next routed top
    * - L5
      - The ingress cycle holds both the wire and the logic of the lookup path. The shard bits ``u_ingress.g_lane[*].shard`` are registered under the id pins, and ``g_issue[*].u_issue_queue.lk_hash`` lies about 280 um south, reached through the four-round Feistel network and the lane-to-queue select in the same cycle. Release_5 missed setup by 102.0 ps on 2,010 endpoints of this path, TNS -69.4 ns.
