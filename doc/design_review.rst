@@ -306,7 +306,7 @@ The top's clock spine and the copies of its clock gates at the leaves were revie
    * - K6
      - Registers behind a gate copy are later than ungated ones by the copy's delay, a hold risk between the two and in scan shift.
      - medium
-     - Reopened. It was accepted at 30 to 60 ps, for hold repair to pad, but the padding is what fills the trunk (L1, L6). The runs measured the ungated ingress registers that capture the shard bits about 44 ps before the port budget's reference register, which sits behind a gate copy (run top_route_3), and the ungated port register of ``lane_valid[3]`` 28 ps after the reference register chosen in that run, at the fast corner (run record top_cts_4). The target is that the registers of one leaf group, gated or not, lie within about 15 ps of each other. Planned: an insertion offset for each gate copy against the ungated registers of its leaf. Open.
+     - Reopened. It was accepted at 30 to 60 ps, for hold repair to pad, but the padding is what fills the trunk (L1, L6). The runs measured the ungated ingress registers that capture the shard bits about 44 ps before the port budget's reference register, which sits behind a gate copy (run top_route_3), and the ungated port register of ``lane_valid[3]`` 28 ps after the reference register chosen in that run, at the fast corner (run record top_cts_4). The target is that the registers of one leaf group, gated or not, lie within about 15 ps of each other. On release_5's tree the registers behind a copy were 17.8 to 33.0 ps (mean 25.5 ps) later than the ungated registers of the same leaf net at SS and 11.2 to 19.6 ps at FF, and the worst spread within one leaf group was 38.2 ps; the source is the copy's own 22 to 29 ps, since the tree builder balances the copies' clock pins against the ungated registers. A trial step that gives each leaf net's ungated registers a matching buffer brought the worst spread to 15.2 ps (90th percentile 7.3 ps) and the hold buffers of the tree stage from 11,371 to 8,832, and setup after the tree from -51.5 to -35.7 ps on the fitted estimates (run record top_cts_6). It is not yet in the flow.
      - runs top_route_3 and top_cts_4 as evidence; clock arrival per leaf group on the tree stage's database
    * - K7
      - The enable nets grow after placement, when the copies are made.
