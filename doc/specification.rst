@@ -390,7 +390,7 @@ No chain mixes domains. The first stage of a synchronizer is followed on its cha
 Power and IR drop
 -----------------
 
-Each partition has rails on M1, straps on M2, M5 and M6, and supply pins on M6. The top has rails on M1 and M2 in the trunk, M7 straps over the whole die that meet the partitions' M6 pins (0.544 um wide, a pair every 10.24 um, joined to the M2 rails by stacked vias; a pair stands 1.2 um inside each edge of the trunk's rows, since the rails' ends at the trunk's edges, fed from one side by a stack 6 um away, carried the worst drop of every band in run record top_route_3; pairs every 5.4 um, tried for it, left the detailed route of run record release_1 unconverged), and M8 and M9 straps, 1.6 um wide at a pitch of 5 um for each pair, fed from the bumps (a pitch of 10 um left 2.13% of drop on VDD in release_3, 5 um 1.43% on the same routed top, run record top_ir_1). VDD and VSS are the only supplies.
+Each partition has rails on M1, straps on M2, M5 and M6, and supply pins on M6. Its M5 pairs stand every 5.4 um, and an extra pair stands 0.3 um inside every row end beside a memory that the regular pairs leave more than 2.7 um away, because the rails there are fed from one side only (run record shard_ir_1). The top has rails on M1 and M2 in the trunk, M7 straps over the whole die that meet the partitions' M6 pins (0.544 um wide, a pair every 10.24 um, joined to the M2 rails by stacked vias; a pair stands 1.2 um inside each edge of the trunk's rows, since the rails' ends at the trunk's edges, fed from one side by a stack 6 um away, carried the worst drop of every band in run record top_route_3; pairs every 5.4 um, tried for it, left the detailed route of run record release_1 unconverged), and M8 and M9 straps, 1.6 um wide at a pitch of 5 um for each pair, fed from the bumps (a pitch of 10 um left 2.13% of drop on VDD in release_3, 5 um 1.43% on the same routed top, run record top_ir_1). VDD and VSS are the only supplies.
 
 The top's drop is analysed with its supply fed from a bump array at a 40 um pitch over the die, VDD and VSS alternating like a chessboard, each bump a 16 um pad that feeds the M9 straps of its rail beneath it. The chip must feed the top at least that densely. The feed points for sign-off are written by ``make power-sources`` from the top's floorplan.
 
