@@ -45,3 +45,4 @@ top_cts_5,2026-12-24,d72931a,ege_top,clock tree (trial on release_5's placement 
 targets_check_1,2026-12-24,9481126,ege_top,placement of both levels and the target check (fail),-0.010,-0.053,+0.010,,,120690,partition 115.182 um and trunk 44.280 um; utilization judged on 3_place_freeze.odb: partition 53.05% and trunk 59.05% (both miss; 53.07% and 59.40% after repair); check fails on an altered area and on an earlier outline; summed drop now fails when the top analysis lacks the partition load
 targets_check_2,2026-12-24,6c7df42,ege_top,target check on the placements of targets_check_1 (utilization pass; clock skew items fail on the placed top),,,,,,120690,utilization judged on the floorplan cells with their own masters plus the 251 and 1556 port buffers of buffer_ports: partition 52.98% and trunk 53.88% (53.05% and 59.05% on 3_place_freeze.odb); fails on a floorplan of the 115.074 um outline and on a freeze database with 20 input buffers taken out
 top_mutants_5,2026-12-24,f735e7f,ege_top,sign-off mutant check (pass),,,,,,,29 of 30 and 18 of 20 caught on two cores in 782 s; mutant 22 caught by the testbench's count of 263 edges from the release of core_rst_n to the ready outputs; survivors 26 95 102 as before (run record mutants_5)
+shard_ir_1,2026-12-24,79715ec,ege_shard,sign-off run (pass; not recorded),+0.010,0.000,+0.011,0,0,22889,M5 pair 0.3 um inside each row end beside a memory left more than 2.7 um from a regular pair (three pairs); static drop 0.27% on both rails (was 1.12% on VSS at the tree's top buffers west of the tables); SIGNOFF PASS with 30 checks; setup +10.4 ps (+17.3 before); built at 4 threads (run record shard_ir_1)
