@@ -51,3 +51,4 @@ shard_signoff_7,2026-12-24,5427c3b,ege_shard,sign-off (partition widened to 115.
 shard_ir_1,2026-12-24,79715ec,ege_shard,sign-off run (pass; not recorded),+0.010,0.000,+0.011,0,0,22889,M5 pair 0.3 um inside each row end beside a memory left more than 2.7 um from a regular pair (three pairs); static drop 0.27% on both rails (was 1.12% on VSS at the tree's top buffers west of the tables); SIGNOFF PASS with 30 checks; setup +10.4 ps (+17.3 before); built at 4 threads (run record shard_ir_1)
 top_cts_6,2026-12-24,30fad47,ege_top,clock tree (leaf stages and early port registers; trial on release_5's placement),-0.036,-10.615,+0.011,,,,8832 hold buffers against 11371 in release_5; spread within a leaf group at SS 37.6 ps worst (28.5 ps 90th percentile) before and 15.2 ps (7.3 ps) after; input-port hold misses before repair 305 at -34.4 ps before and 312 at -20.9 ps after; 29 port registers more than 30 ps ahead of the mean at SS; release_5's tree read -51.5 ps (TNS -22.9 ns) with the same wire capacitance; not routed
 top_grt_3,2026-12-24,d57ed80,ege_top,global route (trial at 4 threads on top_grt_2's placement; chains cut after the tree),-0.053,-0.728,+0.009,0,,120690,1360 hold buffers (384 scan input; 912 port; 64 functional) against 5948; worst paths inside the result store (fetch_pointer to store_room) with the capture clock 60 ps early; north-east square 341 um2 with 537 grad_data hold buffers; not routed
+top_route_5,2026-12-24,68ef7e1,ege_top,detailed route (trial at 12 threads on top_grt_2; stopped at the end of the session),,,,0,15,120690,15 router violations after 46 iterations against release_5's 36; markers at the trunk edges beside the M7 pairs and the north-west partition and in the north-east square; no extraction
