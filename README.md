@@ -31,7 +31,7 @@ Open:
 - `ege_shard` at the new width first failed its static drop, 1.12% of VSS against the partition's 1.0% (run shard_signoff_7): the rows between a memory and the tables end 5 um past the last M5 pair they reach, and two clock buffers shared that rail end. The grid now adds an M5 pair inside every such row end, and the rebuilt partition passed its whole sign-off (SIGNOFF PASS, 30 checks; drop 0.27% on each rail, setup +10.4 ps, hold +10.7 ps) in run record shard_ir_1, at 4 threads rather than the flow's 8, so a release run has still to repeat it.
 - Top setup. Release_5 routed at -102.0 ps after its swaps (2,010 endpoints on the ingress path to the issue queues' Feistel hash), and `id_ready[0]` at -4.3 ps. The present flow reads -18.95 ps at global route, whose worst path is the same ingress path with the capture clock 79 ps earlier than the launch clock (run record top_grt_2); its detailed route is not finished.
 - Top slew: 91 pins over 320 ps in release_5, 12 at global route of top_grt_2.
-- Top detailed route: 28 markers after 50 iterations in release_5 (3 h 25 min), and LVS open on their 9 shorts. The markers sit in a 20 x 20 um square at the north-east end of the trunk, which still holds 344 um2 of cells in top_grt_2, with 527 hold buffers on `grad_data` input paths. The port registers' clock arrival was moved within sign-off's 30 ps window in a trial (run record top_cts_6): registers of one leaf group now lie within 15.2 ps (review finding K6, was 38.2 ps), but the input ports' hold misses stay, because the 5% derates on both clock paths take about 35 ps from every port path; the trial is not in the flow.
+- Top detailed route: 28 markers after 50 iterations in release_5 (3 h 25 min), and LVS open on their 9 shorts. The route of top_grt_2 carried a third fewer violations at every iteration, 15 after 46 iterations in about two hours, with markers beside the M7 pairs at the trunk's edges, at the north-west partition's edge and in the north-east square (run record top_route_5, not finished in the session). The markers sit in a 20 x 20 um square at the north-east end of the trunk, which still holds 344 um2 of cells in top_grt_2, with 527 hold buffers on `grad_data` input paths. The port registers' clock arrival was moved within sign-off's 30 ps window in a trial (run record top_cts_6): registers of one leaf group now lie within 15.2 ps (review finding K6, was 38.2 ps), but the input ports' hold misses stay, because the 5% derates on both clock paths take about 35 ps from every port path; the trial is not in the flow.
 - The routed ECO swaps threshold voltages only: incremental detailed route at the top stops on DRT-1231 (run records top_eco_1, top_eco_2).
 - A release run takes longer than a session (release_5: about six and a half hours).
 - Review findings L1 to L8 (the layout faults above), K6 (reopened) and K9, S6 and S9 (Matara-EGE design review).
