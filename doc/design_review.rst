@@ -403,7 +403,7 @@ The top's layout runs showed the faults below, which no review of the plan had f
 Review of a second shard register
 ---------------------------------
 
-To take the flight of the shard bits out of the ingress cycle, a change proposed a second register of each lane's shard bits, held inverted so that synthesis keeps it apart, feeding only the lane's hash unit and placed beside it in the middle of the trunk, while the first copy stayed under the id pins for the issue select. The change was reviewed from the requirements and the changed specification and RTL alone. The reviewer built the ingress alone in a 5,000-cycle simulation (both copies equal on every one of 19,996 lane-cycles after the first take) and worked the cases below. The change was withdrawn, and the RTL keeps one shard register per lane.
+To take the flight of the shard bits out of the ingress cycle, a change proposed a second register of each lane's shard bits, held inverted so that synthesis keeps it apart, feeding only the lane's hash unit and placed beside it in the middle of the trunk, while the first copy stayed under the id pins for the issue select. The change was reviewed from the requirements and the changed specification and RTL alone. A 5,000-cycle simulation of the ingress alone found both copies equal on every one of 19,996 lane-cycles after the first take, and the cases below were worked through. The change was withdrawn, and the RTL keeps one shard register per lane.
 
 .. list-table::
    :header-rows: 1
