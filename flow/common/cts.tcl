@@ -233,6 +233,17 @@ report_clock_skew
 report_clock_latency
 
 repair_design -slew_margin 20 -cap_margin 20
+# useful skew on the registers that capture failing paths and launch paths with room, judged once
+# slew and capacitance are repaired (before that the partition read -221 ps on unbuffered wires)
+if {[info exists useful_skew_cell]} {
+  source $::env(FLOW_DIR)/common/useful_skew.tcl
+  useful_skew $useful_skew_cell $useful_skew_rounds $useful_skew_target $useful_skew_launch_keep \
+    $useful_skew_hold_keep $useful_skew_step
+  # the port budgets count from the registers' mean arrival, read again with the moved registers
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 if {![info exists skip_timing_repair]} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args

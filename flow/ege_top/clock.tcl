@@ -11,6 +11,19 @@ set cts_extra_args {-dont_use_dummy_load -apply_ndr none -no_insertion_delay}
 # no sink clustering: at the top it put the clusters of a tap's band at the foot of the die (normalized
 # sink region of height 0 at y = -0.2), and the leaf buffers there; the plain H-tree ends at 15 sinks
 set cts_no_clustering 1
+# useful skew after the tree (flow/common/useful_skew.tcl): the worst paths after the tree end at
+# registers whose clock arrives before their launch's (ingress shard bits to the issue queues' hash,
+# capture 79 ps early in run record top_grt_2; the result store's fetch pointer to store_room, 60 ps
+# early in top_grt_3); such a register's clock goes later by up to three buffers, as far as its own
+# launched paths keep 30 ps and its captured paths 20 ps of hold. On release_6's placement it moved
+# 2,744 registers with 573 buffers: the tree read -12.2 ps (TNS -91 ps) against -15.9 ps (-249 ps)
+# and global route -27.7 ps (TNS -265 ps) against -96.9 ps (-45.8 ns) (run record top_cts_7)
+set useful_skew_cell BUFx2_ASAP7_75t_R
+set useful_skew_rounds 3
+set useful_skew_target 10
+set useful_skew_launch_keep 30
+set useful_skew_hold_keep 20
+set useful_skew_step 15
 # repair margins after the tree and at global route, in ps
 set setup_margin 10
 # sign-off already holds 8 ps of hold uncertainty and 5% OCV; the margin covers only the step from
