@@ -52,3 +52,6 @@ shard_ir_1,2026-12-24,79715ec,ege_shard,sign-off run (pass; not recorded),+0.010
 top_cts_6,2026-12-24,30fad47,ege_top,clock tree (leaf stages and early port registers; trial on release_5's placement),-0.036,-10.615,+0.011,,,,8832 hold buffers against 11371 in release_5; spread within a leaf group at SS 37.6 ps worst (28.5 ps 90th percentile) before and 15.2 ps (7.3 ps) after; input-port hold misses before repair 305 at -34.4 ps before and 312 at -20.9 ps after; 29 port registers more than 30 ps ahead of the mean at SS; release_5's tree read -51.5 ps (TNS -22.9 ns) with the same wire capacitance; not routed
 top_grt_3,2026-12-24,d57ed80,ege_top,global route (trial at 4 threads on top_grt_2's placement; chains cut after the tree),-0.053,-0.728,+0.009,0,,120690,1360 hold buffers (384 scan input; 912 port; 64 functional) against 5948; worst paths inside the result store (fetch_pointer to store_room) with the capture clock 60 ps early; north-east square 341 um2 with 537 grad_data hold buffers; not routed
 top_route_5,2026-12-24,68ef7e1,ege_top,detailed route (trial at 12 threads on top_grt_2; stopped at the end of the session),,,,0,15,120690,15 router violations after 46 iterations against release_5's 36; markers at the trunk edges beside the M7 pairs and the north-west partition and in the north-east square; no extraction
+release_6,2026-12-24,69434ec,ege_top,detailed route (release run; stopped by the kernel out of memory in iteration 12),-0.09687,-45.810,+0.0098,0,73,120690,global route figures; 15 extra global-route iterations; worst path from the north-east square (28.3 fF on a net spanning 24 um); detailed-route violations 8495 / 377 / 73 after iterations 1 / 5 / 11 (release_5: 327 after 10); router at 41 GB when stopped; partition SIGNOFF PASS with 29 checks (+10.4 ps / +10.7 ps)
+top_cts_7,2026-12-25,c2bdf90,ege_top,global route (trial at 4 threads on release_6's placement; useful skew after the tree),-0.02767,-0.265,-0.0028,0,,120690,2744 registers behind 573 leaf buffers; tree -12.22 ps (TNS -91 ps) against -15.93 ps; 1694 hold buffers (700 scan input; 931 port; 63 functional); worst paths id_ready[0] and id_valid[0] to lane 0's gate copies
+top_place_3,2026-12-25,c2bdf90,ege_top,global route (trial at 4 and 6 threads; partial blockage at 50% over the trunk's north-east 22 x 20 um during global placement),,,,27,,120690,square 119.7 um2 at freeze against 243.1; tree +0.80 ps with useful skew; global route failed with 27 overflows (GRT-0116) at the trunk's top corners; not in the flow
