@@ -52,6 +52,19 @@ output paths of ingress lane 0: ``id_ready[0]`` from ``u_ingress.lane_onehot[0]`
 endpoint reads -2.8 ps after the incremental route (``u_grad_dispatch.g_lane[0].value[52]``, a
 ``grad_data`` port path).
 
+The make-up of those two port paths after global route, read from the stage's report:
+
+- ``id_valid[0]`` to ``u_ingress.g_lane[0].u_clock_gate.u_icg_copy5/ENA``: the budget counts from
+  the reference register ``u_result_store.entry_lookup[539]`` (clock at 439.6 ps, itself behind a
+  clock gate), while the gate copy's clock pin sees 342.5 ps, 97 ps earlier, since the copy stands
+  ahead of its registers; two hold buffers on the port net (``hold26372``, ``hold26373``, 62 ps
+  together, for the hold of lane 0's registers on the same net), the AND with the lane's enable
+  (54 ps at 18.4 fF), three long-wire buffers to the eight copies (176 ps), and the copy's setup
+  time of 39.6 ps.
+- ``u_ingress.lane_onehot[0]`` to ``id_ready[0]``: the register's output runs through a buffer into
+  35.4 fF of wire, and the next buffer's stage takes 137 ps, before eight gates of the ready logic
+  and the port buffer.
+
 The cost is 309 more hold buffers on scan inputs: a moved register's scan predecessor on another
 leaf now launches earlier than its capture. A variant that cut the chains again after the step
 (trial ``pbus2``, on the placement of run record top_place_3) saved 65 of them, but it left each
