@@ -7,7 +7,7 @@ Matara-EGE is the embedding ID deduplication and gather engine of a recommendati
 The routed assembled top of release_5 (commit d72931a). The routed partition alone is in `runs/pictures/ege_shard_route.png`.
 
 ## Status
-The design is not signed off. The last run of `make signoff` to its end is release_5 (clean checkout of commit d72931a): `ege_shard` SIGNOFF PASS with 28 checks, `ege_top` SIGNOFF FAIL with 25 checks passed. No release run has been made on the present flow, so the figures below that come from release_5 describe the flow before the changes listed next, and every miss stands in `signoff/pending` with its release_5 figure.
+The design is not signed off. The last run of `make signoff` to its end is release_5 (clean checkout of commit d72931a): `ege_shard` SIGNOFF PASS with 28 checks, `ege_top` SIGNOFF FAIL with 25 checks passed. A sixth release run, release_6 (clean checkout of commit 69434ec), rebuilt the partition and signed it off again (SIGNOFF PASS, 29 checks, setup +10.4 ps, hold +10.7 ps), but its top stopped in detailed route, where the router ran out of memory (run record release_6), so no top sign-off comes from it. The top figures below that come from release_5 describe the flow before the changes listed next, and every miss stands in `signoff/pending` with its release_5 figure.
 
 Changed since release_5, each with its run record:
 
@@ -17,10 +17,11 @@ Changed since release_5, each with its run record:
 - The partition is 115.182 um wide, its freeze derivation, and the trunk 44.280 um, in the same 274.644 x 439.440 um die. The target check judges utilization on the frozen design (the floorplan's netlist with a buffer at every port, before any repair): partition 52.98% and trunk 53.88% on the scratch placements of run targets_check_2.
 - The testbench asserts that both ready outputs rise 263 `core_clk` edges after the release of `core_rst_n` (Matara-EGE specification, section Resets), which catches mutant 22: the top's mutant check catches 29 of 30 (run top_mutants_5).
 - `make views` writes the hand-off views, and the integration notes give each figure from release_5.
+- Useful skew after the top's clock tree (`flow/common/useful_skew.tcl`): a register that captures a failing path and whose own paths have room is clocked later by a leaf buffer. On release_6's placement the tree read -12.2 ps against -15.9 ps, and global route -27.7 ps (TNS -0.26 ns) against release_6's -96.9 ps (TNS -45.8 ns), for 309 more hold buffers on scan inputs (run record top_cts_7).
 
 Closed:
 
-- `ege_shard` signed off in release_5 (SIGNOFF PASS, 28 checks): setup +9.9 ps, hold +5.1 ps, clock-pin slew 27.8 ps at the typical corner, port skew 28.8 ps, static drop 0.64%.
+- `ege_shard` at its freeze width of 115.182 um signed off in release_6 (SIGNOFF PASS, 29 checks): setup +10.4 ps, hold +10.7 ps, clock-pin slew 28.0 ps at the typical corner, port skew 24.1 ps, static drop 0.27% on each rail. Release_5 had signed off the partition at 115.074 um (+9.9 ps, +5.1 ps, drop 0.64%).
 - The top's static drop with the M8 and M9 grid every 5 um: 1.43% of VDD and 1.30% of VSS in release_5, under the top's 2.0%; with the partition's drop the sums are 2.04% and 1.94% of the 3% per rail.
 - Flat timing of release_5 (both final netlists, sign-off's SPEF of each level, the partition in all four placements): every path across a partition boundary meets setup and hold in both modes at both corners (worst setup +229.5 ps).
 - Gate-level scan shift through all 21 chains and four-state reset simulations of both levels' final netlists (release_5), each seen to fail on its fixture's broken netlist.
@@ -28,19 +29,18 @@ Closed:
 
 Open:
 
-- `ege_shard` at the new width first failed its static drop, 1.12% of VSS against the partition's 1.0% (run shard_signoff_7): the rows between a memory and the tables end 5 um past the last M5 pair they reach, and two clock buffers shared that rail end. The grid now adds an M5 pair inside every such row end, and the rebuilt partition passed its whole sign-off (SIGNOFF PASS, 30 checks; drop 0.27% on each rail, setup +10.4 ps, hold +10.7 ps) in run record shard_ir_1, at 4 threads rather than the flow's 8, so a release run has still to repeat it.
-- Top setup. Release_5 routed at -102.0 ps after its swaps (2,010 endpoints on the ingress path to the issue queues' Feistel hash), and `id_ready[0]` at -4.3 ps. The present flow reads -18.95 ps at global route, whose worst path is the same ingress path with the capture clock 79 ps earlier than the launch clock (run record top_grt_2); its detailed route is not finished.
+- Top setup. Release_5 routed at -102.0 ps after its swaps (2,010 endpoints on the ingress path to the issue queues' Feistel hash), and `id_ready[0]` at -4.3 ps. Release_6's global route read -96.9 ps (TNS -45.8 ns): its worst paths run through nets that global route detoured in the north-east square, and which nets detour changes with the thread count (top_grt_3, the same flow at 4 threads: -52.7 ps). With useful skew (run record top_cts_7) global route reads -27.7 ps, led by ingress lane 0's ports: `id_valid[0]` into the lane's clock-gate copies (two hold buffers on the port net, three long-wire buffers, the copies clocked 97 ps before the budgets' reference register) and `id_ready[0]` from `u_ingress.lane_onehot[0]`.
 - Top slew: 91 pins over 320 ps in release_5, 12 at global route of top_grt_2.
-- Top detailed route: 28 markers after 50 iterations in release_5 (3 h 25 min), and LVS open on their 9 shorts. The route of top_grt_2 carried a third fewer violations at every iteration, 15 after 46 iterations in about two hours, with markers beside the M7 pairs at the trunk's edges, at the north-west partition's edge and in the north-east square (run record top_route_5, not finished in the session). The markers sit in a 20 x 20 um square at the north-east end of the trunk, which still holds 344 um2 of cells in top_grt_2, with 527 hold buffers on `grad_data` input paths. The port registers' clock arrival was moved within sign-off's 30 ps window in a trial (run record top_cts_6): registers of one leaf group now lie within 15.2 ps (review finding K6, was 38.2 ps), but the input ports' hold misses stay, because the 5% derates on both clock paths take about 35 ps from every port path; the trial is not in the flow.
+- Top detailed route: 28 markers after 50 iterations in release_5 (3 h 25 min), and LVS open on their 9 shorts. The route of top_grt_2 carried a third fewer violations at every iteration, 15 after 46 iterations in about two hours, with markers beside the M7 pairs at the trunk's edges, at the north-west partition's edge and in the north-east square (run record top_route_5, not finished in the session). Release_6's detailed route converged faster (73 violations after 11 iterations, against release_5's 327 after 10) but its router ran out of memory at 41 GB in the twelfth iteration while trial runs shared the machine (run record release_6). The markers sit in a 20 x 20 um square at the north-east end of the trunk, which held 349.7 um2 of cells after release_6's global route, with 544 hold buffers and 335 input buffers: the buffers of the pins that stand over the north-east partition land in that corner. A partial blockage during global placement thinned the square to 119.7 um2, but global route then overflowed at the trunk's top corners (run record top_place_3); a change of the pin plan or of the floorplan is left for review (review finding L6). The port registers' clock arrival was moved within sign-off's 30 ps window in a trial (run record top_cts_6): registers of one leaf group now lie within 15.2 ps (review finding K6, was 38.2 ps), but the input ports' hold misses stay, because the 5% derates on both clock paths take about 35 ps from every port path; the trial is not in the flow.
 - The routed ECO swaps threshold voltages only: incremental detailed route at the top stops on DRT-1231 (run records top_eco_1, top_eco_2).
-- A release run takes longer than a session (release_5: about six and a half hours).
-- Review findings L1 to L8 (the layout faults above), K6 (reopened) and K9, S6 and S9 (Matara-EGE design review).
+- A release run takes longer than a session (release_5: about six and a half hours), and it needs the machine to itself from the top's detailed route on.
+- Review findings L1 to L8 (the layout faults above), L9 (useful skew, in the flow, not yet routed), K6 (reopened) and K9, S6 and S9 (Matara-EGE design review).
 - Surviving mutants: at the top 26 and 95, which no test from the specification can tell apart, and 102, equivalent but not proved within sign-off's 20 s; in the partition 17 (`runs/mutants_4.rst`, `runs/mutants_5.rst`).
 
-Figures in this file come from release_5 (commit d72931a), from the runs named beside them and from commit ee7ab37 (run shard_signoff_6); each run and its commit are in `runs/runs.csv`.
+Figures in this file come from release_5 (commit d72931a) for the top, from release_6 (commit 69434ec) for the partition, and from the runs named beside them; each run and its commit are in `runs/runs.csv`. In `runs/signoff.csv` the partition's rows come from release_6 and the top's from release_5.
 
 ## Targets and measured results
-Testbench figures come from the bench runs inside sign-off run shard_signoff_6. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the requirements' uncertainty; after routing it is sign-off's, on its own extraction. The memory has one typical view, taken with a 10% derate, so its paths, its power and the drop are estimates.
+Testbench figures come from the bench runs inside the partition's sign-off run of release_6. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the requirements' uncertainty; after routing it is sign-off's, on its own extraction. The memory has one typical view, taken with a 10% derate, so its paths, its power and the drop are estimates.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -49,10 +49,10 @@ Testbench figures come from the bench runs inside sign-off run shard_signoff_6. 
 | lookup latency | at most 10, fixed | 10 on every lookup | bench, every run |
 | row-data bus latency | exactly 3 cycles | 3 | bench, every run |
 | gradient rows per cycle, one shard | one per 4 cycles | 0.2500 at ACC_LANES = 4 | bench, test=workload |
-| setup and hold, `ege_shard`, routed | met at every corner, both modes | +9.9 ps setup, +5.1 ps hold | run shard_signoff_6 |
+| setup and hold, `ege_shard`, routed | met at every corner, both modes | +10.4 ps setup, +10.7 ps hold | sign-off run of release_6 |
 | setup and hold, `ege_top`, routed | met at every corner, both modes | -102.0 ps setup on 2,010 endpoints, ingress shard bits to the issue queues, and -4.3 ps at `id_ready[0]` (miss); +3.1 ps hold | sign-off run of release_5 |
-| clock-pin slew, `ege_shard` | at most 60 ps at the typical corner | 27.8 ps | run shard_signoff_6 |
-| port skew, `ege_shard` | within 50 ps of the mean | 28.8 ps | run shard_signoff_6 |
+| clock-pin slew, `ege_shard` | at most 60 ps at the typical corner | 28.0 ps | sign-off run of release_6 |
+| port skew, `ege_shard` | within 50 ps of the mean | 24.1 ps | sign-off run of release_6 |
 | clocks, `ege_top` (slew, port skew) | as for the partition | pass; partition clock pins within 4.6 ps of their mean | sign-off run and target check of release_5 |
 | utilization, partition | 53% at RTL freeze | 52.98% on the frozen design at 115.182 um (53.07% placed); release_5 at 115.074 um: 53.09% placed, 54.48% final | run targets_check_2; target check of release_5 |
 | utilization, trunk | 58% at RTL freeze | 53.88% on the frozen design at 44.280 um (59.40% placed); release_5: 58.25% placed, 66.25% final | run targets_check_2; target check of release_5 |
@@ -61,8 +61,8 @@ Testbench figures come from the bench runs inside sign-off run shard_signoff_6. 
 | die aspect ratio | 1.6:1 | 1.600:1 (274.644 x 439.440 um) | run top_place_8 |
 | channels between partitions | at most 12 um | 9.96 um | flow settings |
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | runs shard_signoff_6, top_route_3 |
-| static IR drop | 3% per rail, 2.0% top and 1.0% partition | partition 0.62% of VDD and 0.64% of VSS; top 1.43% and 1.30%; summed 2.04% and 1.94% | sign-off runs and target check of release_5 |
-| DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules); top: DRC clean, 28 router markers (13 shorts) in routing and 9 shorts in LVS (miss) | run shard_signoff_6, sign-off run of release_5 |
+| static IR drop | 3% per rail, 2.0% top and 1.0% partition | partition 0.27% on each rail (release_6; 0.62% and 0.64% in release_5); top 1.43% and 1.30%; summed 2.04% and 1.94% with release_5's partition | sign-off runs of release_6 and release_5, target check of release_5 |
+| DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules); top: DRC clean, 28 router markers (13 shorts) in routing and 9 shorts in LVS (miss) | sign-off runs of release_6 (partition) and release_5 (top) |
 | flat timing, both modes, four placements | met | every boundary path met (worst setup +229.5 ps); -102.0 ps at SS in func on the ingress (miss) | release_5 |
 | coverage, lines and branches | 90% | top 98.3% / 97.4%, partition 96.8% / 97.5% | `runs/coverage_1.rst` |
 
