@@ -69,6 +69,11 @@ The cost is 309 more hold buffers on scan inputs: a moved register's scan predec
 leaf now launches earlier than its capture. A variant that cut the chains again after the step
 (trial ``pbus2``, on the placement of run record top_place_3) saved 65 of them, but it left each
 chain's new head net unrepaired: ``scan_in[0]``'s port buffer drove 87.7 fF straight to
-``u_bus_station2.q[425]/SI`` at 1,410 ps of slew (-117.4 ps). That variant is not in the flow.
+``u_bus_station2.q[425]/SI`` at 1,410 ps of slew (-117.4 ps). That variant is not in the flow. A third
+(trial ``us3``, release_6's placement, 4 threads) cut the chains again after the step and then ran
+``repair_design`` once more: the tree read -12.22 ps (TNS -92.0 ps, hold +7.4 ps) with 1,331 hold
+buffers (480 scan input, 801 port, 50 functional), 117 fewer than without the second cut at the
+same WNS. Its global route was stopped, to leave the memory to a detailed route, so it is not in
+the flow either.
 
 The database of this trial is routed in detail as the flow's next test (run record top_route_6).
