@@ -377,7 +377,7 @@ The top's layout runs showed the faults below, which no review of the plan had f
    * - L4
      - The estimate of the top's wires is not correlated with its routed extraction. Routed M5 and M7 carry 0.224 and 0.220 fF/um against the platform's 0.172 and 0.147, 30 and 50% more (run record top_rc_1), and the global route's critical-nets option sent the worst nets to exactly those layers. Global route read -19.8 ps, and release_5's routed top -118.4 ps before the ECO's swaps and -102.0 ps after.
      - high
-     - Open. In the flow: the fitted capacitance of every layer that carries a tenth of the wire, from placement on (``flow/ege_top/layer_rc.tcl``), and global route without the critical-nets option (run record top_rc_2). The top through global route read -18.95 ps on them (run record top_grt_2). The check of the estimate against the routed extraction waits for its detailed route.
+     - Open. In the flow: the fitted capacitance of every layer that carries a tenth of the wire, from placement on (``flow/ege_top/layer_rc.tcl``), and global route without the critical-nets option (run record top_rc_2). The top through global route read -18.95 ps on them (run record top_grt_2). On the first routed build with the fit throughout (run record top_route_6), the estimate's mean difference over the worst setup endpoints is 9.5 ps (limit 10 ps), but the setup WNS differ by 15.7 ps (limit 15 ps), at the gate copies of ingress lane 0, so the check still fails.
      - run record top_rc_1, release_5; ``scripts/slack_correlation.py`` on the next routed top
    * - L5
      - The ingress cycle holds both the wire and the logic of the lookup path. The shard bits ``u_ingress.g_lane[*].shard`` are registered under the id pins, and ``g_issue[*].u_issue_queue.lk_hash`` lies about 280 um south, reached through the four-round Feistel network and the lane-to-queue select in the same cycle. Release_5 missed setup by 102.0 ps on 2,010 endpoints of this path, TNS -69.4 ns.

@@ -55,3 +55,4 @@ top_route_5,2026-12-24,68ef7e1,ege_top,detailed route (trial at 12 threads on to
 release_6,2026-12-24,69434ec,ege_top,detailed route (release run; stopped by the kernel out of memory in iteration 12),-0.09687,-45.810,+0.0098,0,73,120690,global route figures; 15 extra global-route iterations; worst path from the north-east square (28.3 fF on a net spanning 24 um); detailed-route violations 8495 / 377 / 73 after iterations 1 / 5 / 11 (release_5: 327 after 10); router at 41 GB when stopped; partition SIGNOFF PASS with 29 checks (+10.4 ps / +10.7 ps)
 top_cts_7,2026-12-25,c2bdf90,ege_top,global route (trial at 4 threads on release_6's placement; useful skew after the tree),-0.02767,-0.265,-0.0028,0,,120690,2744 registers behind 573 leaf buffers; tree -12.22 ps (TNS -91 ps) against -15.93 ps; 1694 hold buffers (700 scan input; 931 port; 63 functional); worst paths id_ready[0] and id_valid[0] to lane 0's gate copies
 top_place_3,2026-12-25,c2bdf90,ege_top,global route (trial at 4 and 6 threads; partial blockage at 50% over the trunk's north-east 22 x 20 um during global placement),,,,27,,120690,square 119.7 um2 at freeze against 243.1; tree +0.80 ps with useful skew; global route failed with 27 overflows (GRT-0116) at the trunk's top corners; not in the flow
+top_route_6,2026-12-25,c2bdf90,ege_top,detailed route and routed ECO (trial at 10 threads on top_cts_7's global route; by hand),-0.03127,-0.151,+0.0013,0,8,120690,8 metal-spacing markers after 50 iterations in 1 h 18 min (none in the north-east square; release_5: 28 with 13 shorts in 3 h 25 min); peak 34.7 GB; routed -43.4 ps before the ECO's 233 swaps and -31.3 ps after (14 endpoints); slack_correlation: mean 9.5 ps over the worst setup endpoints but WNS 15.7 ps apart (fails)

@@ -17,6 +17,7 @@ Changed since release_5, each with its run record:
 - The partition is 115.182 um wide, its freeze derivation, and the trunk 44.280 um, in the same 274.644 x 439.440 um die. The target check judges utilization on the frozen design (the floorplan's netlist with a buffer at every port, before any repair): partition 52.98% and trunk 53.88% on the scratch placements of run targets_check_2.
 - The testbench asserts that both ready outputs rise 263 `core_clk` edges after the release of `core_rst_n` (Matara-EGE specification, section Resets), which catches mutant 22: the top's mutant check catches 29 of 30 (run top_mutants_5).
 - `make views` writes the hand-off views, and the integration notes give each figure from release_5.
+- Routed with useful skew (run record top_route_6, a trial on top_cts_7's global route, not a release): detailed route left 8 metal-spacing markers after 50 iterations in 1 h 18 min at 10 threads, none in the north-east square and no short (release_5: 28 with 13 shorts in 3 h 25 min). The routed extraction read -43.4 ps, and -31.3 ps on 14 endpoints after the ECO's swaps, led by `id_ready[0]` and ingress lane 0's clock-gate copies (release_5: -102.0 ps on 2,010). The check of the estimate (`scripts/slack_correlation.py`) gives a mean difference of 9.5 ps over the worst setup endpoints, inside its 10 ps, but WNS 15.7 ps apart, outside its 15 ps, so it fails.
 - Useful skew after the top's clock tree (`flow/common/useful_skew.tcl`): a register that captures a failing path and whose own paths have room is clocked later by a leaf buffer. On release_6's placement the tree read -12.2 ps against -15.9 ps, and global route -27.7 ps (TNS -0.26 ns) against release_6's -96.9 ps (TNS -45.8 ns), for 309 more hold buffers on scan inputs (run record top_cts_7).
 
 Closed:
