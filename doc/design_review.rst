@@ -387,7 +387,7 @@ The top's layout runs showed the faults below, which no review of the plan had f
    * - L6
      - A 20 x 20 um square at the north-east end of the trunk (x = 140 to 160 um, y = 400 to 420 um) held 343 um2 of cells in its 400 um2 after the tree, among them 731 BUFx2 hold buffers (53 um2) and 322 input buffers of the gradient ports (28 um2). The router's markers of release_5 sit there, the 13 shorts among them, and its late iterations ran on three cores or fewer. Freeing the platform's delay cells for hold repair alone took the square only to 329 um2 (run top_cts_5).
      - high
-     - Open. With L1 and L2 the square held 349.7 um2 after release_6's global route (544 hold buffers, 335 input buffers), and that stage's worst path (-96.9 ps) ran through a detoured net there (run record release_6). The square's input and output buffers serve the pins that stand over the north-east partition (some 200 of ``grad_*`` and the 162 east pins of ``bus_out``), whose nearest rows are this corner's. A partial blockage at 50% during global placement took the square to 119.7 um2 at freeze and the tree to +0.8 ps, but global route then overflowed at the trunk's top corners (run record top_place_3). Left for a change of the pin plan (those pins within the trunk's span, at a denser pitch) or of the floorplan (port buffers under their pins in the north channel, which the plan keeps plain), each to be reviewed first.
+     - Open. With L1 and L2 the square held 349.7 um2 after release_6's global route (544 hold buffers, 335 input buffers), and that stage's worst path (-96.9 ps) ran through a detoured net there (run record release_6). The square's input and output buffers serve the pins that stand over the north-east partition (some 200 of ``grad_*`` and the 162 east pins of ``bus_out``), whose nearest rows are this corner's. A partial blockage at 50% during global placement took the square to 119.7 um2 at freeze and the tree to +0.8 ps, but global route then overflowed at the trunk's top corners (run record top_place_3). Left for a change of the pin plan (those pins within the trunk's span, at a denser pitch) or of the floorplan (port buffers under their pins in the north channel, which the plan keeps plain), each to be reviewed first. With useful skew (L9) the build of run record top_route_6 routed with no marker in the square, the square's density unchanged.
      - release_5 (router markers, cell area of the square); release_6 and top_place_3; sign-off routing and LVS of ``ege_top``
    * - L7
      - The routed ECO can only swap threshold voltages. Incremental detailed route at the top stops on DRT-1231 at pins that the change did not touch (``u_shard3/win_wdata[22]``, then ``[24]`` and ``[8]``, and in one trial a register's SE pin), so the ECO cannot size, buffer or move cells, and the last router markers cannot be cleared by an incremental route. The cause inside the router is not known.
@@ -397,7 +397,7 @@ The top's layout runs showed the faults below, which no review of the plan had f
    * - L8
      - A release run takes longer than a working session. Release_5's ``make signoff`` took about six and a half hours, 3 h 25 min of it in the top's detailed route at 14 threads, whose iterations after the 15th served mostly the square of L6.
      - medium
-     - Open. Planned: the detailed route shortened by clearing L6. The first routed top routed with no marker after 39 iterations in 53 minutes at 8 threads (run top_route_3). Release_6's detailed route reached 73 violations after 11 iterations, against release_5's 327 after 10, but its router took 41 GB in the twelfth iteration and was stopped by the kernel while trial runs shared the machine: a release run has the machine to itself from the top's detailed route on.
+     - Open. Planned: the detailed route shortened by clearing L6. The first routed top routed with no marker after 39 iterations in 53 minutes at 8 threads (run top_route_3). Release_6's detailed route reached 73 violations after 11 iterations, against release_5's 327 after 10, but its router took 41 GB in the twelfth iteration and was stopped by the kernel while trial runs shared the machine: a release run has the machine to itself from the top's detailed route on. The build of run record top_route_6 routed in 1 h 18 min at 10 threads (peak 34.7 GB), 8 markers left.
      - release_5 (stage times), run top_route_3, release_6
    * - L9
      - After the tree the worst setup paths end at registers clocked well before the registers that launch into them: the issue queues' ``lk_hash`` 79 ps before the ingress shard registers (run record top_grt_2), the result store's ``store_room`` 60 ps before ``fetch_pointer`` (run record top_grt_3). The tree builder balances registers against each other, not paths, and ignores ``set_clock_latency`` on pins.
