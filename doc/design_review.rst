@@ -392,7 +392,7 @@ The top's layout runs showed the faults below, which no review of the plan had f
    * - L7
      - The routed ECO can only swap threshold voltages. Incremental detailed route at the top stops on DRT-1231 at pins that the change did not touch (``u_shard3/win_wdata[22]``, then ``[24]`` and ``[8]``, and in one trial a register's SE pin), so the ECO cannot size, buffer or move cells, and the last router markers cannot be cleared by an incremental route. The cause inside the router is not known.
      - medium
-     - Open. Planned: every change beyond swaps made before detailed route, through L4 and L5. A whole detailed route from the saved guides is the other way and has not been tried.
+     - Open. Planned: every change beyond swaps made before detailed route, through L4 and L5. A whole detailed route from the saved guides is the other way and has not been tried. On run record top_route_6's ECO, one retry with the failing pin's net taken up got past DRT-1231 (4 violations after 26 iterations, unfinished); not yet in the flow.
      - run records top_eco_1 and top_eco_2
    * - L8
      - A release run takes longer than a working session. Release_5's ``make signoff`` took about six and a half hours, 3 h 25 min of it in the top's detailed route at 14 threads, whose iterations after the 15th served mostly the square of L6.

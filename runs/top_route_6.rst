@@ -54,4 +54,16 @@ The ECO read -43.38 ps setup and -3.39 ps hold on the extraction. Its threshold-
 cells) took setup to -31.27 ps with 14 endpoints below 0 (TNS -150.8 ps), led by ``id_ready[0]``
 and lane 0's gate copies; release_5's ECO ended at -102.0 ps on 2,010 endpoints. 10 of 11 slew
 drivers went to SLVT, 7 slew pins remain. Hold repair added 5 buffers on scan inputs of the bus
-stations, so the ECO opened an incremental detailed route (review finding L7); its outcome is below.
+stations, so the ECO opened an incremental detailed route (review finding L7):
+
+- First try: after pin access the router stopped at the start of its first pass with
+  ``[ERROR DRT-1231] Pin u_result_store.entry_lookup\[3151\]$_DFF_P_/D does not have access point``,
+  a register that the ECO had not touched.
+- Second try, in a scratch copy of ``flow/common/eco.tcl`` that also takes up the wires of the
+  failing pin's net (``net16211``) before the incremental global route closes: the router passed the
+  error. Violations after each iteration: 4132, 348, 170, 23, 20, 20, 6, 5, 5 and then 4 from the
+  tenth to the 26th iteration, when the session ended with the route still running. Its database,
+  extraction and timing were not obtained.
+
+So one retry with the failing net's wires taken up got past DRT-1231 on this build, where run
+record top_eco_1 had met a new failing pin at each retry. The flow's ECO does not yet retry.

@@ -33,7 +33,7 @@ Open:
 - Top setup. Release_5 routed at -102.0 ps after its swaps (2,010 endpoints on the ingress path to the issue queues' Feistel hash), and `id_ready[0]` at -4.3 ps. Release_6's global route read -96.9 ps (TNS -45.8 ns): its worst paths run through nets that global route detoured in the north-east square, and which nets detour changes with the thread count (top_grt_3, the same flow at 4 threads: -52.7 ps). With useful skew (run record top_cts_7) global route reads -27.7 ps, led by ingress lane 0's ports: `id_valid[0]` into the lane's clock-gate copies (two hold buffers on the port net, three long-wire buffers, the copies clocked 97 ps before the budgets' reference register) and `id_ready[0]` from `u_ingress.lane_onehot[0]`.
 - Top slew: 91 pins over 320 ps in release_5, 12 at global route of top_grt_2.
 - Top detailed route: 28 markers after 50 iterations in release_5 (3 h 25 min), and LVS open on their 9 shorts. The route of top_grt_2 carried a third fewer violations at every iteration, 15 after 46 iterations in about two hours, with markers beside the M7 pairs at the trunk's edges, at the north-west partition's edge and in the north-east square (run record top_route_5, not finished in the session). Release_6's detailed route converged faster (73 violations after 11 iterations, against release_5's 327 after 10) but its router ran out of memory at 41 GB in the twelfth iteration while trial runs shared the machine (run record release_6). The markers sit in a 20 x 20 um square at the north-east end of the trunk, which held 349.7 um2 of cells after release_6's global route, with 544 hold buffers and 335 input buffers: the buffers of the pins that stand over the north-east partition land in that corner. A partial blockage during global placement thinned the square to 119.7 um2, but global route then overflowed at the trunk's top corners (run record top_place_3); a change of the pin plan or of the floorplan is left for review (review finding L6). The port registers' clock arrival was moved within sign-off's 30 ps window in a trial (run record top_cts_6): registers of one leaf group now lie within 15.2 ps (review finding K6, was 38.2 ps), but the input ports' hold misses stay, because the 5% derates on both clock paths take about 35 ps from every port path; the trial is not in the flow.
-- The routed ECO swaps threshold voltages only: incremental detailed route at the top stops on DRT-1231 (run records top_eco_1, top_eco_2).
+- The routed ECO swaps threshold voltages only: incremental detailed route at the top stops on DRT-1231 (run records top_eco_1, top_eco_2). On top_route_6 it stopped again, and one retry with the failing pin's net taken up got past the error, reaching 4 violations after 26 iterations, unfinished (run record top_route_6); the flow does not retry yet.
 - A release run takes longer than a session (release_5: about six and a half hours), and it needs the machine to itself from the top's detailed route on.
 - Review findings L1 to L8 (the layout faults above), L9 (useful skew, in the flow, not yet routed), K6 (reopened) and K9, S6 and S9 (Matara-EGE design review).
 - Surviving mutants: at the top 26 and 95, which no test from the specification can tell apart, and 102, equivalent but not proved within sign-off's 20 s; in the partition 17 (`runs/mutants_4.rst`, `runs/mutants_5.rst`).
