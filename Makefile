@@ -23,7 +23,7 @@ COMMON_FLOW := $(addprefix flow/common/,dont_use.tcl pins.tcl report_timing.tcl 
 CTS_FLOW := $(COMMON_FLOW) flow/common/cts.tcl flow/common/clock_spine.tcl flow/common/useful_skew.tcl
 GRT_FLOW := $(COMMON_FLOW) flow/common/grt.tcl
 DRT_FLOW := $(COMMON_FLOW) flow/common/drt.tcl
-ECO_FLOW := $(COMMON_FLOW) flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_swaps.tcl
+ECO_FLOW := $(COMMON_FLOW) flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_retry.sh flow/common/eco_swaps.tcl
 REROUTE_FLOW := $(COMMON_FLOW) flow/common/extract.tcl flow/common/eco_reroute.tcl flow/common/drt.tcl
 FINAL_FLOW := $(COMMON_FLOW) flow/common/final.tcl
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -83,7 +83,7 @@ $(SHARD)/5_3_eco.odb: $(SHARD)/5_2_route.odb flow/ege_shard/settings.tcl flow/eg
 	  --inputs $^ constraints/ege_shard_func.sdc --outputs $@ -- \
 	  bash -c 'rm -f $(SHARD)/5_3_eco.swaps && env ROUTE_ODB=$(SHARD)/5_2_route.odb SPEF=$(SHARD)/5_3_eco.spef $(OPENROAD) flow/common/extract.tcl && \
 	    env LEVEL=ege_shard ROUTE_ODB=$(SHARD)/5_2_route.odb SPEF=$(SHARD)/5_3_eco.spef DRC_REPORT=$(SHARD)/5_3_eco_drc.rpt SDC=constraints/ege_shard_func.sdc \
-	    SWAPS=$(SHARD)/5_3_eco.swaps RESULT=$@ $(OPENROAD) flow/common/eco.tcl && \
+	    SWAPS=$(SHARD)/5_3_eco.swaps RESULT=$@ flow/common/eco_retry.sh $(SHARD)/logs/5_3_eco $(OPENROAD) flow/common/eco.tcl && \
 	    if [ -f $(SHARD)/5_3_eco.swaps ]; then env ROUTE_ODB=$(SHARD)/5_2_route.odb SWAPS=$(SHARD)/5_3_eco.swaps RESULT=$@ $(OPENROAD) flow/common/eco_swaps.tcl; fi'
 
 shard-final: $(SHARD)/6_final.odb
@@ -202,7 +202,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/ege_top/settings.tcl flow/ege_top/
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
 	  bash -c 'rm -f $(TOP)/5_3_eco.swaps && env ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef $(OPENROAD) flow/common/extract.tcl && \
 	    env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef DRC_REPORT=$(TOP)/5_3_eco_drc.rpt SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) \
-	    ECO_HOLD_MARGIN=0 SWAPS=$(TOP)/5_3_eco.swaps RESULT=$@ $(OPENROAD) flow/common/eco.tcl && \
+	    ECO_HOLD_MARGIN=0 SWAPS=$(TOP)/5_3_eco.swaps RESULT=$@ flow/common/eco_retry.sh $(TOP)/logs/5_3_eco $(OPENROAD) flow/common/eco.tcl && \
 	    if [ -f $(TOP)/5_3_eco.swaps ]; then env ROUTE_ODB=$(TOP)/5_2_route.odb SWAPS=$(TOP)/5_3_eco.swaps RESULT=$@ $(OPENROAD) flow/common/eco_swaps.tcl; fi'
 
 top-final: $(TOP)/6_final.odb

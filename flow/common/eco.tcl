@@ -109,6 +109,21 @@ if {![info exists skip_timing_repair]} {
 
   # the global router sees the partitions as plain cells, the detailed router as blocks
   if {$hold_slack < $eco_hold_margin} {
+    # the nets of pins that an earlier attempt's router found without access point (DRT-1231) lose
+    # their wires too, so that the router takes them up again (flow/common/eco_retry.sh); names keep
+    # their backslashes, so the list is split on white space only
+    if {[info exists ::env(ECO_DESTROY_PINS)]} {
+      foreach pin_name [regexp -all -inline {\S+} $::env(ECO_DESTROY_PINS)] {
+        set cut [string last / $pin_name]
+        set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+        if {$inst eq "NULL"} { error "eco: no instance for $pin_name" }
+        set iterm [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at $pin_name" }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts "eco: wires of [$net getName] taken up for $pin_name"
+      }
+    }
     global_route -end_incremental
     if {[info exists route_over_partitions] && $route_over_partitions} {
       [[ord::get_db] findMaster ege_shard] setType BLOCK
