@@ -36,6 +36,7 @@ if [ "${1:-ci}" = ci ]; then
   step function verdict build/ci/function.log signoff run signoff/ege_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
   step shard_coverage verdict build/ci/shard_coverage.log signoff run signoff/ege_shard.toml --only coverage --out build/signoff/ci_shard_coverage
   step model_tests python3 -m pytest -q model
+  step eco_retry bash tests/flow/eco_retry_test.sh
   step shard_place make shard-place
   step shard_floorplan_check make shard-check
   step shard_early verdict build/ci/shard_early.log signoff run signoff/ege_shard.toml --early build/ege_shard/3_place.odb --out build/signoff/ci_shard_early
