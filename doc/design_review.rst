@@ -392,8 +392,8 @@ The top's layout runs showed the faults below, which no review of the plan had f
    * - L7
      - The routed ECO can only swap threshold voltages. Incremental detailed route at the top stops on DRT-1231 at pins that the change did not touch (``u_shard3/win_wdata[22]``, then ``[24]`` and ``[8]``, and in one trial a register's SE pin), so the ECO cannot size, buffer or move cells, and the last router markers cannot be cleared by an incremental route. The cause inside the router is not known.
      - medium
-     - Open. Planned: every change beyond swaps made before detailed route, through L4 and L5. A whole detailed route from the saved guides is the other way and has not been tried. On run record top_route_6's ECO, one retry with the failing pin's net taken up got past DRT-1231 (4 violations after 26 iterations, unfinished); not yet in the flow.
-     - run records top_eco_1 and top_eco_2
+     - Open. In the flow: the ECO is run again when its incremental route stops on DRT-1231, with the wires of each failing pin's net taken up first (``flow/common/eco_retry.sh``, at most four attempts, tested in CI on stand-in commands); on run record top_route_6's ECO one such retry got past the error and routed on to 2 violations, unfinished. Sizing and buffering on the routed top stay out: the resizer stops on RSZ-0074 (global routes that reach 2 of 45 pins, 1 of 3 pins) at the first net it touches, also after a fresh global route, and without a global route open the swap crashes (run record top_eco_3). Planned: every change beyond swaps and hold buffers made before detailed route, through L4, L5 and L10. Taking up the wires of the 8 signal nets in release_7's 13 markers and routing again did not clear them: the first pass worked over the whole top (318 violations) and stopped on DRT-1231 at scan-enable pins of the result store (run record top_eco_3).
+     - run records top_eco_1, top_eco_2 and top_eco_3
    * - L8
      - A release run takes longer than a working session. Release_5's ``make signoff`` took about six and a half hours, 3 h 25 min of it in the top's detailed route at 14 threads, whose iterations after the 15th served mostly the square of L6.
      - medium
@@ -404,6 +404,11 @@ The top's layout runs showed the faults below, which no review of the plan had f
      - medium
      - In the flow: useful skew after the tree (``flow/common/useful_skew.tcl``): such a register, with its leaf's neighbours, goes behind a buffer as far as its launched paths keep 30 ps and its hold 20 ps, port registers excepted. On release_6's placement the tree read -12.2 ps against -15.9 ps and global route -27.7 ps against -96.9 ps, for 309 more hold buffers on scan inputs (run record top_cts_7).
      - run record top_cts_7; setup of ``ege_top`` after the tree, at global route and at sign-off
+   * - L10
+     - The specification places the admission logic and the ready outputs next to the id pins (Matara-EGE specification, section Admission), but the flow holds only the admission's ``lane_onehot`` registers there. Global placement puts the 378 cells of the logic by the room registers in the trunk's middle, so the ``id_ready`` paths cross the trunk twice. On run record top_route_6's routed top that was 244 ps of wire of the 570 ps that the output budget leaves, and ``id_ready[0]`` ended at -31.3 ps after the ECO's swaps, 65 ps under its global-route estimate; release_7's routed ``id_ready[0]`` met at +19.8 ps, so the crossing's cost changes from build to build.
+     - medium
+     - Open. Trial, not in the flow: the combinational fan-in of the ``id_ready`` ports held below those pins during global placement, as the ingress registers are. On release_7's floorplan the tree read -1.05 ps on the core clock against -12.22 ps and 1,284 hold buffers against 1,448, but global route read -20.24 ps (TNS -0.33 ns, the issue queues' ``hash[17]`` entries) against release_7's -18.74 ps (TNS -0.10 ns), with ``id_ready[0]`` at +6.7 ps and no crossing (run record top_ports_1). Not routed; left until a routed comparison.
+     - run record top_ports_1; setup of ``ege_top`` at sign-off
 
 Review of a second shard register
 ---------------------------------
