@@ -402,8 +402,8 @@ The top's layout runs showed the faults below, which no review of the plan had f
    * - L9
      - After the tree the worst setup paths end at registers clocked well before the registers that launch into them: the issue queues' ``lk_hash`` 79 ps before the ingress shard registers (run record top_grt_2), the result store's ``store_room`` 60 ps before ``fetch_pointer`` (run record top_grt_3). The tree builder balances registers against each other, not paths, and ignores ``set_clock_latency`` on pins.
      - medium
-     - In the flow: useful skew after the tree (``flow/common/useful_skew.tcl``): such a register, with its leaf's neighbours, goes behind a buffer as far as its launched paths keep 30 ps and its hold 20 ps, port registers excepted. On release_6's placement the tree read -12.2 ps against -15.9 ps and global route -27.7 ps against -96.9 ps, for 309 more hold buffers on scan inputs (run record top_cts_7).
-     - run record top_cts_7; setup of ``ege_top`` after the tree, at global route and at sign-off
+     - In the flow: useful skew after the tree (``flow/common/useful_skew.tcl``): such a register, with its leaf's neighbours, goes behind a buffer as far as its launched paths keep 30 ps and its hold 20 ps, port registers excepted. On release_6's placement the tree read -12.2 ps against -15.9 ps and global route -27.7 ps against -96.9 ps, for 309 more hold buffers on scan inputs (run record top_cts_7). Release_7, routed with it, signed off at -38.3 ps against release_5's -102.0 ps, but its clock check failed: a ``BUFx2_ASAP7_75t_R`` driving 16 registers left 185 clock pins over 60 ps at the typical corner (worst 79.0 ps). The buffer is now ``BUFx4_ASAP7_75t_R``: same tree WNS on the same placement, worst such pin 67.1 ps at SS against 123.9 ps; not yet routed (run record release_7).
+     - run records top_cts_7 and release_7; setup and clock-pin slew of ``ege_top`` at sign-off
    * - L10
      - The specification places the admission logic and the ready outputs next to the id pins (Matara-EGE specification, section Admission), but the flow holds only the admission's ``lane_onehot`` registers there. Global placement puts the 378 cells of the logic by the room registers in the trunk's middle, so the ``id_ready`` paths cross the trunk twice. On run record top_route_6's routed top that was 244 ps of wire of the 570 ps that the output budget leaves, and ``id_ready[0]`` ended at -31.3 ps after the ECO's swaps, 65 ps under its global-route estimate; release_7's routed ``id_ready[0]`` met at +19.8 ps, so the crossing's cost changes from build to build.
      - medium

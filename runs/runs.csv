@@ -56,3 +56,6 @@ release_6,2026-12-24,69434ec,ege_top,detailed route (release run; stopped by the
 top_cts_7,2026-12-25,c2bdf90,ege_top,global route (trial at 4 threads on release_6's placement; useful skew after the tree),-0.02767,-0.265,-0.0028,0,,120690,2744 registers behind 573 leaf buffers; tree -12.22 ps (TNS -91 ps) against -15.93 ps; 1694 hold buffers (700 scan input; 931 port; 63 functional); worst paths id_ready[0] and id_valid[0] to lane 0's gate copies
 top_place_3,2026-12-25,c2bdf90,ege_top,global route (trial at 4 and 6 threads; partial blockage at 50% over the trunk's north-east 22 x 20 um during global placement),,,,27,,120690,square 119.7 um2 at freeze against 243.1; tree +0.80 ps with useful skew; global route failed with 27 overflows (GRT-0116) at the trunk's top corners; not in the flow
 top_route_6,2026-12-25,c2bdf90,ege_top,detailed route and routed ECO (trial at 10 threads on top_cts_7's global route; by hand),-0.03127,-0.151,+0.0013,0,8,120690,8 metal-spacing markers after 50 iterations in 1 h 18 min (none in the north-east square; release_5: 28 with 13 shorts in 3 h 25 min); peak 34.7 GB; routed -43.4 ps before the ECO's 233 swaps and -31.3 ps after (14 endpoints); slack_correlation: mean 9.5 ps over the worst setup endpoints but WNS 15.7 ps apart (fails)
+top_eco_3,2026-12-25,c55a3ea,ege_top,routed ECO (trials at 6 threads on top_route_6's and release_7's routed databases; by hand),,,,,,120690,DRT-1231 retry put in the flow (flow/common/eco_retry.sh); repair_design and repair_timing with sizing and buffering after the swaps stop on RSZ-0074 (global routes reaching 2 of 45 and 1 of 3 pins) also after a fresh global route; 56 such nets in 5 minutes when each is left untouched; without a global route open the swap crashes; rip-up of the 8 nets in release_7's 13 markers gave 318 violations in the first pass and DRT-1231 at result-store SE pins
+top_ports_1,2026-12-25,c55a3ea,ege_top,global route (trial at 4 threads on release_7's floorplan; admission logic held below the id_ready pins during global placement),-0.02024,-0.328,+0.0100,0,,120690,routed make-up of id_valid[0] to lane 0's gate copies and of id_ready[0] on top_route_6 (244 ps of trunk crossings); trial tree -1.05 ps against -12.22 ps and 1284 hold buffers against 1448; global route -20.24 ps (issue queues' hash[17]) against release_7's -18.74 ps with TNS -0.33 against -0.10 ns; id_ready[0] +6.7 ps with no crossing; not in the flow
+release_7,2026-12-25,c55a3ea,ege_top,sign-off and own scripts (release run),-0.038294,-0.214,+0.003646,0,13,120690,SIGNOFF FAIL with 24 checks passed (setup 8 endpoints fetch_pointer to store_room; clock-pin slew 79.0 ps at TT behind useful-skew BUFx2; 35 slew pins at SS; 13 spacing markers and no short; LVS clean); grt -18.74 ps; route 1 h 13 min at 14 threads with a 45.0 GB peak; ECO 177 swaps no hold buffer; flat timing fails (setup -38.29 ps and bus_in hold -10.71 ps in shift at FF); scan shift four-state and targets pass; partition SIGNOFF PASS 29 checks

@@ -17,8 +17,11 @@ set cts_no_clustering 1
 # early in top_grt_3); such a register's clock goes later by up to three buffers, as far as its own
 # launched paths keep 30 ps and its captured paths 20 ps of hold. On release_6's placement it moved
 # 2,744 registers with 573 buffers: the tree read -12.2 ps (TNS -91 ps) against -15.9 ps (-249 ps)
-# and global route -27.7 ps (TNS -265 ps) against -96.9 ps (-45.8 ns) (run record top_cts_7)
-set useful_skew_cell BUFx2_ASAP7_75t_R
+# and global route -27.7 ps (TNS -265 ps) against -96.9 ps (-45.8 ns) (run record top_cts_7).
+# The buffer is BUFx4: with BUFx2 release_7's sign-off found 185 clock pins over 60 ps at the typical
+# corner (79.0 ps behind a BUFx2 driving 16 registers); on the same placement BUFx4 gives the same
+# tree (-12.21 ps) with the worst such pin at 67.1 ps at SS against 123.9 ps (run record release_7)
+set useful_skew_cell BUFx4_ASAP7_75t_R
 set useful_skew_rounds 3
 set useful_skew_target 10
 set useful_skew_launch_keep 30
