@@ -151,5 +151,6 @@ against 1,448; on the placement estimate the worst clock pin behind a useful-ske
 67.1 ps at SS against 123.9 ps (176 pins over 60 ps at SS against 2,620). Sign-off's limit is at
 TT, where release_7's worst pin read 79.0 ps against its 123.9 ps at SS here. Not yet routed.
 
-The release took 4 h 45 min from its start to its views, of which the top's sign-off run took
-88 minutes.
+``make signoff`` ended ``signoff: 11 passed, 3 failed`` (failed: top_signoff, flat_timing_SS,
+flat_timing_FF), the views step passing in 576 s. The whole run took 4 h 50 min, of which the top's
+sign-off run took 88 minutes and its detailed route 73.

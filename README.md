@@ -20,7 +20,7 @@ Changed since release_5, each with its run record:
 - The testbench asserts that both ready outputs rise 263 `core_clk` edges after the release of `core_rst_n` (Matara-EGE specification, section Resets), which catches mutant 22: the top's mutant check catches 29 of 30 (run top_mutants_5).
 - `make views` writes the hand-off views; the integration notes still give each figure from release_5.
 
-Release_7 against release_5 at the top (sign-off's figures): setup -38.3 ps on 8 endpoints against -102.0 ps on 2,010; `id_ready[0]` met (release_5: -4.3 ps); hold +3.6 ps against +3.1 ps; slew 35 pins over at SS (worst 427 ps) against 91 (502 ps); detailed route 13 spacing markers and no short after 1 h 13 min at 14 threads, against 28 markers with 13 shorts after 3 h 25 min; LVS clean against 9 shorts. The whole release ran in about five hours.
+Release_7 against release_5 at the top (sign-off's figures): setup -38.3 ps on 8 endpoints against -102.0 ps on 2,010; `id_ready[0]` met (release_5: -4.3 ps); hold +3.6 ps against +3.1 ps; slew 35 pins over at SS (worst 427 ps) against 91 (502 ps); detailed route 13 spacing markers and no short after 1 h 13 min at 14 threads, against 28 markers with 13 shorts after 3 h 25 min; LVS clean against 9 shorts. The whole release ran in 4 h 50 min and ended `signoff: 11 passed, 3 failed` (the top's sign-off and flat timing at both corners).
 
 Closed:
 
