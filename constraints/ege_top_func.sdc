@@ -59,6 +59,12 @@ set_input_delay {*}$core -min 0 [get_ports {fetch_credit[*]}]
 # row-data bus, south in and north out
 set_input_delay {*}$core -max 350 [get_ports {bus_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {bus_in[*]}]
+# flow only: timed flat with the partitions' netlists, whose registers move the mean arrival, the
+# bus input paths read up to 10.7 ps less hold slack than at the top alone (release_7, shift mode,
+# fast corner), so the flow's hold repair sees the budget 20 ps shorter
+if {[info exists ::env(EGE_SCAN_FREE)]} {
+  set_input_delay {*}$core -min -20 [get_ports {bus_in[*]}]
+}
 set_output_delay {*}$core -max 350 [get_ports {bus_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {bus_out[*]}]
 

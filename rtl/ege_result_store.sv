@@ -84,7 +84,6 @@ module ege_result_store
   logic [INDEX_BITS-1:0]           fetch_pointer;
   logic [INDEX_BITS-1:0]           used;
   logic [INDEX_BITS-1:0]           pending;
-  logic [INDEX_BITS-1:0]           used_next;
   logic [RETURN_DELAY:1][LANES-1:0] return_lanes;
 
   lookup_t [DEPTH-1:0]             entry_lookup;
@@ -110,6 +109,7 @@ module ege_result_store
   logic [BANKS-1:0]                fetch_bank_new;
   logic [LANES-1:0]                window_new;
   logic [LANES-1:0]                window_send;
+  logic [LANES-1:0]                window_run;
   logic [LANES-1:0][2:0]           window_new_rank;
   logic [2:0]                      credit_lanes;
   logic [2:0]                      process_count;
@@ -251,23 +251,23 @@ module ege_result_store
   // entries leave in order, and the first new slot that finds no lane with a credit holds back
   // every later entry
   always_comb begin
-    logic       run;
     logic [2:0] new_seen;
     credit_lanes = '0;
     for (int l = 0; l < LANES; l++) begin
       credit_lanes = credit_lanes + 3'(fetch_ready[l]);
     end
-    run = 1'b1;
     new_seen = '0;
     process_count = '0;
     send_count = '0;
     for (int j = 0; j < LANES; j++) begin
       window_new[j] = fetch_bank_new[fetch_pointer[1:0] + 2'(j)];
       window_new_rank[j] = new_seen;
-      run = run && INDEX_BITS'(j) < pending && (!window_new[j] || new_seen < credit_lanes);
-      window_send[j] = run && window_new[j];
       new_seen = new_seen + 3'(window_new[j]);
-      process_count = process_count + 3'(run);
+      // entry j leaves when it is pending and the new slots up to it find enough credits: the
+      // same as each earlier entry leaving and each new slot finding a credit, in flat form
+      window_run[j] = INDEX_BITS'(j) < pending && new_seen <= credit_lanes;
+      window_send[j] = window_run[j] && window_new[j];
+      process_count = process_count + 3'(window_run[j]);
       send_count = send_count + 3'(window_send[j]);
     end
   end
@@ -300,7 +300,40 @@ module ege_result_store
     end
   end
 
-  assign used_next = used + INDEX_BITS'(alloc_count) - INDEX_BITS'(process_count);
+  // The next pointer, fill and room for each number of entries that may leave (0 to LANES),
+  // computed beside the fetch window and picked by its leave bits, which form a prefix: the
+  // window's decision then passes one selection instead of an adder and a comparison.
+  logic [LANES:0][INDEX_BITS-1:0]  fetch_pointer_by_count;
+  logic [LANES:0][INDEX_BITS-1:0]  used_by_count;
+  logic [LANES:0][INDEX_BITS-1:0]  pending_by_count;
+  logic [LANES:0][ADMIT_LIMIT:0]   store_room_by_count;
+  logic [INDEX_BITS-1:0]           fetch_pointer_next;
+  logic [INDEX_BITS-1:0]           used_after;
+  logic [INDEX_BITS-1:0]           pending_next;
+  logic [ADMIT_LIMIT:0]            store_room_next;
+
+  always_comb begin
+    for (int p = 0; p <= LANES; p++) begin
+      fetch_pointer_by_count[p] = advance(fetch_pointer, 3'(p));
+      used_by_count[p] = used + INDEX_BITS'(alloc_count) - INDEX_BITS'(p);
+      pending_by_count[p] = pending + INDEX_BITS'(return_count) - INDEX_BITS'(p);
+      for (int j = 0; j <= ADMIT_LIMIT; j++) begin
+        store_room_by_count[p][j] = INDEX_BITS'(DEPTH) - used_by_count[p] >= INDEX_BITS'(j);
+      end
+    end
+    fetch_pointer_next = fetch_pointer_by_count[0];
+    used_after = used_by_count[0];
+    pending_next = pending_by_count[0];
+    store_room_next = store_room_by_count[0];
+    for (int p = 1; p <= LANES; p++) begin
+      if (window_run[p-1]) begin
+        fetch_pointer_next = fetch_pointer_by_count[p];
+        used_after = used_by_count[p];
+        pending_next = pending_by_count[p];
+        store_room_next = store_room_by_count[p];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -315,17 +348,15 @@ module ege_result_store
     end else begin
       write_pointer <= advance(write_pointer, alloc_count);
       return_pointer <= advance(return_pointer, return_count);
-      fetch_pointer <= advance(fetch_pointer, process_count);
-      used <= used_next;
-      pending <= pending + INDEX_BITS'(return_count) - INDEX_BITS'(process_count);
+      fetch_pointer <= fetch_pointer_next;
+      used <= used_after;
+      pending <= pending_next;
       return_lanes[1] <= lane_valid;
       for (int d = 2; d <= RETURN_DELAY; d++) begin
         return_lanes[d] <= return_lanes[d-1];
       end
       res_valid <= return_now;
-      for (int j = 0; j <= ADMIT_LIMIT; j++) begin
-        store_room[j] <= INDEX_BITS'(DEPTH) - used_next >= INDEX_BITS'(j);
-      end
+      store_room <= store_room_next;
     end
   end
 
