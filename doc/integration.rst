@@ -3,7 +3,9 @@ Matara-EGE integration notes
 
 ``ege_top`` is one Matara-EGE engine, a hard macro in ASAP7 that serves a quarter of an HBM3E stack. Its outline is 274.644 x 439.440 um, as derived in Matara-EGE specification, section Floorplan. The chip places sixteen of them, four per stack. Each engine connects to the dense tensor cores on its north edge, to the HBM controller on its south edge and to the AHB-Lite fabric on its east edge. Every port and register is defined in Matara-EGE ports and registers.
 
-The figures below come from run release_5, the release build of commit d72931a, and each names the part of that run it was read from: its sign-off runs (``runs/signoff.csv`` and the reports beside them), its own scripts (run record release_5), or the hand-off views written from its databases. Release_5's top did not sign off. Its sign-off ended with setup at -102.0 ps on an internal path of the spine, 91 slew misses and 28 router markers, of which 13 are shorts that also fail LVS. The README's status lists these items, and every view of release_5 carries them.
+The figures below come from run release_7, the release build of commit c55a3ea, and each names the part of that run it was read from: its sign-off runs (``runs/signoff.csv`` and the reports beside them), its own scripts (run record release_7), or the hand-off views written from its databases. ``scripts/integration_figures.py`` prints every one of them with the file it was read from, given a release build folder and the console log of its ``make signoff``, and stops with an error when a file or a value is missing. The notes are brought to a later build by running it again on that build.
+
+Release_7's top did not sign off. Its sign-off ended with setup at -38.3 ps on 8 endpoints inside the spine, all from ``u_result_store.fetch_pointer`` to ``u_result_store.store_room``. It also found 35 pins over the slew limit at SS, a clock-pin slew of 79.0 ps at TT on 185 pins against the limit of 60 ps, and 13 metal-spacing markers left by detailed route. LVS found no short and no open, and DRC, hold (+3.6 ps at FF), the static IR drop, power, the goals and the lock passed. Sign-off still reported LVS as failed, only because its pending row for release_5's shorts matched nothing. The README's status lists the open items, and every view of release_7 carries them.
 
 Ports
 -----
@@ -103,9 +105,9 @@ Clocks
 
 The two clocks are asynchronous to each other, and all crossings are inside the engine. The row-data bus and the fetch lanes belong to ``core_clk``, so the HBM controller and the tensor cores must drive and sample them synchronously to ``core_clk``.
 
-The engine's registers see each clock well after its pin. The port budgets count from the mean clock arrival at the registers of the clock's domain, the reference arrival, so this latency is not part of any budget, and the chip must account for it: the chip's flops that drive and sample the engine's ports must be clocked with the same latency, or the difference is taken from the budgets. An output that the engine launches at the reference arrival and that uses its whole 400 ps budget, for instance, reaches the pin at the reference arrival plus 600 ps, which at the slow corner is 992 ps after the edge at ``core_clk``.
+The engine's registers see each clock well after its pin. The port budgets count from the mean clock arrival at the registers of the clock's domain, the reference arrival, so this latency is not part of any budget, and the chip must account for it: the chip's flops that drive and sample the engine's ports must be clocked with the same latency, or the difference is taken from the budgets. An output that the engine launches at the reference arrival and that uses its whole 400 ps budget, for instance, reaches the pin at the reference arrival plus 600 ps, which at the slow corner of release_7 is 1,027 ps after the edge at ``core_clk``.
 
-.. list-table:: insertion delay from the clock pin to the registers, release_5
+.. list-table:: insertion delay from the clock pin to the registers, release_7
    :header-rows: 1
 
    * - clock
@@ -116,46 +118,46 @@ The engine's registers see each clock well after its pin. The port budgets count
      - longest tree path
    * - ``core_clk``
      - slow
-     - 391.9 ps
-     - 380.7 ps
-     - 189.8 ps
-     - 424.0 ps
+     - 427.1 ps
+     - 415.8 ps
+     - 205.9 ps
+     - 495.1 ps
    * - ``core_clk``
      - typical
-     - 309.6 ps
-     - 302.6 ps
-     - 155.9 ps
-     - 339.5 ps
+     - 340.7 ps
+     - 333.5 ps
+     - 171.8 ps
+     - 390.8 ps
    * - ``core_clk``
      - fast
-     - 267.1 ps
-     - 262.2 ps
-     - 138.4 ps
-     - 297.1 ps
+     - 296.4 ps
+     - 291.3 ps
+     - 154.1 ps
+     - 336.2 ps
    * - ``hclk``
      - slow
-     - 136.2 ps
-     - 102.7 ps
-     - 73.6 ps
-     - 120.5 ps
+     - 136.9 ps
+     - 105.7 ps
+     - 77.9 ps
+     - 120.9 ps
    * - ``hclk``
      - typical
-     - 101.7 ps
-     - 82.7 ps
-     - 60.8 ps
-     - 96.2 ps
+     - 101.2 ps
+     - 84.0 ps
+     - 63.2 ps
+     - 95.7 ps
    * - ``hclk``
      - fast
-     - 84.0 ps
-     - 71.9 ps
-     - 53.9 ps
-     - 83.0 ps
+     - 83.1 ps
+     - 72.1 ps
+     - 54.9 ps
+     - 82.1 ps
 
-The reference arrivals are those of the sign-off runs of release_5 (``clock_arrival`` in their reports), with a ``BUFx4_ASAP7_75t_R`` driving the clock pin and sign-off's extraction. The views are written with an ideal transition at the clock pin, and their own mean arrivals are the ``.insertion`` files of release_5's views. The driving cell accounts for most of the difference on ``hclk``, whose pin carries a larger load. The shortest and longest paths are the minimum and maximum clock tree paths of the rising edge in the Liberty views written from release_5, with 5% OCV. They are what a timer adds to the views' arcs, so the views must be read with the clock propagated (with an ideal clock OpenSTA takes the tree paths off the clock-to-output arcs). The four partitions' clock pins lie within 4.6 ps of their mean at SS and 4.1 ps at FF (target check of release_5), and the partitions' registers sit 28 to 37 ps before the spine's registers at SS and 10 to 18 ps before them at FF (run record release_5). The views' SDC names the register whose clock pin is the reference in each mode (in mode func of release_5 ``u_result_store.entry_lookup[1829]$_DFF_P_/CLK`` for ``core_clk`` and ``u_control.u_ahb_regs.clear_seed[56]$_DFF_P_/CLK`` for ``hclk``).
+The reference arrivals are those of the sign-off runs of release_7 (``clock_arrival`` in their reports), with a ``BUFx4_ASAP7_75t_R`` driving the clock pin and sign-off's extraction. The views are written with an ideal transition at the clock pin, and their own mean arrivals are the ``.insertion`` files of release_7's views. The driving cell accounts for most of the difference on ``hclk``, whose pin carries a larger load. The shortest and longest paths are the minimum and maximum clock tree paths of the rising edge in the Liberty views written from release_7, with 5% OCV. They are what a timer adds to the views' arcs, so the views must be read with the clock propagated (with an ideal clock OpenSTA takes the tree paths off the clock-to-output arcs). The four partitions' clock pins lie within 13.7 ps of their mean at SS and 13.1 ps at FF (target check of release_7), and the partitions' registers sit 27 to 55 ps before the spine's registers at SS and 5 to 31 ps before them at FF (spine offset step of release_7). The views' SDC names the register whose clock pin is the reference in each mode (in mode func of release_7 ``u_grad_dispatch.g_shard[0].u_grad_queue.g_entry[3].value[0]$_DFF_P_/CLK`` for ``core_clk`` and ``u_control.u_ahb_regs.clear_seed[30]$_DFF_P_/CLK`` for ``hclk``).
 
-In mode shift, where ``test_mode`` opens the clock gates, the reference arrivals fall to 369.5, 293.5 and 254.7 ps on ``core_clk`` and 110.7, 82.6 and 68.5 ps on ``hclk`` at the slow, typical and fast corners (views' SDC of release_5).
+In mode shift, where ``test_mode`` opens the clock gates, the reference arrivals fall to 390.3, 313.6 and 274.7 ps on ``core_clk`` and 114.1, 84.3 and 69.4 ps on ``hclk`` at the slow, typical and fast corners (views' SDC of release_7).
 
-The clock pins were timed with a ``BUFx4_ASAP7_75t_R`` driving them, which gives a transition of 24.2 ps at ``core_clk`` and 80.0 ps at ``hclk`` at the slow corner (views' SDC of release_5). The pin capacitance is 3.6 fF on ``core_clk`` and 17.6 fF on ``hclk``, in the slow Liberty view. A slower transition at the pin delays the whole tree, which the views do not cover. Inside the engine sign-off holds the clock-pin slew to 60 ps at the typical corner, and release_5 read 41.5 ps.
+The clock pins were timed with a ``BUFx4_ASAP7_75t_R`` driving them, which gives a transition of 23.8 ps at ``core_clk`` and 73.4 ps at ``hclk`` at the slow corner (views' SDC of release_7). The pin capacitance is 3.6 fF on ``core_clk`` and 15.9 fF on ``hclk``, in the slow Liberty view of release_7. A slower transition at the pin delays the whole tree, which the views do not cover. Inside the engine sign-off holds the clock-pin slew to 60 ps at the typical corner. Release_7 misses that limit: it read 79.0 ps, and 185 of the 14,818 register clock pins are over 60 ps, the worst behind one of the leaf buffers that useful skew adds (run record release_7).
 
 Resets
 ------
@@ -173,13 +175,13 @@ Either reset may be asserted alone, and the other domain keeps running. At power
    * - ``core_rst_n``
      - 16 ``core_clk`` and 8 ``hclk`` cycles
      - ``id_ready`` and ``grad_ready`` fall at once; lookups, results, fetches, gradients, counters and flags are dropped; fetch credits return to eight; the AHB-Lite side answers accesses that cross to the core with ERROR; the tables are cleared after the release
-     - 262 ``core_clk`` cycles to the first ID and gradient after power-up, 263 after a reset in mid-traffic
+     - both ready outputs rise after ``core_clk`` edge 263, and a waiting ID and gradient are taken at edge 264, after power-up and after a reset in mid-traffic alike (the first edge after the release counts as 1)
    * - ``hresetn``
      - 2 ``hclk`` cycles
      - the register block returns to its reset values; the core keeps running with the configuration of the last clear
      - none: a NONSEQ transfer in the first ``hclk`` cycle after the release is taken without a wait state
 
-``core_rst_n`` may be asserted asynchronously and is released inside the engine through a two-flop synchronizer, after which the engine walks all 256 addresses of its 24 memories. ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires. In ``test_mode`` the ``core_rst_n`` pin drives the core reset directly. The cycle counts come from the testbench runs ``core_reset`` and ``fabric_reset`` inside the top's sign-off run of release_5.
+``core_rst_n`` may be asserted asynchronously and is released inside the engine through a two-flop synchronizer, after which the engine walks all 256 addresses of its 24 memories. ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires. In ``test_mode`` the ``core_rst_n`` pin drives the core reset directly. The edge counts come from the testbench runs ``core_reset`` and ``fabric_reset`` inside the top's sign-off run of release_7.
 
 Credits
 -------
@@ -202,7 +204,7 @@ Scan
 
 The engine has 21 scan chains, stitched after placement. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and all 42 ports lie at the east end of the south edge. Both clocks shift at 100 MHz.
 
-.. list-table:: scan chains of release_5
+.. list-table:: scan chains of release_7
    :header-rows: 1
 
    * - chains
@@ -226,7 +228,7 @@ The engine has 21 scan chains, stitched after placement. Chain n runs from ``sca
      - 831, 831, 831, 829
      - inverted
 
-The scan flops (``SDFHx*``) have only a QN output, so the data inverts at every stage, and a chain returns its data inverted when it holds an odd number of inversions. The chains are stitched after placement, and the spine's five are cut again after the clock tree by leaf driver, so their order follows the layout and must be taken from the final netlist. The lengths and inversions are those that the gate-level shift through all 21 chains of release_5's final netlists found (scan shift step of release_5).
+The scan flops (``SDFHx*``) have only a QN output, so the data inverts at every stage, and a chain returns its data inverted when it holds an odd number of inversions. The chains are stitched after placement, and the spine's five are cut again after the clock tree by leaf driver, so their order follows the layout and must be taken from the final netlist. The lengths and inversions are those that the gate-level shift through all 21 chains of release_7's final netlists found (scan shift step of release_7).
 
 .. list-table:: modes
    :header-rows: 1
@@ -249,31 +251,31 @@ The scan flops (``SDFHx*``) have only a QN output, so the data inverts at every 
 Power
 -----
 
-The engine has one supply pair, VDD and VSS. Its grid ends in straps on M8 and M9 over the whole die, 1.6 um wide, one strap of each rail every 5 um, each VSS strap 2 um before the VDD strap of its pair. The M8 straps run east to west across the whole width, VSS centred at y = 4 + 5k um and VDD at y = 6 + 5k um for k = 0 to 86. The M9 straps run south to north from y = 3.2 um to 436.8 um, VSS centred at x = 4 + 5k um and VDD at x = 6 + 5k um for k = 0 to 53. The positions are read from the LEF view written from release_5, whose supply pins are these straps. The engine routes its signals on M1 to M7.
+The engine has one supply pair, VDD and VSS. Its grid ends in straps on M8 and M9 over the whole die, 1.6 um wide, one strap of each rail every 5 um, each VSS strap 2 um before the VDD strap of its pair. The M8 straps run east to west across the whole width, VSS centred at y = 4 + 5k um and VDD at y = 6 + 5k um for k = 0 to 86. The M9 straps run south to north, VSS from y = 3.2 um to 434.8 um centred at x = 4 + 5k um and VDD from y = 5.2 um to 436.8 um centred at x = 6 + 5k um, for k = 0 to 53. The positions are read from the LEF view written from release_7, whose supply pins are these straps. The engine routes its signals on M1 to M7.
 
 The chip's grid must connect to the M9 straps from above, over the whole die, at least as densely as a 40 um array of 16 um bumps with VDD and VSS alternating. That is the feed that the sign-off drop analysis of the top assumes (its feed points are written by ``make power-sources``). Feeding the straps only at the die edge is not covered.
 
-.. list-table:: power and current at the workload's activity, release_5
+.. list-table:: power and current at the workload's activity, release_7
    :header-rows: 1
 
    * - part
      - power
      - current per rail at 0.70 V
    * - ``ege_top`` in all
-     - 247.9 mW
+     - 247.8 mW
      - 354 mA
    * - each of the four ``ege_shard``
      - 52.7 mW
      - 75.3 mA
    * - spine cells
-     - 37.0 mW
+     - 36.9 mW
      - 52.8 mA
 
-The figures are those of the sign-off power check of release_5, at the typical corner with the activity of the testbench's workload run. Each partition's power includes its six memories at 7.85 mW each, of which 5 mW is the assumed macro power.
+The figures are those of the sign-off power check of release_7, at the typical corner with the activity of the testbench's workload run. Each partition's power includes its six memories at 7.85 mW each, of which 5 mW is the assumed macro power.
 
 The static IR drop limit of 3% per rail is shared inside the engine as 2.0% for the top level and 1.0% for each partition, since the two drops add. The drop in the chip's grid above M9 comes on top of the engine's.
 
-.. list-table:: static IR drop, release_5
+.. list-table:: static IR drop, release_7
    :header-rows: 1
 
    * - level
@@ -282,18 +284,18 @@ The static IR drop limit of 3% per rail is shared inside the engine as 2.0% for 
      - VSS
    * - top, from its M9 straps
      - 2.0%
-     - 1.43% (9.98 mV)
-     - 1.30% (9.09 mV)
+     - 1.43% (10.04 mV)
+     - 1.31% (9.15 mV)
    * - partition, from its M6 pins
      - 1.0%
-     - 0.62% (4.33 mV)
-     - 0.64%
+     - 0.27% (1.91 mV)
+     - 0.27% (1.89 mV)
    * - sum
      - 3%
-     - 2.04%
-     - 1.94%
+     - 1.71%
+     - 1.58%
 
-The drops are sign-off's IR checks of release_5 at 0.70 V, and the sums are the target check of release_5.
+The drops are sign-off's IR checks of release_7 at 0.70 V, and the sums are the target check of release_7.
 
 Estimates
 ---------
@@ -304,13 +306,13 @@ These figures and views rest on estimates, and each of them changes when the est
 * Each memory is taken at 5 mW at full activity on top of its view's own power, so the power, the currents and the IR drops above are estimates.
 * The kit's memory has no layout. The GDS keeps an empty cell ``fakeram_256x128`` in each of the 24 places, for the memory's own layout to replace, and DRC and LVS treat it as a black box.
 * The kit has one extraction rule set, so the SS, TT and FF SPEF files hold the same parasitics.
-* The top's timing, in sign-off and in its Liberty views, sees each partition through the partition's Liberty view. Flat timing of release_5, with both netlists and both extractions, met every path across a partition boundary in both modes at both corners.
+* The top's timing, in sign-off and in its Liberty views, sees each partition through the partition's Liberty view. Flat timing of release_7, with both netlists and both extractions, met every path across a partition boundary in both modes at both corners. It missed setup by 38.29 ps on the spine's path from ``u_result_store.fetch_pointer`` to ``u_result_store.store_room``, and hold from ``bus_in`` to ``u_bus_station0`` by 8.64 ps at SS and 10.71 ps at FF in mode shift and by 0.25 ps at FF in mode func. Sign-off's timing of release_7, with the partitions' Liberty views, met hold on those paths.
 * The drop analysis assumes the chip's feed described under Power.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of ``ege_top`` and of ``ege_shard`` from the final databases of a release build into ``build/views/``, and ``make signoff`` ends with it. Its ``MANIFEST`` names the commit and the run of every file. The views are not kept in the repository.
+``make views`` writes the views of ``ege_top`` and of ``ege_shard`` from the final databases of a release build into ``build/views/``, and ``make signoff`` ends with it. Its ``MANIFEST`` names the commit and the run of every file. The views are not kept in the repository. The ``MANIFEST`` of release_7 gives the run as ``unnamed`` and the commit as c55a3ea with ``+changes``, because sign-off's record had written ``runs/signoff.csv`` in the checkout before the views were written.
 
 .. list-table:: views of each level (LEVEL is ege_top or ege_shard)
    :header-rows: 1

@@ -18,7 +18,7 @@ Changed since release_5, each with its run record:
 - The partition is 115.182 um wide, its freeze derivation, and the trunk 44.280 um, in the same 274.644 x 439.440 um die. The target check judges utilization on the frozen design (the floorplan's netlist with a buffer at every port, before any repair): partition 52.98% and trunk 53.88% on the scratch placements of run targets_check_2.
 - The routed ECO is run again when its incremental detailed route stops on DRT-1231, with the failing pin's net taken up first (`flow/common/eco_retry.sh`, tested in CI on stand-in commands; run record top_eco_3). Release_7's ECO needed no hold buffer and so no incremental route.
 - The testbench asserts that both ready outputs rise 263 `core_clk` edges after the release of `core_rst_n` (Matara-EGE specification, section Resets), which catches mutant 22: the top's mutant check catches 29 of 30 (run top_mutants_5).
-- `make views` writes the hand-off views; the integration notes still give each figure from release_5.
+- `make views` writes the hand-off views. The integration notes give each figure from release_7, printed from its build by `scripts/integration_figures.py`, which stops on a missing file or value.
 
 Release_7 against release_5 at the top (sign-off's figures): setup -38.3 ps on 8 endpoints against -102.0 ps on 2,010; `id_ready[0]` met (release_5: -4.3 ps); hold +3.6 ps against +3.1 ps; slew 35 pins over at SS (worst 427 ps) against 91 (502 ps); detailed route 13 spacing markers and no short after 1 h 13 min at 14 threads, against 28 markers with 13 shorts after 3 h 25 min; LVS clean against 9 shorts. The whole release ran in 4 h 50 min and ended `signoff: 11 passed, 3 failed` (the top's sign-off and flat timing at both corners).
 
@@ -28,7 +28,7 @@ Closed:
 - At the top in release_7: hold, LVS (no short), DRC, output setup (`id_ready[0]`), IR, power, the goals and the lock pass sign-off.
 - The target check of release_7 passes all 11 targets, utilization among them: partition 52.98% and trunk 53.81% at freeze.
 - Gate-level scan shift through all chains and four-state reset simulations of both levels' final netlists (release_7).
-- The top's static drop with the M8 and M9 grid every 5 um: 1.43% of VDD and 1.30% of VSS in release_5, under the top's 2.0%; with the partition's drop the sums are 2.04% and 1.94% of the 3% per rail.
+- The top's static drop with the M8 and M9 grid every 5 um: 1.43% of VDD and 1.31% of VSS in release_7, under the top's 2.0%; with the partition's drop the sums are 1.71% and 1.58% of the 3% per rail.
 - The testbench: all twelve runs pass; coverage 98.3% of lines and 97.4% of branches at the top, 96.8% and 97.5% at the partition.
 
 Open:
