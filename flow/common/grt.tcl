@@ -86,19 +86,6 @@ partitions_as_cells 1
 global_route -end_incremental
 partitions_as_cells 0
 
-# Timing repair and the moves after it leave new slew misses on long nets (release_7: 21 pins over
-# the limit at this stage's end, up to 484 ps, which the router kept): a last electrical repair
-# on the final global routes, with the margin that the routed extraction needs over them.
-if {[info exists final_slew_margin]} {
-  estimate_parasitics -global_routing
-  repair_design -slew_margin $final_slew_margin -cap_margin 20
-  global_route -start_incremental
-  detailed_placement {*}$detail_place_args
-  partitions_as_cells 1
-  global_route -end_incremental
-  partitions_as_cells 0
-}
-
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 

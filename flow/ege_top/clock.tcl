@@ -34,11 +34,6 @@ set setup_margin 10
 # most 10.9 ps and the worst lost 13 ps (scan inputs of one gradient queue in the north-east
 # hotspot); 15 ps had put 11,629 hold buffers into the top
 set hold_margin 10
-# the last electrical repair at global route takes the first one's margin: with 35% (for the
-# test-enable nets into the gate copies, 244.7 ps at global route and 330.6 ps routed in release_7)
-# it inserted 636 buffers in 403 nets, legalizing moved cells up to 29.6 um, and global route fell
-# from -18.7 to -94.6 ps (trial grt1 on release_7's tree)
-set final_slew_margin 20
 # hold repair may not cost setup: allowed to, it padded the id ports, whose nets also feed the ingress
 # hash, with four buffers (120 ps) on paths that then missed setup by 152 ps (run record top_route_2).
 # A setup margin of 150 ps helped after the tree but strung grad_data's hold buffers over long wires,
