@@ -59,3 +59,5 @@ top_route_6,2026-12-25,c2bdf90,ege_top,detailed route and routed ECO (trial at 1
 top_eco_3,2026-12-25,c55a3ea,ege_top,routed ECO (trials at 6 threads on top_route_6's and release_7's routed databases; by hand),,,,,,120690,DRT-1231 retry put in the flow (flow/common/eco_retry.sh); repair_design and repair_timing with sizing and buffering after the swaps stop on RSZ-0074 (global routes reaching 2 of 45 and 1 of 3 pins) also after a fresh global route; 56 such nets in 5 minutes when each is left untouched; without a global route open the swap crashes; rip-up of the 8 nets in release_7's 13 markers gave 318 violations in the first pass and DRT-1231 at result-store SE pins
 top_ports_1,2026-12-25,c55a3ea,ege_top,global route (trial at 4 threads on release_7's floorplan; admission logic held below the id_ready pins during global placement),-0.02024,-0.328,+0.0100,0,,120690,routed make-up of id_valid[0] to lane 0's gate copies and of id_ready[0] on top_route_6 (244 ps of trunk crossings); trial tree -1.05 ps against -12.22 ps and 1284 hold buffers against 1448; global route -20.24 ps (issue queues' hash[17]) against release_7's -18.74 ps with TNS -0.33 against -0.10 ns; id_ready[0] +6.7 ps with no crossing; not in the flow
 release_7,2026-12-25,c55a3ea,ege_top,sign-off and own scripts (release run),-0.038294,-0.214,+0.003646,0,13,120690,SIGNOFF FAIL with 24 checks passed (setup 8 endpoints fetch_pointer to store_room; clock-pin slew 79.0 ps at TT behind useful-skew BUFx2; 35 slew pins at SS; 13 spacing markers and no short; LVS clean); grt -18.74 ps; route 1 h 13 min at 14 threads with a 45.0 GB peak; ECO 177 swaps no hold buffer; flat timing fails (setup -38.29 ps and bus_in hold -10.71 ps in shift at FF); scan shift four-state and targets pass; partition SIGNOFF PASS 29 checks
+top_grt_4a,2026-12-25,44062b5,ege_top,global route (trial at 4 threads on release_7's tree; by hand),-0.09456,-39.663,+0.0027,0,,120690,last repair_design at 35% slew margin after timing repair: 511 misses 636 buffers in 403 nets; legalizing in the north-east corner moved cells up to 29.6 um; against release_7's -18.74 ps; taken out (run record top_grt_4)
+top_grt_4b,2026-12-25,e969b22,ege_top,global route (trial at 4 threads on release_7's tree; by hand),-0.09632,-50.527,+0.0085,0,,120690,same at 20% margin: 61 misses 58 buffers; a gradient lane's fanout buffer moved 27.5 um and its register's clock to output went from 94 to 172 ps; taken out (run record top_grt_4)
