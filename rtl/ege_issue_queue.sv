@@ -51,10 +51,10 @@ module ege_issue_queue
   logic [INDEX_BITS-1:0]            issue_index;
   logic [INDEX_BITS-1:0]            lk_index;
 
-  logic [POINTER_BITS+1:0]          total;
   logic [POINTER_BITS:0]            count_next;
   logic                             grant_next;
-  logic [POINTER_BITS+1:0]          room_next;
+  logic [LANES:0][POINTER_BITS:0]   count_by_arrivals;
+  logic [LANES:0][ADMIT_LIMIT:0]    room_by_arrivals;
 
   logic                             issue_clk;
   logic                             due_stage;
@@ -126,15 +126,27 @@ module ege_issue_queue
     end
   end
 
-  // occupancy and headroom for the next cycle
-  assign total = (POINTER_BITS+2)'(count) + (POINTER_BITS+2)'(arrivals) + (POINTER_BITS+2)'(grant);
-  assign count_next = (POINTER_BITS+1)'(total - (POINTER_BITS+2)'(total != '0));
-
   // while the shard asks, every cycle is granted and no lane is offered, so that a shard whose
   // insert queue reaches its threshold sees at most eight more lookups before its idle cycles
   assign grant_next = idle_req;
 
-  assign room_next = grant_next ? '0 : (POINTER_BITS+2)'(ADMIT_LIMIT) - (POINTER_BITS+2)'(count_next);
+  // occupancy and headroom for the next cycle, made from the registers for every arrival count
+  // and picked by the group's count, which comes late from the ingress registers
+  always_comb begin
+    logic [POINTER_BITS+1:0] sum;
+    logic [POINTER_BITS+1:0] headroom;
+    for (int a = 0; a <= LANES; a++) begin
+      sum = (POINTER_BITS+2)'(count) + (POINTER_BITS+2)'(a) + (POINTER_BITS+2)'(grant);
+      count_by_arrivals[a] = (POINTER_BITS+1)'(sum - (POINTER_BITS+2)'(sum != '0));
+      headroom = grant_next ? '0
+                            : (POINTER_BITS+2)'(ADMIT_LIMIT) - (POINTER_BITS+2)'(count_by_arrivals[a]);
+      for (int j = 0; j <= ADMIT_LIMIT; j++) begin
+        room_by_arrivals[a][j] = headroom >= (POINTER_BITS+2)'(j);
+      end
+    end
+  end
+
+  assign count_next = count_by_arrivals[arrivals];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,9 +164,7 @@ module ege_issue_queue
       lk_valid <= issue_lookup;
       due_stage <= lk_valid;
       result_due <= due_stage;
-      for (int j = 0; j <= ADMIT_LIMIT; j++) begin
-        room[j] <= room_next >= (POINTER_BITS+2)'(j);
-      end
+      room <= room_by_arrivals[arrivals];
     end
   end
 
@@ -216,7 +226,8 @@ module ege_issue_queue
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (total <= (POINTER_BITS+2)'(DEPTH + 1));
+      assert ((POINTER_BITS+2)'(count) + (POINTER_BITS+2)'(arrivals) + (POINTER_BITS+2)'(grant)
+              <= (POINTER_BITS+2)'(DEPTH + 1));
     end
   end
 `endif

@@ -302,24 +302,34 @@ module ege_result_store
 
   // The next pointer, fill and room for each number of entries that may leave (0 to LANES),
   // computed beside the fetch window and picked by its leave bits, which form a prefix: the
-  // window's decision then passes one selection instead of an adder and a comparison.
-  logic [LANES:0][INDEX_BITS-1:0]  fetch_pointer_by_count;
-  logic [LANES:0][INDEX_BITS-1:0]  used_by_count;
-  logic [LANES:0][INDEX_BITS-1:0]  pending_by_count;
-  logic [LANES:0][ADMIT_LIMIT:0]   store_room_by_count;
-  logic [INDEX_BITS-1:0]           fetch_pointer_next;
-  logic [INDEX_BITS-1:0]           used_after;
-  logic [INDEX_BITS-1:0]           pending_next;
-  logic [ADMIT_LIMIT:0]            store_room_next;
+  // window's decision then passes one selection instead of an adder and a comparison. The fill
+  // and room are first made from the registers alone for every net change of -LANES to LANES, so
+  // that the group's allocation count also only selects.
+  logic [2*LANES:0][INDEX_BITS-1:0] used_by_change;
+  logic [2*LANES:0][INDEX_BITS-1:0] pending_by_change;
+  logic [2*LANES:0][ADMIT_LIMIT:0]  store_room_by_change;
+  logic [LANES:0][INDEX_BITS-1:0]   fetch_pointer_by_count;
+  logic [LANES:0][INDEX_BITS-1:0]   used_by_count;
+  logic [LANES:0][INDEX_BITS-1:0]   pending_by_count;
+  logic [LANES:0][ADMIT_LIMIT:0]    store_room_by_count;
+  logic [INDEX_BITS-1:0]            fetch_pointer_next;
+  logic [INDEX_BITS-1:0]            used_after;
+  logic [INDEX_BITS-1:0]            pending_next;
+  logic [ADMIT_LIMIT:0]             store_room_next;
 
   always_comb begin
+    for (int d = 0; d <= 2 * LANES; d++) begin
+      used_by_change[d] = used + INDEX_BITS'(d) - INDEX_BITS'(LANES);
+      pending_by_change[d] = pending + INDEX_BITS'(d) - INDEX_BITS'(LANES);
+      for (int j = 0; j <= ADMIT_LIMIT; j++) begin
+        store_room_by_change[d][j] = INDEX_BITS'(DEPTH) - used_by_change[d] >= INDEX_BITS'(j);
+      end
+    end
     for (int p = 0; p <= LANES; p++) begin
       fetch_pointer_by_count[p] = advance(fetch_pointer, 3'(p));
-      used_by_count[p] = used + INDEX_BITS'(alloc_count) - INDEX_BITS'(p);
-      pending_by_count[p] = pending + INDEX_BITS'(return_count) - INDEX_BITS'(p);
-      for (int j = 0; j <= ADMIT_LIMIT; j++) begin
-        store_room_by_count[p][j] = INDEX_BITS'(DEPTH) - used_by_count[p] >= INDEX_BITS'(j);
-      end
+      used_by_count[p] = used_by_change[4'(alloc_count) + 4'(LANES) - 4'(p)];
+      pending_by_count[p] = pending_by_change[4'(return_count) + 4'(LANES) - 4'(p)];
+      store_room_by_count[p] = store_room_by_change[4'(alloc_count) + 4'(LANES) - 4'(p)];
     end
     fetch_pointer_next = fetch_pointer_by_count[0];
     used_after = used_by_count[0];
