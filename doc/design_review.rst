@@ -409,6 +409,11 @@ The top's layout runs showed the faults below, which no review of the plan had f
      - medium
      - Open. Trial, not in the flow: the combinational fan-in of the ``id_ready`` ports held below those pins during global placement, as the ingress registers are. On release_7's floorplan the tree read -1.05 ps on the core clock against -12.22 ps and 1,284 hold buffers against 1,448, but global route read -20.24 ps (TNS -0.33 ns, the issue queues' ``hash[17]`` entries) against release_7's -18.74 ps (TNS -0.10 ns), with ``id_ready[0]`` at +6.7 ps and no crossing (run record top_ports_1). Not routed; left until a routed comparison.
      - run record top_ports_1; setup of ``ege_top`` at sign-off
+   * - L11
+     - The result store's leave decision and the fill that follows it ran in series in one cycle: ``fetch_pointer`` selects the window's four entries, the window decides how many leave, that count is added to the fill, and the fill is compared with each admission limit to give ``store_room``, which the admission reads at the north end. Release_7's worst paths were these, 26 cells from ``fetch_pointer[4]`` to ``store_room[7]`` with the capture register clocked 58 ps early, and useful skew could not delay ``store_room``, which launches the ``id_ready`` paths. The issue queues' ``room`` has the same shape, behind the group's arrival count.
+     - medium
+     - In the RTL, with no register and no function changed: the next fill, pointer, pending count and room are made for every possible leave count and picked by the window's leave bits, which form a prefix, and the leave test is written in flat form (commit 44062b5). Release_8 built it: global route +0.47 ps with no failing endpoint, against release_7's -18.74 ps, and the result store no longer among the worst paths. A second step makes the fill and room from the registers for every net change, and the issue queues' count and room for every arrival count, so that the late counts only select (commit 676b8d3, not yet in a release; trial placements at 4 threads did not separate it from placement noise). ``scripts/rtl_equiv.sh`` proves each step equal to the RTL before it, and fails on a changed compare or a dropped term.
+     - release_8; ``scripts/rtl_equiv.sh`` against commits 99ee437 and 89be0be
 
 Review of a second shard register
 ---------------------------------
