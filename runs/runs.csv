@@ -61,5 +61,5 @@ top_ports_1,2026-12-25,c55a3ea,ege_top,global route (trial at 4 threads on relea
 release_7,2026-12-25,c55a3ea,ege_top,sign-off and own scripts (release run),-0.038294,-0.214,+0.003646,0,13,120690,SIGNOFF FAIL with 24 checks passed (setup 8 endpoints fetch_pointer to store_room; clock-pin slew 79.0 ps at TT behind useful-skew BUFx2; 35 slew pins at SS; 13 spacing markers and no short; LVS clean); grt -18.74 ps; route 1 h 13 min at 14 threads with a 45.0 GB peak; ECO 177 swaps no hold buffer; flat timing fails (setup -38.29 ps and bus_in hold -10.71 ps in shift at FF); scan shift four-state and targets pass; partition SIGNOFF PASS 29 checks
 top_grt_4a,2026-12-25,44062b5,ege_top,global route (trial at 4 threads on release_7's tree; by hand),-0.09456,-39.663,+0.0027,0,,120690,last repair_design at 35% slew margin after timing repair: 511 misses 636 buffers in 403 nets; legalizing in the north-east corner moved cells up to 29.6 um; against release_7's -18.74 ps; taken out (run record top_grt_4)
 top_grt_4b,2026-12-25,e969b22,ege_top,global route (trial at 4 threads on release_7's tree; by hand),-0.09632,-50.527,+0.0085,0,,120690,same at 20% margin: 61 misses 58 buffers; a gradient lane's fanout buffer moved 27.5 um and its register's clock to output went from 94 to 172 ps; taken out (run record top_grt_4)
-top_pdn_1,2026-12-25,89be0be,ege_top,detailed route (trial at 8 threads on release_8's global route with the grid rebuilt; by hand),-0.0070,,+0.0038,0,0,120690,M2-M7 stacks at two cuts a layer on the tracks (M3 pads 0.054 um wide against 0.522): 0 markers after 6 iterations in 34 min peak 12.0 GB against release_8's 6 after 49 in 51 min at 14 threads 38.2 GB; sign-off IR VDD 1.49% VSS 1.59%; not taken to GDS DRC or LVS (run record top_pdn_1)
+top_pdn_1,2026-12-25,89be0be,ege_top,detailed route (trial at 8 threads on release_8's global route with the grid rebuilt; by hand),-0.0070,,+0.0038,0,0,120690,M2-M7 stacks at two cuts a layer on the tracks (M3 pads 0.054 um wide against 0.522): 0 markers after 6 iterations in 34 min peak 12.0 GB against release_8's 6 after 49 in 51 min at 14 threads 38.2 GB; sign-off IR VDD 1.49% VSS 1.59%; taken through ECO (-3.9 ps) and GDS by hand: sign-off routing clean but DRC V4.S.1-2-3 5788 markers; not in the flow (run record top_pdn_1)
 release_8,2026-12-25,89be0be,ege_top,sign-off and own scripts (release run; clean clone of e969b22 moved to 89be0be before global route),-0.006547,-0.013,+0.005142,0,6,120690,SIGNOFF FAIL with 25 checks passed (setup 3 endpoints ingress shard to issue queue entry hash; 6 spacing markers; clocks and electrical pass but fail on stale pending rows); grt +0.47 ps; route 51 min at 14 threads peak 38.2 GB; ECO 81 swaps; slack_correlation WNS 14.9 ps apart mean 11.1 ps (fails); flat timing SS setup -6.55 ps FF pass; scan shift four-state spine offset targets pass; partition SIGNOFF PASS 29 checks

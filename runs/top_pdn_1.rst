@@ -65,9 +65,25 @@ release_8's. The M3 pads are now 0.054 um wide. Sign-off's IR check ran on the r
      - 1.49% / 1.59% (10.5 / 11.1 mV)
 
 The drop rises by 0.06 and 0.28 points and stays under the top's 2.0%; with the partition's 0.27% the
-sums are 1.76% and 1.86% of the 3% per rail. The stack change is in the flow. The trial's database
-was not taken through the ECO, GDS, DRC or LVS, so the new vias have not been through sign-off's DRC
-deck; the next release run does that. The two M2 markers of release_8 are gone in the trial too,
-but their cause, the output buffers of the ``bus_out`` pins over ``u_shard1`` stacked in the
-trunk's north-west corner (x = 115.3 to 115.6 um, y = 405 to 410 um), is unchanged, so they may come
-back in another build.
+sums are 1.76% and 1.86% of the 3% per rail.
+
+The trial database was then taken through the flow's ECO (73 swaps, setup -3.9 ps, hold +2.65 ps),
+final and GDS stages and a full sign-off run, by hand. Sign-off's routing check found no marker,
+but its DRC check failed on the new stacks:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1840 s
+           fail rule/V4.S.1-2-3: 5788 of 'Min. spacing between V4 : 33nm' at (147.90, 405.52) in
+           ege_top, (147.90, 401.77) in ege_top, (147.90, 409.31) in ege_top and 5785 more; stock
+           blocks have none
+           note: the deck ran on 247 of the die's 1232 windows; --seed draws others
+
+Two V4 cuts snapped onto the tracks stand closer than the deck's 33 nm. The stack change is
+therefore not in the flow: ``flow/ege_top/pdn.tcl`` keeps the full arrays. The next trial is the
+same stack with a cut pitch that the deck accepts (``-cut_pitch``, as the grid's upper stacks
+already have), checked by sign-off's DRC before any routing is judged on it.
+
+The two M2 markers of release_8 are gone in the trial too, but their cause, the output buffers of the
+``bus_out`` pins over ``u_shard1`` stacked in the trunk's north-west corner (x = 115.3 to 115.6 um,
+y = 405 to 410 um), is unchanged, so they may come back in another build.

@@ -23,10 +23,7 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.24 -off
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 5.0 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 5.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
-# the stacks from the rails to M7 at two cuts a layer, on the tracks: with full arrays each stack put
-# a 0.52 um M3 pad every 0.54 um under every M7 strap, 15 M3 tracks closed per strap, and the routed
-# top kept spacing markers against them; V5 has one cut either way (run record top_pdn_1)
-add_pdn_connect -grid top -layers {M2 M7} -max_columns 2 -ongrid {M3 M4 M5}
+add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
 # the default via arrays break the deck's cut spacing on V6 and V8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -9,7 +9,7 @@ The routed assembled top of release_8 (commit 89be0be), drawn by `scripts/gds_pi
 ## Status
 The design is not signed off. The last run of `make signoff` to its end is release_8 (clean clone of commit e969b22, moved to 89be0be before the top's global route by a change that no earlier stage reads; run record release_8): `ege_shard` SIGNOFF PASS with 29 checks, `ege_top` SIGNOFF FAIL with 25 checks passed. The top misses setup by 6.5 ps on 3 endpoints (the ingress shard bits into the issue queues' entry hash) and has 6 metal-spacing markers from detailed route. Slew, clock-pin slew, hold, LVS, DRC, IR, power, the goals and the lock pass; the run reports clocks and electrical as failed only because their pending rows from release_7 no longer matched anything, and those rows are gone. Of the project's own scripts, scan shift, four-state, the spine offset and the target check (11 of 11) pass, and flat timing fails at SS on the same setup path (-6.55 ps) and passes at FF.
 
-Since release_8, the flow builds the top's grid with narrower rail-to-M7 stacks, which routed release_8's global route with no marker (run record top_pdn_1), and the RTL makes the result store's fill and room and the issue queues' count and room from the registers for every count (review finding L11, commit 676b8d3). Neither has been through a release run.
+Since release_8, the RTL makes the result store's fill and room and the issue queues' count and room from the registers for every count (review finding L11, commit 676b8d3). This has not been through a release run. A trial grid with narrower rail-to-M7 stacks routed release_8's global route with no marker in 34 minutes at 8 threads, but broke the DRC deck's V4 spacing (5,788 markers), so it is not in the flow (run record top_pdn_1).
 
 Changed since release_7, each with its run record:
 
@@ -26,14 +26,14 @@ Closed:
 
 - `ege_shard` at its freeze width of 115.182 um, signed off in release_6, release_7 and release_8 (SIGNOFF PASS, 29 checks): setup +10.4 ps, hold +10.7 ps, clock-pin slew 28.0 ps at the typical corner, port skew 24.1 ps, static drop 0.27% on each rail.
 - At the top in release_8: hold, slew and capacitance, clocks (clock-pin slew and port skew), LVS (no short), DRC, output setup, IR, power, the goals and the lock pass sign-off.
-- The top's static drop with the M8 and M9 grid every 5 um: 1.43% of VDD and 1.31% of VSS in release_8, under the top's 2.0%; with the partition's drop the sums are 1.71% and 1.58% of the 3% per rail. With the narrower stacks now in the flow, sign-off's IR check read 1.49% and 1.59% on the routed trial of run record top_pdn_1.
+- The top's static drop with the M8 and M9 grid every 5 um: 1.43% of VDD and 1.31% of VSS in release_8, under the top's 2.0%; with the partition's drop the sums are 1.71% and 1.58% of the 3% per rail.
 - The testbench: all twelve runs pass; coverage 98.3% of lines and 97.4% of branches at the top, 96.8% and 97.5% at the partition.
 
 Open:
 
 - Top setup: -6.5 ps on 3 endpoints in release_8 (TNS -13.0 ps), from `u_ingress.g_lane[3].shard[0]` to `g_issue[1].u_issue_queue.g_entry[1].hash[11]`, the ingress cycle of review finding L3. Global route read +0.47 ps and the routed extraction -14.4 ps before the ECO's 81 threshold-voltage swaps. On the routed trial with the narrower stacks it read -7.0 ps before the ECO and -3.9 ps after (run record top_pdn_1).
 - The estimate's correlation (section 1 of the closure): on release_8 global route and the routed extraction are 14.9 ps apart on WNS (inside 15), but their mean difference over the 1,744 worst setup endpoints is 11.1 ps (outside 10), so `scripts/slack_correlation.py` fails.
-- Top detailed route: 6 metal-spacing markers in release_8, 4 on M3 against the pads of the trunk's rail-to-M7 stacks and 2 on M2 at `u_shard1`'s edge. The narrower stacks, now in the flow, routed the same global route with none in 34 minutes at 8 threads (run record top_pdn_1); that trial has not been through a release run. The M2 pair sits beside the output buffers of the `bus_out` pins over `u_shard1`, stacked in the trunk's north-west corner, whose density is unchanged.
+- Top detailed route: 6 metal-spacing markers in release_8, 4 on M3 against the pads of the trunk's rail-to-M7 stacks and 2 on M2 at `u_shard1`'s edge. Narrower stacks routed the same global route with none in 34 minutes at 8 threads, but their V4 cuts broke the deck's 33 nm spacing 5,788 times, so the flow keeps the full arrays until a cut pitch that the deck accepts is found (run record top_pdn_1). The M2 pair sits beside the output buffers of the `bus_out` pins over `u_shard1`, stacked in the trunk's north-west corner, whose density is unchanged.
 - The admission logic stands in the trunk's middle, not next to the id pins as the specification places it (review finding L10).
 - Review findings L1 to L10, K6 (reopened) and K9, S6 and S9 (Matara-EGE design review). L11 is fixed in the RTL; its second step (commit 676b8d3) waits for a release run.
 - Surviving mutants: at the top 26 and 95, which no test from the specification can tell apart, and 102, equivalent but not proved within sign-off's 20 s; in the partition 17 (`runs/mutants_4.rst`, `runs/mutants_5.rst`).
@@ -62,7 +62,7 @@ Testbench figures come from the bench runs inside the partition's sign-off runs 
 | die aspect ratio | 1.6:1 | 1.600:1 (274.644 x 439.440 um) | run top_place_8 |
 | channels between partitions | at most 12 um | 9.96 um | flow settings |
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | runs shard_signoff_6, top_route_3 |
-| static IR drop | 3% per rail, 2.0% top and 1.0% partition | partition 0.273% and 0.270%; top 1.434% and 1.306%; summed 1.706% of VDD and 1.576% of VSS (with the narrower stacks now in the flow, top 1.49% and 1.59% on the trial of run record top_pdn_1) | sign-off runs and target check of release_8 |
+| static IR drop | 3% per rail, 2.0% top and 1.0% partition | partition 0.273% and 0.270%; top 1.434% and 1.306%; summed 1.706% of VDD and 1.576% of VSS | sign-off runs and target check of release_8 |
 | DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules); top: DRC and LVS clean, 6 metal-spacing markers and no short in routing (miss) | sign-off runs of release_8 |
 | flat timing, both modes, four placements | met | every partition boundary path met; -6.55 ps setup at SS in func on the ingress path (miss); hold met in both modes at both corners (+0.09 ps in shift at FF) | release_8 |
 | coverage, lines and branches | 90% | top 98.3% / 97.4%, partition 96.8% / 97.5% | `runs/coverage_1.rst` |
