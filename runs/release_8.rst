@@ -137,3 +137,6 @@ The project's own scripts (``make signoff``):
 
 The bus inputs' flow-only hold budget took flat timing's shift-mode hold at ``bus_in`` from -10.71 ps
 to a pass, with 0.09 ps to spare at FF, so the margin left is thin.
+
+The whole run took 4 h 54 min from 09:24 and ended ``signoff: 12 passed, 2 failed`` (the top's
+sign-off and flat timing at SS), after ``make views`` had written the hand-off views (642 s).

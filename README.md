@@ -20,7 +20,7 @@ Changed since release_7, each with its run record:
 - Global route met setup at the top (+0.47 ps) for the first time; the detailed route took 51 minutes of router time, against 1 h 13 min, and peaked at 38.2 GB.
 - The integration notes give each figure from release_7, printed from its build by `scripts/integration_figures.py`, which stops on a missing file or value.
 
-Release_8 against release_7 at the top (sign-off's figures): setup -6.5 ps on 3 endpoints against -38.3 ps on 8; hold +5.1 ps against +3.6 ps; slew no pin over the limit against 35; clock-pin slew within 60 ps against 185 pins over; detailed route 6 spacing markers and no short after 51 minutes of router time at 14 threads (peak 38.2 GB), against 13 after 1 h 13 min (45.0 GB); power 246.5 mW against 247.8 mW.
+Release_8 against release_7 at the top (sign-off's figures): setup -6.5 ps on 3 endpoints against -38.3 ps on 8; hold +5.1 ps against +3.6 ps; slew no pin over the limit against 35; clock-pin slew within 60 ps against 185 pins over; detailed route 6 spacing markers and no short after 51 minutes of router time at 14 threads (peak 38.2 GB), against 13 after 1 h 13 min (45.0 GB); power 246.5 mW against 247.8 mW. The whole release ran in 4 h 54 min and ended `signoff: 12 passed, 2 failed` (the top's sign-off and flat timing at SS).
 
 Closed:
 
