@@ -20,6 +20,64 @@ proc slew_drivers {} {
   return [dict keys $drivers]
 }
 
+# registers at either end of a path that still misses setup take the fastest flavour of their own cell,
+# which keeps the footprint, pins and wires. The repairs never pick a scan flop (the flow places them on
+# purpose and keeps them dont_use), so after the swaps a path of SLVT gates can still start at an LVT
+# flop's clock to output: release_8's last miss, -6.5 ps on the ingress path, began with 77.5 ps in an
+# LVT SDFHx1. A swap stays only if the worst setup slack does not fall and every path through the
+# register's data pins keeps eco_register_hold_keep ps of hold, or what it had if that was less.
+proc eco_register_hold {inst} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin is_clock]} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc eco_register_swaps {} {
+  set keep [expr {[info exists ::eco_register_hold_keep] ? $::eco_register_hold_keep : 10}]
+  set block [ord::get_db_block]
+  set tried {}
+  set kept 0
+  set undone 0
+  for {set round 0} {$round < 3} {incr round} {
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+      foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        if {[$pin is_top_level_port]} continue
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[dict exists $tried $name]} continue
+        dict set tried $name 1
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || ![regexp {^SDF} [[$inst getMaster] getName]]} continue
+        if {![regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] _ASAP7_75t_SL faster]} continue
+        lappend candidates [list $inst $cell $faster]
+      }
+    }
+    if {![llength $candidates]} break
+    foreach candidate $candidates {
+      lassign $candidate inst cell faster
+      set old [$inst getMaster]
+      set setup_before [sta::worst_slack -max]
+      set hold_before [eco_register_hold $cell]
+      $inst swapMaster [[ord::get_db] findMaster $faster]
+      set hold_after [eco_register_hold $cell]
+      if {[sta::worst_slack -max] < $setup_before - 0.01 || $hold_after < min($keep, $hold_before)} {
+        $inst swapMaster $old
+        incr undone
+      } else {
+        incr kept
+      }
+    }
+  }
+  puts "eco: [format %d $kept] registers on failing setup paths swapped to SLVT, $undone tried and undone, worst setup [format %.2f [sta::worst_slack -max]] ps"
+}
+
 read_db $::env(ROUTE_ODB)
 if {[info exists ::env(SHARD_SLOW_LIB)]} {
   read_corners [list $::env(SHARD_SLOW_LIB)] [list $::env(SHARD_FAST_LIB)]
@@ -58,6 +116,7 @@ if {![info exists skip_timing_repair]} {
   }
   puts "eco: $swapped clock buffers swapped to SLVT"
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+  eco_register_swaps
 
   # drivers over the slew limit on the extracted wires take the fastest flavour, which keeps the
   # footprint: the repair before routing judged them on estimated wires

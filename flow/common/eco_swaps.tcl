@@ -7,7 +7,8 @@ set swaps [split [string trim [read $handle]] \n]
 close $handle
 foreach swap $swaps {
   if {$swap eq ""} continue
-  lassign $swap name master
+  # names keep their backslashes, so the line is split on white space only
+  lassign [regexp -all -inline {\S+} $swap] name master
   set inst [$block findInst $name]
   set cell [[ord::get_db] findMaster $master]
   if {$inst eq "NULL" || $cell eq "NULL"} {

@@ -23,7 +23,13 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.24 -off
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 5.0 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 5.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# the stacks from the rails to M7 at two cuts a layer on the tracks, 0.096 um apart: with the full arrays
+# each stack put a 0.52 um M3 pad every 0.54 um under every M7 strap, 15 M3 tracks closed per strap, and
+# the routed top kept spacing markers against them (release_8). Two cuts on adjacent tracks (0.048 um)
+# stood 24 nm apart on V4 against the deck's 33 nm (run record top_pdn_1); at 0.096 um the cuts stand
+# 54 nm apart on V2 and V3, 72 nm on V4 and 64 nm on V6 (deck: 18 to 30, 33 and 45 nm), and the M3 pad
+# is 0.09 um wide. V5 has one cut either way.
+add_pdn_connect -grid top -layers {M2 M7} -max_columns 2 -ongrid {M3 M4 M5} -cut_pitch {0.096 0.096}
 add_pdn_connect -grid top -layers {M7 M8}
 # the default via arrays break the deck's cut spacing on V6 and V8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
