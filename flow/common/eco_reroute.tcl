@@ -17,7 +17,10 @@ read_sdc $::env(SDC)
 set_layer_parasitics
 source $::env(FLOW_DIR)/common/dont_use.tcl
 
-read_spef $::env(SPEF)
+# each corner reads the extraction by name: read once, without a corner, it left the
+# fast corner's hold at +10.9 ps on a path that sign-off read at -3.1 ps (run record release_9)
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -47,7 +47,8 @@ set_layer_parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/6_final.spef
 # timing read from the written SPEF: the session's own extraction gave other figures than sign-off
-read_spef $out/6_final.spef
+read_spef -corner slow $out/6_final.spef
+read_spef -corner fast $out/6_final.spef
 source $::env(FLOW_DIR)/common/report_timing.tcl
 report_clock_skew
 report_stage_timing
