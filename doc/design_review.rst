@@ -414,6 +414,21 @@ The top's layout runs showed the faults below, which no review of the plan had f
      - medium
      - In the RTL, with no register and no function changed: the next fill, pointer, pending count and room are made for every possible leave count and picked by the window's leave bits, which form a prefix, and the leave test is written in flat form (commit 44062b5). Release_8 built it: global route +0.47 ps with no failing endpoint, against release_7's -18.74 ps, and the result store no longer among the worst paths. A second step makes the fill and room from the registers for every net change, and the issue queues' count and room for every arrival count, so that the late counts only select (commit 676b8d3, not yet in a release; trial placements at 4 threads did not separate it from placement noise). ``scripts/rtl_equiv.sh`` proves each step equal to the RTL before it, and fails on a changed compare or a dropped term.
      - release_8; ``scripts/rtl_equiv.sh`` against commits 99ee437 and 89be0be
+   * - L12
+     - The routed ECO read its extraction once, without naming a corner, while both corners were loaded. Its fast corner then did not time as sign-off does: in release_9 it read ``u_bus_station0.q[50]`` to ``u_bus_station1.q[50]`` at +10.86 ps of hold, repaired four other endpoints, and sign-off read the path at -3.10 ps.
+     - high
+     - The ECO, the re-route ECO and the final stage's report read the extraction for each corner by name. On release_9's route the ECO then read the path at -3.10 ps, as sign-off does, repaired five endpoints, and sign-off read hold at +0.79 ps on the result (trial top_eco_5). Not yet in a release.
+     - release_9; trial top_eco_5
+   * - L13
+     - A scan-enable branch of 84 loads (83 clock-gate SE pins in ``g_issue[1]`` and the result store) hangs on one BUFx16f. Global route estimated 297.5 ps at its far pins, inside the limit but above the 256 ps that electrical repair aims at, and the repair left it; routed, 17 pins read 322 to 338 ps at FF in release_9's sign-off. The routed ECO can only change the driver's flavour.
+     - medium
+     - Open. The net needs splitting before routing, either by electrical repair that honours its margin on such nets or by a planned scan-enable tree.
+     - release_9
+   * - L14
+     - Port registers' clock arrival: in release_9, 9 of 2,154 port registers of ``core_clk`` stood more than 50 ps from the mean at SS, the worst ``g_issue[2].u_issue_queue.room[2]`` 62.0 ps early. Release_8 had 42.7 ps. Flat timing at FF also missed shift-mode hold by 13.02 ps at ``fetch_credit[2]``'s port register.
+     - medium
+     - Open; the early branch is not yet traced. The issue queues' room logic changed in commit 676b8d3, which release_9 placed first.
+     - release_9
 
 Review of a second shard register
 ---------------------------------

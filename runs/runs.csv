@@ -61,5 +61,10 @@ top_ports_1,2026-12-25,c55a3ea,ege_top,global route (trial at 4 threads on relea
 release_7,2026-12-25,c55a3ea,ege_top,sign-off and own scripts (release run),-0.038294,-0.214,+0.003646,0,13,120690,SIGNOFF FAIL with 24 checks passed (setup 8 endpoints fetch_pointer to store_room; clock-pin slew 79.0 ps at TT behind useful-skew BUFx2; 35 slew pins at SS; 13 spacing markers and no short; LVS clean); grt -18.74 ps; route 1 h 13 min at 14 threads with a 45.0 GB peak; ECO 177 swaps no hold buffer; flat timing fails (setup -38.29 ps and bus_in hold -10.71 ps in shift at FF); scan shift four-state and targets pass; partition SIGNOFF PASS 29 checks
 top_grt_4a,2026-12-25,44062b5,ege_top,global route (trial at 4 threads on release_7's tree; by hand),-0.09456,-39.663,+0.0027,0,,120690,last repair_design at 35% slew margin after timing repair: 511 misses 636 buffers in 403 nets; legalizing in the north-east corner moved cells up to 29.6 um; against release_7's -18.74 ps; taken out (run record top_grt_4)
 top_grt_4b,2026-12-25,e969b22,ege_top,global route (trial at 4 threads on release_7's tree; by hand),-0.09632,-50.527,+0.0085,0,,120690,same at 20% margin: 61 misses 58 buffers; a gradient lane's fanout buffer moved 27.5 um and its register's clock to output went from 94 to 172 ps; taken out (run record top_grt_4)
-top_pdn_1,2026-12-25,89be0be,ege_top,detailed route (trial at 8 threads on release_8's global route with the grid rebuilt; by hand),-0.0070,,+0.0038,0,0,120690,M2-M7 stacks at two cuts a layer on the tracks (M3 pads 0.054 um wide against 0.522): 0 markers after 6 iterations in 34 min peak 12.0 GB against release_8's 6 after 49 in 51 min at 14 threads 38.2 GB; sign-off IR VDD 1.49% VSS 1.59%; taken through ECO (-3.9 ps) and GDS by hand: sign-off routing clean but DRC V4.S.1-2-3 5788 markers; not in the flow (run record top_pdn_1)
+top_pdn_1,2026-12-25,89be0be,ege_top,detailed route (trial at 8 threads on release_8's global route with the grid rebuilt; by hand),-0.0070,,+0.0038,0,0,120690,M2-M7 stacks at two cuts a layer on the tracks (M3 pads 0.054 um wide against 0.522): 0 markers after 6 iterations in 34 min peak 12.0 GB against release_8's 6 after 49 in 51 min at 14 threads 38.2 GB; sign-off IR VDD 1.49% VSS 1.59% without the partitions' load (scratch build; run record top_pdn_2); taken through ECO (-3.9 ps) and GDS by hand: sign-off routing clean but DRC V4.S.1-2-3 5788 markers; not in the flow (run record top_pdn_1)
 release_8,2026-12-25,89be0be,ege_top,sign-off and own scripts (release run; clean clone of e969b22 moved to 89be0be before global route),-0.006547,-0.013,+0.005142,0,6,120690,SIGNOFF FAIL with 25 checks passed (setup 3 endpoints ingress shard to issue queue entry hash; 6 spacing markers; clocks and electrical pass but fail on stale pending rows); grt +0.47 ps; route 51 min at 14 threads peak 38.2 GB; ECO 81 swaps; slack_correlation WNS 14.9 ps apart mean 11.1 ps (fails); flat timing SS setup -6.55 ps FF pass; scan shift four-state spine offset targets pass; partition SIGNOFF PASS 29 checks
+top_eco_4,2026-12-25,e98beed,ege_top,routed ECO (trial at 4 threads on release_8's routed database and ECO extraction; by hand),+0.01048,0.000,+0.00238,,,120690,registers at the ends of failing setup paths swapped to SLVT after the gate swaps: 4 flops (launch u_ingress.g_lane[3].shard[0] and three issue-queue hash captures) none undone; setup -6.55 to +10.48 ps hold unchanged; in the flow at e98beed (run record top_eco_4)
+top_pdn_2,2026-12-25,e98beed,ege_top,sign-off (trial on release_8's global route with the grid rebuilt; route ECO final GDS and sign-off by hand in a scratch clone),+0.0075,0.000,+0.0043,0,0,120690,M2-M7 stacks at two cuts a layer 0.096 um apart (V4 72 nm against 33; M3 pad 0.090 um): 0 markers after 5 iterations in 26.5 min at 8 threads peak 11.9 GB; ECO 75 gate and 3 register swaps; sign-off 28 of 30 checks pass incl. slack routing drc lvs ir clocks electrical; levels and record fail because the scratch build has no partition sign-off run (power 35.6 mW without the partitions so its IR figure 1.49%/1.59% leaves them out) (run record top_pdn_2)
+top_route_7,2026-12-25,e2f577c,ege_top,detailed route (trial at 8 threads on release_9's global route with a free site beside the trunk's endcaps; by hand; stopped after 33 iterations),,,,0,4,120690,1593 cells moved one site or more; 3 M2 spacing markers against u_shard1 at x 115.182 to 115.195 um left as in release_8 and release_9 plus one M3 short with VDD; cells against the endcap are not the cause; not in the flow (run record top_route_7)
+release_9,2026-12-25,e98beed,ege_top,sign-off (release run; clean clone of e98beed resumed at e2f577c after the routed ECO stage's retry fault),+0.0083,0.000,-0.0031,0,2,120690,partition SIGNOFF PASS 29 checks; top SIGNOFF FAIL 25 passed (routing slack clocks electrical); setup met at every corner (+8.3 ps SS); port skew 62.0 ps on 9 port registers; flat timing SS pass FF hold fail (func -3.10 ps shift -13.02 ps at fetch_credit[2]); spine offset scan shift four-state pass; targets 11 of 11; hold -3.1 ps on 2 endpoints at FF (bus station q[50]); 17 slew pins at FF on one scan-enable net (338.1 ps); 2 M2 markers at u_shard1's edge; IR 1.52% 1.35%; LVS pass; cts +0.78 ps; grt -21.79 ps; route 27 min router time at 14 threads peak 13.2 GB; ECO 76 swaps 4 hold buffers second attempt; slack_correlation WNS 2.0 ps apart mean 14.2 ps (fails) (run record release_9)
+top_eco_5,2026-12-25,018ccd6,ege_top,routed ECO final and sign-off slack electrical routing (trial at 8 threads on release_9's routed database; by hand in a scratch clone),+0.0094,0.000,+0.00079,0,2,120690,ECO reads its extraction per corner: sees u_bus_station1.q[50] at -3.10 ps and adds 5 hold buffers; DRT-1231 retry on its second attempt; sign-off hold +0.79 ps setup +9.4 ps met; slew on the scan-enable net 13 pins at SS 17 at FF (346.8 ps); 2 markers (run record release_9)

@@ -62,10 +62,10 @@ release_8's. The M3 pads are now 0.054 um wide. Sign-off's IR check ran on the r
      - +3.8 ps
    * - static drop VDD / VSS
      - 1.43% / 1.31% (release_7)
-     - 1.49% / 1.59% (10.5 / 11.1 mV)
+     - 1.49% / 1.59% (10.5 / 11.1 mV), without the partitions' load
 
-The drop rises by 0.06 and 0.28 points and stays under the top's 2.0%; with the partition's 0.27% the
-sums are 1.76% and 1.86% of the 3% per rail.
+These drop figures were read in a scratch build without the partition's sign-off run, so they leave
+the partitions' current out (run record top_pdn_2) and are not comparable with release_8's.
 
 The trial database was then taken through the flow's ECO (73 swaps, setup -3.9 ps, hold +2.65 ps),
 final and GDS stages and a full sign-off run, by hand. Sign-off's routing check found no marker,

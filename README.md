@@ -2,43 +2,43 @@
 
 Matara-EGE is the embedding ID deduplication and gather engine of a recommendation training accelerator, in ASAP7 at 1.0 GHz. Each cycle it takes up to four 64-bit embedding IDs, hashes each to one of four shards, and returns on the same lane, exactly ten cycles later, the slot that the ID holds in its shard's two-way cuckoo table, allocating a new slot and asking the HBM controller for the row when the ID is new. In the backward pass it adds BF16 gradient beats into FP32 accumulators per slot. The top level, `ege_top`, holds the spine logic in a central trunk and four placements (R0, MX, MY, R180) of one hardened partition, `ege_shard`, with six `fakeram_256x128` macros each.
 
-![ege_top after routing, release_8: four partitions around the trunk, metal M2 to M7](runs/pictures/ege_top_route.png)
+![ege_top after routing, release_9: four partitions around the trunk, metal M2 to M7](runs/pictures/ege_top_route.png)
 
-The routed assembled top of release_8 (commit 89be0be), drawn by `scripts/gds_picture.py` from its merged GDS. The routed partition alone is in `runs/pictures/ege_shard_route.png`.
+The routed assembled top of release_9 (commit e98beed, resumed at e2f577c), drawn by `scripts/gds_picture.py` from its merged GDS. The routed partition alone is in `runs/pictures/ege_shard_route.png`.
 
 ## Status
-The design is not signed off. The last run of `make signoff` to its end is release_8 (clean clone of commit e969b22, moved to 89be0be before the top's global route by a change that no earlier stage reads; run record release_8): `ege_shard` SIGNOFF PASS with 29 checks, `ege_top` SIGNOFF FAIL with 25 checks passed. The top misses setup by 6.5 ps on 3 endpoints (the ingress shard bits into the issue queues' entry hash) and has 6 metal-spacing markers from detailed route. Slew, clock-pin slew, hold, LVS, DRC, IR, power, the goals and the lock pass; the run reports clocks and electrical as failed only because their pending rows from release_7 no longer matched anything, and those rows are gone. Of the project's own scripts, scan shift, four-state, the spine offset and the target check (11 of 11) pass, and flat timing fails at SS on the same setup path (-6.55 ps) and passes at FF.
+The design is not signed off. The newest release run is release_9 (`make signoff` on a clean clone of e98beed, resumed at commit e2f577c from its own build after a retry fault in the top's routed ECO stage; run record release_9). Its partition passed sign-off again (SIGNOFF PASS, 29 checks). Its top ended SIGNOFF FAIL with 25 checks passed: setup met at every corner in both modes for the first time (+8.3 ps at SS), and DRC (with the new power stacks), LVS, IR (1.52% and 1.35% with the partitions' load), power and the goals passed, but hold missed by 3.1 ps on 2 endpoints at FF, 17 pins were over the slew limit at FF on one scan-enable net (worst 338.1 ps against 320 ps), port skew on `core_clk` was 62.0 ps at SS on 9 of 2,154 port registers (limit 50 ps), and detailed route left 2 M2 spacing markers. Flat timing passed at SS in both modes and failed at FF on hold (func -3.10 ps on the same bus-station path; shift -13.02 ps from the input `fetch_credit[2]` to its port register). The spine offset at both corners, scan shift and four-state at both levels and the target check (11 of 11) passed; `make views` wrote the hand-off views, and the resumed run ended `signoff: 12 passed, 2 failed` (the top's sign-off and flat timing at FF). A trial of the ECO that now reads its extraction per corner met hold at sign-off (+0.79 ps) on release_9's route (run top_eco_5 in the runs table).
 
-Since release_8, the RTL makes the result store's fill and room and the issue queues' count and room from the registers for every count (review finding L11, commit 676b8d3). This has not been through a release run. A trial grid with narrower rail-to-M7 stacks routed release_8's global route with no marker in 34 minutes at 8 threads, but broke the DRC deck's V4 spacing (5,788 markers), so it is not in the flow (run record top_pdn_1).
+Since release_8, each change with its run record:
 
-Changed since release_7, each with its run record:
-
-- The result store's next pointer, fill, pending count and room are made for every leave count and picked by the fetch window's leave bits, with no register or function changed (`scripts/rtl_equiv.sh` proves it against the earlier RTL and fails on a changed compare). Global route read +0.47 ps with no failing endpoint, against release_7's -18.74 ps (review finding L11, run record release_8).
-- Useful skew's buffer is BUFx4_ASAP7_75t_R: clock-pin slew at TT now passes, where release_7's BUFx2 left 185 pins over 60 ps.
-- The flow's hold repair sees the bus inputs' budget 20 ps shorter (flow only, for release_7's flat-timing miss at `bus_in`).
-- A last slew repair at global route was tried at 35% and 20% margins and left out: legalizing its buffers in the north-east corner moved timed cells by up to 29 um and cost 78 ps (run record top_grt_4). Release_8 had no pin over the slew limit without it.
-- Global route met setup at the top (+0.47 ps) for the first time; the detailed route took 51 minutes of router time, against 1 h 13 min, and peaked at 38.2 GB.
-- The integration notes give each figure from release_7, printed from its build by `scripts/integration_figures.py`, which stops on a missing file or value.
-
-Release_8 against release_7 at the top (sign-off's figures): setup -6.5 ps on 3 endpoints against -38.3 ps on 8; hold +5.1 ps against +3.6 ps; slew no pin over the limit against 35; clock-pin slew within 60 ps against 185 pins over; detailed route 6 spacing markers and no short after 51 minutes of router time at 14 threads (peak 38.2 GB), against 13 after 1 h 13 min (45.0 GB); power 246.5 mW against 247.8 mW. The whole release ran in 4 h 54 min and ended `signoff: 12 passed, 2 failed` (the top's sign-off and flat timing at SS).
+- The RTL makes the result store's fill and room and the issue queues' count and room from the registers for every count (review finding L11, commit 676b8d3; in release_9).
+- The trunk's rail-to-M7 power stacks have two cuts a layer, 0.096 um apart on the tracks, so that each stack's M3 pad is 0.09 um wide instead of 0.52 um and their cuts clear every via spacing rule of the deck. In release_9 the top's detailed route took 27 minutes of router time at 14 threads and peaked at 13.2 GB, against 51 minutes and 38.2 GB, and no marker against the stacks was left (run records top_pdn_2, release_9).
+- The routed ECO swaps the registers at both ends of a path that still misses setup to their SLVT flavour, which keeps footprint and wires: on release_8's route it took setup from -6.55 to +10.48 ps with hold unchanged (run record top_eco_4). In release_9 the gate swaps alone met setup.
+- The routed ECO's retry no longer lets a retried attempt's error line stop the stage; release_9's top ECO passed on its second attempt and its stage failed on the first attempt's line.
+- A free site beside the trunk's endcaps was tried against the M2 markers at `u_shard1`'s edge and did not remove them (run record top_route_7); it is not in the flow.
 
 Closed:
 
-- `ege_shard` at its freeze width of 115.182 um, signed off in release_6, release_7 and release_8 (SIGNOFF PASS, 29 checks): setup +10.4 ps, hold +10.7 ps, clock-pin slew 28.0 ps at the typical corner, port skew 24.1 ps, static drop 0.27% on each rail.
-- At the top in release_8: hold, slew and capacitance, clocks (clock-pin slew and port skew), LVS (no short), DRC, output setup, IR, power, the goals and the lock pass sign-off.
-- The top's static drop with the M8 and M9 grid every 5 um: 1.43% of VDD and 1.31% of VSS in release_8, under the top's 2.0%; with the partition's drop the sums are 1.71% and 1.58% of the 3% per rail.
+- `ege_shard` at its freeze width of 115.182 um, signed off in release_6 to release_9 (SIGNOFF PASS, 29 checks): setup +10.4 ps, hold +10.7 ps, clock-pin slew 28.0 ps at the typical corner, port skew 24.1 ps, static drop 0.27% on each rail.
+- Top setup: met at every corner in both modes in release_9's sign-off (+8.3 ps at SS in func).
+- At the top in release_9: DRC, LVS (no short), IR, power, placement, grid, structure, crossings, equivalence, the bench, coverage, parasitics, corners, mutants, the RTL comparison, exceptions, constraints, SDC, levels, the goals and the lock pass sign-off, and clock-pin slew passes (port skew does not).
+- The top's static drop with the M8 and M9 grid every 5 um: 1.52% of VDD and 1.35% of VSS in release_9, under the top's 2.0%; with the partition's 0.27% the sums are about 1.79% and 1.62% of the 3% per rail.
 - The testbench: all twelve runs pass; coverage 98.3% of lines and 97.4% of branches at the top, 96.8% and 97.5% at the partition.
 
 Open:
 
-- Top setup: -6.5 ps on 3 endpoints in release_8 (TNS -13.0 ps), from `u_ingress.g_lane[3].shard[0]` to `g_issue[1].u_issue_queue.g_entry[1].hash[11]`, the ingress cycle of review finding L3. Global route read +0.47 ps and the routed extraction -14.4 ps before the ECO's 81 threshold-voltage swaps. On the routed trial with the narrower stacks it read -7.0 ps before the ECO and -3.9 ps after (run record top_pdn_1).
-- The estimate's correlation (section 1 of the closure): on release_8 global route and the routed extraction are 14.9 ps apart on WNS (inside 15), but their mean difference over the 1,744 worst setup endpoints is 11.1 ps (outside 10), so `scripts/slack_correlation.py` fails.
-- Top detailed route: 6 metal-spacing markers in release_8, 4 on M3 against the pads of the trunk's rail-to-M7 stacks and 2 on M2 at `u_shard1`'s edge. Narrower stacks routed the same global route with none in 34 minutes at 8 threads, but their V4 cuts broke the deck's 33 nm spacing 5,788 times, so the flow keeps the full arrays until a cut pitch that the deck accepts is found (run record top_pdn_1). The M2 pair sits beside the output buffers of the `bus_out` pins over `u_shard1`, stacked in the trunk's north-west corner, whose density is unchanged.
+- Top hold: -3.1 ps at FF on 2 endpoints in release_9, `u_bus_station0.q[50]` to `u_bus_station1.q[50]`. The ECO had read its extraction once, without a corner, and saw this path at +10.86 ps; it now reads it per corner, and a trial on release_9's route met hold at sign-off (+0.79 ps), which no release has yet confirmed.
+- Flat timing at FF in release_9: shift-mode hold -13.02 ps from the input `fetch_credit[2]` to its port register (release_8 passed with +0.09 ps at `bus_in`), and the func hold path above.
+- Top port skew: 62.0 ps on `core_clk` at SS in release_9 (limit 50 ps), 9 port registers over, the worst `g_issue[2].u_issue_queue.room[2]` clocked 62 ps before the mean; the cause is not yet traced (release_8: 42.7 ps).
+- Top slew: 17 pins over 320 ps at FF and 1 at TT in release_9 (worst 338.1 ps at `wire23157/A`), all on one scan-enable net from `wire23158` (BUFx16f) to 83 clock-gate SE pins, 70 fF with 31.6 fF of wire. The routed ECO can only change the driver's flavour.
+- Top detailed route: 2 M2 spacing markers against `u_shard1`'s edge in the trunk's north-west corner in release_9 (6 in release_8). The corner's `bus_out` output buffers and their short nets take the westmost tracks (review finding L6, run record top_route_7).
+- The estimate's correlation with the routed extraction: on release_9 global route and the routed extraction are 2.0 ps apart on WNS (inside 15), but their mean difference over the 1,742 worst setup endpoints is 14.2 ps (outside 10; release_8: 11.1 ps), so `scripts/slack_correlation.py` fails. The gap differs by path kind: the issue queues' hash registers route worse than estimated, the fabric side better.
+- The integration notes give release_7's figures; release_9's views are built, and `scripts/integration_figures.py` has not yet been run on them.
 - The admission logic stands in the trunk's middle, not next to the id pins as the specification places it (review finding L10).
-- Review findings L1 to L10, K6 (reopened) and K9, S6 and S9 (Matara-EGE design review). L11 is fixed in the RTL; its second step (commit 676b8d3) waits for a release run.
+- Review findings L1 to L10, K6 (reopened) and K9, S6 and S9 (Matara-EGE design review).
 - Surviving mutants: at the top 26 and 95, which no test from the specification can tell apart, and 102, equivalent but not proved within sign-off's 20 s; in the partition 17 (`runs/mutants_4.rst`, `runs/mutants_5.rst`).
 
-Figures in this file come from release_8 (commit 89be0be) unless another run is named beside them; each run and its commit are in `runs/runs.csv`, and `runs/signoff.csv` holds release_8's sign-off figures of both levels.
+Figures in this file come from release_9 (commit e98beed, resumed at e2f577c) where it is named, and otherwise from release_8 (commit 89be0be); each run and its commit are in `runs/runs.csv`. `runs/signoff.csv` holds release_9's sign-off figures of both levels.
 
 ## Targets and measured results
 Testbench figures come from the bench runs inside the partition's sign-off runs of release_6 to release_8, which gave the same figures. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the requirements' uncertainty; after routing it is sign-off's, on its own extraction. The memory has one typical view, taken with a 10% derate, so its paths, its power and the drop are estimates.
@@ -51,20 +51,20 @@ Testbench figures come from the bench runs inside the partition's sign-off runs 
 | row-data bus latency | exactly 3 cycles | 3 | bench, every run |
 | gradient rows per cycle, one shard | one per 4 cycles | 0.2500 at ACC_LANES = 4 | bench, test=workload |
 | setup and hold, `ege_shard`, routed | met at every corner, both modes | +10.4 ps setup, +10.7 ps hold | sign-off runs of release_6 to release_8 |
-| setup and hold, `ege_top`, routed | met at every corner, both modes | -6.5 ps setup on 3 endpoints, the ingress shard bits to the issue queues' entry hash (miss); +5.1 ps hold | sign-off run of release_8 |
+| setup and hold, `ege_top`, routed | met at every corner, both modes | setup met, +8.3 ps at SS; hold -3.1 ps at FF on 2 endpoints between two bus registers (miss) | sign-off run of release_9 |
 | clock-pin slew, `ege_shard` | at most 60 ps at the typical corner | 28.0 ps | sign-off run of release_6 |
 | port skew, `ege_shard` | within 50 ps of the mean | 24.1 ps | sign-off run of release_6 |
-| clocks, `ege_top` (slew, port skew) | as for the partition | clock-pin slew 37.1 ps at TT; port skew 42.7 ps on `core_clk` at SS; partition clock pins within 1.7 ps of their mean | sign-off run and target check of release_8 |
-| utilization, partition | 53% at RTL freeze | 52.98% on the frozen design at 115.182 um (53.07% placed, 54.50% final) | target check of release_8 |
-| utilization, trunk | 58% at RTL freeze | 53.90% on the frozen design at 44.280 um (59.44% placed, 63.78% final) | target check of release_8 |
-| SLVT share of cells | at most 25% | partition 11.26%, top 16.13% | target check of release_8 |
+| clocks, `ege_top` (slew, port skew) | as for the partition | clock-pin slew within the limit; port skew 62.0 ps on `core_clk` at SS on 9 port registers (miss; release_8: 42.7 ps); partition clock pins within 7.7 ps of their mean at SS and 7.1 ps at FF | sign-off run and target check of release_9 |
+| utilization, partition | 53% at RTL freeze | 52.98% on the frozen design at 115.182 um (53.07% placed, 54.50% final) | target check of release_9 |
+| utilization, trunk | 58% at RTL freeze | 54.20% on the frozen design at 44.280 um (60.20% placed, 64.98% final) | target check of release_9 |
+| SLVT share of cells | at most 25% | partition 11.26%, top 13.82% | target check of release_9 |
 | die area, goals of the limits | top at most 120,690 um2, partition at most 22,889 um2 | top 120,690 um2 (274.644 x 439.440 um); partition 22,889 um2 (115.182 x 198.720 um) | sign-off runs of release_5 and shard_signoff_7 |
 | die aspect ratio | 1.6:1 | 1.600:1 (274.644 x 439.440 um) | run top_place_8 |
 | channels between partitions | at most 12 um | 9.96 um | flow settings |
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | runs shard_signoff_6, top_route_3 |
-| static IR drop | 3% per rail, 2.0% top and 1.0% partition | partition 0.273% and 0.270%; top 1.434% and 1.306%; summed 1.706% of VDD and 1.576% of VSS | sign-off runs and target check of release_8 |
-| DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules); top: DRC and LVS clean, 6 metal-spacing markers and no short in routing (miss) | sign-off runs of release_8 |
-| flat timing, both modes, four placements | met | every partition boundary path met; -6.55 ps setup at SS in func on the ingress path (miss); hold met in both modes at both corners (+0.09 ps in shift at FF) | release_8 |
+| static IR drop | 3% per rail, 2.0% top and 1.0% partition | partition 0.273% and 0.270%; top 1.525% and 1.346%; summed 1.797% of VDD and 1.616% of VSS | sign-off runs and target check of release_9 |
+| DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules); top: DRC and LVS clean; 2 metal-spacing markers and no short in routing (miss) | sign-off runs of release_9 |
+| flat timing, both modes, four placements | met | SS met in both modes (func setup +8.29 ps, hold +11.59 ps; shift hold +1.78 ps); FF hold missed: func -3.10 ps (bus-station path), shift -13.02 ps at `fetch_credit[2]` (miss); every partition boundary path met | release_9 |
 | coverage, lines and branches | 90% | top 98.3% / 97.4%, partition 96.8% / 97.5% | `runs/coverage_1.rst` |
 
 ## Tools
@@ -74,13 +74,13 @@ The project needs the machine's `signoff` command, which is its sign-off: only a
 
     make ci
 
-It runs the lock check, the testbench, the mutants and coverage through `signoff` at the top (the goals wait for the whole sign-off runs, because the limits' die-area goal is measured on the layout) and coverage at the partition, the model's tests, the partition's flow through placement with its floorplan and scan check, the early sign-off of the placed partition, the partition's abstract, the top's synthesis and the early sign-off of the synthesized top. It also runs the routed ECO's DRT-1231 retry on stand-in commands. The last line is `ci: N passed, M failed`. A CI run on a clean clone at commit a1a1d62 gave 11 passed, 0 failed, in about 17 minutes on a machine busy with a layout run.
+It runs the lock check, the testbench, the mutants and coverage through `signoff` at the top (the goals wait for the whole sign-off runs, because the limits' die-area goal is measured on the layout) and coverage at the partition, the model's tests, the partition's flow through placement with its floorplan and scan check, the early sign-off of the placed partition, the partition's abstract, the top's synthesis and the early sign-off of the synthesized top. It also runs the routed ECO's DRT-1231 retry on stand-in commands. The last line is `ci: N passed, M failed`. A CI run on a clean clone at commit 018ccd6 gave 11 passed, 0 failed, in about 14 minutes on a machine busy with a sign-off run.
 
 `make signoff` is the release run: it builds both levels to GDS, runs `signoff run` on both configurations in both modes, and then the project's own scripts (flat timing at both corners, scan shift and four-state simulations of both levels, and the targets that sign-off does not measure). It takes hours and runs outside CI.
 
 ### Hand-off views
 
-    make views RUN=release_8
+    make views RUN=release_9
 
 It writes the views that chip integration takes, for `ege_top` and `ege_shard`, into `build/views/` from a finished release build: both levels' `6_final.odb`, `6_final.v` and `6_final.gds`, the top's `6_final.spef`, the partition's abstract (`build/ege_shard/abstract/`) and sign-off's extraction in `build/signoff/LEVEL/parasitics/`. Nothing is rebuilt, and a missing input stops the rule before it writes anything. The folder receives each level's merged GDS, LEF abstract, Liberty at the slow, typical and fast corners, final netlist and netlist with supply pins, SPEF of SS, TT and FF, and the SDC of modes func and shift, with `MANIFEST` naming the commit and the run (`RUN`, `unnamed` by default) of every file. `make signoff` ends with this step. The views are not committed. What each view holds is given in the integration notes (Matara-EGE integration notes, section Hand-off views).
 
