@@ -124,8 +124,66 @@ proc clone_clock_gates {cell size span} {
   puts "cts: [llength $gates] clock gates, $copies copies at their registers"
 }
 
+# the copies share their gate's test-enable net, which then runs to every copy of several gates: one such
+# net reached 83 SE pins with 31.6 fF of wire, and its far pins read 338 ps at sign-off against 320 ps,
+# which the routed ECO can't buffer (run record release_9). The net holds a mode value (scan_en or
+# test_mode, each held by case analysis in both sign-off modes), so no sign-off path runs through it,
+# and its SE loads are given buffers in
+# clusters of at most test_enable_cluster_size pins within test_enable_cluster_span um, each at its
+# cluster's centre; the rest of the net is left to the repair
+proc split_test_enables {cell size span} {
+  set block [ord::get_db_block]
+  if {[[ord::get_db] findMaster $cell] eq "NULL"} {
+    error "test-enable buffer cell $cell not found"
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm SE]
+    if {[$iterm getNet] eq "NULL"} continue
+    dict lappend nets [[$iterm getNet] getName] $iterm
+  }
+  set split 0
+  set inserted 0
+  dict for {name iterms} $nets {
+    if {[llength $iterms] <= $size} continue
+    set sinks {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "test enable $name: [[$iterm getInst] getName] has no place"
+      }
+      lappend sinks [list $iterm $x $y]
+    }
+    set net [get_nets -of_objects [get_pins [[[lindex $iterms 0] getInst] getName]/SE]]
+    set index 0
+    foreach cluster [split_sinks $sinks $size $span] {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach sink $cluster {
+        lappend pins [get_pins [[[lindex $sink 0] getInst] getName]/SE]
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      set x [expr {double($sum_x) / [llength $cluster] / 1000.0}]
+      set y [expr {double($sum_y) / [llength $cluster] / 1000.0}]
+      set buffer "test_enable_${split}_$index"
+      insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
+        -buffer_name $buffer -net_name ${buffer}_net
+      incr index
+      incr inserted
+    }
+    incr split
+  }
+  puts "cts: $split test-enable nets over $size clock-gate loads, $inserted buffers"
+}
+
 if {[info exists clock_gate_cell]} {
   clone_clock_gates $clock_gate_cell $clock_gate_cluster_size $clock_gate_cluster_span
+  if {[info exists test_enable_cell]} {
+    split_test_enables $test_enable_cell $test_enable_cluster_size $test_enable_cluster_span
+  }
   detailed_placement {*}$detail_place_args
 }
 

@@ -46,6 +46,10 @@ set detail_place_args {-max_displacement {1200 200}}
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_gate_cluster_size 16
 set clock_gate_cluster_span 24
+# the copies' shared test-enable net in clusters behind a buffer each (flow/common/cts.tcl)
+set test_enable_cell BUFx4_ASAP7_75t_R
+set test_enable_cluster_size 24
+set test_enable_cluster_span 40
 # the spine: the clock pin's net in stages of at most 75 um to the die centre, an H to the partitions'
 # clock pins, a binary tree to eight taps along the trunk; the partitions' registers see their pins'
 # arrival plus the partitions' own insertion delay at the slow corner, which the partition's abstract
