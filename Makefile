@@ -20,7 +20,7 @@ SHARD_RTL := $(PACKAGE) rtl/sram_256x128.sv rtl/clock_gate.sv $(sort $(wildcard 
 TOP_RTL := $(PACKAGE) $(WRAPPERS) $(sort $(filter-out $(SHARD_RTL) $(PACKAGE) $(WRAPPERS),$(wildcard rtl/*.sv)))
 # what the stages up to placement read, and what the later ones read besides
 COMMON_FLOW := $(addprefix flow/common/,dont_use.tcl pins.tcl report_timing.tcl scan.tcl scan_stitch.tcl stage_checks.tcl views.tcl)
-CTS_FLOW := $(COMMON_FLOW) flow/common/cts.tcl flow/common/clock_spine.tcl flow/common/useful_skew.tcl
+CTS_FLOW := $(COMMON_FLOW) flow/common/cts.tcl flow/common/clock_spine.tcl flow/common/useful_skew.tcl flow/common/port_window.tcl
 GRT_FLOW := $(COMMON_FLOW) flow/common/grt.tcl
 DRT_FLOW := $(COMMON_FLOW) flow/common/drt.tcl
 ECO_FLOW := $(COMMON_FLOW) flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_retry.sh flow/common/eco_swaps.tcl

@@ -422,13 +422,13 @@ The top's layout runs showed the faults below, which no review of the plan had f
    * - L13
      - A scan-enable branch of 84 loads (83 clock-gate SE pins in ``g_issue[1]`` and the result store) hangs on one BUFx16f. Global route estimated 297.5 ps at its far pins, inside the limit but above the 256 ps that electrical repair aims at, and the repair left it; routed, 17 pins read 322 to 338 ps at FF in release_9's sign-off. The routed ECO can only change the driver's flavour.
      - medium
-     - Open. The net needs splitting before routing, either by electrical repair that honours its margin on such nets or by a planned scan-enable tree.
-     - release_9
+     - In the flow from commit 9155a46: right after the gate copies, the tree stage splits the SE loads of every net with more than 24 of them into clusters of at most 24 within 40 um, each behind a BUFx4 (``split_test_enables`` in ``flow/common/cts.tcl``). On release_10's placement it added 117 buffers on 8 nets; at global route no SE net kept more than 24 loads (release_10 without it: 24 such nets, the largest 99) and the worst SE pin slew on placement-estimated wires fell from 184.0 to 94.4 ps, with setup and hold met in the func mode (trial top_cts_8). Not yet routed or in a release.
+     - release_9; trial top_cts_8
    * - L14
      - Port registers' clock arrival: in release_9, 9 of 2,154 port registers of ``core_clk`` stood more than 50 ps from the mean at SS, the worst ``g_issue[2].u_issue_queue.room[2]`` 62.0 ps early. Release_8 had 42.7 ps. Flat timing at FF also missed shift-mode hold by 13.02 ps at ``fetch_credit[2]``'s port register.
      - medium
-     - Open; the early branch is not yet traced. The issue queues' room logic changed in commit 676b8d3, which release_9 placed first.
-     - release_9
+     - Traced on release_10's tree, which equals release_9's: the early port registers are ungated and hang directly on the spine's tap trees, while most registers sit behind a clock-gate copy or the buffers of useful skew, which raise the mean; ``room[2]`` read 47.0 ps early after the tree and 62.0 ps routed. In the flow: a step after useful skew puts port registers more than 35 ps early at SS behind a BUFx4 per leaf net, up to three rounds (``flow/common/port_window.tcl``); on release_10's tree it added 53 buffers and left no port register more than 40 ps from the mean at either corner (trial top_cts_9). Not yet routed or in a release. The flat-timing hold miss at ``fetch_credit[2]`` is not traced.
+     - release_9; trial top_cts_9
 
 Review of a second shard register
 ---------------------------------

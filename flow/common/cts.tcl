@@ -302,6 +302,13 @@ if {[info exists useful_skew_cell]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
+# port registers that the tree clocks too early for sign-off's window go later (flow/common/port_window.tcl)
+if {[info exists port_window_cell]} {
+  source $::env(FLOW_DIR)/common/useful_skew.tcl
+  source $::env(FLOW_DIR)/common/port_window.tcl
+  port_window $port_window_clock slow $port_window_cell $port_window_rounds $port_window_early \
+    $port_window_delay $port_window_launch_keep $port_window_hold_keep $port_window_skip
+}
 if {![info exists skip_timing_repair]} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args

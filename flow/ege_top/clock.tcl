@@ -27,6 +27,22 @@ set useful_skew_target 10
 set useful_skew_launch_keep 30
 set useful_skew_hold_keep 20
 set useful_skew_step 15
+# port registers more than 35 ps before the mean at SS go later behind a BUFx4, up to three times, where
+# their launched paths keep 30 ps of setup beyond the buffer's 20 ps: sign-off holds them within 50 ps of
+# the mean, and release_9's routed top had 9 of 2,154 port registers over, up to 62.0 ps early
+# (g_issue[2].u_issue_queue.room[2], ungated beside gated registers and the registers that useful skew
+# clocks later), a register that sat 47.0 ps early after the tree; the 15 ps that routing added is why
+# the aim is 35 ps. Their captured paths may lose hold down to -10 ps, which the hold repair that follows
+# restores. The mode pins and the core reset, free in the flow and held by case analysis (or bounded
+# without hold) at sign-off, reach every flop and are no port paths (run record top_cts_9)
+set port_window_clock core_clk
+set port_window_cell BUFx4_ASAP7_75t_R
+set port_window_rounds 3
+set port_window_early 35
+set port_window_delay 20
+set port_window_launch_keep 30
+set port_window_hold_keep -10
+set port_window_skip {scan_en test_mode core_rst_n}
 # repair margins after the tree and at global route, in ps
 set setup_margin 10
 # sign-off already holds 8 ps of hold uncertainty and 5% OCV; the margin covers only the step from
