@@ -69,4 +69,4 @@ top_route_7,2026-12-25,e2f577c,ege_top,detailed route (trial at 8 threads on rel
 release_9,2026-12-25,e98beed,ege_top,sign-off (release run; clean clone of e98beed resumed at e2f577c after the routed ECO stage's retry fault),+0.0083,0.000,-0.0031,0,2,120690,partition SIGNOFF PASS 29 checks; top SIGNOFF FAIL 25 passed (routing slack clocks electrical); setup met at every corner (+8.3 ps SS); port skew 62.0 ps on 9 port registers; flat timing SS pass FF hold fail (func -3.10 ps shift -13.02 ps at fetch_credit[2]); spine offset scan shift four-state pass; targets 11 of 11; hold -3.1 ps on 2 endpoints at FF (bus station q[50]); 17 slew pins at FF on one scan-enable net (338.1 ps); 2 M2 markers at u_shard1's edge; IR 1.52% 1.35%; LVS pass; cts +0.78 ps; grt -21.79 ps; route 27 min router time at 14 threads peak 13.2 GB; ECO 76 swaps 4 hold buffers second attempt; slack_correlation WNS 2.0 ps apart mean 14.2 ps (fails) (run record release_9)
 top_eco_5,2026-12-25,018ccd6,ege_top,routed ECO final and sign-off slack electrical routing (trial at 8 threads on release_9's routed database; by hand in a scratch clone),+0.0094,0.000,+0.00079,0,2,120690,ECO reads its extraction per corner: sees u_bus_station1.q[50] at -3.10 ps and adds 5 hold buffers; DRT-1231 retry on its second attempt; sign-off hold +0.79 ps setup +9.4 ps met; slew on the scan-enable net 13 pins at SS 17 at FF (346.8 ps); 2 markers (run record release_9)
 top_cts_8,2026-12-26,9155a46,ege_top,global route (trial at 8 threads on release_10's placement; tree and global route stages by hand in a scratch clone),+0.0034,0.000,+0.00958,0,,120690,clock-gate test-enable nets split into clusters of at most 24 SE pins behind a BUFx4 (117 buffers on 8 nets); worst SE pin slew 94.4 ps against 184.0 ps; no SE net over 24 loads against 24 (largest 99); setup +3.40 against +10.12 ps on placement-estimated wires (run record top_cts_8)
-top_cts_9,2026-12-26,PW,ege_top,tree (trial: the port window step applied by hand at 8 threads to release_10's tree database),,,,,,120690,port registers more than 35 ps before the mean at SS moved behind a BUFx4 in up to three rounds: 203 registers over 35 ps (worst -47.1 ps) to none (worst -34.8 ps) with 53 buffers; flow-mode hold -11.09 ps before the repair that follows; not routed (run record top_cts_9)
+top_cts_9,2026-12-26,9bbf76a,ege_top,tree (trial: the port window step applied by hand at 8 threads to release_10's tree database),,,,,,120690,port registers more than 35 ps before the mean at SS moved behind a BUFx4 in up to three rounds: 203 registers over 35 ps (worst -47.1 ps) to none (worst -34.8 ps) with 53 buffers; flow-mode hold -11.09 ps before the repair that follows; not routed (run record top_cts_9)
