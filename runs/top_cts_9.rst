@@ -56,3 +56,11 @@ corners, placement-estimated wires:
 No port register was more than 40 ps from the mean at either corner after the 35 ps run. The flow-mode
 setup figures are those of the flow-only reset bypass path. The trial was not carried through global
 route or routing, so its routed port skew and the hold buffers that it costs are not yet known.
+
+The flow's own tree stage at commit ad219c2 (test-enable split and port window both in), run by hand at
+8 threads from release_10's placement in a scratch clone: useful skew as in release_10 (691 buffers,
+3,605 registers), the port window 193 registers over 35 ps early in its first round (worst -47.8 ps,
+mean 372.5 ps at SS), 3 left after three rounds at -38.7 ps without room, 50 buffers; the stage ended at
++0.27 ps setup and +8.47 ps hold on its own estimate (release_10's tree: +0.78 ps and +8.43 ps) with
+1,529 hold buffers (761 scan input, 728 port, 40 functional) against 1,452: the window costs about 77
+hold buffers. It was not carried further.

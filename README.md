@@ -7,38 +7,38 @@ Matara-EGE is the embedding ID deduplication and gather engine of a recommendati
 The routed assembled top of release_9 (commit e98beed, resumed at e2f577c), drawn by `scripts/gds_picture.py` from its merged GDS. The routed partition alone is in `runs/pictures/ege_shard_route.png`.
 
 ## Status
-The design is not signed off. The newest release run is release_9 (`make signoff` on a clean clone of e98beed, resumed at commit e2f577c from its own build after a retry fault in the top's routed ECO stage; run record release_9). Its partition passed sign-off again (SIGNOFF PASS, 29 checks). Its top ended SIGNOFF FAIL with 25 checks passed: setup met at every corner in both modes for the first time (+8.3 ps at SS), and DRC (with the new power stacks), LVS, IR (1.52% and 1.35% with the partitions' load), power and the goals passed, but hold missed by 3.1 ps on 2 endpoints at FF, 17 pins were over the slew limit at FF on one scan-enable net (worst 338.1 ps against 320 ps), port skew on `core_clk` was 62.0 ps at SS on 9 of 2,154 port registers (limit 50 ps), and detailed route left 2 M2 spacing markers. Flat timing passed at SS in both modes and failed at FF on hold (func -3.10 ps on the same bus-station path; shift -13.02 ps from the input `fetch_credit[2]` to its port register). The spine offset at both corners, scan shift and four-state at both levels and the target check (11 of 11) passed; `make views` wrote the hand-off views, and the resumed run ended `signoff: 12 passed, 2 failed` (the top's sign-off and flat timing at FF). A trial of the ECO that now reads its extraction per corner met hold at sign-off (+0.79 ps) on release_9's route (run top_eco_5 in the runs table).
+The design is not signed off. The newest release run is release_10 (`make signoff` on a clean clone of 7d7aafa on a replaced machine, every build started empty; run record release_10). It was still running when this session had to land: its partition passed sign-off (SIGNOFF PASS, 29 checks) and its top reached sign-off, whose figures below are those that had been reported at landing; the project's own scripts had not yet run in it, and flat timing and the spine offset were run by hand on its build beside its sign-off. TOPSTATUS
 
-Since release_8, each change with its run record:
+Release_9's sign-off figures stay in `runs/signoff.csv` until a release's sign-off record lands.
 
-- The RTL makes the result store's fill and room and the issue queues' count and room from the registers for every count (review finding L11, commit 676b8d3; in release_9).
-- The trunk's rail-to-M7 power stacks have two cuts a layer, 0.096 um apart on the tracks, so that each stack's M3 pad is 0.09 um wide instead of 0.52 um and their cuts clear every via spacing rule of the deck. In release_9 the top's detailed route took 27 minutes of router time at 14 threads and peaked at 13.2 GB, against 51 minutes and 38.2 GB, and no marker against the stacks was left (run records top_pdn_2, release_9).
-- The routed ECO swaps the registers at both ends of a path that still misses setup to their SLVT flavour, which keeps footprint and wires: on release_8's route it took setup from -6.55 to +10.48 ps with hold unchanged (run record top_eco_4). In release_9 the gate swaps alone met setup.
-- The routed ECO's retry no longer lets a retried attempt's error line stop the stage; release_9's top ECO passed on its second attempt and its stage failed on the first attempt's line.
-- A free site beside the trunk's endcaps was tried against the M2 markers at `u_shard1`'s edge and did not remove them (run record top_route_7); it is not in the flow.
+Since release_9, each change with its run record:
+
+- The routed ECO, the re-route ECO and the final stage read the extraction once per corner by name; read once, the fast corner had not timed as sign-off does (review finding L12). In release_10 the ECO read hold at +0.83 ps as sign-off did, and the bus-station path that release_9 missed is met.
+- The routed ECO's retry marks a retried attempt's error lines, so that a stage whose ECO passed on a retry passes (CI test under the stage runner).
+- After release_10 started, not yet in a release: the tree stage splits the clock gates' shared test-enable nets into clusters of at most 24 SE pins behind a BUFx4 (review finding L13, run record top_cts_8: worst SE pin slew at global route 94.4 ps against 184.0 ps), and moves port registers more than 35 ps before the mean at SS behind a BUFx4 per leaf net (review finding L14, run record top_cts_9: on release_10's tree, 203 such registers to none with 53 buffers; in the flow's own tree stage on the same placement, 193 to 3 with 50 buffers).
 
 Closed:
 
-- `ege_shard` at its freeze width of 115.182 um, signed off in release_6 to release_9 (SIGNOFF PASS, 29 checks): setup +10.4 ps, hold +10.7 ps, clock-pin slew 28.0 ps at the typical corner, port skew 24.1 ps, static drop 0.27% on each rail.
-- Top setup: met at every corner in both modes in release_9's sign-off (+8.3 ps at SS in func).
-- At the top in release_9: DRC, LVS (no short), IR, power, placement, grid, structure, crossings, equivalence, the bench, coverage, parasitics, corners, mutants, the RTL comparison, exceptions, constraints, SDC, levels, the goals and the lock pass sign-off, and clock-pin slew passes (port skew does not).
+- `ege_shard` at its freeze width of 115.182 um, signed off in release_6 to release_10 (SIGNOFF PASS, 29 checks): setup +10.4 ps, hold +10.7 ps, clock-pin slew 28.0 ps at the typical corner, port skew 24.1 ps, static drop 0.27% on each rail.
+- Top setup and hold: release_10's sign-off passed every slack item (36 of 36), both modes at every corner; its routed ECO read setup +6.01 ps and hold +0.83 ps. Release_9's hold miss on the bus-station path was the ECO's single extraction read (review finding L12).
+- At the top in release_10, as far as its sign-off had reported at landing: LVS, IR, power, gate simulations, mutants, the bench, coverage, crossings, equivalence, the RTL comparison, corners, parasitics, grid, structure, design and macros pass. Release_9 passed DRC (with the present power stacks), the goals and the lock.
 - The top's static drop with the M8 and M9 grid every 5 um: 1.52% of VDD and 1.35% of VSS in release_9, under the top's 2.0%; with the partition's 0.27% the sums are about 1.79% and 1.62% of the 3% per rail.
+- Flat timing at SS in release_10 (run by hand on its build): met in both modes (func setup +6.01 ps, hold +22.83 ps; shift hold +8.06 ps).
 - The testbench: all twelve runs pass; coverage 98.3% of lines and 97.4% of branches at the top, 96.8% and 97.5% at the partition.
 
 Open:
 
-- Top hold: -3.1 ps at FF on 2 endpoints in release_9, `u_bus_station0.q[50]` to `u_bus_station1.q[50]`. The ECO had read its extraction once, without a corner, and saw this path at +10.86 ps; it now reads it per corner, and a trial on release_9's route met hold at sign-off (+0.79 ps), which no release has yet confirmed.
-- Flat timing at FF in release_9: shift-mode hold -13.02 ps from the input `fetch_credit[2]` to its port register (release_8 passed with +0.09 ps at `bus_in`), and the func hold path above.
-- Top port skew: 62.0 ps on `core_clk` at SS in release_9 (limit 50 ps), 9 port registers over, the worst `g_issue[2].u_issue_queue.room[2]` clocked 62 ps before the mean; the cause is not yet traced (release_8: 42.7 ps).
-- Top slew: 17 pins over 320 ps at FF and 1 at TT in release_9 (worst 338.1 ps at `wire23157/A`), all on one scan-enable net from `wire23158` (BUFx16f) to 83 clock-gate SE pins, 70 fF with 31.6 fF of wire. The routed ECO can only change the driver's flavour.
-- Top detailed route: 2 M2 spacing markers against `u_shard1`'s edge in the trunk's north-west corner in release_9 (6 in release_8). The corner's `bus_out` output buffers and their short nets take the westmost tracks (review finding L6, run record top_route_7).
-- The estimate's correlation with the routed extraction: on release_9 global route and the routed extraction are 2.0 ps apart on WNS (inside 15), but their mean difference over the 1,742 worst setup endpoints is 14.2 ps (outside 10; release_8: 11.1 ps), so `scripts/slack_correlation.py` fails. The gap differs by path kind: the issue queues' hash registers route worse than estimated, the fabric side better.
-- The integration notes give release_7's figures; release_9's views are built, and `scripts/integration_figures.py` has not yet been run on them.
+- Top slew: release_10's electrical check is open on its pending row (7 of 13 items passed). The final stage's report reads 9 pins over 320 ps at SS on one data net, `net18479` from the placement buffer `place18484` (BUFx2, already SLVT) to 9 loads about 45 um south (worst 390.1 ps); release_9's scan-enable net is gone from the report. The routed ECO can't buffer, so both nets need their repair before routing; the scan-enable kind is now split at the tree (run record top_cts_8), the data net is not yet handled.
+- Top port skew: 62.0 ps on `core_clk` at SS in release_9 (limit 50 ps), 9 port registers over, the worst `g_issue[2].u_issue_queue.room[2]`. Cause traced: ungated port registers on the spine's tap trees against a mean raised by gate copies and useful skew. The port window step (run record top_cts_9) is in the flow but not yet in a release. CLOCKS10
+- Top detailed route: 1 M2 spacing marker against `u_shard1`'s edge in the trunk's north-west corner in release_10 (2 in release_9, 6 in release_8), from iteration 21 to the cap; the corner's westmost site column holds a stack of long-wire buffers of the result and fetch outputs, and the north edge's output buffers crowd the same corner (review finding L6, run records top_route_7 and release_10).
+- Flat timing at FF in release_10 (by hand on its build): func met (hold +0.83 ps), shift-mode hold -5.95 ps from the input `fetch_credit[2]` to its port register (release_9: -13.02 ps). Cause: the budgets count from the mean arrival of all registers, and flat timing counts the partitions' registers, which sit 13.5 to 22.2 ps before the spine's at FF (spine offset of release_10), so its reference is earlier than the top's sign-off reference, which sees the partitions through their views.
+- The estimate's correlation with the routed extraction: on release_9 global route and the routed extraction are 2.0 ps apart on WNS (inside 15), but their mean difference over the 1,742 worst setup endpoints is 14.2 ps (outside 10; release_8: 11.1 ps), so `scripts/slack_correlation.py` fails. It has not been run on release_10.
+- Release_10's scan shift, four-state simulations, target check and hand-off views had not run at landing; the integration notes give release_7's figures.
 - The admission logic stands in the trunk's middle, not next to the id pins as the specification places it (review finding L10).
 - Review findings L1 to L10, K6 (reopened) and K9, S6 and S9 (Matara-EGE design review).
 - Surviving mutants: at the top 26 and 95, which no test from the specification can tell apart, and 102, equivalent but not proved within sign-off's 20 s; in the partition 17 (`runs/mutants_4.rst`, `runs/mutants_5.rst`).
 
-Figures in this file come from release_9 (commit e98beed, resumed at e2f577c) where it is named, and otherwise from release_8 (commit 89be0be); each run and its commit are in `runs/runs.csv`. `runs/signoff.csv` holds release_9's sign-off figures of both levels.
+Figures in this file come from release_10 (commit 7d7aafa) or release_9 (commit e98beed, resumed at e2f577c) where they are named, and otherwise from release_8 (commit 89be0be); each run and its commit are in `runs/runs.csv`. `runs/signoff.csv` holds release_9's sign-off figures of both levels.
 
 ## Targets and measured results
 Testbench figures come from the bench runs inside the partition's sign-off runs of release_6 to release_8, which gave the same figures. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the requirements' uncertainty; after routing it is sign-off's, on its own extraction. The memory has one typical view, taken with a 10% derate, so its paths, its power and the drop are estimates.
@@ -51,7 +51,7 @@ Testbench figures come from the bench runs inside the partition's sign-off runs 
 | row-data bus latency | exactly 3 cycles | 3 | bench, every run |
 | gradient rows per cycle, one shard | one per 4 cycles | 0.2500 at ACC_LANES = 4 | bench, test=workload |
 | setup and hold, `ege_shard`, routed | met at every corner, both modes | +10.4 ps setup, +10.7 ps hold | sign-off runs of release_6 to release_8 |
-| setup and hold, `ege_top`, routed | met at every corner, both modes | setup met, +8.3 ps at SS; hold -3.1 ps at FF on 2 endpoints between two bus registers (miss) | sign-off run of release_9 |
+| setup and hold, `ege_top`, routed | met at every corner, both modes | met: every slack item of sign-off passed (36 of 36); the routed ECO read setup +6.01 ps at SS and hold +0.83 ps at FF | sign-off run of release_10 (reported at landing) |
 | clock-pin slew, `ege_shard` | at most 60 ps at the typical corner | 28.0 ps | sign-off run of release_6 |
 | port skew, `ege_shard` | within 50 ps of the mean | 24.1 ps | sign-off run of release_6 |
 | clocks, `ege_top` (slew, port skew) | as for the partition | clock-pin slew within the limit; port skew 62.0 ps on `core_clk` at SS on 9 port registers (miss; release_8: 42.7 ps); partition clock pins within 7.7 ps of their mean at SS and 7.1 ps at FF | sign-off run and target check of release_9 |
@@ -63,8 +63,8 @@ Testbench figures come from the bench runs inside the partition's sign-off runs 
 | channels between partitions | at most 12 um | 9.96 um | flow settings |
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | runs shard_signoff_6, top_route_3 |
 | static IR drop | 3% per rail, 2.0% top and 1.0% partition | partition 0.273% and 0.270%; top 1.525% and 1.346%; summed 1.797% of VDD and 1.616% of VSS | sign-off runs and target check of release_9 |
-| DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules); top: DRC and LVS clean; 2 metal-spacing markers and no short in routing (miss) | sign-off runs of release_9 |
-| flat timing, both modes, four placements | met | SS met in both modes (func setup +8.29 ps, hold +11.59 ps; shift hold +1.78 ps); FF hold missed: func -3.10 ps (bus-station path), shift -13.02 ps at `fetch_credit[2]` (miss); every partition boundary path met | release_9 |
+| DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules); top: LVS clean, 1 M2 metal-spacing marker and no short in routing (miss); DRC clean in release_9, not yet reported for release_10 at landing | sign-off runs of release_9 and release_10 |
+| flat timing, both modes, four placements | met | SS met in both modes (func setup +6.01 ps, hold +22.83 ps; shift hold +8.06 ps); FF: func met (hold +0.83 ps), shift hold -5.95 ps at `fetch_credit[2]` (miss); every partition boundary path met | release_10, run by hand on its build |
 | coverage, lines and branches | 90% | top 98.3% / 97.4%, partition 96.8% / 97.5% | `runs/coverage_1.rst` |
 
 ## Tools
