@@ -2,9 +2,9 @@
 
 Matara-EGE is the embedding ID deduplication and gather engine of a recommendation training accelerator, in ASAP7 at 1.0 GHz. Each cycle it takes up to four 64-bit embedding IDs, hashes each to one of four shards, and returns on the same lane, exactly ten cycles later, the slot that the ID holds in its shard's two-way cuckoo table, allocating a new slot and asking the HBM controller for the row when the ID is new. In the backward pass it adds BF16 gradient beats into FP32 accumulators per slot. The top level, `ege_top`, holds the spine logic in a central trunk and four placements (R0, MX, MY, R180) of one hardened partition, `ege_shard`, with six `fakeram_256x128` macros each.
 
-![ege_top after routing, release_9: four partitions around the trunk, metal M2 to M7](runs/pictures/ege_top_route.png)
+![ege_top after routing, release_10: four partitions around the trunk, metal M2 to M7](runs/pictures/ege_top_route.png)
 
-The routed assembled top of release_9 (commit e98beed, resumed at e2f577c), drawn by `scripts/gds_picture.py` from its merged GDS. The routed partition alone is in `runs/pictures/ege_shard_route.png`.
+The routed assembled top of release_10 (commit 7d7aafa), drawn by `scripts/gds_picture.py` from its merged GDS. The routed partition alone is in `runs/pictures/ege_shard_route.png`.
 
 ## Status
 The design is not signed off. The newest release run is release_10 (`make signoff` on a clean clone of 7d7aafa on a replaced machine, every build started empty; run record release_10). It was still running when this session had to land: its partition passed sign-off (SIGNOFF PASS, 29 checks) and its top reached sign-off, whose figures below are those that had been reported at landing; the project's own scripts had not yet run in it, and flat timing and the spine offset were run by hand on its build beside its sign-off. TOPSTATUS
