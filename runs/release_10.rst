@@ -12,7 +12,7 @@ figures; the hold row was taken out before the run, since a trial had met hold o
 top_cts_8) and 9bbf76a (port window, run record top_cts_9) came later and are not in this run.
 
 The session that started it had to land before the run ended. At landing the top's sign-off run
-was still going (DRC, clocks and the goals not yet reported), and ``make signoff`` had not reached the
+was still going (clocks and the goals not yet reported), and ``make signoff`` had not reached the
 project's own steps or the views. Flat timing at both corners and the spine offset at both corners were
 run by hand on the run's build, with the same commands as the release steps and outputs outside it,
 beside its sign-off run. Scan shift, four-state, the target check and the views were not run. The run
@@ -109,7 +109,9 @@ Reported at landing, in the order that sign-off printed them (seconds from its s
      - pass (ir 1446 s, lvs 1587 s, rtl 2475 s)
    * - routing
      - open on its pending row, 5 of 6 items passed (2848 s): the one marker above
-   * - drc, clocks, goals and the rest
+   * - drc
+     - pass, 3 of 3 items (4393 s)
+   * - clocks, goals and the rest
      - not reported at landing
 
 Own scripts, run by hand on the build

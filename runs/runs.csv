@@ -70,4 +70,4 @@ release_9,2026-12-25,e98beed,ege_top,sign-off (release run; clean clone of e98be
 top_eco_5,2026-12-25,018ccd6,ege_top,routed ECO final and sign-off slack electrical routing (trial at 8 threads on release_9's routed database; by hand in a scratch clone),+0.0094,0.000,+0.00079,0,2,120690,ECO reads its extraction per corner: sees u_bus_station1.q[50] at -3.10 ps and adds 5 hold buffers; DRT-1231 retry on its second attempt; sign-off hold +0.79 ps setup +9.4 ps met; slew on the scan-enable net 13 pins at SS 17 at FF (346.8 ps); 2 markers (run record release_9)
 top_cts_8,2026-12-26,9155a46,ege_top,global route (trial at 8 threads on release_10's placement; tree and global route stages by hand in a scratch clone),+0.0034,0.000,+0.00958,0,,120690,clock-gate test-enable nets split into clusters of at most 24 SE pins behind a BUFx4 (117 buffers on 8 nets); worst SE pin slew 94.4 ps against 184.0 ps; no SE net over 24 loads against 24 (largest 99); setup +3.40 against +10.12 ps on placement-estimated wires (run record top_cts_8)
 top_cts_9,2026-12-26,9bbf76a,ege_top,tree (trial: the port window step applied by hand at 8 threads to release_10's tree database),,,,,,120690,port registers more than 35 ps before the mean at SS moved behind a BUFx4 in up to three rounds: 203 registers over 35 ps (worst -47.1 ps) to none (worst -34.8 ps) with 53 buffers; flow-mode hold -11.09 ps before the repair that follows; not routed (run record top_cts_9)
-release_10,2026-12-26,7d7aafa,ege_top,sign-off (release run on a clean clone; unfinished at landing: top sign-off reported through routing; own scripts flat timing and spine offset run by hand on its build),+0.00601,0.000,+0.00083,0,1,120690,partition SIGNOFF PASS 29 checks; top sign-off slack 36 of 36 pass; electrical open on its pending row (9 pins on net18479 at SS in the final report worst 390.1 ps); routing open on its pending row (1 M2 marker at u_shard1 edge); LVS IR power gatesim pass; DRC clocks goals not reported at landing; flat timing SS pass FF func pass shift hold -5.95 ps at fetch_credit[2]; spine 13.5-22.2 ps after the partitions at FF; grt -16.22 ps; route 1 h 07 min at 14 threads peak 13.2 GB; ECO 370 VT and 23 register swaps no hold buffer +6.01 ps (run record release_10)
+release_10,2026-12-26,7d7aafa,ege_top,sign-off (release run on a clean clone; unfinished at landing: top sign-off reported through routing; own scripts flat timing and spine offset run by hand on its build),+0.00601,0.000,+0.00083,0,1,120690,partition SIGNOFF PASS 29 checks; top sign-off slack 36 of 36 pass; electrical open on its pending row (9 pins on net18479 at SS in the final report worst 390.1 ps); routing open on its pending row (1 M2 marker at u_shard1 edge); DRC LVS IR power gatesim pass; clocks goals not reported at landing; flat timing SS pass FF func pass shift hold -5.95 ps at fetch_credit[2]; spine 13.5-22.2 ps after the partitions at FF; grt -16.22 ps; route 1 h 07 min at 14 threads peak 13.2 GB; ECO 370 VT and 23 register swaps no hold buffer +6.01 ps (run record release_10)

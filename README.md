@@ -21,7 +21,7 @@ Closed:
 
 - `ege_shard` at its freeze width of 115.182 um, signed off in release_6 to release_10 (SIGNOFF PASS, 29 checks): setup +10.4 ps, hold +10.7 ps, clock-pin slew 28.0 ps at the typical corner, port skew 24.1 ps, static drop 0.27% on each rail.
 - Top setup and hold: release_10's sign-off passed every slack item (36 of 36), both modes at every corner; its routed ECO read setup +6.01 ps and hold +0.83 ps. Release_9's hold miss on the bus-station path was the ECO's single extraction read (review finding L12).
-- At the top in release_10, as far as its sign-off had reported at landing: LVS, IR, power, gate simulations, mutants, the bench, coverage, crossings, equivalence, the RTL comparison, corners, parasitics, grid, structure, design and macros pass. Release_9 passed DRC (with the present power stacks), the goals and the lock.
+- At the top in release_10, as far as its sign-off had reported at landing: DRC (with the two-cut power stacks), LVS, IR, power, gate simulations, mutants, the bench, coverage, crossings, equivalence, the RTL comparison, corners, parasitics, grid, structure, design and macros pass. Release_9 passed the goals and the lock.
 - The top's static drop with the M8 and M9 grid every 5 um: 1.52% of VDD and 1.35% of VSS in release_9, under the top's 2.0%; with the partition's 0.27% the sums are about 1.79% and 1.62% of the 3% per rail.
 - Flat timing at SS in release_10 (run by hand on its build): met in both modes (func setup +6.01 ps, hold +22.83 ps; shift hold +8.06 ps).
 - The testbench: all twelve runs pass; coverage 98.3% of lines and 97.4% of branches at the top, 96.8% and 97.5% at the partition.
@@ -63,7 +63,7 @@ Testbench figures come from the bench runs inside the partition's sign-off runs 
 | channels between partitions | at most 12 um | 9.96 um | flow settings |
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | runs shard_signoff_6, top_route_3 |
 | static IR drop | 3% per rail, 2.0% top and 1.0% partition | partition 0.273% and 0.270%; top 1.525% and 1.346%; summed 1.797% of VDD and 1.616% of VSS | sign-off runs and target check of release_9 |
-| DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules); top: LVS clean, 1 M2 metal-spacing marker and no short in routing (miss); DRC clean in release_9, not yet reported for release_10 at landing | sign-off runs of release_9 and release_10 |
+| DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules); top: DRC and LVS clean, 1 M2 metal-spacing marker and no short in routing (miss) | sign-off run of release_10 |
 | flat timing, both modes, four placements | met | SS met in both modes (func setup +6.01 ps, hold +22.83 ps; shift hold +8.06 ps); FF: func met (hold +0.83 ps), shift hold -5.95 ps at `fetch_credit[2]` (miss); every partition boundary path met | release_10, run by hand on its build |
 | coverage, lines and branches | 90% | top 98.3% / 97.4%, partition 96.8% / 97.5% | `runs/coverage_1.rst` |
 
