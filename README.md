@@ -7,7 +7,7 @@ Matara-EGE is the embedding ID deduplication and gather engine of a recommendati
 The routed assembled top of release_10 (commit 7d7aafa), drawn by `scripts/gds_picture.py` from its merged GDS. The routed partition alone is in `runs/pictures/ege_shard_route.png`.
 
 ## Status
-The design is not signed off. The newest release run is release_10 (`make signoff` on a clean clone of 7d7aafa on a replaced machine, every build started empty; run record release_10). It was still running when this session had to land: its partition passed sign-off (SIGNOFF PASS, 29 checks) and its top reached sign-off, whose figures below are those that had been reported at landing; the project's own scripts had not yet run in it, and flat timing and the spine offset were run by hand on its build beside its sign-off. TOPSTATUS
+The design is not signed off. The newest release run is release_10 (`make signoff` on a clean clone of 7d7aafa on a replaced machine, every build started empty; run record release_10). It was still running when this session had to land: its partition passed sign-off (SIGNOFF PASS, 29 checks) and its top reached sign-off, whose figures below are those that had been reported at landing; the project's own scripts had not yet run in it, and flat timing and the spine offset were run by hand on its build beside its sign-off.  At landing the top's sign-off had passed slack (36 of 36: setup and hold met in both modes at every corner), DRC, LVS, IR, power and the gate simulations, had electrical (slew) and routing (1 marker) open on their pending rows, and had not yet reported clocks and the goals.
 
 Release_9's sign-off figures stay in `runs/signoff.csv` until a release's sign-off record lands.
 
@@ -29,7 +29,7 @@ Closed:
 Open:
 
 - Top slew: release_10's electrical check is open on its pending row (7 of 13 items passed). The final stage's report reads 9 pins over 320 ps at SS on one data net, `net18479` from the placement buffer `place18484` (BUFx2, already SLVT) to 9 loads about 45 um south (worst 390.1 ps); release_9's scan-enable net is gone from the report. The routed ECO can't buffer, so both nets need their repair before routing; the scan-enable kind is now split at the tree (run record top_cts_8), the data net is not yet handled.
-- Top port skew: 62.0 ps on `core_clk` at SS in release_9 (limit 50 ps), 9 port registers over, the worst `g_issue[2].u_issue_queue.room[2]`. Cause traced: ungated port registers on the spine's tap trees against a mean raised by gate copies and useful skew. The port window step (run record top_cts_9) is in the flow but not yet in a release. CLOCKS10
+- Top port skew: 62.0 ps on `core_clk` at SS in release_9 (limit 50 ps), 9 port registers over, the worst `g_issue[2].u_issue_queue.room[2]`. Cause traced: ungated port registers on the spine's tap trees against a mean raised by gate copies and useful skew. The port window step (run record top_cts_9) is in the flow but not yet in a release. Release_10's clocks check had not reported at landing.
 - Top detailed route: 1 M2 spacing marker against `u_shard1`'s edge in the trunk's north-west corner in release_10 (2 in release_9, 6 in release_8), from iteration 21 to the cap; the corner's westmost site column holds a stack of long-wire buffers of the result and fetch outputs, and the north edge's output buffers crowd the same corner (review finding L6, run records top_route_7 and release_10).
 - Flat timing at FF in release_10 (by hand on its build): func met (hold +0.83 ps), shift-mode hold -5.95 ps from the input `fetch_credit[2]` to its port register (release_9: -13.02 ps). Cause: the budgets count from the mean arrival of all registers, and flat timing counts the partitions' registers, which sit 13.5 to 22.2 ps before the spine's at FF (spine offset of release_10), so its reference is earlier than the top's sign-off reference, which sees the partitions through their views.
 - The estimate's correlation with the routed extraction: on release_9 global route and the routed extraction are 2.0 ps apart on WNS (inside 15), but their mean difference over the 1,742 worst setup endpoints is 14.2 ps (outside 10; release_8: 11.1 ps), so `scripts/slack_correlation.py` fails. It has not been run on release_10.
