@@ -39,6 +39,7 @@ if [ "${1:-ci}" = ci ]; then
   step eco_retry bash tests/flow/eco_retry_test.sh
   step shard_place make shard-place
   step shard_floorplan_check make shard-check
+  step stage_check_constrained bash tests/flow/check_constrained_test.sh
   step shard_early verdict build/ci/shard_early.log signoff run signoff/ege_shard.toml --early build/ege_shard/3_place.odb --out build/signoff/ci_shard_early
   step shard_abstract make shard-abstract-place
   step top_synth make top-synth

@@ -221,6 +221,11 @@ if {![info exists skip_timing_repair]} {
   }
 }
 
+source $::env(FLOW_DIR)/common/stage_checks.tcl
+check_constrained
+check_macros_legal
+check_supplies_connected
+
 source $::env(FLOW_DIR)/common/report_timing.tcl
 report_stage_timing
 write_db $::env(RESULT)

@@ -77,6 +77,7 @@ check_placement -verbose
 global_connect
 
 source $::env(FLOW_DIR)/common/stage_checks.tcl
+check_constrained
 check_macros_legal
 check_supplies_connected
 

@@ -43,6 +43,7 @@ if {[info exists ::env(SHARD_SLOW_LIB)]} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+check_constrained
 set_layer_parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/6_final.spef

@@ -65,6 +65,7 @@ global_connect
 check_placement -verbose
 
 source $::env(FLOW_DIR)/common/stage_checks.tcl
+check_constrained
 check_macros_legal
 check_supplies_connected
 
