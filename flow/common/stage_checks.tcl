@@ -1,9 +1,21 @@
 # checks that stop a stage: unconstrained endpoints, illegal macros, unconnected supplies
 
+# the flow leaves scan_en and test_mode free (EGE_SCAN_FREE), which leaves every SE pin without a
+# launching clock; the endpoints are read with both held low, as the functional mode signs them off
 proc check_constrained {} {
+  set held {}
+  if {[info exists ::env(EGE_SCAN_FREE)]} {
+    set held [get_ports -quiet {scan_en test_mode}]
+    if {[llength $held]} {
+      set_case_analysis 0 $held
+    }
+  }
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints
   set text [sta::redirect_string_end]
+  if {[llength $held]} {
+    unset_case_analysis $held
+  }
   if {[string trim $text] ne ""} {
     puts $text
     error "stage check: unconstrained endpoints"
