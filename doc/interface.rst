@@ -205,7 +205,7 @@ Every lookup with new = 1 gives exactly one fetch request, with the ID as receiv
 
 Each lane holds FETCH_CREDITS = 8 credits after a core reset. Sending on a lane takes one credit, and a pulse on ``fetch_credit[k]`` returns one. A lane never sends without a credit, and never holds more than eight. The controller's credit side must be reset by the same ``core_rst_n``. Pulses while ``core_rst_n`` is asserted, and at the first two edges after its release, may be lost, because the release passes the two flops of ``reset_sync`` and the core flops reset synchronously. From the third edge after the release on, every pulse counts. A pulse on a lane that already holds eight credits is a controller error, so a controller reset with the core never pulses in those first two edges, and a pulse there is lost.
 
-A result entry stays in the 48-entry result store until its result has left and every fetch request of its own or an older entry has been sent, so entries are freed in order. A fetch request counts as sent when it is given its lane at the north end of the trunk, three cycles before it appears on ``fetch_valid``. Without credits the store fills, with hits and overflows behind the first waiting fetch, and the admission then offers no lanes.
+A result entry stays in the 48-entry result store until its result has left and every fetch request of its own or an older entry has been sent, so entries are freed in order, at most four a cycle, hits and overflows included. A fetch request counts as sent when it is given its lane at the north end of the trunk, three cycles before it appears on ``fetch_valid``. Without credits the store fills, with hits and overflows behind the first waiting fetch, and the admission then offers no lanes.
 
 Gradients
 ---------

@@ -109,7 +109,7 @@ Result store and fetch requests
 
 The spine keeps every admitted lookup in a result store of 48 entries, which holds ID xor seed, the shard and the fetch parity. The store gives the in-order results and also serves as the fetch queue, so the engine holds no second copy of an ID.
 
-Entries are freed in order. A fetch pointer walks the store behind the result pointer and passes an entry once its result has left and, for a new slot, its fetch request has been chosen. An entry is freed when the fetch pointer passes it, so a hit behind a new slot that waits for a credit keeps its entry until that fetch leaves. At full rate with hits 40 entries are in flight and 4 more are held by the ingress register, 44 in all.
+Entries are freed in order. A fetch pointer walks the store behind the result pointer and passes an entry once its result has left and, for a new slot, its fetch request has been chosen. The fetch pointer passes at most four store entries a cycle, hits and overflows included. An entry is freed when the fetch pointer passes it, so a hit behind a new slot that waits for a credit keeps its entry until that fetch leaves. At full rate with hits 40 entries are in flight and 4 more are held by the ingress register, 44 in all.
 
 Up to four requests are chosen a cycle at the north end of the trunk, oldest first, the oldest on the lowest lane that holds a credit. The credit count used for the choice is the spine's own, which sees a returned pulse three cycles after the port. A chosen request passes the north, centre and south registers of the trunk and leaves on ``fetch_*`` three cycles after its result when nothing older waits.
 
