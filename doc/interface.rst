@@ -233,7 +233,7 @@ Row-data bus
 Registers
 ---------
 
-The register block answers AHB-Lite transfers with ``hsel`` = 1, ``hready`` = 1 and ``htrans`` NONSEQ or SEQ. Every access is a 32-bit word: a transfer with ``hsize`` other than 3'b010, or with ``haddr[1:0]`` other than 0, or to an address not in the table, gets an ERROR response and has no effect. ERROR is the two-cycle AHB-Lite response. IDLE and BUSY transfers get a zero-wait OKAY.
+The register block answers AHB-Lite transfers with ``hsel`` = 1, ``hready`` = 1 and ``htrans`` NONSEQ or SEQ. Every access is a 32-bit word: a transfer with ``hsize`` other than 3'b010, or with ``haddr[1:0]`` other than 0, or to an address not in the table, gets an ERROR response and has no effect. ERROR is the two-cycle AHB-Lite response, with no wait state before it. IDLE and BUSY transfers get a zero-wait OKAY.
 
 .. list-table:: register map
    :header-rows: 1
