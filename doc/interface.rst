@@ -323,7 +323,7 @@ CTRL.CLEAR, CTRL.SNAPSHOT, a WIN_DATA read and a WIN_DATA write cross to the cor
      - OKAY
    * - a crossing access waiting when the core reset is asserted
      - ends
-     - ERROR
+     - ERROR, and a SNAPSHOT so ended may have copied the counters
    * - a register access while another crossing of the same kind is still waiting for its acknowledgement from before a fabric reset
      - until that acknowledgement
      - as for the access
