@@ -31,7 +31,7 @@ Top-level ports
      - in
      - 1
      -
-     - fabric clock, 500 MHz, asynchronous to ``core_clk``
+     - fabric clock, 500 MHz, asynchronous to ``core_clk``. Either clock may run slower than rated, at any ratio.
    * - ``hresetn``
      - in
      - 1

@@ -271,7 +271,7 @@ Clocks and modes
      - 60 ps
      - 8 ps
 
-``hclk`` is asynchronous to ``core_clk``. Mode func has ``scan_en`` = 0 and ``test_mode`` = 0, and mode shift has both at 1 with both clocks at 100 MHz. Ports are sampled and launched on the rising edge.
+``hclk`` is asynchronous to ``core_clk``. Either clock may run slower than rated, at any ratio. Mode func has ``scan_en`` = 0 and ``test_mode`` = 0, and mode shift has both at 1 with both clocks at 100 MHz. Ports are sampled and launched on the rising edge.
 
 Each partition's clock pin is at the middle of its spine-facing edge, so the four placements see equal top-level wire. In the partition the tree is built by the flow's tree builder on M4 and above. It would give macros a tree of their own and balance it against the registers with delay buffers, which put the partition's memories 157 ps ahead of its registers once extracted. The memories are therefore left off the tree while it is built and are then hung on its ungated part where it runs 35 ps ahead of the registers' mean arrival, which keeps their 50 ps hold without buffers. A memory far from that part of the tree gets a clock buffer of its own beside its pins. In the partition the registers' clock arrives 276 ps after the edge on average at the slow corner, within 67 ps of skew, the clock-gated groups first (run shard_signoff_4, with the driving cell at the clock port). The partition's views are written without that driving cell, and there the mean was 235.3 ps. With the partition's clock gates copied to the leaves as the top's are, the mean is 151.9 ps and the clock-pin slew at the typical corner 27.8 ps (run shard_signoff_5).
 
