@@ -34,7 +34,7 @@ The model makes the following choices where the interface specification leaves t
 Figures
 -------
 
-The figures below are printed by ``python3 model/figures.py``, which runs in about 20 seconds. Lookup rates are the mean of four seeds over 10,000 cycles after warm-up.
+The figures below are printed by ``python3 model/figures.py``, which runs in about 20 seconds. Lookup rates are the mean of four seeds over 10,000 cycles after warm-up. For the uniform rates each seed draws its own random pool of 512 IDs, which is not balanced over the shards.
 
 .. list-table:: throughput and latency
    :header-rows: 1
@@ -43,13 +43,13 @@ The figures below are printed by ``python3 model/figures.py``, which runs in abo
    * - case
      - figure
      - target
-   * - uniform IDs, hits only, pool of 512 IDs, admission constant 8
+   * - uniform IDs, hits only, random pool of 512 IDs, admission constant 8
      - 3.271 lookups/cycle
      - at least 3.2
    * - same, admission constant 7
      - 3.145 lookups/cycle
      -
-   * - uniform IDs, one miss in sixty, constant 8
+   * - uniform IDs from the same pool, one miss in sixty, constant 8
      - 3.249 lookups/cycle
      - at least 3.2
    * - same, constant 7

@@ -20,7 +20,7 @@ In the backward pass gradient rows arrive as four beats of four BF16 elements. E
    * - four lanes in four shards, hits
      - 4.0 lookups/cycle
      - 4.000
-   * - uniform IDs, hits only
+   * - uniform IDs, drawn from a pool with the same number of IDs in each shard, hits only
      - at least 3.2 lookups/cycle
      - 3.271
    * - uniform IDs, one miss in sixty
@@ -33,7 +33,7 @@ In the backward pass gradient rows arrive as four beats of four BF16 elements. E
      - one row in 8 cycles
      - one in 8.04
 
-The model figures were taken with idle-cycle grants that do not stop admission (see Admission). The testbench workload run measures the rate of the RTL.
+The model figures were taken with idle-cycle grants that do not stop admission (see Admission). The model's uniform rates, here and in Admission, are means over four random pools of 512 IDs, one for each seed, none of them balanced over the shards. The testbench workload run measures the rate of the RTL on one random pool of 512 IDs, which is not balanced either.
 
 Lookup pipeline
 ---------------

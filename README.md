@@ -45,7 +45,7 @@ Testbench figures come from the bench runs inside the partition's sign-off runs 
 
 | target | required | measured | source |
 |---|---|---|---|
-| lookups per cycle, uniform IDs | at least 3.2 | 3.288 | bench, test=workload (model: 3.271) |
+| lookups per cycle, uniform IDs | at least 3.2 | 3.288 on one random pool of 512 IDs, not balanced over the shards | bench, test=workload (model: 3.271, mean over four such pools) |
 | lookups per cycle, four shards | 4.0 | 4.000 | bench, test=peak |
 | lookup latency | at most 10, fixed | 10 on every lookup | bench, every run |
 | row-data bus latency | exactly 3 cycles | 3 | bench, every run |
