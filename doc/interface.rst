@@ -31,7 +31,7 @@ Top-level ports
      - in
      - 1
      -
-     - fabric clock, 500 MHz, asynchronous to ``core_clk``
+     - fabric clock, 500 MHz, asynchronous to ``core_clk``. Either clock may run slower than rated, at any ratio.
    * - ``hresetn``
      - in
      - 1
@@ -205,7 +205,7 @@ Every lookup with new = 1 gives exactly one fetch request, with the ID as receiv
 
 Each lane holds FETCH_CREDITS = 8 credits after a core reset. Sending on a lane takes one credit, and a pulse on ``fetch_credit[k]`` returns one. A lane never sends without a credit, and never holds more than eight. The controller's credit side must be reset by the same ``core_rst_n``. Pulses while ``core_rst_n`` is asserted, and at the first two edges after its release, may be lost, because the release passes the two flops of ``reset_sync`` and the core flops reset synchronously. From the third edge after the release on, every pulse counts. A pulse on a lane that already holds eight credits is a controller error, so a controller reset with the core never pulses in those first two edges, and a pulse there is lost.
 
-A result entry stays in the 48-entry result store until its result has left and every fetch request of its own or an older entry has been sent, so entries are freed in order. A fetch request counts as sent when it is given its lane at the north end of the trunk, three cycles before it appears on ``fetch_valid``. Without credits the store fills, with hits and overflows behind the first waiting fetch, and the admission then offers no lanes.
+A result entry stays in the 48-entry result store until its result has left and every fetch request of its own or an older entry has been sent, so entries are freed in order, at most four a cycle, hits and overflows included. A fetch request counts as sent when it is given its lane at the north end of the trunk, three cycles before it appears on ``fetch_valid``. Without credits the store fills, with hits and overflows behind the first waiting fetch, and the admission then offers no lanes.
 
 Gradients
 ---------
@@ -233,7 +233,7 @@ Row-data bus
 Registers
 ---------
 
-The register block answers AHB-Lite transfers with ``hsel`` = 1, ``hready`` = 1 and ``htrans`` NONSEQ or SEQ. Every access is a 32-bit word: a transfer with ``hsize`` other than 3'b010, or with ``haddr[1:0]`` other than 0, or to an address not in the table, gets an ERROR response and has no effect. ERROR is the two-cycle AHB-Lite response. IDLE and BUSY transfers get a zero-wait OKAY.
+The register block answers AHB-Lite transfers with ``hsel`` = 1, ``hready`` = 1 and ``htrans`` NONSEQ or SEQ. Every access is a 32-bit word: a transfer with ``hsize`` other than 3'b010, or with ``haddr[1:0]`` other than 0, or to an address not in the table, gets an ERROR response and has no effect. ERROR is the two-cycle AHB-Lite response, with no wait state before it. IDLE and BUSY transfers get a zero-wait OKAY.
 
 .. list-table:: register map
    :header-rows: 1
@@ -282,7 +282,7 @@ The register block answers AHB-Lite transfers with ``hsel`` = 1, ``hready`` = 1 
 
 Reads of write-only bits and reserved bits give 0. Writes to read-only registers get an ERROR response, except to STATUS, which ignores them.
 
-Counters are 32 bits and wrap. They count in the core domain, two core cycles after their events, and are zeroed by the core reset only, not by a clear: LOOKUPS every ID taken, HITS every result with new = 0 and overflow = 0, NEW_SLOTS every result with new = 1, OVERFLOWS every result with overflow = 1, KICKS every kick step, STASH_ENTRIES every entry written to a stash, INSERT_FAILS every entry dropped with the stash full, FETCHES every fetch request sent, GRAD_BEATS every beat taken with good parity, PARITY_ERRORS every beat dropped for parity. The counter registers read 0 after a fabric reset until the next snapshot. The snapshot registers keep their values through a core reset.
+Counters are 32 bits and wrap. They count in the core domain, two core cycles after their events, and are zeroed by the core reset only, not by a clear: LOOKUPS every ID taken, HITS every result with new = 0 and overflow = 0, NEW_SLOTS every result with new = 1, OVERFLOWS every result with overflow = 1, KICKS every kick step, STASH_ENTRIES every entry written to a stash, INSERT_FAILS every entry dropped with the stash full, FETCHES every fetch request sent, GRAD_BEATS every beat taken with good parity, PARITY_ERRORS every beat dropped for parity. After a fabric reset, until a SNAPSHOT written after it ends, a counter read returns 0 or the values of a SNAPSHOT that the reset cut short. The snapshot registers keep their values through a core reset.
 
 INSERT_FAIL and PARITY_ERROR are sticky flags of the core domain, cleared by a clear and by the core reset, and seen in STATUS through a synchronizer, two to three ``hclk`` cycles late.
 
@@ -323,7 +323,7 @@ CTRL.CLEAR, CTRL.SNAPSHOT, a WIN_DATA read and a WIN_DATA write cross to the cor
      - OKAY
    * - a crossing access waiting when the core reset is asserted
      - ends
-     - ERROR
+     - ERROR, and a SNAPSHOT so ended may have copied the counters
    * - a register access while another crossing of the same kind is still waiting for its acknowledgement from before a fabric reset
      - until that acknowledgement
      - as for the access

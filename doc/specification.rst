@@ -20,7 +20,7 @@ In the backward pass gradient rows arrive as four beats of four BF16 elements. E
    * - four lanes in four shards, hits
      - 4.0 lookups/cycle
      - 4.000
-   * - uniform IDs, hits only
+   * - uniform IDs, drawn from a pool with the same number of IDs in each shard, hits only
      - at least 3.2 lookups/cycle
      - 3.271
    * - uniform IDs, one miss in sixty
@@ -33,7 +33,7 @@ In the backward pass gradient rows arrive as four beats of four BF16 elements. E
      - one row in 8 cycles
      - one in 8.04
 
-The model figures were taken with idle-cycle grants that do not stop admission (see Admission). The testbench workload run measures the rate of the RTL.
+The model figures were taken with idle-cycle grants that do not stop admission (see Admission). The model's uniform rates, here and in Admission, are means over four random pools of 512 IDs, one for each seed, none of them balanced over the shards. The testbench workload run measures the rate of the RTL on one random pool of 512 IDs, which is not balanced either.
 
 Lookup pipeline
 ---------------
@@ -109,7 +109,7 @@ Result store and fetch requests
 
 The spine keeps every admitted lookup in a result store of 48 entries, which holds ID xor seed, the shard and the fetch parity. The store gives the in-order results and also serves as the fetch queue, so the engine holds no second copy of an ID.
 
-Entries are freed in order. A fetch pointer walks the store behind the result pointer and passes an entry once its result has left and, for a new slot, its fetch request has been chosen. An entry is freed when the fetch pointer passes it, so a hit behind a new slot that waits for a credit keeps its entry until that fetch leaves. At full rate with hits 40 entries are in flight and 4 more are held by the ingress register, 44 in all.
+Entries are freed in order. A fetch pointer walks the store behind the result pointer and passes an entry once its result has left and, for a new slot, its fetch request has been chosen. The fetch pointer passes at most four store entries a cycle, hits and overflows included. An entry is freed when the fetch pointer passes it, so a hit behind a new slot that waits for a credit keeps its entry until that fetch leaves. At full rate with hits 40 entries are in flight and 4 more are held by the ingress register, 44 in all.
 
 Up to four requests are chosen a cycle at the north end of the trunk, oldest first, the oldest on the lowest lane that holds a credit. The credit count used for the choice is the spine's own, which sees a returned pulse three cycles after the port. A chosen request passes the north, centre and south registers of the trunk and leaves on ``fetch_*`` three cycles after its result when nothing older waits.
 
@@ -271,7 +271,7 @@ Clocks and modes
      - 60 ps
      - 8 ps
 
-``hclk`` is asynchronous to ``core_clk``. Mode func has ``scan_en`` = 0 and ``test_mode`` = 0, and mode shift has both at 1 with both clocks at 100 MHz. Ports are sampled and launched on the rising edge.
+``hclk`` is asynchronous to ``core_clk``. Either clock may run slower than rated, at any ratio. Mode func has ``scan_en`` = 0 and ``test_mode`` = 0, and mode shift has both at 1 with both clocks at 100 MHz. Ports are sampled and launched on the rising edge.
 
 Each partition's clock pin is at the middle of its spine-facing edge, so the four placements see equal top-level wire. In the partition the tree is built by the flow's tree builder on M4 and above. It would give macros a tree of their own and balance it against the registers with delay buffers, which put the partition's memories 157 ps ahead of its registers once extracted. The memories are therefore left off the tree while it is built and are then hung on its ungated part where it runs 35 ps ahead of the registers' mean arrival, which keeps their 50 ps hold without buffers. A memory far from that part of the tree gets a clock buffer of its own beside its pins. In the partition the registers' clock arrives 276 ps after the edge on average at the slow corner, within 67 ps of skew, the clock-gated groups first (run shard_signoff_4, with the driving cell at the clock port). The partition's views are written without that driving cell, and there the mean was 235.3 ps. With the partition's clock gates copied to the leaves as the top's are, the mean is 151.9 ps and the clock-pin slew at the typical corner 27.8 ps (run shard_signoff_5).
 
