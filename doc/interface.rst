@@ -299,7 +299,7 @@ CTRL.CLEAR, CTRL.SNAPSHOT, a WIN_DATA read and a WIN_DATA write cross to the cor
      - response
    * - any CTRL write
      - one ``hclk`` cycle, because the data phase decides the response
-     - as below
+     - as below. A CTRL write takes effect at its first data-phase edge, so a fabric reset sampled at that edge cancels it and one sampled later lets it complete. A SNAPSHOT that waits for one cut short by an earlier fabric reset makes its request at that one's acknowledgement, and a fabric reset sampled before then cancels it.
    * - CTRL.CLEAR = 1 with no clear in progress
      - none more
      - OKAY; CLEAR_BUSY rises and falls when the walk has ended
