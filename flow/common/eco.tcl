@@ -131,7 +131,8 @@ if {![info exists skip_timing_repair]} {
     $inst swapMaster [[ord::get_db] findMaster $master]
     incr faster
   }
-  puts "eco: [llength $drivers] drivers over the slew limit, $faster swapped to SLVT, [llength [slew_drivers]] left"
+  set slew_left [llength [slew_drivers]]
+  puts "eco: [llength $drivers] drivers over the slew limit, $faster swapped to SLVT, $slew_left left"
 
   # hold by delay buffers, which only go where cells already stand locked; the margin covers the
   # difference between this extraction and sign-off's and the few ps that flat timing loses. The fillers
@@ -142,7 +143,8 @@ if {![info exists skip_timing_repair]} {
   set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
   set hold_slack [sta::worst_slack -min]
   puts "eco: worst hold slack $hold_slack ps"
-  if {$hold_slack < $eco_hold_margin} {
+  set new_cells [expr {$hold_slack < $eco_hold_margin || $slew_left > 0}]
+  if {$new_cells} {
     if {[info exists route_over_partitions] && $route_over_partitions} {
       [[ord::get_db] findMaster ege_shard] setType BLOCK
     }
@@ -150,15 +152,28 @@ if {![info exists skip_timing_repair]} {
     set placed {}
     foreach inst [[ord::get_db_block] getInsts] {
       if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend placed $inst
+        lappend placed $inst [$inst getMaster]
       }
     }
-    repair_timing -hold -hold_margin $eco_hold_margin
-    foreach inst $placed {
-      $inst setPlacementStatus LOCKED
+    # a driver that is already SLVT and still over the limit gets buffers on its extracted wire
+    # (release_10: a BUFx2 placement buffer drove 9 loads 45 um away at 390 ps)
+    if {$slew_left > 0} {
+      repair_design -slew_margin 10 -cap_margin 10
+      puts "eco: [llength [slew_drivers]] drivers over the slew limit after buffering"
+    }
+    if {[sta::worst_slack -min] < $eco_hold_margin} {
+      repair_timing -hold -hold_margin $eco_hold_margin
+    }
+    # only new and resized cells move
+    set locked {}
+    foreach {inst master} $placed {
+      if {[$inst getMaster] eq $master} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     }
     detailed_placement {*}$detail_place_args
-    foreach inst $placed {
+    foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
     check_placement -verbose
@@ -170,7 +185,7 @@ if {![info exists skip_timing_repair]} {
   }
 
   # the global router sees the partitions as plain cells, the detailed router as blocks
-  if {$hold_slack < $eco_hold_margin} {
+  if {$new_cells} {
     # the nets of pins that an earlier attempt's router found without access point (DRT-1231) lose
     # their wires too, so that the router takes them up again (flow/common/eco_retry.sh); names keep
     # their backslashes, so the list is split on white space only
@@ -204,6 +219,8 @@ if {![info exists skip_timing_repair]} {
       }
     }
     close $handle
+    source $::env(FLOW_DIR)/common/stage_checks.tcl
+    check_constrained
     source $::env(FLOW_DIR)/common/report_timing.tcl
     report_stage_timing
     exit
