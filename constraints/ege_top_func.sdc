@@ -59,12 +59,6 @@ set_input_delay {*}$core -min 0 [get_ports {fetch_credit[*]}]
 # row-data bus, south in and north out
 set_input_delay {*}$core -max 350 [get_ports {bus_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {bus_in[*]}]
-# flow only: timed flat with the partitions' netlists, whose registers move the mean arrival, the
-# bus input paths read up to 10.7 ps less hold slack than at the top alone (release_7, shift mode,
-# fast corner), so the flow's hold repair sees the budget 20 ps shorter
-if {[info exists ::env(EGE_SCAN_FREE)]} {
-  set_input_delay {*}$core -min -20 [get_ports {bus_in[*]}]
-}
 set_output_delay {*}$core -max 350 [get_ports {bus_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {bus_out[*]}]
 
@@ -79,6 +73,15 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 }
 set_input_delay {*}$core -max 300 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
+
+# flow only: timed flat with the partitions' netlists, whose registers clock 13 to 22 ps earlier than
+# the spine's at the fast corner and so move the mean arrival, every core input reads less hold slack
+# than at the top alone (bus_in up to 10.7 ps in release_7; fetch_credit[2] -5.95 ps in release_10,
+# shift mode), so the flow's hold repair sees the budget of every core input 20 ps shorter
+if {[info exists ::env(EGE_SCAN_FREE)]} {
+  set_input_delay {*}$core -min -20 [get_ports {id_valid[*] id_data[*] grad_valid[*] grad_data[*] fetch_credit[*] bus_in[*]}]
+  set_input_delay {*}$core -min -20 $core_scan_in
+}
 set_output_delay {*}$core -max 300 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$fabric -max 300 [get_ports {scan_in[4]}]
