@@ -101,6 +101,12 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # bound of one core cycle and no hold check
 set_max_delay 1000 -from [get_ports core_rst_n] -ignore_clock_latency
 set_false_path -hold -from [get_ports core_rst_n]
+# flow only: the stages' check for unconstrained endpoints wants a launching clock at the fabric
+# domain's synchronizer of the core reset, which has none as an asynchronous input; the bound above
+# still applies to every path from the pin
+if {[info exists ::env(EGE_SCAN_FREE)]} {
+  set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+}
 
 # crossings between hclk and core_clk: toggles through sync_2ff and data held until the toggle
 # arrives, so each path is bounded by one core cycle and has no hold check
