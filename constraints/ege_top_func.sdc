@@ -75,12 +75,13 @@ set_input_delay {*}$core -max 300 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 
 # flow only: timed flat with the partitions' netlists, whose registers clock 13 to 22 ps earlier than
-# the spine's at the fast corner and so move the mean arrival, every core input reads less hold slack
+# the spine's at the fast corner and so move the mean arrival, the core inputs read less hold slack
 # than at the top alone (bus_in up to 10.7 ps in release_7; fetch_credit[2] -5.95 ps in release_10,
-# shift mode), so the flow's hold repair sees the budget of every core input 20 ps shorter
+# shift mode), so the flow's hold repair sees those budgets 20 ps shorter. The id and gradient inputs
+# keep theirs: with the shorter budget their hold buffers took grad_data[26] to -110.8 ps of setup at
+# global route in a trial, and flat timing met their hold in release_10.
 if {[info exists ::env(EGE_SCAN_FREE)]} {
-  set_input_delay {*}$core -min -20 [get_ports {id_valid[*] id_data[*] grad_valid[*] grad_data[*] fetch_credit[*] bus_in[*]}]
-  set_input_delay {*}$core -min -20 $core_scan_in
+  set_input_delay {*}$core -min -20 [get_ports {fetch_credit[*] bus_in[*]}]
 }
 set_output_delay {*}$core -max 300 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
