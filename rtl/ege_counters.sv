@@ -94,8 +94,20 @@ module ege_counters
   end
 
   // sticky flags
+  logic [1:0] clear_after;
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || clear_start) begin
+    if (!core_rst_n) begin
+      clear_after <= 2'b00;
+    end else begin
+      clear_after <= {clear_after[0], clear_start};
+    end
+  end
+
+  // the flags are cleared for two more edges, because an event still on its way to them at
+  // clear_start belongs to the table that the clear discards
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || clear_start || (|clear_after)) begin
       insert_fail <= 1'b0;
       parity_error <= 1'b0;
     end else begin

@@ -1903,6 +1903,53 @@ module ege_top_tb;
     end
   endfunction
 
+  // a ninth key of a full bucket pair and stash is dropped after fifteen kicks, and CTRL.CLEAR
+  // follows its lookup one core cycle later in each round, until three rounds counted the drop
+  task automatic clear_meets_insert_fail();
+    logic [63:0] seed;
+    logic [63:0] keys [9];
+    logic [31:0] baseline [10];
+    logic [31:0] values [10];
+    logic [31:0] status;
+    int counted;
+    int cancelled;
+    seed = 64'h3C3C_0000_5A5A_0001;
+    do_clear(seed, 4'd15);
+    snapshot(baseline);
+    counted = 0;
+    cancelled = 0;
+    for (int round = 0; round < 16 && counted < 3; round++) begin
+      for (int n = 0; n < 9; n++) keys[n] = key_in_pair(1, 8'h2D, 8'h96, seed);
+      for (int n = 0; n < 8; n++) lookup_one(keys[n], 2);
+      wait_core(300);
+      snapshot(values);
+      if (values[COUNTER_STASH] - baseline[COUNTER_STASH] != 32'd4) fail($sformatf("round %0d: %0d stash entries, expected 4", round, values[COUNTER_STASH] - baseline[COUNTER_STASH]));
+      baseline = values;
+
+      // the lookup is taken one core cycle later in even rounds, and every second round sends the
+      // clear request one hclk cycle later, so each round moves the clear one core cycle later
+      // against the drop; the first rounds clear before it
+      @(posedge hclk);
+      if (round % 2 == 0) wait_core(2);
+      id_queue.push_back(keys[8]);
+      wait_hclk(12 + round / 2);
+      ahb_write(ADDR_CTRL, 32'h1);
+      wait_clear_done(3000);
+      wait_hclk(4);
+      read_status(status);
+      snapshot(values);
+      if (values[COUNTER_INSERT_FAILS] != baseline[COUNTER_INSERT_FAILS]) counted++;
+      else cancelled++;
+      if (status[8]) begin
+        fail($sformatf("round %0d: STATUS.INSERT_FAIL is 1 after the clear, INSERT_FAILS went from %0d to %0d",
+                       round, baseline[COUNTER_INSERT_FAILS], values[COUNTER_INSERT_FAILS]));
+      end
+      baseline = values;
+    end
+    note($sformatf("clear against an insert failure: %0d rounds cancelled the insert, %0d counted its drop", cancelled, counted));
+    if (cancelled == 0 || counted < 3) fail("the rounds did not cross from a cancelled insert to a counted drop");
+  endtask
+
   // clear in mid-traffic
   task automatic test_clear();
     logic [31:0] values [10];
@@ -1989,6 +2036,7 @@ module ege_top_tb;
       for (int s = 0; s < 4; s++) id_queue.push_back(shard_pool[s][n]);
     end
     wait_quiet(40, 3000);
+    clear_meets_insert_fail();
   endtask
 
   // more than 256 keys in one shard
