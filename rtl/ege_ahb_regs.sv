@@ -121,7 +121,9 @@ module ege_ahb_regs
   logic snapshot_busy;
   logic window_busy;
 
-  assign clear_busy = (clear_pending & ~core_reset) | core_hold_seen;
+  // CORE_RESET sets CLEAR_BUSY too, because core_hold can reach the fabric one cycle after it
+  // through a synchronizer of its own
+  assign clear_busy = clear_pending | core_reset | core_hold_seen;
   assign snapshot_busy = snapshot_pending & ~core_reset;
   assign window_busy = window_pending & ~core_reset;
 

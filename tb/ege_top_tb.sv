@@ -1675,6 +1675,46 @@ module ege_top_tb;
     stop_traffic();
     for (int n = 0; n < 8; n++) check_accumulator(grad_slots[n]);
     check_counters(-1, -1, 0, values);
+    status_through_core_reset();
+  endtask
+
+  // STATUS read in every hclk cycle while core_rst_n is asserted at eight phases of hclk
+  task automatic status_through_core_reset();
+    ahb_command_t commands [$];
+    logic [31:0] status;
+    real phase;
+    int shown;
+    for (int trial = 0; trial < 8; trial++) begin
+      phase = 0.1 + 0.25 * trial;
+      read_status(status);
+      if (status[3:0] != 4'b0000) fail($sformatf("STATUS %h before the core reset, expected the engine idle", status));
+      commands.delete();
+      for (int n = 0; n < 12; n++) commands.push_back(ahb_command(1'b0, ADDR_STATUS, 32'h0));
+      fork
+        ahb_sequence(commands);
+        begin
+          wait_hclk(3);
+          #(phase);
+          core_rst_n = 1'b0;
+        end
+      join
+      shown = 0;
+      foreach (ahb_replies[n]) begin
+        status = ahb_replies[n].rdata;
+        if (ahb_replies[n].resp) fail("STATUS read during the core reset: ERROR");
+        if (status[2]) begin
+          shown++;
+          if (status[3:0] != 4'b0101) begin
+            fail($sformatf("STATUS %h in read %0d, core reset asserted %0.2f ns after an hclk edge: expected CLEAR_BUSY 1, SNAPSHOT_BUSY 0 and WINDOW_BUSY 0 with CORE_RESET 1",
+                           status, n, phase));
+          end
+        end
+      end
+      if (shown == 0) fail($sformatf("no STATUS read showed CORE_RESET, core reset asserted %0.2f ns after an hclk edge", phase));
+      wait_core(4);
+      release_core_reset();
+      wait_id_ready(3000);
+    end
   endtask
 
   // presents one transfer by hand and asserts hresetn while its data phase waits
