@@ -173,6 +173,7 @@ module ege_ahb_regs
   logic   access_counter;
   logic   [3:0] access_index;
   logic   snapshot_done;
+  logic   counter_done;
   logic   window_done;
 
   assign phase_open = (phase == PHASE_OKAY) | (phase == PHASE_ERROR_END);
@@ -180,6 +181,7 @@ module ege_ahb_regs
   assign ctrl_clear = hwdata[0];
   assign ctrl_snapshot = hwdata[1];
   assign snapshot_done = (phase == PHASE_SNAPSHOT_WAIT) & ~core_reset & ~snapshot_pending;
+  assign counter_done = (phase == PHASE_SNAPSHOT_WAIT) & access_counter & ~snapshot_busy;
   assign window_done = (phase == PHASE_WINDOW_WAIT) & ~core_reset & ~window_pending;
 
   always_comb begin
@@ -230,8 +232,13 @@ module ege_ahb_regs
           phase_next = PHASE_SNAPSHOT_WAIT;
         end
       end
+      // a core reset ends a counter read's wait with OKAY, because the read does not cross to the core
       PHASE_SNAPSHOT_WAIT: begin
-        if (core_reset) begin
+        if (access_counter) begin
+          if (!snapshot_busy) begin
+            phase_next = PHASE_OKAY;
+          end
+        end else if (core_reset) begin
           phase_next = PHASE_ERROR;
         end else if (!snapshot_pending) begin
           phase_next = PHASE_OKAY;
@@ -427,7 +434,7 @@ module ege_ahb_regs
   logic        held_clk;
 
   assign counter_capture = accepted & ~hwrite & hit_counter & ~snapshot_busy;
-  assign held_capture = counter_capture | (snapshot_done & access_counter) | (window_done & ~access_write);
+  assign held_capture = counter_capture | counter_done | (window_done & ~access_write);
   assign held_index = phase_open ? counter_index : access_index;
 
   always_comb begin
@@ -458,7 +465,7 @@ module ege_ahb_regs
   always_ff @(posedge held_clk) begin
     if (window_done) begin
       held_data <= window_rdata;
-    end else if (phase_open & ~counters_valid) begin
+    end else if (~counters_valid & ~snapshot_done) begin
       held_data <= 32'd0;
     end else begin
       held_data <= counter_word;

@@ -1917,6 +1917,49 @@ module ege_top_tb;
     if (ahb_replies[2].rdata != count_fetches) fail($sformatf("FETCHES after a second snapshot: %0d, expected %0d", ahb_replies[2].rdata, count_fetches));
     note($sformatf("snapshot behind one cut short by the fabric reset waited %0d hclk cycles", ahb_replies[0].waits));
     check_counters(-1, -1, 0, values);
+    counter_read_at_core_reset();
+  endtask
+
+  // a counter read waits for a snapshot cut short by a fabric reset, and core_rst_n is asserted
+  // at eight phases of the hclk cycle before the read's address phase
+  task automatic counter_read_at_core_reset();
+    ahb_command_t commands [$];
+    logic [31:0] expected;
+    real phase;
+    int waited_reads;
+    waited_reads = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      phase = 0.1 + 0.25 * trial;
+      for (int n = 0; n < 8; n++) id_queue.push_back(next_random(STREAM_TEST));
+      wait_quiet(20, 2000);
+      expected = count_lookups;
+      fabric_reset_during(ahb_command(1'b1, ADDR_CTRL, 32'h2));
+      commands.delete();
+      commands.push_back(ahb_command(1'b0, ADDR_COUNTER + 12'(4 * COUNTER_LOOKUPS), 32'h0));
+      commands.push_back(ahb_command(1'b0, ADDR_COUNTER + 12'(4 * COUNTER_LOOKUPS), 32'h0));
+      fork
+        ahb_sequence(commands, 1'b1);
+        begin
+          @(posedge hclk);
+          #(phase);
+          core_rst_n = 1'b0;
+          wait_core(20);
+          release_core_reset();
+        end
+      join
+      if (ahb_replies[0].waits > 0) waited_reads++;
+      if (ahb_replies[0].resp || ahb_replies[1].resp) begin
+        fail($sformatf("counter read behind a snapshot cut short, core reset asserted %0.2f ns after the last hclk edge of the fabric reset: ERROR after %0d wait states",
+                       phase, ahb_replies[0].waits));
+      end else if (ahb_replies[0].rdata != expected && ahb_replies[0].rdata != 32'h0) begin
+        fail($sformatf("LOOKUPS read behind a snapshot cut short by both resets: %0d, expected %0d or 0", ahb_replies[0].rdata, expected));
+      end else if (ahb_replies[1].rdata != ahb_replies[0].rdata) begin
+        fail($sformatf("LOOKUPS read %0d and then %0d with no snapshot between", ahb_replies[0].rdata, ahb_replies[1].rdata));
+      end
+      wait_id_ready(3000);
+    end
+    if (waited_reads == 0) fail("no counter read waited for the snapshot cut short");
+    note($sformatf("%0d of 8 counter reads waited for a snapshot cut short when the core reset met them", waited_reads));
   endtask
 
   // picks a bucket pair of a shard that no key of the pool can reach
