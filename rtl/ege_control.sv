@@ -70,6 +70,7 @@ module ege_control
   logic                   insert_fail;
   logic                   parity_error;
   logic                   snapshot_capture;
+  logic                   clocked_rst_n;
 
   ege_ahb_regs u_ahb_regs (
     .hclk(hclk),
@@ -115,6 +116,7 @@ module ege_control
     .snapshot_req(snapshot_req),
     .snapshot_ack(snapshot_ack),
     .snapshot_capture(snapshot_capture),
+    .clocked_rst_n(clocked_rst_n),
     .window_req(window_req),
     .window_ack(window_ack),
     .window_addr(window_addr),
@@ -140,7 +142,7 @@ module ege_control
 
   ege_counters u_counters (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(clocked_rst_n),
     .test_enable(test_enable),
     .count_lookups(count_lookups),
     .count_hits(count_hits),

@@ -13,6 +13,7 @@ module ege_core_ctrl
   input  logic          snapshot_req,
   output logic          snapshot_ack,
   output logic          snapshot_capture,
+  output logic          clocked_rst_n,
 
   input  logic          window_req,
   output logic          window_ack,
@@ -80,8 +81,14 @@ module ege_core_ctrl
     .ack_toggle(window_ack)
   );
 
+  // core_rst_n falls at any moment and could leave a gate's latch metastable, so the gate enables
+  // and the counters take this copy, which changes only at an edge: a snapshot is whole or not taken
+  always_ff @(posedge core_clk) begin
+    clocked_rst_n <= core_rst_n;
+  end
+
   // snapshot
-  assign snapshot_capture = snapshot_request & core_rst_n;
+  assign snapshot_capture = snapshot_request & clocked_rst_n;
 
   // clear sequence
   clear_state_t clear_state;
@@ -146,13 +153,13 @@ module ege_core_ctrl
 
   clock_gate u_config_gate (
     .clk(core_clk),
-    .enable(load_config | ~core_rst_n),
+    .enable(load_config | ~clocked_rst_n),
     .test_enable(test_enable),
     .gated_clk(config_clk)
   );
 
   always_ff @(posedge config_clk) begin
-    if (!core_rst_n || reset_clear) begin
+    if (!clocked_rst_n || reset_clear) begin
       seed <= 64'd0;
       kick_limit <= KICK_LIMIT_DEFAULT;
     end else begin
@@ -182,13 +189,13 @@ module ege_core_ctrl
 
   clock_gate u_window_gate (
     .clk(core_clk),
-    .enable(window_accept | ~core_rst_n),
+    .enable(window_accept | ~clocked_rst_n),
     .test_enable(test_enable),
     .gated_clk(window_clk)
   );
 
   always_ff @(posedge window_clk) begin
-    if (!core_rst_n) begin
+    if (!clocked_rst_n) begin
       win_write <= 1'b0;
       win_macro <= 3'd0;
       win_addr <= 8'd0;

@@ -34,6 +34,7 @@ if [ "${1:-ci}" = ci ]; then
   step lock signoff lock
   # the goals wait for the whole runs of make signoff: the die-area goal is measured on the layout
   step function verdict build/ci/function.log signoff run signoff/ege_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+  step reset_enables python3 scripts/reset_enables.py
   step shard_coverage verdict build/ci/shard_coverage.log signoff run signoff/ege_shard.toml --only coverage --out build/signoff/ci_shard_coverage
   step model_tests python3 -m pytest -q model
   step eco_retry bash tests/flow/eco_retry_test.sh
