@@ -1675,6 +1675,46 @@ module ege_top_tb;
     stop_traffic();
     for (int n = 0; n < 8; n++) check_accumulator(grad_slots[n]);
     check_counters(-1, -1, 0, values);
+    status_through_core_reset();
+  endtask
+
+  // STATUS read in every hclk cycle while core_rst_n is asserted at eight phases of hclk
+  task automatic status_through_core_reset();
+    ahb_command_t commands [$];
+    logic [31:0] status;
+    real phase;
+    int shown;
+    for (int trial = 0; trial < 8; trial++) begin
+      phase = 0.1 + 0.25 * trial;
+      read_status(status);
+      if (status[3:0] != 4'b0000) fail($sformatf("STATUS %h before the core reset, expected the engine idle", status));
+      commands.delete();
+      for (int n = 0; n < 12; n++) commands.push_back(ahb_command(1'b0, ADDR_STATUS, 32'h0));
+      fork
+        ahb_sequence(commands);
+        begin
+          wait_hclk(3);
+          #(phase);
+          core_rst_n = 1'b0;
+        end
+      join
+      shown = 0;
+      foreach (ahb_replies[n]) begin
+        status = ahb_replies[n].rdata;
+        if (ahb_replies[n].resp) fail("STATUS read during the core reset: ERROR");
+        if (status[2]) begin
+          shown++;
+          if (status[3:0] != 4'b0101) begin
+            fail($sformatf("STATUS %h in read %0d, core reset asserted %0.2f ns after an hclk edge: expected CLEAR_BUSY 1, SNAPSHOT_BUSY 0 and WINDOW_BUSY 0 with CORE_RESET 1",
+                           status, n, phase));
+          end
+        end
+      end
+      if (shown == 0) fail($sformatf("no STATUS read showed CORE_RESET, core reset asserted %0.2f ns after an hclk edge", phase));
+      wait_core(4);
+      release_core_reset();
+      wait_id_ready(3000);
+    end
   endtask
 
   // presents one transfer by hand and asserts hresetn while its data phase waits
@@ -1877,6 +1917,49 @@ module ege_top_tb;
     if (ahb_replies[2].rdata != count_fetches) fail($sformatf("FETCHES after a second snapshot: %0d, expected %0d", ahb_replies[2].rdata, count_fetches));
     note($sformatf("snapshot behind one cut short by the fabric reset waited %0d hclk cycles", ahb_replies[0].waits));
     check_counters(-1, -1, 0, values);
+    counter_read_at_core_reset();
+  endtask
+
+  // a counter read waits for a snapshot cut short by a fabric reset, and core_rst_n is asserted
+  // at eight phases of the hclk cycle before the read's address phase
+  task automatic counter_read_at_core_reset();
+    ahb_command_t commands [$];
+    logic [31:0] expected;
+    real phase;
+    int waited_reads;
+    waited_reads = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      phase = 0.1 + 0.25 * trial;
+      for (int n = 0; n < 8; n++) id_queue.push_back(next_random(STREAM_TEST));
+      wait_quiet(20, 2000);
+      expected = count_lookups;
+      fabric_reset_during(ahb_command(1'b1, ADDR_CTRL, 32'h2));
+      commands.delete();
+      commands.push_back(ahb_command(1'b0, ADDR_COUNTER + 12'(4 * COUNTER_LOOKUPS), 32'h0));
+      commands.push_back(ahb_command(1'b0, ADDR_COUNTER + 12'(4 * COUNTER_LOOKUPS), 32'h0));
+      fork
+        ahb_sequence(commands, 1'b1);
+        begin
+          @(posedge hclk);
+          #(phase);
+          core_rst_n = 1'b0;
+          wait_core(20);
+          release_core_reset();
+        end
+      join
+      if (ahb_replies[0].waits > 0) waited_reads++;
+      if (ahb_replies[0].resp || ahb_replies[1].resp) begin
+        fail($sformatf("counter read behind a snapshot cut short, core reset asserted %0.2f ns after the last hclk edge of the fabric reset: ERROR after %0d wait states",
+                       phase, ahb_replies[0].waits));
+      end else if (ahb_replies[0].rdata != expected && ahb_replies[0].rdata != 32'h0) begin
+        fail($sformatf("LOOKUPS read behind a snapshot cut short by both resets: %0d, expected %0d or 0", ahb_replies[0].rdata, expected));
+      end else if (ahb_replies[1].rdata != ahb_replies[0].rdata) begin
+        fail($sformatf("LOOKUPS read %0d and then %0d with no snapshot between", ahb_replies[0].rdata, ahb_replies[1].rdata));
+      end
+      wait_id_ready(3000);
+    end
+    if (waited_reads == 0) fail("no counter read waited for the snapshot cut short");
+    note($sformatf("%0d of 8 counter reads waited for a snapshot cut short when the core reset met them", waited_reads));
   endtask
 
   // picks a bucket pair of a shard that no key of the pool can reach
@@ -1902,6 +1985,53 @@ module ege_top_tb;
       if (!used1[b]) second_bucket = b;
     end
   endfunction
+
+  // a ninth key of a full bucket pair and stash is dropped after fifteen kicks, and CTRL.CLEAR
+  // follows its lookup one core cycle later in each round, until three rounds counted the drop
+  task automatic clear_meets_insert_fail();
+    logic [63:0] seed;
+    logic [63:0] keys [9];
+    logic [31:0] baseline [10];
+    logic [31:0] values [10];
+    logic [31:0] status;
+    int counted;
+    int cancelled;
+    seed = 64'h3C3C_0000_5A5A_0001;
+    do_clear(seed, 4'd15);
+    snapshot(baseline);
+    counted = 0;
+    cancelled = 0;
+    for (int round = 0; round < 16 && counted < 3; round++) begin
+      for (int n = 0; n < 9; n++) keys[n] = key_in_pair(1, 8'h2D, 8'h96, seed);
+      for (int n = 0; n < 8; n++) lookup_one(keys[n], 2);
+      wait_core(300);
+      snapshot(values);
+      if (values[COUNTER_STASH] - baseline[COUNTER_STASH] != 32'd4) fail($sformatf("round %0d: %0d stash entries, expected 4", round, values[COUNTER_STASH] - baseline[COUNTER_STASH]));
+      baseline = values;
+
+      // the lookup is taken one core cycle later in even rounds, and every second round sends the
+      // clear request one hclk cycle later, so each round moves the clear one core cycle later
+      // against the drop; the first rounds clear before it
+      @(posedge hclk);
+      if (round % 2 == 0) wait_core(2);
+      id_queue.push_back(keys[8]);
+      wait_hclk(12 + round / 2);
+      ahb_write(ADDR_CTRL, 32'h1);
+      wait_clear_done(3000);
+      wait_hclk(4);
+      read_status(status);
+      snapshot(values);
+      if (values[COUNTER_INSERT_FAILS] != baseline[COUNTER_INSERT_FAILS]) counted++;
+      else cancelled++;
+      if (status[8]) begin
+        fail($sformatf("round %0d: STATUS.INSERT_FAIL is 1 after the clear, INSERT_FAILS went from %0d to %0d",
+                       round, baseline[COUNTER_INSERT_FAILS], values[COUNTER_INSERT_FAILS]));
+      end
+      baseline = values;
+    end
+    note($sformatf("clear against an insert failure: %0d rounds cancelled the insert, %0d counted its drop", cancelled, counted));
+    if (cancelled == 0 || counted < 3) fail("the rounds did not cross from a cancelled insert to a counted drop");
+  endtask
 
   // clear in mid-traffic
   task automatic test_clear();
@@ -1989,6 +2119,7 @@ module ege_top_tb;
       for (int s = 0; s < 4; s++) id_queue.push_back(shard_pool[s][n]);
     end
     wait_quiet(40, 3000);
+    clear_meets_insert_fail();
   endtask
 
   // more than 256 keys in one shard
