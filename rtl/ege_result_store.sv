@@ -99,6 +99,7 @@ module ege_result_store
   logic [DEPTH-1:0][9:0]           result_value;
 
   logic [LANES-1:0]                return_now;
+  logic [LANES-1:0]                return_out;
   logic [2:0]                      return_count;
   logic [LANES-1:0][2:0]           return_rank;
   result_t [BANKS-1:0]             return_bank;
@@ -213,6 +214,10 @@ module ege_result_store
     end
   end
 
+  // the reset clears res_data through the lane select, which comes from flops, so that the path
+  // from the shard link to the output register gains no gate
+  assign return_out = return_now & {LANES{rst_n}};
+
   // a lookup that waited six cycles reaches the store at this same edge, so its result comes
   // from the shard flop directly
   always_comb begin
@@ -222,7 +227,7 @@ module ege_result_store
       logic [1:0] shard;
       entry = return_bank[return_pointer[1:0] + return_rank[k][1:0]];
       shard = entry.shard;
-      if (return_now[k]) begin
+      if (return_out[k]) begin
         if (entry.done) begin
           res_data_next[12*k +: 12] = {entry.overflow, entry.is_new, shard, entry.slot};
         end else begin

@@ -1565,6 +1565,19 @@ module ege_top_tb;
     check_counters(-1, -1, 0, values);
   endtask
 
+  // res_data is 0 on every lane without a result, from the first edge under the power-up reset on
+  task automatic watch_idle_results();
+    forever begin
+      @(posedge core_clk);
+      #(0.9 * period_ns);
+      for (int k = 0; k < 4; k++) begin
+        if (!res_valid[k] && res_data[12*k +: 12] !== 12'h000) begin
+          fail($sformatf("res_data lane %0d is %h with res_valid low", k, res_data[12*k +: 12]));
+        end
+      end
+    end
+  endtask
+
   // core reset alone in mid-traffic
   task automatic test_core_reset();
     logic [31:0] values [10];
@@ -1573,7 +1586,11 @@ module ege_top_tb;
     ahb_command_t commands [$];
     int waited;
     int assert_edge;
+    logic [3:0] due;
     watchdog_cycles = 30000;
+    fork
+      watch_idle_results();
+    join_none
     power_up();
     make_pool(256);
     for (int n = 0; n < 32; n++) grad_slots.push_back(10'(next_random(STREAM_TEST)));
@@ -1674,6 +1691,31 @@ module ege_top_tb;
     wait_core(500);
     stop_traffic();
     for (int n = 0; n < 8; n++) check_accumulator(grad_slots[n]);
+    check_counters(-1, -1, 0, values);
+
+    // reset asserted late in a cycle, with four results due at the next edge
+    make_shard_pools(16, 64'h0);
+    for (int n = 0; n < 16; n++) begin
+      for (int s = 0; s < 4; s++) id_queue.push_back(shard_pool[s][n]);
+    end
+    wait_quiet(20, 3000);
+    id_mode = 2;
+    wait_core(100);
+    @(posedge core_clk);
+    #(0.3 * period_ns);
+    due = '0;
+    foreach (result_queue[n]) begin
+      if (int'(result_queue[n].take_edge) + LATENCY == edge_count + 1) due = result_queue[n].mask;
+    end
+    if (due != 4'b1111) fail($sformatf("lanes %b due at the first edge under reset, expected all four", due));
+    core_rst_n = 1'b0;
+    id_mode = 0;
+    note("core reset asserted with four results due");
+    repeat (16) @(posedge core_clk);
+    #(0.3 * period_ns);
+    core_rst_n = 1'b1;
+    wait_id_ready(3000);
+    stop_traffic();
     check_counters(-1, -1, 0, values);
   endtask
 
