@@ -47,10 +47,14 @@ def run(engine, stream, cycles, warmup=100):
     return (engine.taken - start) / cycles
 
 
-def uniform_rate(admit_limit=8, miss=0.0, cycles=10000, seed=1, grants_counted=True):
+def uniform_rate(admit_limit=8, miss=0.0, cycles=10000, seed=1, grants_counted=True,
+                 balanced=False):
     rng = random.Random(seed)
     engine = model.Engine(admit_limit=admit_limit, grants_counted=grants_counted)
-    pool = [rng.getrandbits(64) for _ in range(512)]
+    if balanced:
+        pool = [ident for pool in ids_by_shard(rng, 128) for ident in pool]
+    else:
+        pool = [rng.getrandbits(64) for _ in range(512)]
     warm(engine, pool)
 
     def draw():
@@ -60,6 +64,21 @@ def uniform_rate(admit_limit=8, miss=0.0, cycles=10000, seed=1, grants_counted=T
 
     rate = run(engine, Stream(draw), cycles)
     return rate, engine
+
+
+def lookup_cycles(seed=14):
+    # one ID on lane 0 of a quiet engine, offered and taken in cycle t, counted to the cycle in
+    # which its result is on res_*, as bus_in of cycle t is on bus_out in cycle t + 3
+    engine = model.Engine()
+    ident = random.Random(seed).getrandbits(64)
+    for _ in range(4):
+        engine.step()
+    offered = engine.edge
+    assert engine.step([ident]) == 1
+    for _ in range(2 * model.LOOKUP_LATENCY):
+        engine.step()
+    seen = [edge for edge, lanes in engine.results if lanes[0] is not None]
+    return seen[0] - offered
 
 
 def four_shard_rate(cycles=5000, seed=2, new=False):
@@ -278,6 +297,8 @@ def main():
     rows = [
         ("uniform hits, pool 512, admission constant 8", dict(admit_limit=8)),
         ("uniform hits, pool 512, admission constant 7", dict(admit_limit=7)),
+        ("uniform hits, 128 IDs a shard, constant 8", dict(admit_limit=8, balanced=True)),
+        ("uniform hits, 128 IDs a shard, constant 7", dict(admit_limit=7, balanced=True)),
         ("uniform, one miss in sixty, constant 8", dict(admit_limit=8, miss=1 / 60)),
         ("uniform, one miss in sixty, constant 7", dict(admit_limit=7, miss=1 / 60)),
     ]
@@ -307,6 +328,7 @@ def main():
         print(f"  {label:48s} max wait {engine.max_wait}  max issue queue"
               f" {engine.max_issue_queue}  late results {engine.late_results}")
     print(f"  largest wait over the counted runs: {max(waits)} cycles (bound 6)")
+    print(f"  lookup latency: an ID taken in cycle t has its result in cycle t + {lookup_cycles()}")
 
     print()
     print("Insert queue under all-miss traffic into shard 0 (3,000 cycles)")

@@ -173,6 +173,16 @@ def test_uniform_rate_meets_requirement():
     assert engine.late_results == 0
 
 
+def test_balanced_uniform_rate_meets_requirement():
+    rate, engine = figures.uniform_rate(admit_limit=8, cycles=4000, seed=1, balanced=True)
+    assert rate >= 3.2
+    assert engine.max_wait <= 6
+
+
+def test_latency_counted_as_the_bus():
+    assert figures.lookup_cycles() == 11
+
+
 def test_four_shard_rate_is_four():
     rate, engine = figures.four_shard_rate(cycles=1000, seed=1)
     assert rate == 4.0

@@ -5,7 +5,8 @@ module ege_top_tb;
 
   localparam int SCAN_CHAINS = ege_pkg::SCAN_CHAINS;
   localparam int ACC_LANES = ege_pkg::ACC_LANES;
-  localparam int LATENCY = 10;
+  // an id taken in cycle t has its result in cycle t + LATENCY, as bus_in of cycle t is on bus_out in cycle t + 3
+  localparam int LATENCY = 11;
   localparam int STORE_ENTRIES = 48;
   localparam int FETCH_CREDITS = 8;
   // the ready outputs rise after this rising edge of core_clk, counting the first edge after the release as 1
@@ -327,7 +328,7 @@ module ege_top_tb;
 
   // expected results and fetches
   typedef struct packed {
-    logic [31:0] take_edge;
+    logic [31:0] take_cycle;
     logic [3:0] mask;
     logic [3:0] flex;
     logic [47:0] data;
@@ -390,7 +391,7 @@ module ege_top_tb;
 
   // bus
   logic [575:0] bus_history [8];
-  int bus_first_edge = -1;
+  int bus_first_cycle = -1;
   int bus_latency_seen = 0;
   int bus_checks = 0;
 
@@ -604,8 +605,8 @@ module ege_top_tb;
     logic [575:0] value;
     for (int i = 0; i < 9; i++) value[64*i +: 64] = next_random(STREAM_BUS);
     bus_in = value;
-    bus_history[(edge_count + 1) % 8] = value;
-    if (bus_first_edge < 0) bus_first_edge = edge_count + 1;
+    bus_history[edge_count % 8] = value;
+    if (bus_first_cycle < 0) bus_first_cycle = edge_count;
   endfunction
 
   function automatic void drive_core();
@@ -674,7 +675,7 @@ module ege_top_tb;
     if (taken == 4'b0000) return;
     if (first_id_edge_after_release < 0) first_id_edge_after_release = edge_count + 1;
     group = '0;
-    group.take_edge = 32'(edge_count + 1);
+    group.take_cycle = 32'(edge_count);
     group.mask = taken;
     for (int k = 0; k < 4; k++) begin
       if (taken[k]) begin
@@ -736,8 +737,8 @@ module ege_top_tb;
         expected = {2'b00, shard, 8'(ref_slot[id])};
       end
     end else if (got != expected) begin
-      fail($sformatf("lane %0d id %h taken at edge %0d: result %h (slot %h new %b overflow %b), expected %h (slot %h new %b overflow %b)",
-                     k, id, group.take_edge, got, got[9:0], got[10], got[11], expected, expected[9:0], expected[10], expected[11]));
+      fail($sformatf("lane %0d id %h taken in cycle %0d: result %h (slot %h new %b overflow %b), expected %h (slot %h new %b overflow %b)",
+                     k, id, group.take_cycle, got, got[9:0], got[10], got[11], expected, expected[9:0], expected[10], expected[11]));
     end
     if (expected[10]) begin
       count_new++;
@@ -819,18 +820,18 @@ module ege_top_tb;
         fail($sformatf("res_valid %b with no lookup outstanding", res_valid));
       end else begin
         group = result_queue.pop_front();
-        latency = edge_count - int'(group.take_edge);
+        latency = edge_count - int'(group.take_cycle);
         if (latency > max_latency) max_latency = latency;
         if (latency < min_latency) min_latency = latency;
-        if (latency != LATENCY) fail($sformatf("result of the ids taken at edge %0d came after %0d cycles", group.take_edge, latency));
-        if (res_valid != group.mask) fail($sformatf("res_valid %b, expected %b for the ids taken at edge %0d", res_valid, group.mask, group.take_edge));
+        if (latency != LATENCY) fail($sformatf("result of the ids taken in cycle %0d came after %0d cycles", group.take_cycle, latency));
+        if (res_valid != group.mask) fail($sformatf("res_valid %b, expected %b for the ids taken in cycle %0d", res_valid, group.mask, group.take_cycle));
         for (int k = 0; k < 4; k++) begin
           if (group.mask[k]) store_result(check_result_lane(group, k));
         end
       end
     end
-    while (result_queue.size() > 0 && int'(result_queue[0].take_edge) + LATENCY < edge_count) begin
-      fail($sformatf("no result for the ids taken at edge %0d (lanes %b)", result_queue[0].take_edge, result_queue[0].mask));
+    while (result_queue.size() > 0 && int'(result_queue[0].take_cycle) + LATENCY < edge_count) begin
+      fail($sformatf("no result for the ids taken in cycle %0d (lanes %b)", result_queue[0].take_cycle, result_queue[0].mask));
       for (int k = 0; k < popcount4(result_queue[0].mask); k++) store_result(1'b0);
       void'(result_queue.pop_front());
     end
@@ -908,15 +909,15 @@ module ege_top_tb;
 
   function automatic void check_bus();
     int found;
-    if (bus_first_edge < 0 || edge_count - 6 < bus_first_edge) return;
+    if (bus_first_cycle < 0 || edge_count - 6 < bus_first_cycle) return;
     bus_checks++;
-    if (bus_out == bus_history[(edge_count + 1 - 3) % 8]) begin
+    if (bus_out == bus_history[(edge_count - 3) % 8]) begin
       bus_latency_seen = 3;
       return;
     end
     found = -1;
     for (int d = 1; d <= 6; d++) begin
-      if (d != 3 && bus_out == bus_history[(edge_count + 1 - d) % 8]) found = d;
+      if (d != 3 && bus_out == bus_history[(edge_count - d) % 8]) found = d;
     end
     bus_latency_seen = found;
     fail($sformatf("bus_out is not bus_in of three cycles before (matches %0d cycles)", found));
@@ -1705,7 +1706,7 @@ module ege_top_tb;
     #(0.3 * period_ns);
     due = '0;
     foreach (result_queue[n]) begin
-      if (int'(result_queue[n].take_edge) + LATENCY == edge_count + 1) due = result_queue[n].mask;
+      if (int'(result_queue[n].take_cycle) + LATENCY == edge_count + 1) due = result_queue[n].mask;
     end
     if (due != 4'b1111) fail($sformatf("lanes %b due at the first edge under reset, expected all four", due));
     core_rst_n = 1'b0;
