@@ -117,6 +117,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - The admission reads its own 16-flop copy of the lanes taken, decoded by shard, which is placed next to the ready pins. The placed top then reads -4.0 ps at the slow corner.
      - runs top_place_6 and top_place_7; every bench run
+   * - R20
+     - The lookup latency was counted from the edge that takes the ID to the edge that loads ``res_*``, and the row-data bus from the cycle of ``bus_in`` to the cycle of ``bus_out``. Counted as the bus is, an ID taken in cycle t has its result in cycle t + 11, against at most 10 in the requirements.
+     - high
+     - None, so the latency is listed as a miss at 11 cycles. It is set by the longest wait in an issue queue, 6 cycles. The admission constant 7 bounds the wait at 5 and gives 10 cycles with every path kept, but test=workload then takes 3.151 lookups a cycle on a pool of 128 IDs a shard (the model 3.154) against 3.2 (run record latency_1). Merging the hash into the issue register's cycle would put the hash cycle, which signed off at -6.5 ps in release_8 (L5), in front of the link's 207.8 ps in the spine and 402.5 ps in the partition at placement (Matara-EGE partition timing budgets). Driving ``res_*`` from the shard's result flop at the longest wait would add the partition's 199.5 ps and the spine's 469.0 ps to the port's 400 ps of external delay, 1,068 ps before the wire to the north edge. The result flop itself ends the macro read cycle of the hardened partition, which the tag compare fills.
+     - every bench run (latency of exactly 11 cycles), test=workload, ``model/test_model.py`` (latency and balanced rate)
 
 
 Cases from a second review of the plan
@@ -165,7 +170,7 @@ The revised plan (Matara-EGE specification and Matara-EGE ports and registers, w
      - All IDs in shard 0 with B = 7. The held group taken at edge 100 and an idle grant made in cycle 100 reach the issue queue at edge 101. If the grant goes first, the held lookup waits seven cycles and its result misses E10.
      - high
      - The RTL writes the held group's lanes before the bubble. A directed run of all-miss traffic met the case 72 times, with no wait over 6 and every result at E+10. The specification now states the order.
-     - every bench run checks a latency of exactly 10
+     - every bench run checks a latency of exactly 11 cycles, counted as for the row-data bus
    * - F2
      - A snapshot copies a counter whose registered carry has not yet reached its upper half, so 0x0000_FFFC plus four reads as 0.
      - medium

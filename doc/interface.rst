@@ -1,7 +1,7 @@
 Matara-EGE ports and registers
 ==============================
 
-Matara-EGE takes up to four 64-bit embedding IDs a cycle, gives each one a slot of its shard, returns the slot on the same lane exactly ten cycles later, and asks the HBM controller for the row of every new slot. In the backward pass it adds BF16 gradient beats into FP32 accumulators kept per slot. An AHB-Lite slave holds the configuration, the counters and a window into the memories. This document gives every port and register of ``ege_top`` and of its partition ``ege_shard``, and the outcome wherever two requests can meet on one address or resource.
+Matara-EGE takes up to four 64-bit embedding IDs a cycle, gives each one a slot of its shard, returns the slot on the same lane exactly 11 cycles later, and asks the HBM controller for the row of every new slot. In the backward pass it adds BF16 gradient beats into FP32 accumulators kept per slot. An AHB-Lite slave holds the configuration, the counters and a window into the memories. This document gives every port and register of ``ege_top`` and of its partition ``ege_shard``, and the outcome wherever two requests can meet on one address or resource.
 
 All core-domain ports are sampled and driven on the rising edge of ``core_clk``. AHB-Lite ports belong to ``hclk``. A transfer on a valid/ready lane happens at an edge where both are high.
 
@@ -135,7 +135,7 @@ Lookup
 
 The admission offers m lanes a cycle, ``id_ready`` = 2^m - 1, from registered state only, so ``id_ready`` never depends on ``id_valid`` of the same cycle. A lane k < m with ``id_valid[k]`` low is a bubble. Its ID is hashed (see Hash) to a shard and two buckets.
 
-Every ID taken at edge E has its result on the same lane at edge E+10: ``res_valid[k]`` is high for exactly that one cycle, and lanes that took no ID at E give ``res_valid[k]`` = 0 at E+10. The results of IDs taken at one edge leave together, so results are in order by construction.
+An ID taken in cycle t, with ``id_valid[k]`` and ``id_ready[k]`` high in that cycle, has its result on the same lane in cycle t+11, counted as for the row-data bus. ``res_valid[k]`` is high in that cycle alone, and a lane that took no ID in cycle t has ``res_valid[k]`` = 0 in cycle t+11. The results of IDs taken in one cycle leave together, so results are in order by construction.
 
 .. list-table:: result of one lookup
    :header-rows: 1
@@ -228,7 +228,7 @@ With ACC_LANES = 4 a shard completes one gradient row every four cycles, whether
 Row-data bus
 ------------
 
-``bus_out`` at edge E+3 equals ``bus_in`` sampled at edge E. The bus has three pipeline stations and no reset or enable, and keeps flowing through either reset and through a clear.
+``bus_out`` in cycle t+3 equals ``bus_in`` of cycle t. The bus has three pipeline stations and no reset or enable, and keeps flowing through either reset and through a clear.
 
 Registers
 ---------

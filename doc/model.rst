@@ -6,7 +6,7 @@ The reference model of Matara-EGE is a Python module, ``model/ege_model.py``, wi
 Cycle conventions
 -----------------
 
-The model steps from edge to edge. A value launched at edge n is seen during cycle n and captured at edge n+1. An ID taken at edge E is in the ingress register from E, enters its shard's issue queue or the issue register at E+1, and is issued at E+1+w, where w is its wait in the queue. The macros take the address at E+2+w, the shard's result flop captures at E+3+w, and the spine takes the result at E+4+w. The result leaves on ``res_*`` at E+10, so w must not exceed 6. At w = 6 the result arrives at the edge at which it leaves, so the result output register must be loaded from the shard link directly at that edge.
+The model steps from edge to edge. A value launched at edge n is seen during cycle n and captured at edge n+1. An ID taken at edge E is in the ingress register from E, enters its shard's issue queue or the issue register at E+1, and is issued at E+1+w, where w is its wait in the queue. The macros take the address at E+2+w, the shard's result flop captures at E+3+w, and the spine takes the result at E+4+w. The output register takes the result at E+10, so w must not exceed 6. At w = 6 the result arrives at the edge at which it leaves, so the result output register must be loaded from the shard link directly at that edge. An ID offered in cycle E-1 therefore has its result on ``res_*`` in cycle E+10, 11 cycles later, counted as for the row-data bus, whose ``bus_in`` of cycle t is on ``bus_out`` in cycle t+3.
 
 The model makes the following choices where the interface specification leaves the detail open.
 
@@ -34,7 +34,7 @@ The model makes the following choices where the interface specification leaves t
 Figures
 -------
 
-The figures below are printed by ``python3 model/figures.py``, which runs in about 20 seconds. Lookup rates are the mean of four seeds over 10,000 cycles after warm-up.
+The figures below are printed by ``python3 model/figures.py``, which runs in about 30 seconds. Lookup rates are the mean of four seeds over 10,000 cycles after warm-up.
 
 .. list-table:: throughput and latency
    :header-rows: 1
@@ -48,6 +48,12 @@ The figures below are printed by ``python3 model/figures.py``, which runs in abo
      - at least 3.2
    * - same, admission constant 7
      - 3.145 lookups/cycle
+     -
+   * - uniform IDs, hits only, pool of 128 IDs a shard, admission constant 8
+     - 3.293 lookups/cycle
+     - at least 3.2
+   * - same, admission constant 7
+     - 3.154 lookups/cycle
      -
    * - uniform IDs, one miss in sixty, constant 8
      - 3.249 lookups/cycle
@@ -67,6 +73,9 @@ The figures below are printed by ``python3 model/figures.py``, which runs in abo
    * - largest wait in an issue queue, every run with grants counted
      - 6 cycles
      - at most 6
+   * - lookup latency, one ID on a quiet engine taken in cycle t
+     - result in cycle t + 11
+     - at most t + 10 (missed)
    * - gradient rows, one shard, ACC_LANES = 4, distinct or repeated slot
      - one row in 4.02 cycles
      - one in 4
@@ -148,7 +157,7 @@ Derived depths
    * - ADMIT_LIMIT
      - 8
      - 8
-     - w is at most B - 1 + m - 1 with B + m at most the constant, so 8 gives w at most 6, which L = 10 allows. 7 keeps w at 5 and gives 3.145.
+     - w is at most B - 1 + m - 1 with B + m at most the constant, so 8 gives w at most 6 and a result 11 cycles after its ID. 7 keeps w at 5 and the latency at 10 cycles, but the rate falls to 3.145, or 3.154 on a pool of 128 IDs a shard.
    * - ISSUE_QUEUE_DEPTH
      - 8
      - 7
@@ -217,7 +226,7 @@ Each counterexample below was found by the models with the rule as first written
      - directed test
    * - A lookup waits seven cycles (pipeline.m and the cycle model, 16 late results in 3,000 cycles).
      - A grant that enters the issue queue at the edge where the spine takes a full group is counted in B only from the next cycle. The grant is counted in B of the cycle in which it is granted.
-     - Fill one shard's insert queue to the threshold with new IDs, then offer four IDs of that shard in each of the next three cycles. Every result must leave exactly ten cycles after its ID.
+     - Fill one shard's insert queue to the threshold with new IDs, then offer four IDs of that shard in each of the next three cycles. Every result must leave exactly 11 cycles after its ID.
    * - A window access is done twice (messages.m).
      - ``win_valid`` stays high in the cycle of ``win_done``, and the shard took it as a new access. The shard ignores ``win_valid`` in the cycle in which its own ``win_done`` is high.
      - A WIN_DATA write followed at once by a WIN_DATA read of another word, and a read issued with no other traffic. Each access must give one ``win_done`` and the read must return the written macro word.
@@ -237,7 +246,7 @@ Each counterexample below was found by the models with the rule as first written
 Tests
 -----
 
-``python3 -m pytest model/test_model.py`` runs in about two seconds and covers the hash round trips, reach and spread, the tag and bucket fields, FP32 addition against NumPy float32 on normal values and against hand-worked cases for rounding, subnormal, infinity and NaN, widening, fetch parity, the admission bound with and without grants, the lookup rate, results and fetches against a functional model, overflow after 256 slots, gradient rates and sums, and the fetch credit loop.
+``python3 -m pytest model/test_model.py`` runs in about two seconds and covers the hash round trips, reach and spread, the tag and bucket fields, FP32 addition against NumPy float32 on normal values and against hand-worked cases for rounding, subnormal, infinity and NaN, widening, fetch parity, the admission bound with and without grants, the lookup rate on a random and on a balanced pool, the latency counted in cycles as the bus is counted, results and fetches against a functional model, overflow after 256 slots, gradient rates and sums, and the fetch credit loop.
 
 Not checked
 -----------

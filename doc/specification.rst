@@ -38,7 +38,7 @@ The model figures were taken with idle-cycle grants that do not stop admission (
 Lookup pipeline
 ---------------
 
-A lookup takes 10 cycles from the edge that takes its ID (E0) to the edge that puts its result on the same lane of ``res_*`` (E10). The latency does not depend on traffic, so the results of one transfer leave together and return is in order without reordering logic. A lookup may wait d = 0 to 6 cycles in its shard's issue queue, and the rest of the pipeline is fixed.
+An ID taken in cycle t has its result on the same lane of ``res_*`` in cycle t + 11. Cycles are counted as for the row-data bus, whose ``bus_in`` of cycle t is on ``bus_out`` in cycle t + 3. The edge at the end of cycle t takes the ID (E0 in the table below), and the edge at the end of cycle t + 10 loads the ``res_*`` register (E10). The latency does not depend on traffic, so the results of one transfer leave together and return is in order without reordering logic. A lookup may wait d = 0 to 6 cycles in its shard's issue queue, and the rest of the pipeline is fixed.
 
 .. list-table:: lookup pipeline
    :header-rows: 1
@@ -69,6 +69,8 @@ A lookup takes 10 cycles from the edge that takes its ID (E0) to the edge that p
 
 With d = 6 the result reaches the store at E10, so the output register takes it directly from the shard link at that edge.
 
+The requirements allow at most 10 cycles, so the latency misses them by one cycle. It is set by the longest wait, and a bound of 5 costs the uniform rate (see Admission). No stage can be removed instead within the 1.0 ns period, as worked through in Design review, R20.
+
 The pending search in the read cycle covers 22 registers: the 16 insert queue entries, the entry being written, the displaced resident in the kick register and the four stash entries. It starts from flops and is ORed with the four 54-bit tag compares. The lookup issued one cycle earlier has already written its key into the tail entry of the insert queue, and that entry joins the search once the earlier result is known to be new. Two lookups of one key in consecutive cycles therefore return one slot.
 
 Lanes inside the offered range with ``id_valid`` low are bubbles. They take no store entry and no issue slot, and ``res_data`` is 0 on every lane without a result.
@@ -81,7 +83,7 @@ The spine offers m lanes a cycle, with m = min(4, 8 - B, F).
 * B is the largest, over the four shards, of the issue queue occupancy at the start of the cycle plus the lanes of that shard in the group held in the ingress register. Granted idle cycles sit in the issue queue and count in its occupancy.
 * F is 48 minus the store entries in use minus the lanes held in the ingress register. Entries freed at the same edge are not counted.
 
-A lookup waits at most B - 1 + m - 1 cycles, so the constant 8 bounds the wait at 6, which the latency of 10 allows. With 7 the wait stays at 5 and the uniform rate falls to 3.145.
+A lookup waits at most B - 1 + m - 1 cycles, so the constant 8 bounds the wait at 6, which sets the latency at 11 cycles. The constant 7 would bound the wait at 5 and the latency at 10 cycles, but the uniform rate then falls to 3.154 in the model and 3.151 in the testbench on a pool of 128 IDs a shard, below the 3.2 required.
 
 A shard raises ``idle_req`` when it needs cycles without a lookup. The spine registers each ``idle_req`` once more. While any of these copies is high, the spine grants each requesting shard one idle cycle per cycle and offers no lanes at all. The grant enters the issue queue behind the lookups already there. The group held in the ingress register was offered a cycle earlier and reaches the issue queue at the same edge as a grant made in that cycle, so at any edge the held group's lanes are written first and the bubble after them. With that order no lookup waits longer than 6 cycles.
 
@@ -467,7 +469,7 @@ The depths are derived in Reference model, section Derived depths.
      - basis
    * - LOOKUP_LATENCY
      - 10
-     - four base stages, 6 cycles of queueing
+     - edges from E0 to E10, four base stages and 6 cycles of queueing, so the result is on ``res_*`` 11 cycles after its ID
    * - ADMIT_LIMIT
      - 8
      - wait at most 6 cycles

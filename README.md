@@ -1,6 +1,6 @@
 # Matara-EGE
 
-Matara-EGE is the embedding ID deduplication and gather engine of a recommendation training accelerator, in ASAP7 at 1.0 GHz. Each cycle it takes up to four 64-bit embedding IDs, hashes each to one of four shards, and returns on the same lane, exactly ten cycles later, the slot that the ID holds in its shard's two-way cuckoo table, allocating a new slot and asking the HBM controller for the row when the ID is new. In the backward pass it adds BF16 gradient beats into FP32 accumulators per slot. The top level, `ege_top`, holds the spine logic in a central trunk and four placements (R0, MX, MY, R180) of one hardened partition, `ege_shard`, with six `fakeram_256x128` macros each.
+Matara-EGE is the embedding ID deduplication and gather engine of a recommendation training accelerator, in ASAP7 at 1.0 GHz. Each cycle it takes up to four 64-bit embedding IDs, hashes each to one of four shards, and returns on the same lane, exactly 11 cycles later, the slot that the ID holds in its shard's two-way cuckoo table, allocating a new slot and asking the HBM controller for the row when the ID is new. In the backward pass it adds BF16 gradient beats into FP32 accumulators per slot. The top level, `ege_top`, holds the spine logic in a central trunk and four placements (R0, MX, MY, R180) of one hardened partition, `ege_shard`, with six `fakeram_256x128` macros each.
 
 ![ege_top after routing, release_10: four partitions around the trunk, metal M2 to M7](runs/pictures/ege_top_route.png)
 
@@ -28,6 +28,7 @@ Closed:
 
 Open:
 
+- Lookup latency: an ID taken in cycle t has its result in cycle t + 11, counted as the bus counts its three cycles, against at most 10. Bounding the issue-queue wait at 5 gives 10 cycles but 3.151 lookups a cycle on balanced uniform IDs, under 3.2, and no stage can be removed within the period (review finding R20, run record latency_1).
 - Top slew: release_10's electrical check is open on its pending row (7 of 13 items passed). The final stage's report reads 9 pins over 320 ps at SS on one data net, `net18479` from the placement buffer `place18484` (BUFx2, already SLVT) to 9 loads about 45 um south (worst 390.1 ps); release_9's scan-enable net is gone from the report. The routed ECO can't buffer, so both nets need their repair before routing; the scan-enable kind is now split at the tree (run record top_cts_8), the data net is not yet handled.
 - Top port skew: 62.0 ps on `core_clk` at SS in release_9 (limit 50 ps), 9 port registers over, the worst `g_issue[2].u_issue_queue.room[2]`. Cause traced: ungated port registers on the spine's tap trees against a mean raised by gate copies and useful skew. The port window step (run record top_cts_9) is in the flow but not yet in a release. Release_10's clocks check had not reported at landing.
 - Top detailed route: 1 M2 spacing marker against `u_shard1`'s edge in the trunk's north-west corner in release_10 (2 in release_9, 6 in release_8), from iteration 21 to the cap; the corner's westmost site column holds a stack of long-wire buffers of the result and fetch outputs, and the north edge's output buffers crowd the same corner (review finding L6, run records top_route_7 and release_10).
@@ -47,7 +48,7 @@ Testbench figures come from the bench runs inside the partition's sign-off runs 
 |---|---|---|---|
 | lookups per cycle, uniform IDs | at least 3.2 | 3.288 | bench, test=workload (model: 3.271) |
 | lookups per cycle, four shards | 4.0 | 4.000 | bench, test=peak |
-| lookup latency | at most 10, fixed | 10 on every lookup | bench, every run |
+| lookup latency | at most 10, fixed | 11 on every lookup, counted as for the bus (miss) | bench, every run |
 | row-data bus latency | exactly 3 cycles | 3 | bench, every run |
 | gradient rows per cycle, one shard | one per 4 cycles | 0.2500 at ACC_LANES = 4 | bench, test=workload |
 | setup and hold, `ege_shard`, routed | met at every corner, both modes | +10.4 ps setup, +10.7 ps hold | sign-off runs of release_6 to release_8 |
