@@ -117,11 +117,6 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - The admission reads its own 16-flop copy of the lanes taken, decoded by shard, which is placed next to the ready pins. The placed top then reads -4.0 ps at the slow corner.
      - runs top_place_6 and top_place_7; every bench run
-   * - R20
-     - The lookup latency was counted from the edge that takes the ID to the edge that loads ``res_*``, and the row-data bus from the cycle of ``bus_in`` to the cycle of ``bus_out``. Counted as the bus is, an ID taken in cycle t has its result in cycle t + 11, against at most 10 in the requirements.
-     - high
-     - None, so the latency is listed as a miss at 11 cycles. It is set by the longest wait in an issue queue, 6 cycles. The admission constant 7 bounds the wait at 5 and gives 10 cycles with every path kept, but test=workload then takes 3.151 lookups a cycle on a pool of 128 IDs a shard (the model 3.154) against 3.2 (run record latency_1). Merging the hash into the issue register's cycle would put the hash cycle, which signed off at -6.5 ps in release_8 (L5), in front of the link's 207.8 ps in the spine and 402.5 ps in the partition at placement (Matara-EGE partition timing budgets). Driving ``res_*`` from the shard's result flop at the longest wait would add the partition's 199.5 ps and the spine's 469.0 ps to the port's 400 ps of external delay, 1,068 ps before the wire to the north edge. The result flop itself ends the macro read cycle of the hardened partition, which the tag compare fills.
-     - every bench run (latency of exactly 11 cycles), test=workload, ``model/test_model.py`` (latency and balanced rate)
 
 
 Cases from a second review of the plan
@@ -471,3 +466,23 @@ To take the flight of the shard bits out of the ingress cycle, a change proposed
 
 What went in instead changes no register and no function. The four Feistel rounds and the shard whitening were written as one XOR chain each, four levels a round on the ingress path. They are now grouped as a balanced tree, three levels a round and one for the whitening. A SAT miter of the two ``hash_finish`` functions over all 64 inputs proves them equal, and the testbench runs pass unchanged. A trial that held the issue queues at the north end, so that the flight would fall in the issue register's cycle to the partitions, cost the gradient inputs 80 ps at placement and was taken out (run record top_place_2).
 
+
+Faults found in the port counts
+-------------------------------
+
+A comparison of the lookup latency with the row-data bus's count of its three cycles found the fault below, which no review of the plan had found.
+
+.. list-table:: findings in the port counts
+   :header-rows: 1
+   :widths: 5 37 7 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The lookup latency was counted from the edge that takes the ID to the edge that loads ``res_*``, and the row-data bus from the cycle of ``bus_in`` to the cycle of ``bus_out``. Counted as the bus is, an ID taken in cycle t has its result in cycle t + 11, against at most 10 in the requirements.
+     - high
+     - None, so the latency is listed as a miss at 11 cycles. It is set by the longest wait in an issue queue, 6 cycles. The admission constant 7 bounds the wait at 5 and gives 10 cycles with every path kept, but test=workload then takes 3.151 lookups a cycle on a pool of 128 IDs a shard (the model 3.154) against 3.2 (run record latency_1). Merging the hash into the issue register's cycle would put the hash cycle, which signed off at -6.5 ps in release_8 (L5), in front of the link's 207.8 ps in the spine and 402.5 ps in the partition at placement (Matara-EGE partition timing budgets). Driving ``res_*`` from the shard's result flop at the longest wait would add the partition's 199.5 ps and the spine's 469.0 ps to the port's 400 ps of external delay, 1,068 ps before the wire to the north edge. The result flop itself ends the macro read cycle of the hardened partition, which the tag compare fills.
+     - every bench run (latency of exactly 11 cycles), test=workload, ``model/test_model.py`` (latency and balanced rate)

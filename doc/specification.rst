@@ -69,7 +69,7 @@ An ID taken in cycle t has its result on the same lane of ``res_*`` in cycle t +
 
 With d = 6 the result reaches the store at E10, so the output register takes it directly from the shard link at that edge.
 
-The requirements allow at most 10 cycles, so the latency misses them by one cycle. It is set by the longest wait, and a bound of 5 costs the uniform rate (see Admission). No stage can be removed instead within the 1.0 ns period, as worked through in Design review, R20.
+The requirements allow at most 10 cycles, so the latency misses them by one cycle. It is set by the longest wait, and a bound of 5 costs the uniform rate (see Admission). No stage can be removed instead within the 1.0 ns period, as worked through in Design review, C1.
 
 The pending search in the read cycle covers 22 registers: the 16 insert queue entries, the entry being written, the displaced resident in the kick register and the four stash entries. It starts from flops and is ORed with the four 54-bit tag compares. The lookup issued one cycle earlier has already written its key into the tail entry of the insert queue, and that entry joins the search once the earlier result is known to be new. Two lookups of one key in consecutive cycles therefore return one slot.
 

@@ -55,5 +55,5 @@ The rate falls by about 0.13 lookups a cycle in both pools and ends 0.05 under t
 The admission must count all offered lanes against the fullest shard, because ``id_ready`` is
 formed before the shards of the offered IDs are known, and one cycle less of headroom costs about
 one lane in every eight cycles. The trial was not landed. The design keeps the constant 8, and
-the latency of 11 cycles stands as a miss (Design review, R20). The trial's timing was not checked,
+the latency of 11 cycles stands as a miss (Design review, C1). The trial's timing was not checked,
 since it changed only constants and the width of the room vectors.

@@ -28,7 +28,7 @@ Closed:
 
 Open:
 
-- Lookup latency: an ID taken in cycle t has its result in cycle t + 11, counted as the bus counts its three cycles, against at most 10. Bounding the issue-queue wait at 5 gives 10 cycles but 3.151 lookups a cycle on balanced uniform IDs, under 3.2, and no stage can be removed within the period (review finding R20, run record latency_1).
+- Lookup latency: an ID taken in cycle t has its result in cycle t + 11, counted as the bus counts its three cycles, against at most 10. Bounding the issue-queue wait at 5 gives 10 cycles but 3.151 lookups a cycle on balanced uniform IDs, under 3.2, and no stage can be removed within the period (review finding C1, run record latency_1).
 - Top slew: release_10's electrical check is open on its pending row (7 of 13 items passed). The final stage's report reads 9 pins over 320 ps at SS on one data net, `net18479` from the placement buffer `place18484` (BUFx2, already SLVT) to 9 loads about 45 um south (worst 390.1 ps); release_9's scan-enable net is gone from the report. The routed ECO can't buffer, so both nets need their repair before routing; the scan-enable kind is now split at the tree (run record top_cts_8), the data net is not yet handled.
 - Top port skew: 62.0 ps on `core_clk` at SS in release_9 (limit 50 ps), 9 port registers over, the worst `g_issue[2].u_issue_queue.room[2]`. Cause traced: ungated port registers on the spine's tap trees against a mean raised by gate copies and useful skew. The port window step (run record top_cts_9) is in the flow but not yet in a release. Release_10's clocks check had not reported at landing.
 - Top detailed route: 1 M2 spacing marker against `u_shard1`'s edge in the trunk's north-west corner in release_10 (2 in release_9, 6 in release_8), from iteration 21 to the cap; the corner's westmost site column holds a stack of long-wire buffers of the result and fetch outputs, and the north edge's output buffers crowd the same corner (review finding L6, run records top_route_7 and release_10).
