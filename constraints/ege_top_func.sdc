@@ -79,7 +79,7 @@ set_input_delay {*}$core -min 0 $core_scan_in
 # than at the top alone (bus_in up to 10.7 ps in release_7; fetch_credit[2] -5.95 ps in release_10,
 # shift mode), so the flow's hold repair sees those budgets 20 ps shorter. The id and gradient inputs
 # keep theirs: with the shorter budget their hold buffers took grad_data[26] to -110.8 ps of setup at
-# global route in a trial, and flat timing met their hold in release_10.
+# global route (run record top_grt_5), and flat timing met their hold in release_10.
 if {[info exists ::env(EGE_SCAN_FREE)]} {
   set_input_delay {*}$core -min -20 [get_ports {fetch_credit[*] bus_in[*]}]
 }
