@@ -56,3 +56,12 @@ The same trial first stopped in the top's placement on the new unconstrained-end
 fabric domain's synchronizer of ``core_rst_n`` (an asynchronous input with no launching clock), and
 the partition's placement had stopped on 3,356 SE pins before the check held the mode pins low;
 commits b718cc4 and 8610d5e mend both.
+
+Slew at this stage: the 38 pins over the limit lie on a few nets, each driven by a placement buffer
+(BUFx2, LVT) that repair had left, for example ``net18353`` from ``place18358`` at (156.4, 406.6) um
+to 9 loads between 341 and 393 um, 41.1 fF of wire, 462.5 ps at ``place18357/A``; release_10's routed
+miss, ``net18479`` from ``place18484`` at (156.4, 410.4) um, was of the same kind. The stage runs
+``repair_design`` before its timing repair only. On this stage's database, by hand, one more
+``repair_design -slew_margin 20 -cap_margin 20`` on the global-route wires found 53 slew violations,
+resized 7 cells and inserted 55 buffers in 51 nets, after which no pin was over the limit. The global
+route stage now ends its repairs with that pass (commit named in ``runs/runs.csv``, release_11).

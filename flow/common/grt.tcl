@@ -80,6 +80,10 @@ if {![info exists skip_timing_repair]} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 }
+# slew once more on the same wires: after the timing repair, placement buffers (BUFx2) were left
+# driving 8 or 9 loads 45 to 65 um away at up to 462 ps (run record top_grt_5), which the routed ECO
+# can only swap (release_10: 390 ps routed on such a net); a second pass fixed all 53 pins there
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement {*}$detail_place_args
 partitions_as_cells 1
