@@ -7,15 +7,19 @@ Matara-EGE is the embedding ID deduplication and gather engine of a recommendati
 The routed assembled top of release_10 (commit 7d7aafa), drawn by `scripts/gds_picture.py` from its merged GDS. The routed partition alone is in `runs/pictures/ege_shard_route.png`.
 
 ## Status
-The design is not signed off. The newest release run is release_10 (`make signoff` on a clean clone of 7d7aafa on a replaced machine, every build started empty; run record release_10). It was still running when this session had to land: its partition passed sign-off (SIGNOFF PASS, 29 checks) and its top reached sign-off, whose figures below are those that had been reported at landing; the project's own scripts had not yet run in it, and flat timing and the spine offset were run by hand on its build beside its sign-off.  At landing the top's sign-off had passed slack (36 of 36: setup and hold met in both modes at every corner), DRC, LVS, IR, power and the gate simulations, had electrical (slew) and routing (1 marker) open on their pending rows, and had not yet reported clocks and the goals.
+The design is not signed off. The newest release run is release_11 (`make signoff` on a clean clone of 3b6a07a on a replaced machine, every build started empty, advanced to 9113548 before the top's global route; run record release_11). It holds every change listed below. It was still running when this session had to land: its partition had passed sign-off (SIGNOFF PASS, 29 checks) and its top was in the clock tree stage after placement at -7.28 ps in the flow's mode, so none of its top-level results are in. Until its top sign-off is recorded, the top's figures below are release_10's (commit 7d7aafa), whose layout predates these changes, and release_9's sign-off figures stay in `runs/signoff.csv`.
 
-Release_9's sign-off figures stay in `runs/signoff.csv` until a release's sign-off record lands.
+Since release_10, in release_11:
 
-Since release_9, each change with its run record:
-
-- The routed ECO, the re-route ECO and the final stage read the extraction once per corner by name; read once, the fast corner had not timed as sign-off does (review finding L12). In release_10 the ECO read hold at +0.83 ps as sign-off did, and the bus-station path that release_9 missed is met.
-- The routed ECO's retry marks a retried attempt's error lines, so that a stage whose ECO passed on a retry passes (CI test under the stage runner).
-- After release_10 started, not yet in a release: the tree stage splits the clock gates' shared test-enable nets into clusters of at most 24 SE pins behind a BUFx4 (review finding L13, run record top_cts_8: worst SE pin slew at global route 94.4 ps against 184.0 ps), and moves port registers more than 35 ps before the mean at SS behind a BUFx4 per leaf net (review finding L14, run record top_cts_9: on release_10's tree, 203 such registers to none with 53 buffers; in the flow's own tree stage on the same placement, 193 to 3 with 50 buffers).
+- Repairs at the ports and registers, each with a testbench check that failed on the RTL before it:
+  - `res_data` is 0 on every lane without a result, also in the first cycle of a core reset (test=core_reset);
+  - INSERT_FAIL and PARITY_ERROR stay clear for two more edges after `clear_start`, so that a drop of the discarded table no longer sets INSERT_FAIL after a clear (test=clear);
+  - STATUS reads CLEAR_BUSY 1 whenever it reads CORE_RESET 1 (test=core_reset);
+  - a counter read that waits for a snapshot cut short by a fabric reset ends with OKAY when a core reset meets it (test=fabric_reset);
+  - the config, window and snapshot clock gates and the counters take a copy of the core reset that changes only at a `core_clk` edge, so that a snapshot is copied whole or not at all. A structural check (`scripts/reset_enables.py`, CI step `reset_enables`) fails on any clock-gate enable, or enable of a register without reset, on a path from `core_rst_n`. It allows the eight ID and gradient lane gates, whose enables carry `id_ready` and `grad_ready` and whose registers are read only behind valid flops that the reset clears.
+- Lookup latency counted in port cycles, as the row-data bus is counted: 11 cycles, a miss (see Open).
+- Flow: every stage from placement to the final stage of both levels stops on an unconstrained endpoint, read with `scan_en` and `test_mode` held low as the functional mode holds them (CI test `stage_check_constrained`). The flow's SDC gives `core_rst_n` a launching clock, which the fabric synchronizer's first stage needed for that check. The flow's hold budget is 20 ps shorter on `fetch_credit` as on `bus_in`, for flat timing's earlier reference (run record top_grt_5). The global route stage repairs slew once more after its timing repair, and the routed ECO buffers a net that its flavour swap leaves over the slew limit (run record top_grt_5). The tree stage's split of the clock gates' test-enable nets and its port window (run records top_cts_8 and top_cts_9) are in a release for the first time.
+- Documents: the interface and the specification state the fetch pointer's rate, the latencies in port cycles, the counters after a cut snapshot, when a CTRL write takes effect, ERROR without wait states, the ERROR that ends a SNAPSHOT, the clock range and the pool of uniform IDs.
 
 Closed:
 
@@ -29,10 +33,12 @@ Closed:
 Open:
 
 - Lookup latency: an ID taken in cycle t has its result in cycle t + 11, counted as the bus counts its three cycles, against at most 10. Bounding the issue-queue wait at 5 gives 10 cycles but 3.151 lookups a cycle on balanced uniform IDs, under 3.2, and no stage can be removed within the period (review finding C1, run record latency_1).
-- Top slew: release_10's electrical check is open on its pending row (7 of 13 items passed). The final stage's report reads 9 pins over 320 ps at SS on one data net, `net18479` from the placement buffer `place18484` (BUFx2, already SLVT) to 9 loads about 45 um south (worst 390.1 ps); release_9's scan-enable net is gone from the report. The routed ECO can't buffer, so both nets need their repair before routing; the scan-enable kind is now split at the tree (run record top_cts_8), the data net is not yet handled.
-- Top port skew: 62.0 ps on `core_clk` at SS in release_9 (limit 50 ps), 9 port registers over, the worst `g_issue[2].u_issue_queue.room[2]`. Cause traced: ungated port registers on the spine's tap trees against a mean raised by gate copies and useful skew. The port window step (run record top_cts_9) is in the flow but not yet in a release. Release_10's clocks check had not reported at landing.
-- Top detailed route: 1 M2 spacing marker against `u_shard1`'s edge in the trunk's north-west corner in release_10 (2 in release_9, 6 in release_8), from iteration 21 to the cap; the corner's westmost site column holds a stack of long-wire buffers of the result and fetch outputs, and the north edge's output buffers crowd the same corner (review finding L6, run records top_route_7 and release_10).
-- Flat timing at FF in release_10 (by hand on its build): func met (hold +0.83 ps), shift-mode hold -5.95 ps from the input `fetch_credit[2]` to its port register (release_9: -13.02 ps). Cause: the budgets count from the mean arrival of all registers, and flat timing counts the partitions' registers, which sit 13.5 to 22.2 ps before the spine's at FF (spine offset of release_10), so its reference is earlier than the top's sign-off reference, which sees the partitions through their views.
+- The lookup rate: test=workload draws one random pool of 512 IDs, not the balanced pool by which the specification now defines uniform IDs. A variant of the test on 128 IDs a shard gave 3.284 lookups a cycle (run record latency_1), but the committed test still measures the random pool.
+- Weaknesses seen and not mended: `fetch_data` still shows a request dropped by a core reset in the first cycle of the reset, where the interface gives it no value; the eight lane gates allowed by the reset-enable check; and the counters, flags, seed, kick limit and window registers reset one core edge later than before, through the new copy of the reset, which no port shows.
+- Top slew: release_10's electrical check is open on its pending row (7 of 13 items passed): 9 pins over 320 ps at SS on one data net, `net18479`, a BUFx2 placement buffer driving 9 loads about 45 um south (worst 390.1 ps). Nets of that kind are now repaired at global route and buffered by the routed ECO (run record top_grt_5), which no routed release has shown yet.
+- Top port skew: 62.0 ps on `core_clk` at SS in release_9 (limit 50 ps), 9 port registers over. The port window step (run record top_cts_9) is in release_11, whose clocks check had not run at landing.
+- Top detailed route: 1 M2 spacing marker against `u_shard1`'s edge in the trunk's north-west corner in release_10 (2 in release_9, 6 in release_8), from iteration 21 to the cap; the corner's westmost site column holds a stack of long-wire buffers of the result and fetch outputs, and the north edge's output buffers crowd the same corner (review finding L6, run records top_route_7 and release_10). No fix is in the flow.
+- Flat timing at FF in release_10 (by hand on its build): func met (hold +0.83 ps), shift-mode hold -5.95 ps from the input `fetch_credit[2]` to its port register. Cause: flat timing counts the partitions' registers, which clock 13.5 to 22.2 ps before the spine's at FF, in the mean arrival from which the budgets count. The flow's hold budget on `fetch_credit` is now 20 ps shorter, as on `bus_in`, which no routed release has shown yet. A shorter budget on the id and gradient inputs cost 110 ps of setup at global route and was not kept (run record top_grt_5).
 - The estimate's correlation with the routed extraction: on release_9 global route and the routed extraction are 2.0 ps apart on WNS (inside 15), but their mean difference over the 1,742 worst setup endpoints is 14.2 ps (outside 10; release_8: 11.1 ps), so `scripts/slack_correlation.py` fails. It has not been run on release_10.
 - Release_10's scan shift, four-state simulations, target check and hand-off views had not run at landing; the integration notes give release_7's figures.
 - The admission logic stands in the trunk's middle, not next to the id pins as the specification places it (review finding L10).
@@ -75,7 +81,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only a
 
     make ci
 
-It runs the lock check, the testbench, the mutants and coverage through `signoff` at the top (the goals wait for the whole sign-off runs, because the limits' die-area goal is measured on the layout) and coverage at the partition, the model's tests, the partition's flow through placement with its floorplan and scan check, the early sign-off of the placed partition, the partition's abstract, the top's synthesis and the early sign-off of the synthesized top. It also runs the routed ECO's DRT-1231 retry on stand-in commands. The last line is `ci: N passed, M failed`. A CI run on a clean clone at commit 018ccd6 gave 11 passed, 0 failed, in about 14 minutes on a machine busy with a sign-off run.
+It runs the lock check, the testbench, the mutants and coverage through `signoff` at the top (the goals wait for the whole sign-off runs, because the limits' die-area goal is measured on the layout) and coverage at the partition, the model's tests, the partition's flow through placement with its floorplan and scan check, the early sign-off of the placed partition, the partition's abstract, the top's synthesis and the early sign-off of the synthesized top. It also runs the reset-enable check on the RTL, the routed ECO's DRT-1231 retry on stand-in commands, and the stages' check for unconstrained endpoints on the placed partition, with its constraints and without the scan outputs' output delays. The last line is `ci: N passed, M failed`. A CI run on a clean clone at commit 3b6a07a gave 13 passed, 0 failed, in about 22 minutes on a machine busy with a release run.
 
 `make signoff` is the release run: it builds both levels to GDS, runs `signoff run` on both configurations in both modes, and then the project's own scripts (flat timing at both corners, scan shift and four-state simulations of both levels, and the targets that sign-off does not measure). It takes hours and runs outside CI.
 
