@@ -2,7 +2,7 @@ name,figure,value
 ege_shard,bench_acc_lanes,4
 ege_shard,bench_bus_latency,3
 ege_shard,bench_grad_rows_per_cycle_one_shard,0.25
-ege_shard,bench_lookup_latency,10
+ege_shard,bench_lookup_latency,11
 ege_shard,bench_lookup_rate,3.288
 ege_shard,bench_peak_lookup_rate,4
 ege_shard,cell_area_um2,3570.66

@@ -2,12 +2,12 @@
 
 Matara-EGE is the embedding ID deduplication and gather engine of a recommendation training accelerator, in ASAP7 at 1.0 GHz. Each cycle it takes up to four 64-bit embedding IDs, hashes each to one of four shards, and returns on the same lane, exactly 11 cycles later, the slot that the ID holds in its shard's two-way cuckoo table, allocating a new slot and asking the HBM controller for the row when the ID is new. In the backward pass it adds BF16 gradient beats into FP32 accumulators per slot. The top level, `ege_top`, holds the spine logic in a central trunk and four placements (R0, MX, MY, R180) of one hardened partition, `ege_shard`, with six `fakeram_256x128` macros each.
 
-![ege_top after routing, release_10: four partitions around the trunk, metal M2 to M7](runs/pictures/ege_top_route.png)
+![ege_top after routing, release_11: four partitions around the trunk, metal M2 to M7](runs/pictures/ege_top_route.png)
 
-The routed assembled top of release_10 (commit 7d7aafa), drawn by `scripts/gds_picture.py` from its merged GDS. The routed partition alone is in `runs/pictures/ege_shard_route.png`.
+The routed assembled top of release_11 (commit 9113548), drawn by `scripts/gds_picture.py` from its merged GDS. The routed partition alone is in `runs/pictures/ege_shard_route.png`.
 
 ## Status
-The design is not signed off. The newest release run is release_11 (`make signoff` on a clean clone of 3b6a07a on a replaced machine, every build started empty, advanced to 9113548 before the top's global route; run record release_11). It holds every change listed below. It was still running when this session had to land: its partition had passed sign-off (SIGNOFF PASS, 29 checks) and its top was in the clock tree stage after placement at -7.28 ps in the flow's mode, so none of its top-level results are in. Until its top sign-off is recorded, the top's figures below are release_10's (commit 7d7aafa), whose layout predates these changes, and release_9's sign-off figures stay in `runs/signoff.csv`.
+The design is not signed off. The newest release run is release_11 (on a replaced machine, every build started empty: the partition's layout from a clean clone of b718cc4, then `make signoff` after the clone was advanced to 3b6a07a, and to 9113548 before the top's global route; run record release_11). It holds every change listed below. It was still running when this session had to land. Its partition passed sign-off (SIGNOFF PASS, 29 checks). Its top was routed with no marker left after the routed ECO, and its sign-off had reported the following at landing: setup met in both modes at every corner, hold missed by 0.062 ps at FF on one scan path (34 of 36 slack items), and no pin over the slew limit. Routing had no marker, and IR, LVS, power and the gate simulations passed. The pending rows for slew and routing, under which nothing failed, are removed. Clocks, DRC and the goals had not reported. A register swap met that hold miss by hand in trial top_eco_6 (sign-off slack 36 of 36); it is not yet a step of the flow. Flat timing, run by hand on its build, passes at SS in both modes and at FF in shift mode, and misses func hold at FF on the same path by 0.06 ps. Top figures below name the release they come from. Release_9's sign-off figures stay in `runs/signoff.csv`, because no later top sign-off has been recorded whole.
 
 Since release_10, in release_11:
 
@@ -23,8 +23,10 @@ Since release_10, in release_11:
 
 Closed:
 
+- Top slew and routing in release_11's sign-off: no pin over the slew limit after the second slew pass at global route, and no routing marker after the routed ECO's incremental route, which routed away the two north-west markers left by detailed route (run record release_11).
+- Flat timing at FF in shift mode: +1.48 ps of hold in release_11 (release_10: -5.95 ps at `fetch_credit[2]`), with the flow's shorter hold budget on `fetch_credit`.
 - `ege_shard` at its freeze width of 115.182 um, signed off in release_6 to release_10 (SIGNOFF PASS, 29 checks): setup +10.4 ps, hold +10.7 ps, clock-pin slew 28.0 ps at the typical corner, port skew 24.1 ps, static drop 0.27% on each rail.
-- Top setup and hold: release_10's sign-off passed every slack item (36 of 36), both modes at every corner; its routed ECO read setup +6.01 ps and hold +0.83 ps. Release_9's hold miss on the bus-station path was the ECO's single extraction read (review finding L12).
+- Top setup: met at every corner in both modes in the sign-off of release_10 and of release_11 (final stage +8.56 ps at SS in release_11). Hold was met in release_10 (36 of 36 slack items) and is missed by 0.062 ps in release_11 (see Open).
 - At the top in release_10, as far as its sign-off had reported at landing: DRC (with the two-cut power stacks), LVS, IR, power, gate simulations, mutants, the bench, coverage, crossings, equivalence, the RTL comparison, corners, parasitics, grid, structure, design and macros pass. Release_9 passed the goals and the lock.
 - The top's static drop with the M8 and M9 grid every 5 um: 1.52% of VDD and 1.35% of VSS in release_9, under the top's 2.0%; with the partition's 0.27% the sums are about 1.79% and 1.62% of the 3% per rail.
 - Flat timing at SS in release_10 (run by hand on its build): met in both modes (func setup +6.01 ps, hold +22.83 ps; shift hold +8.06 ps).
@@ -35,17 +37,17 @@ Open:
 - Lookup latency: an ID taken in cycle t has its result in cycle t + 11, counted as the bus counts its three cycles, against at most 10. Bounding the issue-queue wait at 5 gives 10 cycles but 3.151 lookups a cycle on balanced uniform IDs, under 3.2, and no stage can be removed within the period (review finding C1, run record latency_1).
 - The lookup rate: test=workload draws one random pool of 512 IDs, not the balanced pool by which the specification now defines uniform IDs. A variant of the test on 128 IDs a shard gave 3.284 lookups a cycle (run record latency_1), but the committed test still measures the random pool.
 - Weaknesses seen and not mended: `fetch_data` still shows a request dropped by a core reset in the first cycle of the reset, where the interface gives it no value; the eight lane gates allowed by the reset-enable check; and the counters, flags, seed, kick limit and window registers reset one core edge later than before, through the new copy of the reset, which no port shows.
-- Top slew: release_10's electrical check is open on its pending row (7 of 13 items passed): 9 pins over 320 ps at SS on one data net, `net18479`, a BUFx2 placement buffer driving 9 loads about 45 um south (worst 390.1 ps). Nets of that kind are now repaired at global route and buffered by the routed ECO (run record top_grt_5), which no routed release has shown yet.
+- Top hold at FF: -0.062 ps on one scan path from `g_issue[1].u_issue_queue.lk_hash[32]` through three hold buffers to the SI pin of `g_issue[0].u_issue_queue.lk_hash[56]`, in sign-off and in flat timing (release_11, pending row). The routed ECO read it at +0.03 ps, under its margin, and added nothing there. Swapping the launching register to RVT met it at +1.29 ps in sign-off's slack check (run record top_eco_6), by hand; a swap step in the routed ECO read an unexplained worst setup of -1,068 ps in its session and was left out.
+- Release_11's clocks check (port skew with the port window), DRC, the goals, scan shift, four-state, the target check and the views had not run at landing.
+- The north-west M2 markers (review finding L6) are still left by detailed route (2 in release_11). The routed ECO's incremental route cleared them in release_11, and they lie against the partition abstract's obstruction, which covers the whole outline on every layer. Release_10's DRC on the merged GDS passed with one of them.
 - Top port skew: 62.0 ps on `core_clk` at SS in release_9 (limit 50 ps), 9 port registers over. The port window step (run record top_cts_9) is in release_11, whose clocks check had not run at landing.
-- Top detailed route: 1 M2 spacing marker against `u_shard1`'s edge in the trunk's north-west corner in release_10 (2 in release_9, 6 in release_8), from iteration 21 to the cap; the corner's westmost site column holds a stack of long-wire buffers of the result and fetch outputs, and the north edge's output buffers crowd the same corner (review finding L6, run records top_route_7 and release_10). No fix is in the flow.
-- Flat timing at FF in release_10 (by hand on its build): func met (hold +0.83 ps), shift-mode hold -5.95 ps from the input `fetch_credit[2]` to its port register. Cause: flat timing counts the partitions' registers, which clock 13.5 to 22.2 ps before the spine's at FF, in the mean arrival from which the budgets count. The flow's hold budget on `fetch_credit` is now 20 ps shorter, as on `bus_in`, which no routed release has shown yet. A shorter budget on the id and gradient inputs cost 110 ps of setup at global route and was not kept (run record top_grt_5).
 - The estimate's correlation with the routed extraction: on release_9 global route and the routed extraction are 2.0 ps apart on WNS (inside 15), but their mean difference over the 1,742 worst setup endpoints is 14.2 ps (outside 10; release_8: 11.1 ps), so `scripts/slack_correlation.py` fails. It has not been run on release_10.
-- Release_10's scan shift, four-state simulations, target check and hand-off views had not run at landing; the integration notes give release_7's figures.
+- The integration notes give release_7's figures.
 - The admission logic stands in the trunk's middle, not next to the id pins as the specification places it (review finding L10).
 - Review findings L1 to L10, K6 (reopened) and K9, S6 and S9 (Matara-EGE design review).
 - Surviving mutants: at the top 26 and 95, which no test from the specification can tell apart, and 102, equivalent but not proved within sign-off's 20 s; in the partition 17 (`runs/mutants_4.rst`, `runs/mutants_5.rst`).
 
-Figures in this file come from release_10 (commit 7d7aafa) or release_9 (commit e98beed, resumed at e2f577c) where they are named, and otherwise from release_8 (commit 89be0be); each run and its commit are in `runs/runs.csv`. `runs/signoff.csv` holds release_9's sign-off figures of both levels.
+Figures in this file come from release_11 (commit 9113548), release_10 (commit 7d7aafa) or release_9 (commit e98beed, resumed at e2f577c) where they are named, and otherwise from release_8 (commit 89be0be); each run and its commit are in `runs/runs.csv`. `runs/signoff.csv` holds release_9's sign-off figures of the top and release_11's of the partition.
 
 ## Targets and measured results
 Testbench figures come from the bench runs inside the partition's sign-off runs of release_6 to release_8, which gave the same figures. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the requirements' uncertainty; after routing it is sign-off's, on its own extraction. The memory has one typical view, taken with a 10% derate, so its paths, its power and the drop are estimates.
@@ -58,7 +60,7 @@ Testbench figures come from the bench runs inside the partition's sign-off runs 
 | row-data bus latency | exactly 3 cycles | 3 | bench, every run |
 | gradient rows per cycle, one shard | one per 4 cycles | 0.2500 at ACC_LANES = 4 | bench, test=workload |
 | setup and hold, `ege_shard`, routed | met at every corner, both modes | +10.4 ps setup, +10.7 ps hold | sign-off runs of release_6 to release_8 |
-| setup and hold, `ege_top`, routed | met at every corner, both modes | met: every slack item of sign-off passed (36 of 36); the routed ECO read setup +6.01 ps at SS and hold +0.83 ps at FF | sign-off run of release_10 (reported at landing) |
+| setup and hold, `ege_top`, routed | met at every corner, both modes | setup met; hold -0.062 ps at FF on one scan path (miss; met at +1.29 ps by a register swap by hand, run record top_eco_6) | sign-off run of release_11 (reported at landing) |
 | clock-pin slew, `ege_shard` | at most 60 ps at the typical corner | 28.0 ps | sign-off run of release_6 |
 | port skew, `ege_shard` | within 50 ps of the mean | 24.1 ps | sign-off run of release_6 |
 | clocks, `ege_top` (slew, port skew) | as for the partition | clock-pin slew within the limit; port skew 62.0 ps on `core_clk` at SS on 9 port registers (miss; release_8: 42.7 ps); partition clock pins within 7.7 ps of their mean at SS and 7.1 ps at FF | sign-off run and target check of release_9 |
@@ -70,8 +72,8 @@ Testbench figures come from the bench runs inside the partition's sign-off runs 
 | channels between partitions | at most 12 um | 9.96 um | flow settings |
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | runs shard_signoff_6, top_route_3 |
 | static IR drop | 3% per rail, 2.0% top and 1.0% partition | partition 0.273% and 0.270%; top 1.525% and 1.346%; summed 1.797% of VDD and 1.616% of VSS | sign-off runs and target check of release_9 |
-| DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules); top: DRC and LVS clean, 1 M2 metal-spacing marker and no short in routing (miss) | sign-off run of release_10 |
-| flat timing, both modes, four placements | met | SS met in both modes (func setup +6.01 ps, hold +22.83 ps; shift hold +8.06 ps); FF: func met (hold +0.83 ps), shift hold -5.95 ps at `fetch_credit[2]` (miss); every partition boundary path met | release_10, run by hand on its build |
+| DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules); top: LVS clean and no routing marker in release_11, DRC clean in release_10 (release_11's DRC had not reported) | sign-off runs of release_10 and release_11 |
+| flat timing, both modes, four placements | met | SS met in both modes (func setup +8.56 ps, hold +11.92 ps; shift hold +18.53 ps); FF: shift met (hold +1.48 ps), func hold -0.06 ps on the path of the sign-off miss (miss); every partition boundary path met | release_11, run by hand on its build |
 | coverage, lines and branches | 90% | top 98.3% / 97.4%, partition 96.8% / 97.5% | `runs/coverage_1.rst` |
 
 ## Tools
