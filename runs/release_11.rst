@@ -20,7 +20,7 @@ a launching clock for ``core_rst_n`` in the flow's SDC, the shorter flow hold bu
 ``fetch_credit`` (run record top_grt_5) and the routed ECO's slew buffering.
 
 The session that started it had to land before the run ended. At landing the top's sign-off run was
-still going (clocks, DRC, the goals and the rest not yet reported), and ``make signoff`` had not
+still going (clocks, the goals and the rest not yet reported), and ``make signoff`` had not
 reached the project's own steps or the views. Flat timing and the spine offset at both corners were run
 by hand on the run's build, with the release steps' commands and outputs outside it, beside its
 sign-off run. Scan shift, four-state, the target check and the views were not run. The run therefore
@@ -128,7 +128,11 @@ Reported at landing, in the order that sign-off printed them (seconds from its s
        under which nothing fails any more
    * - ir
      - pass
-   * - clocks, drc, goals and the rest
+   * - rtl, mutants
+     - pass (1,768 s, 1,904 s)
+   * - drc
+     - pass, 3 of 3 items (2,283 s)
+   * - clocks, goals and the rest
      - not reported at landing
 
 Own scripts, run by hand on the build
@@ -172,5 +176,5 @@ What failed or went unchecked
 
 - Hold at FF, -0.062 ps on one scan path, in sign-off and in flat timing.
 - The pending rows for slew and routing are stale: the next run must go without them.
-- Clocks (port skew with the port window), DRC and the goals had not reported at landing; scan
+- Clocks (port skew with the port window) and the goals had not reported at landing; scan
   shift, four-state, the target check, the views and the correlation check did not run.

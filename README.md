@@ -7,7 +7,7 @@ Matara-EGE is the embedding ID deduplication and gather engine of a recommendati
 The routed assembled top of release_11 (commit 9113548), drawn by `scripts/gds_picture.py` from its merged GDS. The routed partition alone is in `runs/pictures/ege_shard_route.png`.
 
 ## Status
-The design is not signed off. The newest release run is release_11 (on a replaced machine, every build started empty: the partition's layout from a clean clone of b718cc4, then `make signoff` after the clone was advanced to 3b6a07a, and to 9113548 before the top's global route; run record release_11). It holds every change listed below. It was still running when this session had to land. Its partition passed sign-off (SIGNOFF PASS, 29 checks). Its top was routed with no marker left after the routed ECO, and its sign-off had reported the following at landing: setup met in both modes at every corner, hold missed by 0.062 ps at FF on one scan path (34 of 36 slack items), and no pin over the slew limit. Routing had no marker, and IR, LVS, power and the gate simulations passed. The pending rows for slew and routing, under which nothing failed, are removed. Clocks, DRC and the goals had not reported. A register swap met that hold miss by hand in trial top_eco_6 (sign-off slack 36 of 36); it is not yet a step of the flow. Flat timing, run by hand on its build, passes at SS in both modes and at FF in shift mode, and misses func hold at FF on the same path by 0.06 ps. Top figures below name the release they come from. Release_9's sign-off figures stay in `runs/signoff.csv`, because no later top sign-off has been recorded whole.
+The design is not signed off. The newest release run is release_11 (on a replaced machine, every build started empty: the partition's layout from a clean clone of b718cc4, then `make signoff` after the clone was advanced to 3b6a07a, and to 9113548 before the top's global route; run record release_11). It holds every change listed below. It was still running when this session had to land. Its partition passed sign-off (SIGNOFF PASS, 29 checks). Its top was routed with no marker left after the routed ECO, and its sign-off had reported the following at landing: setup met in both modes at every corner, hold missed by 0.062 ps at FF on one scan path (34 of 36 slack items), and no pin over the slew limit. Routing had no marker, and DRC, IR, LVS, power, the RTL comparison, the mutants and the gate simulations passed. The pending rows for slew and routing, under which nothing failed, are removed. Clocks and the goals had not reported. A register swap met that hold miss by hand in trial top_eco_6 (sign-off slack 36 of 36); it is not yet a step of the flow. Flat timing, run by hand on its build, passes at SS in both modes and at FF in shift mode, and misses func hold at FF on the same path by 0.06 ps. Top figures below name the release they come from. Release_9's sign-off figures stay in `runs/signoff.csv`, because no later top sign-off has been recorded whole.
 
 Since release_10, in release_11:
 
@@ -38,7 +38,7 @@ Open:
 - The lookup rate: test=workload draws one random pool of 512 IDs, not the balanced pool by which the specification now defines uniform IDs. A variant of the test on 128 IDs a shard gave 3.284 lookups a cycle (run record latency_1), but the committed test still measures the random pool.
 - Weaknesses seen and not mended: `fetch_data` still shows a request dropped by a core reset in the first cycle of the reset, where the interface gives it no value; the eight lane gates allowed by the reset-enable check; and the counters, flags, seed, kick limit and window registers reset one core edge later than before, through the new copy of the reset, which no port shows.
 - Top hold at FF: -0.062 ps on one scan path from `g_issue[1].u_issue_queue.lk_hash[32]` through three hold buffers to the SI pin of `g_issue[0].u_issue_queue.lk_hash[56]`, in sign-off and in flat timing (release_11, pending row). The routed ECO read it at +0.03 ps, under its margin, and added nothing there. Swapping the launching register to RVT met it at +1.29 ps in sign-off's slack check (run record top_eco_6), by hand; a swap step in the routed ECO read an unexplained worst setup of -1,068 ps in its session and was left out.
-- Release_11's clocks check (port skew with the port window), DRC, the goals, scan shift, four-state, the target check and the views had not run at landing.
+- Release_11's clocks check (port skew with the port window), the goals, scan shift, four-state, the target check and the views had not run at landing.
 - The north-west M2 markers (review finding L6) are still left by detailed route (2 in release_11). The routed ECO's incremental route cleared them in release_11, and they lie against the partition abstract's obstruction, which covers the whole outline on every layer. Release_10's DRC on the merged GDS passed with one of them.
 - Top port skew: 62.0 ps on `core_clk` at SS in release_9 (limit 50 ps), 9 port registers over. The port window step (run record top_cts_9) is in release_11, whose clocks check had not run at landing.
 - The estimate's correlation with the routed extraction: on release_9 global route and the routed extraction are 2.0 ps apart on WNS (inside 15), but their mean difference over the 1,742 worst setup endpoints is 14.2 ps (outside 10; release_8: 11.1 ps), so `scripts/slack_correlation.py` fails. It has not been run on release_10.
@@ -72,7 +72,7 @@ Testbench figures come from the bench runs inside the partition's sign-off runs 
 | channels between partitions | at most 12 um | 9.96 um | flow settings |
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | runs shard_signoff_6, top_route_3 |
 | static IR drop | 3% per rail, 2.0% top and 1.0% partition | partition 0.273% and 0.270%; top 1.525% and 1.346%; summed 1.797% of VDD and 1.616% of VSS | sign-off runs and target check of release_9 |
-| DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules); top: LVS clean and no routing marker in release_11, DRC clean in release_10 (release_11's DRC had not reported) | sign-off runs of release_10 and release_11 |
+| DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules); top: DRC and LVS clean and no routing marker in release_11 | sign-off run of release_11 |
 | flat timing, both modes, four placements | met | SS met in both modes (func setup +8.56 ps, hold +11.92 ps; shift hold +18.53 ps); FF: shift met (hold +1.48 ps), func hold -0.06 ps on the path of the sign-off miss (miss); every partition boundary path met | release_11, run by hand on its build |
 | coverage, lines and branches | 90% | top 98.3% / 97.4%, partition 96.8% / 97.5% | `runs/coverage_1.rst` |
 
