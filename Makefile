@@ -202,7 +202,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/ege_top/settings.tcl flow/ege_top/
 	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
 	  bash -c 'rm -f $(TOP)/5_3_eco.swaps && env ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef $(OPENROAD) flow/common/extract.tcl && \
 	    env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef DRC_REPORT=$(TOP)/5_3_eco_drc.rpt SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) \
-	    ECO_HOLD_MARGIN=0 SWAPS=$(TOP)/5_3_eco.swaps RESULT=$@ flow/common/eco_retry.sh $(TOP)/logs/5_3_eco $(OPENROAD) flow/common/eco.tcl && \
+	    ECO_HOLD_MARGIN=3 SWAPS=$(TOP)/5_3_eco.swaps RESULT=$@ flow/common/eco_retry.sh $(TOP)/logs/5_3_eco $(OPENROAD) flow/common/eco.tcl && \
 	    if [ -f $(TOP)/5_3_eco.swaps ]; then env ROUTE_ODB=$(TOP)/5_2_route.odb SWAPS=$(TOP)/5_3_eco.swaps RESULT=$@ $(OPENROAD) flow/common/eco_swaps.tcl; fi'
 
 top-final: $(TOP)/6_final.odb

@@ -138,8 +138,10 @@ if {![info exists skip_timing_repair]} {
   # difference between this extraction and sign-off's and the few ps that flat timing loses. The fillers
   # are placed anew only then: new fillers everywhere made the router take up the whole top again
   # (2,496 violations in its first pass), and it stopped on a partition pin without access (DRT-1231)
-  # no margin at the top, whose routed database takes no new cell: its incremental route stopped on
-  # DRT-1231 (run record top_eco_2); a real hold miss there still adds buffers
+  # the top's margin is 3 ps: its incremental route stopped on DRT-1231 once (run record top_eco_2) and
+  # now runs again with the failing pin's net taken up (flow/common/eco_retry.sh); with no margin there,
+  # release_11's ECO read one scan path at +0.03 ps that sign-off's extraction read at -0.062 ps, and at
+  # that extraction 2 of the top's hold endpoints lay under 3 ps at FF
   set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
   set hold_slack [sta::worst_slack -min]
   puts "eco: worst hold slack $hold_slack ps"
