@@ -100,8 +100,8 @@ with 0 violations after 46 iterations: the two north-west markers were routed aw
 
 The final stage's report at FF reads -0.06 ps of hold on one path, a scan path from
 ``g_issue[1].u_issue_queue.lk_hash[32]`` (SDFHx1, LVT) through three hold buffers to the SI pin of
-``g_issue[0].u_issue_queue.lk_hash[56]``; the ECO's own extraction had read it at +0.03 ps, under its
-margin of 8 ps, after its hold repair.
+``g_issue[0].u_issue_queue.lk_hash[56]``; the ECO's own extraction had read it at +0.03 ps, above the top's ECO
+hold margin of 0 ps, so its hold repair left it.
 
 Top sign-off (``--record``, started at about 17:03)
 --------------------------------------------------

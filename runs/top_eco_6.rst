@@ -5,7 +5,7 @@ Release_11's top sign-off missed hold at FF by 0.062 ps in both modes on one pat
 ``g_issue[1].u_issue_queue.lk_hash[32]`` (SDFHx1_ASAP7_75t_L) through the hold buffers ``hold23731``,
 ``hold22789`` and ``hold23732`` (BUFx2, RVT) to the SI pin of
 ``g_issue[0].u_issue_queue.lk_hash[56]``. The routed ECO's own extraction had read it at +0.03 ps,
-under the ECO's margin of 8 ps, after its hold repair, which added no buffer there. Timed with
+above the top's ECO hold margin of 0 ps, so its hold repair added no buffer there. Timed with
 sign-off's extraction, every path from the launching register's output keeps 685.0 ps of setup.
 
 Fix tried, by hand in a scratch copy of release_11's final database: the launching register takes
