@@ -171,10 +171,29 @@ them at FF (fast mean 259.6 ps).
 
 The hold miss was met by hand afterwards in trial top_eco_6 (one register swap).
 
+Checks run on the build afterwards
+----------------------------------
+
+After the release run was stopped, the checks that its sign-off run had not reached
+ran on the same build and clone (``signoff run signoff/ege_top.toml --only
+clocks,frozen,antenna,sdc,constrained,exceptions,levels,faults``, outside the build folder, 72 minutes,
+nearly all of it in the clock audit at SS). Clocks passed every measured item: port skew on
+``core_clk`` 39.1 ps at SS (limit 50 ps, worst ``u_bus_station2.q[126]`` at 339.0 ps against the mean
+of 378.0 ps, 0 of 2,153 port registers over), 30.8 ps at TT and 26.5 ps at FF; on ``hclk`` 29.2 ps at
+SS (limit 100 ps); clock-pin slew 50.2 ps at TT on 14,821 pins (limit 60 ps). The one failing item
+was the pending row for port skew, under which nothing failed any more. Sdc, constrained, exceptions
+and levels passed; frozen, antenna and faults do not apply. The goals did not run.
+
+``scripts/slack_correlation.py`` on this build (global route against the routed extraction before the
+ECO, 1,746 setup endpoints): setup WNS -25.5 against -43.8 ps, 18.3 ps apart (outside 15), mean
+difference 10.2 ps (outside 10), routed side 2.4 ps worse on average, 5% and 95% of the difference at
+-25.9 and +23.9 ps; hold 0.8 against -0.4 ps, mean 2.1 ps. The check fails on both figures.
+
 What failed or went unchecked
 -----------------------------
 
 - Hold at FF, -0.062 ps on one scan path, in sign-off and in flat timing.
 - The pending rows for slew and routing are stale: the next run must go without them.
-- Clocks (port skew with the port window) and the goals had not reported at landing; scan
-  shift, four-state, the target check, the views and the correlation check did not run.
+- Clocks (port skew with the port window) and the goals had not reported at landing; clocks passed
+  when run afterwards. The goals, scan shift, four-state, the target check and the views did not run.
+- The correlation check fails (above).
