@@ -1405,6 +1405,14 @@ module ege_top_tb;
     end
   endfunction
 
+  function automatic void make_balanced_pool(int per_shard, logic [63:0] seed);
+    make_shard_pools(per_shard, seed);
+    pool.delete();
+    for (int s = 0; s < 4; s++) begin
+      foreach (shard_pool[s][n]) pool.push_back(shard_pool[s][n]);
+    end
+  endfunction
+
   // with credits held the store fills with waiting fetches and the hits and overflows behind them
   function automatic void check_store_full();
     if (result_queue.size() != 0) fail("results outstanding with the admission stopped");
@@ -1495,11 +1503,11 @@ module ege_top_tb;
     real row_rate;
     watchdog_cycles = 40000;
     power_up();
-    make_pool(512);
+    make_balanced_pool(128, 64'h0);
     id_mode = 1;
     grad_mode = 1;
     waited = 0;
-    while (pool_seen_count < 512) begin
+    while (pool_seen_count < pool.size()) begin
       wait_core(1);
       waited++;
       if (waited > 5000) fatal("the pool was not looked up within 5000 cycles");
