@@ -1516,7 +1516,7 @@ module ege_top_tb;
     wait_core(20);
     start_taken = ids_taken;
     start_edge = edge_count;
-    wait_core(2000);
+    wait_core(10000);
     rate = real'(ids_taken - start_taken) / real'(edge_count - start_edge);
     $display("FIGURE lookup_rate %0.3f", rate);
 
