@@ -34,7 +34,7 @@ The model makes the following choices where the interface specification leaves t
 Figures
 -------
 
-The figures below are printed by ``python3 model/figures.py``, which runs in about 30 seconds. Lookup rates are the mean of four seeds over 10,000 cycles after warm-up. Where a row names a random pool, each seed draws its own pool of 512 IDs, which is not balanced over the shards; a pool of 128 IDs a shard is balanced.
+The figures below are printed by ``python3 model/figures.py``, which runs in about 30 seconds. Lookup rates are the mean of four seeds over 10,000 cycles after warm-up. Each seed draws its own pool of 128 IDs in every shard, except in the rows that name a random pool of 512 IDs, which is not balanced over the shards.
 
 .. list-table:: throughput and latency
    :header-rows: 1
@@ -43,23 +43,23 @@ The figures below are printed by ``python3 model/figures.py``, which runs in abo
    * - case
      - figure
      - target
-   * - uniform IDs, hits only, random pool of 512 IDs, admission constant 8
-     - 3.271 lookups/cycle
-     - at least 3.2
-   * - same, admission constant 7
-     - 3.145 lookups/cycle
-     -
    * - uniform IDs, hits only, pool of 128 IDs a shard, admission constant 8
      - 3.293 lookups/cycle
      - at least 3.2
    * - same, admission constant 7
      - 3.154 lookups/cycle
      -
-   * - uniform IDs from the random pool, one miss in sixty, constant 8
-     - 3.249 lookups/cycle
+   * - uniform IDs from the same pools, one miss in sixty, constant 8
+     - 3.279 lookups/cycle
      - at least 3.2
    * - same, constant 7
-     - 3.128 lookups/cycle
+     - 3.148 lookups/cycle
+     -
+   * - uniform IDs, hits only, random pool of 512 IDs, admission constant 8
+     - 3.271 lookups/cycle
+     -
+   * - same, admission constant 7
+     - 3.145 lookups/cycle
      -
    * - hits, every group in four shards
      - 4.000 lookups/cycle
@@ -157,7 +157,7 @@ Derived depths
    * - ADMIT_LIMIT
      - 8
      - 8
-     - w is at most B - 1 + m - 1 with B + m at most the constant, so 8 gives w at most 6 and a result 11 cycles after its ID. 7 keeps w at 5 and the latency at 10 cycles, but the rate falls to 3.145, or 3.154 on a pool of 128 IDs a shard.
+     - w is at most B - 1 + m - 1 with B + m at most the constant, so 8 gives w at most 6 and a result 11 cycles after its ID. 7 keeps w at 5 and the latency at 10 cycles, but the rate falls to 3.154, or 3.145 on a random pool of 512 IDs.
    * - ISSUE_QUEUE_DEPTH
      - 8
      - 7
@@ -246,7 +246,7 @@ Each counterexample below was found by the models with the rule as first written
 Tests
 -----
 
-``python3 -m pytest model/test_model.py`` runs in about two seconds and covers the hash round trips, reach and spread, the tag and bucket fields, FP32 addition against NumPy float32 on normal values and against hand-worked cases for rounding, subnormal, infinity and NaN, widening, fetch parity, the admission bound with and without grants, the lookup rate on a random and on a balanced pool, the latency counted in cycles as the bus is counted, results and fetches against a functional model, overflow after 256 slots, gradient rates and sums, and the fetch credit loop.
+``python3 -m pytest model/test_model.py`` runs in about two seconds and covers the hash round trips, reach and spread, the tag and bucket fields, FP32 addition against NumPy float32 on normal values and against hand-worked cases for rounding, subnormal, infinity and NaN, widening, fetch parity, the admission bound with and without grants, the balance of the uniform pool, the lookup rate on it with and without misses and on a random pool, the latency counted in cycles as the bus is counted, results and fetches against a functional model, overflow after 256 slots, gradient rates and sums, and the fetch credit loop.
 
 Not checked
 -----------

@@ -22,10 +22,10 @@ In the backward pass gradient rows arrive as four beats of four BF16 elements. E
      - 4.000
    * - uniform IDs, drawn from a pool with the same number of IDs in each shard, hits only
      - at least 3.2 lookups/cycle
-     - 3.271
-   * - uniform IDs, one miss in sixty
+     - 3.293
+   * - uniform IDs from the same pools, one miss in sixty
      - at least 3.2 lookups/cycle
-     - 3.249
+     - 3.279
    * - gradient rows into one shard, ACC_LANES = 4
      - one row in 4 cycles
      - one in 4.02
@@ -33,7 +33,7 @@ In the backward pass gradient rows arrive as four beats of four BF16 elements. E
      - one row in 8 cycles
      - one in 8.04
 
-The model figures were taken with idle-cycle grants that do not stop admission (see Admission). The model's uniform rates, here and in Admission, are means over four random pools of 512 IDs, one for each seed, none of them balanced over the shards. The testbench workload run measures the rate of the RTL on one random pool of 512 IDs, which is not balanced either.
+The model figures were taken with idle-cycle grants that do not stop admission (see Admission). The model's uniform rates, here and in Admission, are means over four seeds, each of which draws its own pool of 128 IDs in every shard. The misses are fresh random IDs. The testbench workload run measures the rate of the RTL over 10,000 cycles on one such pool.
 
 Lookup pipeline
 ---------------

@@ -47,14 +47,17 @@ def run(engine, stream, cycles, warmup=100):
     return (engine.taken - start) / cycles
 
 
+def uniform_pool(rng, balanced=True):
+    if balanced:
+        return [ident for pool in ids_by_shard(rng, 128) for ident in pool]
+    return [rng.getrandbits(64) for _ in range(512)]
+
+
 def uniform_rate(admit_limit=8, miss=0.0, cycles=10000, seed=1, grants_counted=True,
-                 balanced=False):
+                 balanced=True):
     rng = random.Random(seed)
     engine = model.Engine(admit_limit=admit_limit, grants_counted=grants_counted)
-    if balanced:
-        pool = [ident for pool in ids_by_shard(rng, 128) for ident in pool]
-    else:
-        pool = [rng.getrandbits(64) for _ in range(512)]
+    pool = uniform_pool(rng, balanced)
     warm(engine, pool)
 
     def draw():
@@ -295,12 +298,12 @@ def mean_rate(function, seeds, **options):
 def main():
     print("Lookup rate (10,000 cycles after warm-up, mean of 4 seeds)")
     rows = [
-        ("uniform hits, pool 512, admission constant 8", dict(admit_limit=8)),
-        ("uniform hits, pool 512, admission constant 7", dict(admit_limit=7)),
-        ("uniform hits, 128 IDs a shard, constant 8", dict(admit_limit=8, balanced=True)),
-        ("uniform hits, 128 IDs a shard, constant 7", dict(admit_limit=7, balanced=True)),
-        ("uniform, one miss in sixty, constant 8", dict(admit_limit=8, miss=1 / 60)),
-        ("uniform, one miss in sixty, constant 7", dict(admit_limit=7, miss=1 / 60)),
+        ("uniform hits, 128 IDs a shard, constant 8", dict(admit_limit=8)),
+        ("uniform hits, 128 IDs a shard, constant 7", dict(admit_limit=7)),
+        ("one miss in sixty, 128 IDs a shard, constant 8", dict(admit_limit=8, miss=1 / 60)),
+        ("one miss in sixty, 128 IDs a shard, constant 7", dict(admit_limit=7, miss=1 / 60)),
+        ("uniform hits, random pool of 512, constant 8", dict(admit_limit=8, balanced=False)),
+        ("uniform hits, random pool of 512, constant 7", dict(admit_limit=7, balanced=False)),
     ]
     waits = []
     for label, options in rows:

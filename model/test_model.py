@@ -166,6 +166,13 @@ def test_fetch_lane_parity_and_fields():
 
 # admission and latency
 
+def test_uniform_pool_has_128_ids_a_shard():
+    pool = figures.uniform_pool(random.Random(1))
+    shards = [model.shard_of_id(ident) for ident in pool]
+    assert [shards.count(s) for s in range(model.SHARDS)] == [128] * 4
+    assert len(set(pool)) == 512
+
+
 def test_uniform_rate_meets_requirement():
     rate, engine = figures.uniform_rate(admit_limit=8, cycles=4000, seed=1)
     assert rate >= 3.2
@@ -173,8 +180,15 @@ def test_uniform_rate_meets_requirement():
     assert engine.late_results == 0
 
 
-def test_balanced_uniform_rate_meets_requirement():
-    rate, engine = figures.uniform_rate(admit_limit=8, cycles=4000, seed=1, balanced=True)
+def test_uniform_rate_with_misses_meets_requirement():
+    rate, engine = figures.uniform_rate(admit_limit=8, miss=1 / 60, cycles=4000, seed=1)
+    assert rate >= 3.2
+    assert engine.max_wait <= 6
+    assert engine.late_results == 0
+
+
+def test_random_pool_rate_meets_requirement():
+    rate, engine = figures.uniform_rate(admit_limit=8, cycles=4000, seed=1, balanced=False)
     assert rate >= 3.2
     assert engine.max_wait <= 6
 
