@@ -75,3 +75,5 @@ latency_1,2026-12-26,f817a08,ege_top,testbench trial (admission constant 7; not 
 top_grt_5,2026-12-26,db4d0b9,ege_top,global route (trial at 8 threads in a scratch clone on the release_10 RTL; placement tree and global route),-0.11079,,+0.00173,0,,120690,flow hold budget -20 ps on every core input: 2007 hold buffers at the tree (1206 from input ports against 741) and 2145 at global route; grad_data[26] -110.79 ps behind four hold buffers against -16.22 ps in release_10; 38 slew pins at SS; kept to fetch_credit and bus_in (run record top_grt_5)
 release_11,2026-12-26,9113548,ege_top,sign-off (release run on a clean clone of b718cc4 advanced to 3b6a07a and to 9113548 before the top global route; unfinished at landing: top sign-off reported through routing; own scripts flat timing and spine offset run by hand on its build),+0.00856,0.000,-0.00006,0,0,120690,partition SIGNOFF PASS 29 checks; top slack 34 of 36 (hold -0.062 ps at FF on one scan path lk_hash[32] to lk_hash[56]/SI); electrical and routing clean (their pending rows stale); gatesim lvs power ir rtl mutants drc pass; clocks goals not reported; flat SS pass FF func hold -0.06 shift hold +1.48 ps; route 2 markers cleared by the ECO incremental route (0 after 46 iterations); ECO +10.01 ps 2 hold buffers DRT-1231 retry passed (run record release_11)
 top_eco_6,2026-12-26,9113548,ege_top,sign-off slack only (trial: one register swapped to RVT by hand on release_11 final database in a scratch copy),+0.007992,0.000,+0.00129,0,,120690,launching register of the one hold miss to SDFHx1 RVT (685 ps setup at its output): sign-off slack 36 of 36 pass setup +7.99 ps hold +1.29 ps; in-flow swap procedure not kept (run record top_eco_6)
+release_12,2026-12-26,b2a662b,ege_top,sign-off (release run on a clean clone; advanced to 63c738b before the top sign-off for run records and pending rows only),+0.003809,0.000,+0.004331,0,2,120690,partition SIGNOFF PASS 29 checks; top SIGNOFF OPEN 27 passed open routing (2 M2 markers bus_center[373] at u_shard1 edge) and goals (latency 11); setup +3.81 ps hold +4.33 ps port skew 39.9 ps clock slew 52.4 ps drop 1.54%/1.40%; flat timing SS pass FF func pass FF shift hold -0.70 ps at grad_valid[2]; scan shift fourstate targets 11 of 11 pass; grt -35.08 ps; route 30 min 2 markers; ECO hold margin 3 ps 80 VT swaps 2 hold buffers +10.13 ps (run record release_12)
+top_eco_7,2026-12-26,63c738b,ege_top,routed ECO trial (scratch copy of release_12's ECO database; stopped),,,,,91,120690,36 nm M2 obstruction along every partition edge added after routing and net bus_center[373] routed again: the band overlapped existing M2 wires and the first iteration found 91 violations (40 M2 shorts); stopped (run record release_12)

@@ -20,20 +20,20 @@ ege_shard,wire_length_um,289361
 ege_top,bench_acc_lanes,4
 ege_top,bench_bus_latency,3
 ege_top,bench_grad_rows_per_cycle_one_shard,0.25
-ege_top,bench_lookup_latency,10
+ege_top,bench_lookup_latency,11
 ege_top,bench_lookup_rate,3.288
 ege_top,bench_peak_lookup_rate,4
-ege_top,cell_area_um2,11606
+ege_top,cell_area_um2,11405.6
 ege_top,core_area_um2,120648
 ege_top,die_area_um2,120690
-ege_top,excepted_endpoints,2508
+ege_top,excepted_endpoints,1570
 ege_top,exceptions,16
 ege_top,grad_rate_per_lane,1
-ege_top,hold_slack_ns,-0.003104
+ege_top,hold_slack_ns,0.004331
 ege_top,max_delays_ns,11
 ege_top,period_ns,1
-ege_top,power_mw,248.19
-ege_top,setup_slack_ns,0.008291
-ege_top,synth_cells,55920
-ege_top,timed_endpoints,66003
-ege_top,wire_length_um,1.08221e+06
+ege_top,power_mw,245.38
+ege_top,setup_slack_ns,0.003809
+ege_top,synth_cells,56266
+ege_top,timed_endpoints,65789
+ege_top,wire_length_um,1.04091e+06
