@@ -174,6 +174,9 @@ trunk, SLVT share 11.26% and 14.03%, channels 9.96 um, aspect ratio 1.600:1, bus
 partition clock pins within 2.1 ps of their mean at SS and 1.7 ps at FF, and static drop summed over
 the levels 1.810% of VDD and 1.665% of VSS.
 
+The views step passed (800 s), and ``make signoff`` ended ``signoff: 13 passed, 1 failed`` at 22:55,
+the failed step being flat timing at FF.
+
 What failed or went unchecked
 -----------------------------
 
