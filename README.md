@@ -7,7 +7,7 @@ Matara-EGE is the embedding ID deduplication and gather engine of a recommendati
 The routed assembled top of release_12 (commit b2a662b), drawn by `scripts/gds_picture.py` from its merged GDS. The routed partition alone is in `runs/pictures/ege_shard_route.png`.
 
 ## Status
-The design is not signed off. Two items stay open, each under a pending row: the lookup latency of 11 cycles against at most 10, and two M2 spacing markers that detailed route leaves against a partition's edge. Every other check at both levels passes.
+The design is not signed off. Two items stay open, each under a pending row: the lookup latency of 11 cycles against at most 10, and two M2 spacing markers that detailed route leaves against a partition's edge. Every other sign-off check at both levels passes. Of the project's own checks, flat timing misses one hold path by 0.70 ps and the correlation check fails.
 
 The newest release run is release_12 (run record release_12), from a clean clone of commit b2a662b with an empty build folder. Before its top sign-off the clone was advanced to 63c738b, whose commits change only run records and pending rows. Results:
 
@@ -54,7 +54,7 @@ Testbench figures come from the bench runs inside the sign-off runs of release_1
 
 | target | required | measured | source |
 |---|---|---|---|
-| lookups per cycle, uniform IDs | at least 3.2 | 3.284 on 128 IDs in each shard over 10,000 cycles (release_12's sign-off: 3.288 on one random pool of 512 IDs over 2,000 cycles) | bench, test=workload at the current commit (model: 3.293, mean over four balanced pools) |
+| lookups per cycle, uniform IDs | at least 3.2 | 3.284 on 128 IDs in each shard over 10,000 cycles (release_12's sign-off: 3.288 on one random pool of 512 IDs over 2,000 cycles) | bench, test=workload from commit 6ce0256 on, CI dry run at 1ffe4e4 (model: 3.293, mean over four balanced pools) |
 | lookups per cycle, four shards | 4.0 | 4.000 | bench, test=peak |
 | lookup latency | at most 10, fixed | 11 on every lookup, counted as for the bus (miss) | bench, every run |
 | row-data bus latency | exactly 3 cycles | 3 | bench, every run |
