@@ -183,7 +183,8 @@ What failed or went unchecked
 - Routing: the 2 M2 markers above (pending row).
 - Goals: the lookup latency of 11 cycles (pending row).
 - Flat timing at FF in shift mode: hold -0.70 ps on ``grad_valid[2]``.
-- Mutants: the top's survivor 17, the reset value of a counter's carry flop, came with the counters'
-  RTL of release_11 and survived there too. No bench run drives a counter past 65,535.
+- Mutants: the top's survivor 17 came with the counters' RTL of release_11 and survived there too.
+  The core reset no longer clears the carry flop of counter 0, which shows only when the reset meets
+  the edge after the low half wraps. No bench run does that.
 - DRC ran on sign-off's sample of 247 windows, not on the whole die.
 - The correlation check was not run on this build.

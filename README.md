@@ -45,7 +45,7 @@ Open:
 - The integration notes give release_7's figures.
 - The admission logic stands in the trunk's middle, not next to the id pins as the specification places it (review finding L10). The top's worst path at global route is still an `id_data` input into lane 0's shard register.
 - Review findings L1 to L10, K6 (reopened) and K9, S6 and S9 (Matara-EGE design review).
-- Surviving mutants in release_12's top sign-off: 17, 26 and 95, and 17 in the partition's (`runs/mutants_4.rst`, `runs/mutants_5.rst`). The top's 17 came with the counters' RTL of release_11, whose sign-off listed it too: the reset value of a counter's carry flop stuck at 0, whose effect sign-off's spread check sees inside in 12 cycles. No bench run drives a counter past 65,535, which is where a lost carry would show. Mutant 26 differs only with `test_mode` at 1 and `scan_en` at 0, for which the specification gives no outcome, and 95 is equivalent whatever the modes.
+- Surviving mutants in release_12's top sign-off: 17, 26 and 95, and 17 in the partition's (`runs/mutants_4.rst`, `runs/mutants_5.rst`). The top's 17 came with the counters' RTL of release_11, whose sign-off listed it too. In sign-off's mutated netlist the core reset no longer clears the carry flop of counter 0 (LOOKUPS), so the mutant shows only when the reset reaches the counters at the one edge after the counter's low half wraps, that is after 65,536 lookups. A trial extension of test=core_reset that drove the count past 65,535 placed the reset one edge early by the RTL's stages (ingress, count, increment, carry, and the counters' reset copy one edge later), and the mutant survived it; it was not committed. The interface's statement that the counters count two core cycles after their events was not checked against those stages. Mutant 26 differs only with `test_mode` at 1 and `scan_en` at 0, for which the specification gives no outcome, and 95 is equivalent whatever the modes.
 
 Figures in this file come from release_12 (commit b2a662b, sign-off at 63c738b) unless another run is named; each run and its commit are in `runs/runs.csv`. `runs/signoff.csv` holds release_12's sign-off figures of both levels.
 
