@@ -347,7 +347,7 @@ Resets
      - core domain
      - fabric domain
    * - ``core_rst_n`` asserted
-     - ``id_ready`` and ``grad_ready`` fall at once; lookups, results, fetches, gradients, counters and flags are dropped at the next edge; fetch credits return to eight; results of IDs taken before are not returned
+     - ``id_ready`` and ``grad_ready`` fall at once; lookups, results, fetches and gradients are dropped at the next edge, counters and flags at the edge after it; fetch credits return to eight; results of IDs taken before are not returned
      - STATUS.CORE_RESET rises two to three ``hclk`` cycles later; a waiting crossing access ends with ERROR; new crossing accesses get ERROR
    * - ``core_rst_n`` released
      - a clear with seed 0 and kick limit 8 starts; ``id_ready`` and ``grad_ready`` rise when it ends, after the 263rd ``core_clk`` edge

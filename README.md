@@ -40,7 +40,7 @@ Open:
 - Routing: 2 M2 spacing markers between net `bus_center[373]` and `u_shard1`'s edge in the trunk's north-west corner, left by detailed route and kept by the routed ECO's incremental route (release_12, review finding L6). Release_11's incremental route had cleared the same kind, and release_10 left one. Each is an M2 line end 13 nm from the partition abstract's obstruction, where the net drops from the first M3 track beside the edge. A 36 nm M2 obstruction added along the edges after routing overlapped existing wires (91 violations in the first iteration), so such a band has to go in before detailed route. It has not been built.
 - Flat timing at FF in shift mode: hold -0.70 ps from `grad_valid[2]` to `u_grad_dispatch.beat_valid[2]` (release_12), where sign-off's own timing of the top met hold. The flow shortens the hold budget by 20 ps only on `fetch_credit` and `bus_in` (run record top_grt_5); `grad_valid` keeps the full one. In release_12 the spine's registers sit 1.2 to 4.5 ps after the partitions' at FF, against 13.2 to 13.6 ps in release_11.
 - The estimate's correlation with the routed extraction fails `scripts/slack_correlation.py` on release_11: setup WNS -25.5 ps at global route against -43.8 ps routed (18.3 ps apart, limit 15), and a mean difference of 10.2 ps over 1,746 endpoints (limit 10).
-- Weaknesses seen and not mended: `fetch_data` still shows a request dropped by a core reset in the first cycle of the reset, where the interface gives it no value; the eight lane gates allowed by the reset-enable check; and the counters, flags, seed, kick limit and window registers reset one core edge later than before, through the new copy of the reset, which no port shows.
+- Weaknesses seen and not mended: `fetch_data` still shows a request dropped by a core reset in the first cycle of the reset, where the interface gives it no value; and the eight lane gates allowed by the reset-enable check.
 - A register swap by threshold voltage for hold, tried inside the routed ECO, read an unexplained worst setup of -1,068 ps in its session and was left out. The ECO's hold margin serves instead.
 - The integration notes give release_7's figures.
 - The admission logic stands in the trunk's middle, not next to the id pins as the specification places it (review finding L10). The top's worst path at global route is still an `id_data` input into lane 0's shard register.
