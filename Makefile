@@ -177,11 +177,13 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/ege_top/settings.tcl flow/ege_top/laye
 	  CONGESTION_REPORT=$(TOP)/congestion.rpt $(OPENROAD) flow/common/grt.tcl
 
 top-route: $(TOP)/5_2_route.odb
-$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/layer_rc.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(DRT_FLOW) $(SHARD)/abstract/ege_shard.lef
+# the M2 keep-out beside the partitions' edges goes onto the global-routed database first
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/layer_rc.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl flow/ege_top/edge_band.tcl $(DRT_FLOW) $(SHARD)/abstract/ege_shard.lef
 	$(STAGE) --stamp $(TOP)/5_2_route.stamp --log $(TOP)/logs/5_2_route.log --fail-on '\[ERROR ' \
 	  --inputs $^ --outputs $@ -- \
-	  env LEVEL=ege_top GRT_ODB=$(TOP)/5_1_grt.odb DRC_REPORT=$(TOP)/5_route_drc.rpt RESULT=$@ PARTITION_LEF=$(SHARD)/abstract/ege_shard.lef \
-	  $(OPENROAD_ROUTE) flow/common/drt.tcl
+	  bash -c 'env GRT_ODB=$(TOP)/5_1_grt.odb RESULT=$(TOP)/5_1_grt_band.odb $(OPENROAD) flow/ege_top/edge_band.tcl && \
+	    env LEVEL=ege_top GRT_ODB=$(TOP)/5_1_grt_band.odb DRC_REPORT=$(TOP)/5_route_drc.rpt RESULT=$@ PARTITION_LEF=$(SHARD)/abstract/ege_shard.lef \
+	    $(OPENROAD_ROUTE) flow/common/drt.tcl'
 
 # trial stage, outside the release chain: the repair with new cells goes onto the database before
 # detailed route, timed on a first route's extraction, and the top is routed again from the updated
@@ -199,9 +201,9 @@ $(TOP)/5_2_reroute.odb: $(TOP)/5_2_route.odb $(TOP)/5_1_grt.odb flow/ege_top/set
 top-eco: $(TOP)/5_3_eco.odb
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/ege_top/settings.tcl flow/ege_top/layer_rc.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(ECO_FLOW) $(TOP_LIBS)
 	$(STAGE) --stamp $(TOP)/5_3_eco.stamp --log $(TOP)/logs/5_3_eco.log \
-	  --inputs $^ constraints/ege_top_func.sdc --outputs $@ -- \
+	  --inputs $^ constraints/ege_top_func.sdc constraints/ege_top_eco.sdc --outputs $@ -- \
 	  bash -c 'rm -f $(TOP)/5_3_eco.swaps && env ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef $(OPENROAD) flow/common/extract.tcl && \
-	    env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef DRC_REPORT=$(TOP)/5_3_eco_drc.rpt SDC=constraints/ege_top_func.sdc $(TOP_VIEWS) \
+	    env LEVEL=ege_top ROUTE_ODB=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_3_eco.spef DRC_REPORT=$(TOP)/5_3_eco_drc.rpt SDC=constraints/ege_top_eco.sdc $(TOP_VIEWS) \
 	    ECO_HOLD_MARGIN=3 SWAPS=$(TOP)/5_3_eco.swaps RESULT=$@ flow/common/eco_retry.sh $(TOP)/logs/5_3_eco $(OPENROAD) flow/common/eco.tcl && \
 	    if [ -f $(TOP)/5_3_eco.swaps ]; then env ROUTE_ODB=$(TOP)/5_2_route.odb SWAPS=$(TOP)/5_3_eco.swaps RESULT=$@ $(OPENROAD) flow/common/eco_swaps.tcl; fi'
 
