@@ -177,13 +177,11 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/ege_top/settings.tcl flow/ege_top/laye
 	  CONGESTION_REPORT=$(TOP)/congestion.rpt $(OPENROAD) flow/common/grt.tcl
 
 top-route: $(TOP)/5_2_route.odb
-# the M2 keep-out beside the partitions' edges goes onto the global-routed database first
-$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/layer_rc.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl flow/ege_top/edge_band.tcl $(DRT_FLOW) $(SHARD)/abstract/ege_shard.lef
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/ege_top/settings.tcl flow/ege_top/layer_rc.tcl flow/ege_top/clock.tcl flow/ege_top/route.tcl $(DRT_FLOW) $(SHARD)/abstract/ege_shard.lef
 	$(STAGE) --stamp $(TOP)/5_2_route.stamp --log $(TOP)/logs/5_2_route.log --fail-on '\[ERROR ' \
 	  --inputs $^ --outputs $@ -- \
-	  bash -c 'env GRT_ODB=$(TOP)/5_1_grt.odb RESULT=$(TOP)/5_1_grt_band.odb $(OPENROAD) flow/ege_top/edge_band.tcl && \
-	    env LEVEL=ege_top GRT_ODB=$(TOP)/5_1_grt_band.odb DRC_REPORT=$(TOP)/5_route_drc.rpt RESULT=$@ PARTITION_LEF=$(SHARD)/abstract/ege_shard.lef \
-	    $(OPENROAD_ROUTE) flow/common/drt.tcl'
+	  env LEVEL=ege_top GRT_ODB=$(TOP)/5_1_grt.odb DRC_REPORT=$(TOP)/5_route_drc.rpt RESULT=$@ PARTITION_LEF=$(SHARD)/abstract/ege_shard.lef \
+	  $(OPENROAD_ROUTE) flow/common/drt.tcl
 
 # trial stage, outside the release chain: the repair with new cells goes onto the database before
 # detailed route, timed on a first route's extraction, and the top is routed again from the updated

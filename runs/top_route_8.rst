@@ -1,0 +1,34 @@
+Spacing markers at the north-west corner of the trunk: an M2 keep-out at the partition's edge (not in the flow)
+===============================================================================================================
+
+Release_12 ended detailed route with 2 M2 metal-spacing markers between net ``bus_center[373]`` and
+``u_shard1``'s obstruction, at x = 115.182 to 115.195 um, y = 384.28 and 408.69 um. The net runs
+on M3 on the first track beside the partition's east edge (x = 115.209 um) from y = 385.14 to
+407.66 um and drops at both ends by a VIA23 to an M2 jog to the next free M3 track (x = 115.281 and
+115.317 um). The via's M2 pad reaches 14 nm either side of its track, so its west end lies 13 nm
+from the partition's M2 obstruction, under the layer's 18 nm spacing and 25 nm end-of-line spacing.
+The M4 tracks beside the edge carry the partition's pins, so the router jogs on M2 there.
+
+Trial: the release's route stage from release_12's global-route database at its 14 threads, run
+as release_13's route stage (commit d293995), with one step ahead of detailed route. Along each
+partition edge whose first M3 track puts a VIA23 pad inside the end-of-line spacing of the edge but
+not over it, an M2 obstruction from the edge into that pad, ending 25 nm short of the pad on the
+next track. Only the east edges of ``u_shard0`` and ``u_shard1`` qualified: x = 115.182 to
+115.206 um over each partition's height. The east partitions' first M3 track already leaves its
+pad 31 nm from their edge.
+
+Result: the router made the same via. After 25 iterations 4 violations were left, against release_12's
+2 at the same iteration. Two were the old markers on ``bus_center[373]`` at y = 384.35 and 408.42 um,
+and two were shorts of the same pads with the new obstruction. The others were an M6 end-of-line
+pair between ``net21926`` and ``net21932`` at (115.38, 409.23) um and an M3 short between ``net21042`` and
+``net21123`` at (115.31, 408.65) um, both in the same corner, which came and went between
+iterations. The run was stopped in the 26th iteration. The router takes a short with an
+obstruction, as it takes a spacing marker, where the corner leaves the net no legal path. So
+the keep-out does not help, and it is not in the flow. The release went on from release_12's route,
+whose inputs it left unchanged.
+
+What is left to try is the corner's crowding itself (review finding L6). Global routing could be
+told that the gcell column beside the west partitions' east edge has less M2 and M3, so that it
+sends fewer vertical nets along the edge. Or the partition's abstract could block M2 and M3 only
+where the partition draws them, since its core stands 1 um inside the outline. Both change global
+route or every top stage, and neither has been run.
