@@ -17,12 +17,12 @@ next track. Only the east edges of ``u_shard0`` and ``u_shard1`` qualified: x = 
 115.206 um over each partition's height. The east partitions' first M3 track already leaves its
 pad 31 nm from their edge.
 
-Result: the router made the same via. After 25 iterations 4 violations were left, against release_12's
-2 at the same iteration. Two were the old markers on ``bus_center[373]`` at y = 384.35 and 408.42 um,
-and two were shorts of the same pads with the new obstruction. The others were an M6 end-of-line
-pair between ``net21926`` and ``net21932`` at (115.38, 409.23) um and an M3 short between ``net21042`` and
-``net21123`` at (115.31, 408.65) um, both in the same corner, which came and went between
-iterations. The run was stopped in the 26th iteration. The router takes a short with an
+Result: the router made the same via. From the 7th iteration on 4 violations were left, against
+release_12's 2 (12 in the 17th and 11 in the 25th, which the next iterations took back to 4). The
+4 were the old markers on ``bus_center[373]``, now at y = 384.35 and 408.42 um, and two shorts of
+the same pads with the new obstruction. The 25th iteration's report added an M6 end-of-line group
+between ``net21926`` and ``net21932`` at (115.38, 409.23) um and an M3 short between ``net21042``
+and ``net21123`` at (115.31, 408.65) um, in the same corner. The run was stopped in the 26th iteration. The router takes a short with an
 obstruction, as it takes a spacing marker, where the corner leaves the net no legal path. So
 the keep-out does not help, and it is not in the flow. The release went on from release_12's route,
 whose inputs it left unchanged.
