@@ -325,6 +325,8 @@ module ege_top_tb;
   int unsigned grad_transfers_taken = 0;
   int first_grad_edge_after_release = -1;
   int first_id_edge_after_release = -1;
+  // edge_count at the sample that took the lookup bringing LOOKUPS' lower half back to 0
+  int lookups_wrap_edge = -1;
 
   // expected results and fetches
   typedef struct packed {
@@ -687,6 +689,7 @@ module ege_top_tb;
         group.ids[64*k +: 64] = id;
         store_entry.push_back({32'(edge_count), 32'h0, 1'b0, 1'b0, 1'b0});
         count_lookups++;
+        if (count_lookups % 32'h10000 == 0) lookups_wrap_edge = edge_count;
         ids_taken++;
         if (!pool_seen.exists(id)) begin
           pool_seen[id] = 1'b1;
@@ -1727,6 +1730,35 @@ module ege_top_tb;
     stop_traffic();
     check_counters(-1, -1, 0, values);
     status_through_core_reset();
+
+    // the core reset around the edge after LOOKUPS' lower half wraps, when the carry into the upper
+    // half is still held in its register and must be dropped with the count. A lookup sampled at
+    // edge_count e is taken at edge e + 1; in the RTL the ingress registers its count at e + 2, the
+    // counters their increment at e + 3 and the lower half with its carry at e + 4. The counters
+    // take the reset one edge after the rest of the core (interface, Resets), so a reset whose first
+    // edge is e + 4 clears them at e + 5, where the carry is 1. First edges e + 3 and e + 5 are
+    // tried too, in case a stage is added or removed.
+    make_shard_pools(16, 64'h0);
+    for (int offset = 2; offset <= 4; offset++) begin
+      watchdog_cycles = edge_count + 20000;
+      lookups_wrap_edge = -1;
+      id_mode = 2;
+      while (lookups_wrap_edge < 0) wait_core(1);
+      do begin
+        @(posedge core_clk);
+        #(0.3 * period_ns);
+      end while (edge_count < lookups_wrap_edge + offset);
+      core_rst_n = 1'b0;
+      id_mode = 0;
+      note($sformatf("core reset asserted with its first edge %0d edges after the lookup that wrapped LOOKUPS' lower half was sampled",
+                     edge_count + 1 - lookups_wrap_edge));
+      repeat (16) @(posedge core_clk);
+      #(0.3 * period_ns);
+      core_rst_n = 1'b1;
+      wait_id_ready(3000);
+      stop_traffic();
+      check_counters(-1, -1, 0, values);
+    end
   endtask
 
   // STATUS read in every hclk cycle while core_rst_n is asserted at eight phases of hclk
