@@ -282,7 +282,7 @@ The register block answers AHB-Lite transfers with ``hsel`` = 1, ``hready`` = 1 
 
 Reads of write-only bits and reserved bits give 0. Writes to read-only registers get an ERROR response, except to STATUS, which ignores them.
 
-Counters are 32 bits and wrap. They count in the core domain, two core cycles after their events, and are zeroed by the core reset only, not by a clear: LOOKUPS every ID taken, HITS every result with new = 0 and overflow = 0, NEW_SLOTS every result with new = 1, OVERFLOWS every result with overflow = 1, KICKS every kick step, STASH_ENTRIES every entry written to a stash, INSERT_FAILS every entry dropped with the stash full, FETCHES every fetch request sent, GRAD_BEATS every beat taken with good parity, PARITY_ERRORS every beat dropped for parity. After a fabric reset, until a SNAPSHOT written after it ends, a counter read returns 0 or the values of a SNAPSHOT that the reset cut short. The snapshot registers keep their values through a core reset.
+Counters are 32 bits and wrap. They count in the core domain, at most three core cycles after their events, and are zeroed by the core reset only, not by a clear: LOOKUPS every ID taken, HITS every result with new = 0 and overflow = 0, NEW_SLOTS every result with new = 1, OVERFLOWS every result with overflow = 1, KICKS every kick step, STASH_ENTRIES every entry written to a stash, INSERT_FAILS every entry dropped with the stash full, FETCHES every fetch request sent, GRAD_BEATS every beat taken with good parity, PARITY_ERRORS every beat dropped for parity. After a fabric reset, until a SNAPSHOT written after it ends, a counter read returns 0 or the values of a SNAPSHOT that the reset cut short. The snapshot registers keep their values through a core reset.
 
 INSERT_FAIL and PARITY_ERROR are sticky flags of the core domain, cleared by a clear and by the core reset, and seen in STATUS through a synchronizer, two to three ``hclk`` cycles late.
 

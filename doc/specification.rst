@@ -246,7 +246,7 @@ Register block
    * - STATUS during a core reset
      - CLEAR_BUSY 1, SNAPSHOT_BUSY 0, WINDOW_BUSY 0, CORE_RESET 1
 
-CLEAR_BUSY is high while a clear request is outstanding, while CORE_RESET is 1 or while ``core_hold`` is seen, so it reads 1 during a core reset. Counter increments are registered, so a count appears two core cycles after its event, and the carry between the two 16-bit halves of a counter is registered too.
+CLEAR_BUSY is high while a clear request is outstanding, while CORE_RESET is 1 or while ``core_hold`` is seen, so it reads 1 during a core reset. Each count is registered at its source and again as the counter's increment, so it reaches the counter at most three core cycles after its event: three for an ID or a gradient beat taken at its port, whose count comes from the port register. The carry between the two 16-bit halves of a counter is registered too.
 
 Clocks and modes
 ----------------
