@@ -27,8 +27,13 @@ obstruction, as it takes a spacing marker, where the corner leaves the net no le
 the keep-out does not help, and it is not in the flow. The release went on from release_12's route,
 whose inputs it left unchanged.
 
-What is left to try is the corner's crowding itself (review finding L6). Global routing could be
-told that the gcell column beside the west partitions' east edge has less M2 and M3, so that it
-sends fewer vertical nets along the edge. Or the partition's abstract could block M2 and M3 only
-where the partition draws them, since its core stands 1 um inside the outline. Both change global
-route or every top stage, and neither has been run.
+What is left to try is the corner's crowding itself (review finding L6), or an abstract that
+blocks only what the partition draws. The partition's own M2 and M3 wires in release_12 reach
+x = 115.065 um at most (their centre lines), 117 nm inside its east edge, since its core stands
+1 um inside the outline and only the pins' connections come closer. An abstract whose M2 and M3
+obstructions end 80 nm inside the outline would still cover every such shape, and would make the
+via on the first track legal. Its pad would stand 116 nm from the nearest M2 or M3 that the
+partition draws (a wire end or via pad at x = 115.079 um at most).
+The abstract is an input of the top's synthesis, so that change redoes every top stage, and it has
+not been run. A global-route trial that gives the gcells beside the west partitions' edges less M2
+and M3 is recorded separately.
