@@ -50,6 +50,25 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${mi
 foreach {layers adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+# less M2 and M3 in the gcells beside the west partitions' east edges, whose first M3 track has no
+# legal via to M2: with the edge's gcells as full as the rest, detailed route ran a net on that track
+# and left two spacing markers against the partition (run record top_grt_6)
+if {[info exists edge_column_adjustment]} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set unit [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $middle} continue
+    set x1 [expr {double([$box xMax]) / $unit}]
+    set region [list $x1 [expr {double([$box yMin]) / $unit}] [expr {$x1 + $edge_column_width}] [expr {double([$box yMax]) / $unit}]]
+    foreach layer {M2 M3} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $edge_column_adjustment
+    }
+  }
+}
 # the global router alone sees the partitions as plain cells, and only while it runs
 proc partitions_as_cells {on} {
   if {![info exists ::route_over_partitions] || !$::route_over_partitions} return

@@ -4,6 +4,9 @@ set min_clock_layer M4
 # no reserve on M7: the trunk's vertical wires fill the M7 tracks over the partitions' strips, and a
 # reserve there pushed them past the strips onto blocked M6
 set layer_adjustments {M2 0.5 M3-M4 0.3 M5-M6 0.15 M7 0.0}
+# and a 1 um column beside the west partitions' east edges with M2 and M3 at 0.6
+set edge_column_adjustment 0.6
+set edge_column_width 1.0
 # no critical-nets option: it sent the worst nets to M5 and M7, whose routed capacitance the estimate
 # understated most, and the routed top read -102.0 ps with it (release_5) against -52.0 without
 # (release_3); the estimates now take the fitted figures instead (run record top_rc_1)
