@@ -114,3 +114,15 @@ target check passed its 11 targets: utilization at freeze 52.98% in the partitio
 trunk, SLVT share 11.26% and 14.03%, channels 9.96 um, aspect ratio 1.600:1, bus latency 3 stages,
 partition clock pins within 2.0 ps of their mean at SS and 1.7 ps at FF, and static drop summed over
 the levels 1.881% of VDD and 1.739% of VSS (partition 0.319% and 0.324%).
+
+The views step passed, and ``make signoff`` ended ``signoff: 14 passed, 0 failed``.
+
+What failed or went unchecked
+-----------------------------
+
+- Routing: the 2 M2 markers above (pending row).
+- Goals: the lookup latency of 11 cycles (pending row).
+- DRC ran on sign-off's sample of 247 windows, not on the whole die.
+- The correlation check was not run on this build.
+- The partition's layout and the top's stages up to detailed route were not run again: they are
+  release_12's, taken by the stage runner because their inputs did not change.
