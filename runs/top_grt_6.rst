@@ -51,5 +51,16 @@ The one violation of the 9th to 11th iterations was an M3 short between VDD and 
 (158.15, 402.30) um, beside the east partitions' edge, which the 12th iteration cleared. No marker
 came near the west edges.
 
-The change is in the flow from the commit after this record. It has not been through a release:
-the stages from global route on, at the flow's thread counts, and sign-off are still to run.
+The routed ECO on the trial's route (6 threads, with the ECO constraints of release_13) read setup
+-28.21 ps and hold -2.15 ps, swapped 85 cells to a faster threshold voltage (setup +10.00 ps) and
+added 4 hold buffers, and its incremental route ended with no violation after 4 iterations.
+
+The same stages were then run by hand from commit 144f4af, which has the change in the flow, in a
+scratch build at the flow's thread counts (global route and ECO at 8, detailed route at 14) on
+release_13's tree, which is release_12's. Global route and detailed route gave the same figures as
+the trial, iteration by iteration (no violation after the 12th iteration, 38 minutes), and so did
+the ECO (85 swaps, 4 hold buffers, no violation after 4 iterations of its incremental route). The
+final stage's report read setup +9.82 ps and hold +3.31 ps with 1,245 hold buffers (478 on scan
+inputs, 684 from input ports, 83 functional), against release_13's +9.40 ps and +4.33 ps.
+
+The change is in the flow from commit 144f4af. It has not been through a release or sign-off.
