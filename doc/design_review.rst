@@ -387,7 +387,7 @@ The top's layout runs showed the faults below, which no review of the plan had f
    * - L6
      - A 20 x 20 um square at the north-east end of the trunk (x = 140 to 160 um, y = 400 to 420 um) held 343 um2 of cells in its 400 um2 after the tree, among them 731 BUFx2 hold buffers (53 um2) and 322 input buffers of the gradient ports (28 um2). The router's markers of release_5 sit there, the 13 shorts among them, and its late iterations ran on three cores or fewer. Freeing the platform's delay cells for hold repair alone took the square only to 329 um2 (run top_cts_5).
      - high
-     - Open. With L1 and L2 the square held 349.7 um2 after release_6's global route (544 hold buffers, 335 input buffers), and that stage's worst path (-96.9 ps) ran through a detoured net there (run record release_6). The square's input and output buffers serve the pins that stand over the north-east partition (some 200 of ``grad_*`` and the 162 east pins of ``bus_out``), whose nearest rows are this corner's. A partial blockage at 50% during global placement took the square to 119.7 um2 at freeze and the tree to +0.8 ps, but global route then overflowed at the trunk's top corners (run record top_place_3). Left for a change of the pin plan (those pins within the trunk's span, at a denser pitch) or of the floorplan (port buffers under their pins in the north channel, which the plan keeps plain), each to be reviewed first. With useful skew (L9) the build of run record top_route_6 routed with no marker in the square, the square's density unchanged. The north-west corner has the same cause: the output buffers of the ``bus_out`` pins over ``u_shard1`` stand stacked at x = 115.3 to 115.6 um, y = 405 to 410 um, and release_7 and release_8 left their M2 markers against the partition's edge there (run record release_8). Release_10 left 1 marker of the north-west kind (``net22689`` at y = 408.85 um, from iteration 21 to the cap); at its placement the corner's westmost site column (x = 115.290 um) holds a stack of long-wire buffers (BUFx4f, BUFx6f) that carry result and fetch outputs north to their output buffers, with 155 um2 of cells in the 10 x 40 um strip at x = 115 to 125 um, y = 400 to 440 um (run record release_10). Release_12's two markers of that kind, kept in release_13, come from a via to M2 on the first M3 track beside the west partitions' east edge, whose M2 pad ends 13 nm from the partition's obstruction: an M2 keep-out over those pads did not stop the router (run record top_route_8), and a global route that gives a 1 um column beside that edge 0.6 of M2 and M3 routed release_12's tree with no violation at the flow's thread counts (run record top_grt_6, in the flow, not yet in a release).
+     - Open. With L1 and L2 the square held 349.7 um2 after release_6's global route (544 hold buffers, 335 input buffers), and that stage's worst path (-96.9 ps) ran through a detoured net there (run record release_6). The square's input and output buffers serve the pins that stand over the north-east partition (some 200 of ``grad_*`` and the 162 east pins of ``bus_out``), whose nearest rows are this corner's. A partial blockage at 50% during global placement took the square to 119.7 um2 at freeze and the tree to +0.8 ps, but global route then overflowed at the trunk's top corners (run record top_place_3). Left for a change of the pin plan (those pins within the trunk's span, at a denser pitch) or of the floorplan (port buffers under their pins in the north channel, which the plan keeps plain), each to be reviewed first. With useful skew (L9) the build of run record top_route_6 routed with no marker in the square, the square's density unchanged. The north-west corner has the same cause: the output buffers of the ``bus_out`` pins over ``u_shard1`` stand stacked at x = 115.3 to 115.6 um, y = 405 to 410 um, and release_7 and release_8 left their M2 markers against the partition's edge there (run record release_8). Release_10 left 1 marker of the north-west kind (``net22689`` at y = 408.85 um, from iteration 21 to the cap); at its placement the corner's westmost site column (x = 115.290 um) holds a stack of long-wire buffers (BUFx4f, BUFx6f) that carry result and fetch outputs north to their output buffers, with 155 um2 of cells in the 10 x 40 um strip at x = 115 to 125 um, y = 400 to 440 um (run record release_10). Release_12's two markers of that kind, kept in release_13, come from a via to M2 on the first M3 track beside the west partitions' east edge, whose M2 pad ends 13 nm from the partition's obstruction: an M2 keep-out over those pads did not stop the router (run record top_route_8), and a global route that gives a 1 um column beside that edge 0.6 of M2 and M3 routed release_12's tree with no violation at the flow's thread counts (run record top_grt_6, in the flow, not yet in a release; sign-off's routing check found no violation on a scratch build of it).
      - release_5 (router markers, cell area of the square); release_6 and top_place_3; sign-off routing and LVS of ``ege_top``
    * - L7
      - The routed ECO can only swap threshold voltages. Incremental detailed route at the top stops on DRT-1231 at pins that the change did not touch (``u_shard3/win_wdata[22]``, then ``[24]`` and ``[8]``, and in one trial a register's SE pin), so the ECO cannot size, buffer or move cells, and the last router markers cannot be cleared by an incremental route. The cause inside the router is not known.

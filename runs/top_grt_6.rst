@@ -63,4 +63,11 @@ the ECO (85 swaps, 4 hold buffers, no violation after 4 iterations of its increm
 final stage's report read setup +9.82 ps and hold +3.31 ps with 1,245 hold buffers (478 on scan
 inputs, 684 from input ports, 83 functional), against release_13's +9.40 ps and +4.33 ps.
 
-The change is in the flow from commit 144f4af. It has not been through a release or sign-off.
+Sign-off on that scratch build, only its routing, slack, electrical and parasitics checks
+(``signoff run signoff/ege_top.toml --only routing,slack,electrical,parasitics``, with the partition's
+files of release_13 and the top's GDS merged by the flow's command): no router violation, short or
+open, setup +9.72 ps (func, SS, ``id_data[44]`` into ``u_ingress.g_lane[0].shard[1]``), hold +5.23 ps
+(FF, ``grad_data[50]``), no pin over the slew or capacitance limit. The routing check failed only
+on the pending row for the markers, under which nothing failed any more, and the row was then
+removed from the project's pending list. The other checks, among them DRC, LVS, IR, clocks and the
+bench, were not run on this build, and the change has not been through a release.

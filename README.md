@@ -7,7 +7,7 @@ Matara-EGE is the embedding ID deduplication and gather engine of a recommendati
 The routed assembled top of release_13 (commit ced7604), drawn by `scripts/gds_picture.py` from its merged GDS. The routed partition alone is in `runs/pictures/ege_shard_route.png`.
 
 ## Status
-The design is not signed off. Two items stay open, each under a pending row: the lookup latency of 11 cycles against at most 10, and two M2 spacing markers that detailed route leaves against a partition's edge. Every other sign-off check at both levels passes, and so do the project's own release steps. The correlation check, last run on release_11, fails.
+The design is not signed off. In the newest release, release_13, two items stay open: the lookup latency of 11 cycles against at most 10, under its pending row, and two M2 spacing markers that detailed route left against a partition's edge. Every other sign-off check at both levels passes, and so do the project's own release steps. The flow has since changed its global route so that the top routes with no marker, which sign-off's routing check confirmed on a scratch build of commit 144f4af, but no release has run with it yet. The routing pending row is therefore removed. The correlation check, last run on release_11, fails.
 
 The newest release run is release_13 (run record release_13). It ran on release_12's clone, advanced to commit ced7604, with a copy of release_12's build folder: the stage runner took the partition's layout and the top's stages up to detailed route from release_12, whose inputs were unchanged, and ran the top's routed ECO and every later step again. Before its top sign-off the clone was advanced to b16619c, which adds the longer test=core_reset and documents. Results:
 
@@ -23,7 +23,7 @@ Since release_12, in release_13:
 
 After release_13, not yet in a release:
 
-- Global route gives a 1 um column beside the west partitions' east edges 0.6 of M2 and M3 (commit 144f4af, run record top_grt_6). Beside that edge the first M3 track has no legal via to M2, and release_12's route ran `bus_center[373]` along it. On release_13's tree the committed stages at the flow's thread counts (8 for global route, 14 for detailed route) routed with no violation after the 12th iteration, by hand in a scratch build. The routed ECO, the final stage and sign-off have not run on it.
+- Global route gives a 1 um column beside the west partitions' east edges 0.6 of M2 and M3 (commit 144f4af, run record top_grt_6). Beside that edge the first M3 track has no legal via to M2, and release_12's route ran `bus_center[373]` along it. On release_13's tree the committed stages, run by hand in a scratch build at the flow's thread counts, routed with no violation after the 12th iteration, and the routed ECO's incremental route stayed clean. Sign-off's routing, slack, electrical and parasitics checks on that build passed, with no router violation, setup +9.72 ps and hold +5.23 ps (run top_route_9). The other checks and the release steps have not run on it.
 - An M2 keep-out over the first track's via pads, tried in the route stage first, did not help: the router made the same via and shorted it to the keep-out (run record top_route_8).
 
 Closed:
@@ -39,7 +39,7 @@ Closed:
 Open:
 
 - Lookup latency: an ID taken in cycle t has its result in cycle t + 11, counted as the bus counts its three cycles, against at most 10. Bounding the issue-queue wait at 5 gives 10 cycles but 3.151 lookups a cycle on balanced uniform IDs, under 3.2, and no stage can be removed within the period (review finding C1, run record latency_1).
-- Routing: 2 M2 spacing markers between net `bus_center[373]` and `u_shard1`'s edge in the trunk's north-west corner, left by detailed route and kept by the routed ECO's incremental route (release_12's route, kept in release_13; review finding L6). The net runs 22 um on the first M3 track beside the edge and drops to M2 at both ends, and the via's M2 pad ends 13 nm from the partition abstract's obstruction. The global-route change above routed clean and waits for a release. A second way out, not tried, is an abstract whose M2 and M3 obstructions stop 80 nm inside the outline, since the partition draws no M2 or M3 within 103 nm of it (run record top_route_8).
+- Routing, open until a release confirms it: release_13 kept release_12's 2 M2 spacing markers between net `bus_center[373]` and `u_shard1`'s edge in the trunk's north-west corner (review finding L6). The net runs 22 um on the first M3 track beside the edge and drops to M2 at both ends, and the via's M2 pad ends 13 nm from the partition abstract's obstruction. The global-route change above leaves no marker on a scratch build, and the pending row is removed for the release that takes it. A second way out, not tried, is an abstract whose M2 and M3 obstructions stop 80 nm inside the outline, since the partition draws no M2 or M3 within 103 nm of it (run record top_route_8).
 - The estimate's correlation with the routed extraction fails `scripts/slack_correlation.py` on release_11: setup WNS -25.5 ps at global route against -43.8 ps routed (18.3 ps apart, limit 15), and a mean difference of 10.2 ps over 1,746 endpoints (limit 10). It was not run on release_12 or release_13.
 - Weaknesses seen and not mended: `fetch_data` still shows a request dropped by a core reset in the first cycle of the reset, where the interface gives it no value; and the eight lane gates allowed by the reset-enable check.
 - A register swap by threshold voltage for hold, tried inside the routed ECO, read an unexplained worst setup of -1,068 ps in its session and was left out. The ECO's hold margin serves instead.
