@@ -73,7 +73,7 @@ Testbench figures come from the bench runs inside the sign-off runs of release_1
 | channels between partitions | at most 12 um | 9.96 um | flow settings |
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | runs shard_signoff_6, top_route_3 |
 | static IR drop | 3% per rail, 2.0% top and 1.0% partition | partition 0.319% of VDD and 0.324% of VSS; top 1.562% and 1.415%; summed 1.881% and 1.739% | sign-off runs of release_13 |
-| DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules); top: DRC and LVS clean, 2 router markers on M2 at `u_shard1`'s edge (miss, pending row) | sign-off runs of release_13 |
+| DRC, LVS, routing, antennas | clean | partition clean (ASAP7: no class beyond a stock block's; no antenna rules); top: DRC and LVS clean, 2 router markers on M2 at `u_shard1`'s edge (miss); no router violation on the scratch build of 144f4af | sign-off runs of release_13; run top_route_9 |
 | flat timing, both modes, four placements | met | met at SS (func setup +9.40 ps, hold +28.55 ps; shift hold +29.94 ps) and at FF (func hold +4.33 ps, shift hold +3.09 ps); every partition boundary path met | release_13, release step |
 | coverage, lines and branches | 90% | top 98.4% / 97.5%, partition 96.8% / 97.5% | sign-off runs of release_13 |
 
