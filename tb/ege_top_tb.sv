@@ -1132,6 +1132,35 @@ module ege_top_tb;
     end
   endfunction
 
+  // Set when a SNAPSHOT write ends OKAY, cleared by the fabric reset and by a SNAPSHOT write that ends in ERROR.
+  // While it is set no snapshot is outstanding, so a counter read has no wait state and STATUS reads
+  // SNAPSHOT_BUSY 0 (Matara-EGE interface, Register accesses that cross to the core: a SNAPSHOT write waits
+  // until the counters are copied, and a counter read waits only while SNAPSHOT_BUSY is 1 after a fabric
+  // reset cut a snapshot short).
+  bit snapshot_settled = 1'b0;
+  int settled_checks = 0;
+
+  always @(negedge hresetn) snapshot_settled = 1'b0;
+
+  function automatic void check_snapshot_settled(ahb_command_t command, ahb_reply_t reply);
+    if (!command.select || !command.trans[1] || command.size != 3'b010) return;
+    if (command.write) begin
+      if (command.addr == ADDR_CTRL && command.wdata[1]) snapshot_settled = !reply.resp;
+      return;
+    end
+    if (!snapshot_settled || reply.resp) return;
+    if (command.addr >= ADDR_COUNTER && command.addr < ADDR_COUNTER + 12'd40) begin
+      settled_checks++;
+      if (reply.waits != 0) begin
+        fail($sformatf("counter read of %h after a SNAPSHOT write ended OKAY, with no fabric reset since: %0d wait states, expected none",
+                       command.addr, reply.waits));
+      end
+    end else if (command.addr == ADDR_STATUS) begin
+      settled_checks++;
+      if (reply.rdata[1]) fail($sformatf("STATUS %h after a SNAPSHOT write ended OKAY, with no fabric reset since: SNAPSHOT_BUSY 1", reply.rdata));
+    end
+  endfunction
+
   // runs a list of transfers, pipelined as the slave allows
   task automatic ahb_sequence(input ahb_command_t commands [$], input bit release_reset = 1'b0);
     int address_index;
@@ -1176,6 +1205,7 @@ module ege_top_tb;
           reply.waits = 32'(waits);
           ahb_replies.push_back(reply);
           check_ctrl_waits(commands[data_index], reply);
+          check_snapshot_settled(commands[data_index], reply);
           if (!hresp && commands[data_index].select && commands[data_index].write
               && commands[data_index].trans[1] && commands[data_index].size == 3'b010) begin
             shadow_write(commands[data_index].addr, commands[data_index].wdata);
@@ -1490,6 +1520,7 @@ module ege_top_tb;
     note($sformatf("%0d core cycles, %0d ids taken, %0d gradient transfers, window wait at most %0d hclk cycles",
                    edge_count, ids_taken, grad_transfers_taken, window_max_waits));
     note($sformatf("result store held at most %0d ids", store_peak));
+    note($sformatf("%0d counter and STATUS reads checked against the last SNAPSHOT write's OKAY", settled_checks));
     if (ids_taken > 0) note($sformatf("lookup latency %0d to %0d cycles", min_latency, max_latency));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
