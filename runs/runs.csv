@@ -81,3 +81,4 @@ top_route_8,2026-12-27,d293995,ege_top,detailed route (release_12 global route w
 top_grt_6,2026-12-27,8900b68,ege_top,global and detailed route (trial by hand on release_12's tree; 1 um column beside the west partitions' east edges at 0.6 on M2 and M3; 5 and 6 threads),-0.02556,-0.02556,+0.01004,0,0,120690,global route -25.56 ps against -35.08 ps; detailed route clean after 12 iterations in 56 min against release_12's 2 markers to the cap; not yet in a release (run record top_grt_6)
 release_13,2026-12-27,ced7604,ege_top,sign-off (release_12's clone and build; stages up to detailed route reused unchanged; routed ECO on at ced7604; top sign-off at b16619c),+0.008400,0.000,+0.004331,0,2,120690,partition SIGNOFF PASS 29 checks; top SIGNOFF OPEN 27 passed open routing (release_12's 2 M2 markers bus_center[373] at u_shard1 edge) and goals (latency 11); ECO with grad_valid hold budget 10 ps shorter added 3 hold buffers; flat timing met at both corners (FF shift hold +3.09 ps); port skew 39.9 ps; clock slew 52.4 ps; IR 1.562/1.415%; mutants 29 of 30 (17 caught by test=core_reset); own steps pass (run record release_13)
 top_route_9,2026-12-27,144f4af,ege_top,sign-off of routing slack electrical and parasitics only (scratch build by hand at the flow's thread counts on release_13's tree: global route with the edge column, detailed route, routed ECO, final),+0.009719,,+0.005228,0,0,120690,detailed route clean after 12 iterations; ECO 85 VT swaps and 4 hold buffers with a clean incremental route; sign-off routing 0 violations 0 shorts 0 opens; other checks not run; routing pending row removed after it (run record top_grt_6)
+bench_snapshot_1,2026-12-27,9f4fd0e,ege_top,testbench runs by hand (the twelve runs on the RTL and on the RTL with the SNAPSHOT write's wait condition inverted),,,,,,,RTL 12 of 12 pass; with the fault 0 of 12 pass on the counter-read and SNAPSHOT_BUSY check against 12 of 12 with the testbench of 1e7e9e4 (run record mutants_6)

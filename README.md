@@ -25,6 +25,7 @@ After release_13, not yet in a release:
 
 - Global route gives a 1 um column beside the west partitions' east edges 0.6 of M2 and M3 (commit 144f4af, run record top_grt_6). Beside that edge the first M3 track has no legal via to M2, and release_12's route ran `bus_center[373]` along it. On release_13's tree the committed stages, run by hand in a scratch build at the flow's thread counts, routed with no violation after the 12th iteration, and the routed ECO's incremental route stayed clean. Sign-off's routing, slack, electrical and parasitics checks on that build passed, with no router violation, setup +9.72 ps and hold +5.23 ps (run top_route_9). The other checks and the release steps have not run on it.
 - An M2 keep-out over the first track's via pads, tried in the route stage first, did not help: the router made the same via and shorted it to the keep-out (run record top_route_8).
+- The testbench checks, on every transfer, that a counter read ends with no wait state and STATUS shows SNAPSHOT_BUSY 0 from a SNAPSHOT write that ended OKAY until the next fabric reset (commit 9f4fd0e, run record mutants_6). A SNAPSHOT write that answered OKAY before its acknowledgement passed all twelve runs before it and fails all twelve with it; the RTL passes all twelve. The RTL is unchanged, so release_13's layout and figures stand.
 
 Closed:
 
