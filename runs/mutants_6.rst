@@ -48,5 +48,7 @@ description:
 Errors the check reported with the fault: test=highfield 20, clear 18, core_reset 5, fabric_reset 5,
 ahb 4 (three on counter reads, one on STATUS 00000003), and one in each other run.
 
-Not run here: sign-off's own mutant draw with the new testbench; the CI run, which includes it,
-says whether its survivors changed.
+Sign-off's own mutant check with this testbench ran in the CI run on a clean clone of 9f4fd0e
+(``--only lock,design,bench,mutants,coverage``, 13 CI steps passed, 0 failed): bench 16 of 16
+items, 29 of 30 and 18 of 20 mutants caught, with the survivors 26, 95 and 102 of release_13, and
+coverage 98.4% of lines and 97.5% of branches. Its draw holds no mutant of the line changed here.

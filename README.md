@@ -85,7 +85,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only a
 
     make ci
 
-It runs the lock check, the testbench, the mutants and coverage through `signoff` at the top (the goals wait for the whole sign-off runs, because the limits' die-area goal is measured on the layout) and coverage at the partition, the model's tests, the partition's flow through placement with its floorplan and scan check, the early sign-off of the placed partition, the partition's abstract, the top's synthesis and the early sign-off of the synthesized top. It also runs the reset-enable check on the RTL, the routed ECO's DRT-1231 retry on stand-in commands, and the stages' check for unconstrained endpoints on the placed partition, with its constraints and without the scan outputs' output delays. The last line is `ci: N passed, M failed`. A CI run on a clean clone at commit 9875adf gave 13 passed, 0 failed, its steps taking 24 minutes beside a layout run at 8 threads.
+It runs the lock check, the testbench, the mutants and coverage through `signoff` at the top (the goals wait for the whole sign-off runs, because the limits' die-area goal is measured on the layout) and coverage at the partition, the model's tests, the partition's flow through placement with its floorplan and scan check, the early sign-off of the placed partition, the partition's abstract, the top's synthesis and the early sign-off of the synthesized top. It also runs the reset-enable check on the RTL, the routed ECO's DRT-1231 retry on stand-in commands, and the stages' check for unconstrained endpoints on the placed partition, with its constraints and without the scan outputs' output delays. The last line is `ci: N passed, M failed`. A CI run on a clean clone at commit 9f4fd0e gave 13 passed, 0 failed, in 31 minutes on an otherwise idle machine; its sign-off mutant check caught 29 of 30 and 18 of 20, with the survivors 26, 95 and 102 of release_13.
 
 `make signoff` is the release run: it builds both levels to GDS, runs `signoff run` on both configurations in both modes, and then the project's own scripts (flat timing at both corners, scan shift and four-state simulations of both levels, and the targets that sign-off does not measure). It takes hours and runs outside CI.
 
